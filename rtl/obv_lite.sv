@@ -1,0 +1,172 @@
+// AXI4-Lite slave
+
+module obv_lite (
+  input  logic        clk_cfg,
+  input  logic        cfg_rst_n,
+  input  logic        blk_cfg_rst_n,
+
+  input  logic        lite_awvalid,
+  output logic        lite_awready,
+  input  logic [15:0] lite_awaddr,
+  input  logic        lite_wvalid,
+  output logic        lite_wready,
+  input  logic [31:0] lite_wdata,
+  input  logic [3:0]  lite_wstrb,
+  output logic        lite_bvalid,
+  input  logic        lite_bready,
+  output logic [1:0]  lite_bresp,
+  input  logic        lite_arvalid,
+  output logic        lite_arready,
+  input  logic [15:0] lite_araddr,
+  output logic        lite_rvalid,
+  input  logic        lite_rready,
+  output logic [31:0] lite_rdata,
+  output logic [1:0]  lite_rresp,
+
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [15:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  output logic [3:0]  reg_wstrb,
+  input  logic        reg_done,
+  input  logic        reg_err,
+  input  logic [31:0] reg_rdata
+);
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WRITE_DATA,
+    ACCESS,
+    WRITE_RESP,
+    READ_RESP
+  } state_t;
+
+  state_t      state_q;
+  logic        write_q;
+  logic        failed_q;
+  logic [15:0] addr_q;
+  logic [31:0] wdata_q;
+  logic [3:0]  wstrb_q;
+  logic [1:0]  resp_q;
+  logic [31:0] rdata_q;
+  logic        cfg_up_q;
+  logic        req_q;
+  logic        take_write;
+  logic        take_read;
+  logic        take_data;
+
+  // Track the end of the configuration reset
+  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_up_q <= 1'b0;
+    end else begin
+      cfg_up_q <= 1'b1;
+    end
+  end
+
+  // Accept one access at a time, a waiting write first
+  assign take_write = cfg_up_q && state_q == IDLE && lite_awvalid;
+  assign take_read  = cfg_up_q && state_q == IDLE && !lite_awvalid && lite_arvalid;
+  assign take_data  = cfg_up_q && lite_wvalid
+                      && ((state_q == IDLE && lite_awvalid) || state_q == WRITE_DATA);
+
+  assign lite_awready = cfg_up_q && state_q == IDLE;
+  assign lite_arready = cfg_up_q && state_q == IDLE && !lite_awvalid;
+  assign lite_wready  = cfg_up_q && (state_q == WRITE_DATA || (state_q == IDLE && lite_awvalid));
+
+  // Sequence the access
+  // This state lives on the block reset, so that a handshake taken before a
+  // configuration reset is still answered, with SLVERR, after it ends.
+  always_ff @(posedge clk_cfg or negedge blk_cfg_rst_n) begin
+    if (!blk_cfg_rst_n) begin
+      state_q  <= IDLE;
+      write_q  <= 1'b0;
+      failed_q <= 1'b0;
+      addr_q   <= '0;
+      wdata_q  <= '0;
+      wstrb_q  <= '0;
+      resp_q   <= RESP_OKAY;
+      rdata_q  <= '0;
+    end else begin
+      unique case (state_q)
+        IDLE: begin
+          if (take_write) begin
+            write_q <= 1'b1;
+            addr_q  <= lite_awaddr;
+            state_q <= take_data ? ACCESS : WRITE_DATA;
+          end else if (take_read) begin
+            write_q <= 1'b0;
+            addr_q  <= lite_araddr;
+            state_q <= ACCESS;
+          end
+        end
+
+        WRITE_DATA: begin
+          if (!cfg_up_q) begin
+            failed_q <= 1'b1;
+          end else if (take_data) begin
+            state_q <= ACCESS;
+          end
+        end
+
+        ACCESS: begin
+          if (!cfg_up_q) begin
+            failed_q <= 1'b1;
+          end else if (failed_q || reg_done) begin
+            resp_q   <= (failed_q || reg_err) ? RESP_SLVERR : RESP_OKAY;
+            rdata_q  <= (failed_q || write_q) ? '0 : reg_rdata;
+            failed_q <= 1'b0;
+            state_q  <= write_q ? WRITE_RESP : READ_RESP;
+          end
+        end
+
+        WRITE_RESP: begin
+          if (lite_bready) begin
+            state_q <= IDLE;
+          end
+        end
+
+        READ_RESP: begin
+          if (lite_rready) begin
+            state_q <= IDLE;
+          end
+        end
+
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+
+      if (take_data) begin
+        wdata_q <= lite_wdata;
+        wstrb_q <= lite_wstrb;
+      end
+    end
+  end
+
+  // Issue one request as the access starts
+  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      req_q <= 1'b0;
+    end else begin
+      req_q <= (take_read || take_data) && !failed_q;
+    end
+  end
+
+  assign reg_req   = req_q;
+  assign reg_write = write_q;
+  assign reg_addr  = addr_q;
+  assign reg_wdata = wdata_q;
+  assign reg_wstrb = wstrb_q;
+
+  // Drive the responses
+  assign lite_bvalid = state_q == WRITE_RESP;
+  assign lite_bresp  = resp_q;
+  assign lite_rvalid = state_q == READ_RESP;
+  assign lite_rdata  = rdata_q;
+  assign lite_rresp  = resp_q;
+
+endmodule

@@ -1,0 +1,27 @@
+// Synchronizer
+
+module obv_sync #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [STAGES-1:0][WIDTH-1:0] sync_q;
+
+  // Keep the stages back to back with no logic between them, because the
+  // settling time of the first stage sets the MTBF.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_q <= '0;
+    end else begin
+      sync_q <= {sync_q[STAGES-2:0], d};
+    end
+  end
+
+  assign q = sync_q[STAGES-1];
+
+endmodule
