@@ -1,0 +1,225 @@
+=============
+Design review
+=============
+
+The plan was reviewed once before any design work, from the requirements and
+the plan alone, by reading and arithmetic. Nothing was simulated or laid out,
+so the figures below are hand estimates until a run measures them. The
+specification is the corrected plan.
+
+Bench runs are named by their ``+test`` argument. Flow checks are named by the
+step that makes them. A run marked "not yet run" has no result yet, and the
+finding it covers stays open until it has one.
+
+Review of the architecture
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - R1
+     - With color and alpha interleaved and written by bit mask, a layer's line
+       needed about 1,152 writes to one single-port SRAM. The in-order R channel
+       stalled behind each burst, and with 4 beats of staging the fill took
+       2,400 to 3,500 cycles against the 1,613-cycle line of mode B, and the
+       FIFO ran dry.
+     - serious
+     - Color in words 0 to 383 and alpha in 384 to 511, which makes a beat two
+       full-word writes (512 per layer and line). 8-beat bursts, up to 16
+       outstanding, round robin over layers, 4-beat staging per layer.
+     - +test=workload (fill at most 1,400 cycles, line_cycles figure, no empty
+       FIFO during active video over three frames), +test=mode_b, trial
+       synthesis cell count for the fetch
+   * - R2
+     - The chip's drop from its bumps to the block's pins adds to the block's
+       own. A block passing at 2.9% leaves the chip 0.1%, so the cells see more
+       than 3%.
+     - serious
+     - The block's share is 2.0% (ir_drop_pct) and the chip's grid 1.0%. The
+       integration notes state the TopMetal2 feed pitch.
+     - IR drop in sign-off, fed at the stated TopMetal2 crossings (not yet run)
+   * - R3
+     - The outer SRAM rows faced the backs of the inner rows. Each macro's 206
+       functional pins looked at an obstructed macro across an unplaceable
+       halo, over 300 nets had to leave each channel end on about 95 tracks,
+       and A_DOUT ran over 1 mm unbuffered (178 fF against 64 fF).
+     - serious
+     - The rows of each stack face a shared placeable strip that holds the
+       wrappers, the capture registers and the scalers. The strip height is
+       derived in the specification, and the inner rows turn their backs to
+       the band.
+     - floorplan check (scripts/check_floorplan.tcl), global route with zero
+       overflow in the flow, slew and capacitance on the SRAM pins in sign-off
+   * - R4
+     - The north SRAM rows walled off the core clock pins. The clock detoured
+       about 4 mm to its root, about 3.6 ns of insertion at the slow corner
+       against 3.0 ns.
+     - serious
+     - A gap of at least 40 um through the north stack above the core root,
+       with the core clock and reset pins over it. The trunk counts in the
+       insertion budget.
+     - clock tree report per domain at the slow and fast corners in func_a,
+       func_b and scan (not yet run)
+   * - R5
+     - rst_cfg_n owned the mux state and the divider. Asserted alone in mode B
+       it either stopped clk_core and clk_pix under traffic or flipped the
+       select to A at once, giving a pulse of 0 to 6.4 ns. On release its
+       synchronizer waited for clk_cfg from the divider that it held in reset.
+     - serious
+     - The block reset, asserted only while all three resets are asserted,
+       owns the mux flops, the divider and the applied rate, each released on
+       the clock that drives it. rst_cfg_n alone clears only the programmed
+       state.
+     - +test=reset_cfg (mode B under traffic, an AXI4-Lite read in the first
+       cfg cycle after release), +test=rate_switch pulse monitor, four-state
+       run for clk_cfg (not yet run)
+   * - R6
+     - A core reset alone with 8 bursts outstanding cleared the fetch's count.
+       The owed beats and RLASTs then retired the new bursts, so every later
+       burst landed in the buffer of the one issued 8 before. ARVALID also fell
+       before its handshake.
+     - serious
+     - A read-channel tracker on the block reset holds a pending address until
+       ARREADY, counts owed bursts and beats, and discards them after the
+       reset. The fetch issues nothing until they are drained.
+     - +test=reset_core (16 bursts outstanding and one address waiting, an
+       address in the first cycle after release, protocol monitor, line
+       buffers against the model), +test=axi_stress
+   * - R7
+     - The FIFO spanned two reset domains. A core reset cleared the write
+       pointer (Gray 1,842 to 0, six bits at once), the pixel side saw 1,348
+       entries and compared 548 stale predictions, raising false faults. A
+       pixel reset alone let the core overwrite unread entries.
+     - serious
+     - Pointers and their synchronizers on the block reset. A core reset alone
+       stops writing and restarts at the next frame with a start-of-frame
+       marker. A pixel reset alone discards until that marker and vsync.
+       Occupancy assertions on both sides.
+     - +test=reset_core and +test=reset_pix (mid-line, at occupancies 0, 800
+       and 1,024 and across the pointer wrap, resets of 1 and 100 cycles, an
+       access in the first cycle after)
+   * - R8
+     - With the AXI4-Lite slave on an enable of the chip's core clock, a rate
+       switch stopped clk_cfg for about 41 ns while the chip's clock ran. A
+       held RVALID was taken five times, and after the switch the two sides
+       were asynchronous.
+     - serious
+     - clk_cfg is forwarded on clk_cfg_out and the chip clocks its side from
+       it. The ``lite_`` budgets count from that pin, and the lite_phase enable
+       is dropped.
+     - +test=rate_switch (bench AXI4-Lite master on clk_cfg_out, back-to-back
+       reads and writes across both switches, each handshake counted once)
+   * - R9
+     - Under 7 mm2 at 62% the cells may take about 2.05 to 2.18 mm2. The cells
+       were estimated at 2.0 mm2 before staging, and the staging that R1 first
+       needed would have taken the die to 7.4 to 7.6 mm2.
+     - serious
+     - The R1 fix reduces the staging, and the fetch estimate counts it.
+       NUM_REGIONS is set at the trial synthesis to the value nearest 105,000
+       cells that keeps the die under 7 mm2 at 62%.
+     - trial synthesis cell count by unit with scan flops, floorplan check
+       (utilization and die area), die_area_um2 goal
+   * - R10
+     - The size check allows 1.5 times the cells value of 210,000, and a
+       315,000-cell netlist would pass.
+     - raised as serious and as minor
+     - None. The value is a ceiling at twice the estimate, because synthesis
+       settings alone move the count by half. The project's cell count and
+       NUM_REGIONS hold the size.
+     - trial synthesis cell count by unit against 105,000, repeated at each
+       synthesis
+   * - R11
+     - clk_cfg had no test mux. Divided after the core test mux, the cfg flops
+       shifted at half the scan rate from a divider that the test could not
+       set.
+     - minor
+     - A third test mux after the divider.
+     - scan shift run through the chain that holds the cfg flops (not yet run)
+   * - R12
+     - A 0 shifted through a reset synchronizer's second stage cleared its
+       whole domain for a scan cycle.
+     - minor
+     - In test mode each domain reset comes straight from its port.
+     - scan shift run with patterns that pass 0 and 1 through every
+       synchronizer flop (not yet run)
+   * - R13
+     - The scan port budget was not locked. Only the catch-all entry matched
+       ``scan_`` ports in scan mode, and 1 ns scan delays would have passed.
+     - minor
+     - ``scan_`` ports are locked at 40% of the scan period each way.
+     - early sign-off on the scan constraints in CI
+   * - R14
+     - A 6-bit step cannot scale 1,024 pixels to 1,280. 51/64 drifts 4 pixels
+       by the right edge, and 52/64 reads past the line.
+     - minor
+     - Steps and source positions carry 16 fractional bits, and the phase is
+       their top 6.
+     - +test=scale (a 1,024-to-1,280 layer with fine detail at its right edge,
+       no region misses)
+
+Review of the frame control and reset additions
+===============================================
+
+The plan was reviewed again after the frame sequencing, the rate acknowledge and
+the commit were added, in the same way. The five cases below were fixed as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At a switch from A to B the block moved its AXI master and its tap to
+       the B clocks, while the chip's interconnect and compositor still ran on
+       A. Nothing told the chip when to follow, and the first bursts and pixels
+       after the switch crossed between unrelated clocks.
+     - serious
+     - An output rate_applied and an input rate_ack. The fetch stays idle and
+       the tap is ignored until the chip sets rate_ack equal to rate_applied.
+     - +test=rate_switch (the bench's chip model delays rate_ack)
+   * - S2
+     - A configuration reset alone cleared CTRL.RATE and the layer registers,
+       and the next vertical blanking would then have switched the clocks to A
+       and applied empty layers.
+     - serious
+     - Programmed registers apply only after an explicit COMMIT. A cfg reset
+       clears a pending commit. The applied copies are on the block reset.
+     - +test=reset_cfg (in mode B, no switch and no change of the applied
+       layers)
+   * - S3
+     - A domain reset asserted asynchronously could clear a flop in the setup
+       window of state meant to survive it. The FIFO write pointer or the
+       read-channel tracker could then sample half-changed inputs.
+     - serious
+     - Each domain reset asserts synchronously through a synchronizer on its
+       clock. Only the block reset asserts asynchronously.
+     - +test=reset_core and +test=reset_pix (each reset asserted in
+       mid-traffic at varied phases)
+   * - S4
+     - A reset of one domain lost AXI4-Lite responses, or repeated a region
+       write through a toggle pair that was reset on one side only.
+     - serious
+     - The owed-response state and the bridge's toggles and payload are on the
+       block reset. An access that a reset interrupts is answered with SLVERR.
+     - +test=reset_cfg, +test=reset_pix and +test=regions (accesses in flight
+       at each reset, each response counted once)
+   * - S5
+     - After a FIFO underflow the tap went on popping, so the scanout was
+       compared with predictions for earlier lines and any later pixel of the
+       frame could fault.
+     - serious
+     - UNDERRUN aborts the frame, which is not judged, and the predictor
+       restarts at the next vsync. Start-of-frame entries carry a 4-bit frame
+       tag, and the tap discards entries until it sees the expected tag.
+     - +test=underrun

@@ -1,0 +1,190 @@
+=================
+Integration notes
+=================
+
+The chip holds two instances of ``obv``, one per display head. Each is a flat
+hard macro of about 3.24 x 2.16 mm (estimate) with 14 SRAMs inside and a hole
+for the chip's process and temperature monitor. Both instances are identical and
+take the same clock sources. Each has separate resets, rate handshake, AXI4 read
+port, scanout tap and AXI4-Lite port. The ports, registers, port budgets and
+reset behaviour are in the interface specification, and the floorplan and clock
+budgets in the specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 28
+
+   * - Pin
+     - Source at the chip
+     - Frequency
+     - Used
+   * - clk_core_a
+     - core A pad
+     - 130 MHz
+     - mode A
+   * - clk_core_b
+     - core B pad
+     - 78 MHz
+     - mode B
+   * - clk_pix_a
+     - pixel A from the board
+     - 108 MHz
+     - mode A
+   * - clk_pix_b
+     - pixel B from the board
+     - 65 MHz
+     - mode B
+   * - clk_scan
+     - scan pad
+     - 25 MHz
+     - test_mode 1
+
+All five pins are on the north edge, the core pins above the gap in the north
+SRAM stack and the others farther east. The selected pair must run whenever
+the block is out of reset, and all four sources while a switch is in progress.
+The pixel sources are asynchronous to the core sources. The block's Liberty
+views give the insertion delay of each clock pin per mode and corner, so that
+you can balance the chip's trees to the pins.
+
+Rate switch
+===========
+
+rate_applied tells the chip which pair of sources the block uses (0 for A, 1 for
+B), and rate_ack is the chip's answer. The interface specification gives the
+whole switch sequence (section Rate switch). At the chip top it comes down to
+these duties:
+
+* Synchronize rate_applied into the chip's clock control. When it changes, move
+  the clock of the AXI interconnect port for this instance to the core source
+  that it names, and the compositor's output stage for this head to the
+  matching pixel source.
+* Set rate_ack equal to rate_applied only after both of those clocks run on the
+  new sources. Drive it from a flop. It may be asynchronous to all block
+  clocks.
+* Keep sending a raster with tap_vsync on the new pixel clock, because the
+  block starts its first frame in the new mode at a rising edge of tap_vsync.
+* Start the chip's clocks for this head on the A sources after power-on, with
+  rate_ack at 0, because rate_applied comes out of the block reset at 0.
+
+While rate_ack differs from rate_applied, you may assume that the block issues
+no AR, is owed no read data and ignores the tap inputs. The interconnect can
+therefore change the port's clock without draining it. The block waits as long
+as the chip takes.
+
+AXI4-Lite and clk_cfg_out
+=========================
+
+The AXI4-Lite slave runs on clk_cfg, half the selected core clock, and the
+block forwards that clock on clk_cfg_out at the south edge. In test mode
+clk_cfg_out carries clk_scan. Clock the chip's AXI4-Lite master for this
+instance from clk_cfg_out, so that both sides stop and restart together across
+a rate switch. The ``lite_`` budgets count from clk_cfg_out at its pin.
+
+Cross from the chip's own bus clock into clk_cfg_out with an asynchronous
+bridge. A fixed-ratio bridge will fail, because clk_cfg_out changes frequency
+at every switch and stops for a few source periods while the muxes change over.
+
+Resets
+======
+
+rst_cfg_n, rst_core_n and rst_pix_n are active low and asynchronous at the pins.
+
+At power-on, assert all three together. Only then is the block reset asserted,
+which sets up the clock muxes, the divider, the applied rate, the FIFO pointers
+and the handshake state that the domain resets leave alone. Later you may
+assert each reset alone. The interface specification gives the pulse widths,
+the power-on sequence and what each reset does (section Resets).
+
+Asserting all three together later restarts the block as at power-on. The
+applied rate then returns to A at once, and in mode B the block's clocks and
+clk_cfg_out can show a short pulse. Keep the chip's AXI4-Lite master in reset
+for such a restart, and return the chip's clocks for this head to A.
+
+Ports and scanout
+=================
+
+The block was timed with each input driven by sg13g2_buf_4 and each output
+loaded with 20 fF. Drive each input from a cell at least that strong placed
+near the pin, and keep each output's load, wire included, at or below 20 fF.
+Otherwise you must time those ports again with the block's Liberty views.
+
+The compositor must follow the scanout rules of the interface specification
+(section Scanout tap). They give the block time to prefetch at the start of
+each frame and to fill one source line for every output line. The tap ports
+must be synchronous to the pixel source that rate_applied names, and the AXI4
+ports to the core source.
+
+The scan ports (test_mode, scan_en, scan_in, scan_out) are on the north edge and
+are timed against clk_scan.
+
+Power and layers
+================
+
+The supplies are VDD and VSS. The block's supply pins are its TopMetal1 straps,
+which run north to south. The chip's TopMetal2 straps run east to west across
+them and connect at the crossings. The block's grid stops at the edge of the
+keep-out.
+
+The IR analysis feeds the block at those crossings, and its share of the drop
+is 2.0% per rail. The feed that the analysis will use is one VDD and one VSS
+TopMetal2 strap every 100 um over the whole block. This pitch is an assumption
+until the IR run confirms the 2.0% with it, and the chip must feed at least that
+densely. The chip's grid may drop at most 1.0% from its bumps to the block's
+pins.
+
+Inside the block, signals use Metal1 to Metal5 and the grid uses Metal5 and
+TopMetal1. TopMetal2 over the block belongs to the chip, for power and signals.
+
+Monitor keep-out
+================
+
+The keep-out is a 300 x 300 um square centred 550 um west of the east core edge
+and at 45% of the core height. It holds no cells and no wires of the block on
+any layer, and the LEF leaves it free of obstructions. Place the process and
+temperature monitor there. Its wires and its supply must reach it on TopMetal2,
+the only layer the chip has over the block. The exact coordinates are in the
+LEF once the outline is frozen.
+
+Hand-off views
+==============
+
+``make views`` builds all views from the last routed database of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - View
+     - Contents
+     - Variants
+   * - GDS
+     - the block's layout with the SRAMs merged
+     - one
+   * - LEF
+     - outline, pins, obstructions on Metal1 to TopMetal1, keep-out open
+     - one
+   * - netlist
+     - Verilog after scan insertion and routing, SRAMs as instances
+     - one
+   * - Liberty
+     - timing at the block's pins, clock insertion delays included
+     - func_a, func_b and scan at the slow and fast corners
+   * - SDC
+     - the block's constraints
+     - func_a, func_b and scan
+   * - SPEF
+     - parasitics of the routed block
+     - one per extraction corner
+
+The clock and synchronizer notes belong to the hand-off too.
+
+Not yet delivered
+=================
+
+The block is not routed and not signed off yet, so none of these views exists.
+The outline and the keep-out position quoted here are estimates from the
+specification. The feed pitch above is not yet confirmed by
+an IR run, and the MTBF table and the mode-switch run are not produced yet.
