@@ -1,0 +1,1 @@
+# Overlay blend verifier reference model
