@@ -1,0 +1,219 @@
+# Floorplan
+
+source [file dirname [info script]]/settings.tcl
+read_kit
+read_db $build_dir/scan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# Size a 3:2 die for the target utilization
+# Utilization counts cells and macros over the core less the keep-out, so the keep-out is added back.
+set keepout_area [expr {$keepout_size * $keepout_size}]
+set core_target [expr {($cell_area + $macro_area) / $target_utilization + $keepout_area}]
+set mx $core_margin_x
+set my $core_margin_y
+set b [expr {2.0 * $mx + 3.0 * $my}]
+set die_height [expr {($b + sqrt($b * $b - 6.0 * (4.0 * $mx * $my - $core_target))) / 3.0}]
+set core_rows [expr {int(ceil(($die_height - 2.0 * $my) / $row_height))}]
+set die_height [expr {$core_rows * $row_height + 2.0 * $my}]
+set die_width [expr {round($die_aspect * $die_height * 100.0) / 100.0}]
+set core_sites [expr {int(floor(($die_width - 2.0 * $mx) / $site_width))}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $mx $my [expr {$mx + $core_sites * $site_width}] [expr {$die_height - $my}]]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "floorplan: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height / 1e6}] $core_width $core_height]
+
+# Make tracks on the cells' grid
+foreach layer $track_layers {
+  make_tracks $layer -x_pitch $track_x_pitch -y_pitch $track_y_pitch -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Snap a length up to the site grid or the row grid
+proc snap {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+
+# Find the SRAMs
+set line_buffers {}
+set fifo_banks {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match "${sram_1p}*" $master_name]} {
+    lappend line_buffers $inst
+  } elseif {[string match "${sram_2p}*" $master_name]} {
+    lappend fifo_banks $inst
+  }
+}
+puts "floorplan: [llength $line_buffers] line-buffer SRAMs, [llength $fifo_banks] FIFO SRAMs"
+set sram_width [expr {double([[[lindex $line_buffers 0] getMaster] getWidth]) / $dbu}]
+set sram_height [expr {double([[[lindex $line_buffers 0] getMaster] getHeight]) / $dbu}]
+
+# Set the stacks' rows
+# Layers 0 and 1 form the north stack, 2 and 3 the south one. Every row has its pin edge (the
+# macro's bottom edge in R0) towards the strip of its stack.
+set strip [snap $strip_height $row_height]
+set row_y(0) [expr {$core_y1 - $sram_height}]
+set row_y(1) [expr {$core_y1 - 2.0 * $sram_height - $strip}]
+set row_y(2) [expr {$core_y0 + $sram_height + $strip}]
+set row_y(3) $core_y0
+set row_orient(0) R0
+set row_orient(1) MX
+set row_orient(2) R0
+set row_orient(3) MX
+
+# Choose the column boundary for the clock gap
+# The core domain spans the west half of the die, so its root is about a quarter of the core width in.
+set column_pitch [snap $sram_width $site_width]
+set stack_x0 [expr {$core_x0 + [snap $west_channel $site_width]}]
+set core_root_x [expr {$core_x0 + 0.25 * $core_width}]
+set gap_after 0
+set best_distance 1e9
+for {set column 0} {$column < 2} {incr column} {
+  set boundary [expr {$stack_x0 + ($column + 1) * $column_pitch}]
+  if {abs($boundary - $core_root_x) < $best_distance} {
+    set best_distance [expr {abs($boundary - $core_root_x)}]
+    set gap_after $column
+  }
+}
+set gap [snap $clock_gap $site_width]
+
+# Place the line-buffer SRAMs
+foreach inst $line_buffers {
+  if {![regexp {u_l([0-3])_b([0-2])} [$inst getName] -> layer column]} {
+    error "floorplan: line-buffer SRAM [$inst getName] has no layer and buffer in its name"
+  }
+  set x [expr {$stack_x0 + $column * $column_pitch}]
+  if {$layer <= 1 && $column > $gap_after} {
+    set x [expr {$x + $gap}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $row_y($layer)] -orientation $row_orient($layer) -exact
+  $inst setPlacementStatus FIRM
+}
+set gap_x0 [expr {$stack_x0 + ($gap_after + 1) * $column_pitch}]
+set gap_x1 [expr {$gap_x0 + $gap}]
+set north_end [expr {$stack_x0 + 3.0 * $column_pitch + $gap}]
+set south_end [expr {$stack_x0 + 3.0 * $column_pitch}]
+
+# Place the FIFO SRAMs
+# They face each other across a channel at the east end of the band's core half, centred on the band.
+set fifo_width [expr {double([[[lindex $fifo_banks 0] getMaster] getWidth]) / $dbu}]
+set fifo_height [expr {double([[[lindex $fifo_banks 0] getMaster] getHeight]) / $dbu}]
+set band_y0 [expr {$row_y(2) + $sram_height}]
+set band_y1 $row_y(1)
+set fifo_channel [snap $fifo_strip_height $row_height]
+set fifo_y0 [snap [expr {($band_y0 + $band_y1 - $fifo_channel) / 2.0 - $fifo_height}] $row_height]
+set fifo_x [snap [expr {$core_x0 + 0.5 * $core_width - $fifo_width}] $site_width]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fifo_banks] \
+        y [list $fifo_y0 [expr {$fifo_y0 + $fifo_height + $fifo_channel}]] \
+        orient {MX R0} {
+  place_macro -macro_name [$inst getName] -location [list $fifo_x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Cut rows under the macros
+cut_rows -halo_width_x $macro_halo_other -halo_width_y $macro_halo_other
+
+# Block the pin halos
+# cut_rows leaves the smaller halo all round; the pin edge gets the full one.
+foreach inst [concat $line_buffers $fifo_banks] {
+  set box [$inst getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set y0 [expr {double([$box yMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  set y1 [expr {double([$box yMax]) / $dbu}]
+  if {[$inst getOrient] eq "R0"} {
+    create_blockage -region [list $x0 [expr {max($y0 - $macro_halo_pin, $core_y0)}] $x1 $y0]
+  } else {
+    create_blockage -region [list $x0 $y1 $x1 [expr {min($y1 + $macro_halo_pin, $core_y1)}]]
+  }
+}
+
+# Block the keep-out on every layer
+set keepout_x0 [expr {$core_x1 - $keepout_east_offset - $keepout_size / 2.0}]
+set keepout_y0 [expr {$core_y0 + $keepout_height_share * $core_height - $keepout_size / 2.0}]
+set keepout_x1 [expr {$keepout_x0 + $keepout_size}]
+set keepout_y1 [expr {$keepout_y0 + $keepout_size}]
+create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer \
+      [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
+      [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}]
+  }
+}
+puts [format "floorplan: keep-out %.1f %.1f %.1f %.1f" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+
+# Remove rows under the keep-out
+# The rails follow the rows, so rows that cross the keep-out are split at its edges.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y0 [expr {double([$box yMin]) / $dbu}]
+  set row_x0 [expr {double([$box xMin]) / $dbu}]
+  set row_x1 [expr {double([$box xMax]) / $dbu}]
+  if {$row_y0 + $row_height <= $keepout_y0 || $row_y0 >= $keepout_y1} {
+    continue
+  }
+  if {$row_x1 <= $keepout_x0 || $row_x0 >= $keepout_x1} {
+    continue
+  }
+  set row_name [$row getName]
+  set row_site [$row getSite]
+  set orientation [$row getOrient]
+  set origin_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {int(floor(($keepout_x0 - $row_x0) / $site_width))}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${row_name}_west $row_site [$box xMin] $origin_y $orientation HORIZONTAL \
+      $west_sites [expr {round($site_width * $dbu)}]
+  }
+  set east_start [expr {$core_x0 + ceil(($keepout_x1 - $core_x0) / $site_width) * $site_width}]
+  set east_sites [expr {int(floor(($row_x1 - $east_start) / $site_width))}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${row_name}_east $row_site [expr {round($east_start * $dbu)}] $origin_y \
+      $orientation HORIZONTAL $east_sites [expr {round($site_width * $dbu)}]
+  }
+}
+
+# Place pins by interface
+# Pins stay off the edge stretches that the SRAM rows cover, since their routes would have to
+# go round the macros.
+set axi_pins [get_ports axi_*]
+set tap_pins [concat [get_ports tap_*] [get_ports flt_*]]
+set lite_pins [concat [get_ports lite_*] [get_ports clk_cfg_out]]
+set core_clock_pins [concat [get_ports clk_core_*] [get_ports rst_core_n]]
+set north_pins [concat [get_ports clk_pix_*] [get_ports clk_scan] [get_ports rst_pix_n] [get_ports rst_cfg_n] \
+  [get_ports test_mode] [get_ports scan_*] [get_ports rate_*]]
+set_io_pin_constraint -pin_names $axi_pins -region left:[expr {$band_y0 + $macro_halo_pin}]-[expr {$band_y1 - $macro_halo_pin}]
+set_io_pin_constraint -pin_names $tap_pins -region right:*
+set_io_pin_constraint -pin_names $lite_pins -region bottom:[expr {$south_end + $macro_halo_other}]-[expr {$core_x1}]
+set_io_pin_constraint -pin_names $core_clock_pins -region top:[expr {$gap_x0 + $macro_halo_other}]-[expr {$gap_x1 - $macro_halo_other}]
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$north_end + $macro_halo_other}]-[expr {$core_x1}]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 20
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def
