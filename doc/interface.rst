@@ -553,7 +553,9 @@ completes its response handshake before the next one is taken. A write is taken
 by its address, and its data may come in the same cycle or later. When a write
 address and a read address are both valid, the write is taken first.
 
-Write strobes are honoured per byte on RW, RW1C and RW1S registers. A write to
+Write strobes are honoured per byte on RW, RW1C and RW1S registers of the
+configuration space. The pixel space takes every write as a whole word and
+ignores the strobes. A write to
 a read-only register is ignored with OKAY, except for PERF_LINE and PERF_FILL,
 which any write clears whatever its data and strobes. Unwritable bits read 0.
 
@@ -566,10 +568,14 @@ which any write clears whatever its data and strobes. Unwritable bits read 0.
    * - OKAY
      - every other access
    * - SLVERR, read data 0
-     - an address that no register occupies (including gaps in the layer and
-       region blocks and regions from NUM_REGIONS up), a pixel-space access
-       while the pixel domain is in reset, and an access that a configuration
-       reset interrupted
+     - a configuration-space address that no register occupies (including
+       gaps in the layer blocks), an address from 0x4000 up, a pixel-space
+       access while the pixel domain is in reset, and an access that a
+       configuration reset interrupted
+
+In the pixel space (0x1000 to 0x3FFF) an address that no register occupies
+(gaps in the region blocks and regions from NUM_REGIONS up) reads 0 and ignores
+writes, with OKAY, because the pixel side decodes only the registers it holds.
 
 A configuration-space access completes within a few clk_cfg cycles. A
 pixel-space access crosses into clk_pix and back, so it takes a few pixel

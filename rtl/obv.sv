@@ -190,6 +190,7 @@ module obv
     .clk_cfg       (clk_cfg),
     .cfg_rst_n     (cfg_rst_n),
     .blk_cfg_rst_n (blk_cfg_rst_n),
+    .test_en       (scan_en),
     .lite_awvalid  (lite_awvalid),
     .lite_awready  (lite_awready),
     .lite_awaddr   (lite_awaddr),
@@ -221,6 +222,7 @@ module obv
     .clk_cfg         (clk_cfg),
     .cfg_rst_n       (cfg_rst_n),
     .blk_cfg_rst_n   (blk_cfg_rst_n),
+    .test_en         (scan_en),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -246,6 +248,7 @@ module obv
     .pr_rd           (pr_rd),
     .pr_addr         (pr_addr),
     .pr_wdata        (pr_wdata),
+    .pr_wstrb        (),
     .pr_rdata        (pr_rdata)
   );
 

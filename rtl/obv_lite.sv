@@ -4,6 +4,7 @@ module obv_lite (
   input  logic        clk_cfg,
   input  logic        cfg_rst_n,
   input  logic        blk_cfg_rst_n,
+  input  logic        test_en,
 
   input  logic        lite_awvalid,
   output logic        lite_awready,
@@ -57,6 +58,11 @@ module obv_lite (
   logic        take_write;
   logic        take_read;
   logic        take_data;
+  logic        take_address;
+  logic        finish;
+  logic        address_clk;
+  logic        data_clk;
+  logic        response_clk;
 
   // Track the end of the configuration reset
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
@@ -77,29 +83,22 @@ module obv_lite (
   assign lite_arready = cfg_up_q && state_q == IDLE && !lite_awvalid;
   assign lite_wready  = cfg_up_q && (state_q == WRITE_DATA || (state_q == IDLE && lite_awvalid));
 
+  assign take_address = take_write || take_read;
+  assign finish       = state_q == ACCESS && cfg_up_q && (failed_q || reg_done);
+
   // Sequence the access
   // This state lives on the block reset, so that a handshake taken before a
   // configuration reset is still answered, with SLVERR, after it ends.
   always_ff @(posedge clk_cfg or negedge blk_cfg_rst_n) begin
     if (!blk_cfg_rst_n) begin
       state_q  <= IDLE;
-      write_q  <= 1'b0;
       failed_q <= 1'b0;
-      addr_q   <= '0;
-      wdata_q  <= '0;
-      wstrb_q  <= '0;
-      resp_q   <= RESP_OKAY;
-      rdata_q  <= '0;
     end else begin
       unique case (state_q)
         IDLE: begin
           if (take_write) begin
-            write_q <= 1'b1;
-            addr_q  <= lite_awaddr;
             state_q <= take_data ? ACCESS : WRITE_DATA;
           end else if (take_read) begin
-            write_q <= 1'b0;
-            addr_q  <= lite_araddr;
             state_q <= ACCESS;
           end
         end
@@ -115,9 +114,7 @@ module obv_lite (
         ACCESS: begin
           if (!cfg_up_q) begin
             failed_q <= 1'b1;
-          end else if (failed_q || reg_done) begin
-            resp_q   <= (failed_q || reg_err) ? RESP_SLVERR : RESP_OKAY;
-            rdata_q  <= (failed_q || write_q) ? '0 : reg_rdata;
+          end else if (finish) begin
             failed_q <= 1'b0;
             state_q  <= write_q ? WRITE_RESP : READ_RESP;
           end
@@ -139,11 +136,62 @@ module obv_lite (
           state_q <= IDLE;
         end
       endcase
+    end
+  end
 
-      if (take_data) begin
-        wdata_q <= lite_wdata;
-        wstrb_q <= lite_wstrb;
-      end
+  // Hold the address
+  // Each gate also opens during the block reset, so that a simulation started
+  // in reset still loads the reset values.
+  obv_clock_gate u_address_gate (
+    .clk     (clk_cfg),
+    .en      (take_address || !blk_cfg_rst_n),
+    .test_en (test_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge blk_cfg_rst_n) begin
+    if (!blk_cfg_rst_n) begin
+      write_q <= 1'b0;
+      addr_q  <= '0;
+    end else begin
+      write_q <= take_write;
+      addr_q  <= take_write ? lite_awaddr : lite_araddr;
+    end
+  end
+
+  // Hold the write data
+  obv_clock_gate u_data_gate (
+    .clk     (clk_cfg),
+    .en      (take_data || !blk_cfg_rst_n),
+    .test_en (test_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge blk_cfg_rst_n) begin
+    if (!blk_cfg_rst_n) begin
+      wdata_q <= '0;
+      wstrb_q <= '0;
+    end else begin
+      wdata_q <= lite_wdata;
+      wstrb_q <= lite_wstrb;
+    end
+  end
+
+  // Hold the response
+  obv_clock_gate u_response_gate (
+    .clk     (clk_cfg),
+    .en      (finish || !blk_cfg_rst_n),
+    .test_en (test_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge blk_cfg_rst_n) begin
+    if (!blk_cfg_rst_n) begin
+      resp_q  <= RESP_OKAY;
+      rdata_q <= '0;
+    end else begin
+      resp_q  <= (failed_q || reg_err) ? RESP_SLVERR : RESP_OKAY;
+      rdata_q <= (failed_q || write_q) ? '0 : reg_rdata;
     end
   end
 

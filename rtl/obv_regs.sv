@@ -8,6 +8,7 @@ module obv_regs
   input  logic                  clk_cfg,
   input  logic                  cfg_rst_n,
   input  logic                  blk_cfg_rst_n,
+  input  logic                  test_en,
 
   input  logic                  reg_req,
   input  logic                  reg_write,
@@ -36,6 +37,7 @@ module obv_regs
   output logic                  pr_rd,
   output logic [13:2]           pr_addr,
   output logic [31:0]           pr_wdata,
+  output logic [3:0]            pr_wstrb,
   input  logic [31:0]           pr_rdata
 );
 
@@ -105,16 +107,32 @@ module obv_regs
     bg:     '0
   };
 
-  // Apply the byte strobes to a register image
-  function automatic logic [31:0] merge(
-    input logic [31:0] old_value,
-    input logic [31:0] data,
-    input logic [3:0]  strobe
-  );
-    for (int i = 0; i < 4; i++) begin
-      merge[8*i +: 8] = strobe[i] ? data[8*i +: 8] : old_value[8*i +: 8];
-    end
-  endfunction
+  // Stored bits and reset values of the layer words, STEP_Y down to LCTRL
+  localparam int LAYER_WORDS = 9;
+
+  localparam logic [LAYER_WORDS-1:0][31:0] LAYER_MASK = {
+    32'h0001_FFFF,
+    32'h0001_FFFF,
+    32'h07FF_07FF,
+    32'h07FF_07FF,
+    32'h07FF_07FF,
+    32'hFF80_FF80,
+    32'hFFFF_FF80,
+    32'hFFFF_FF80,
+    32'h0000_0001
+  };
+
+  localparam logic [LAYER_WORDS-1:0][31:0] LAYER_RESET_WORD = {
+    32'h0001_0000,
+    32'h0001_0000,
+    32'h0000_0000,
+    32'h0000_0000,
+    32'h0000_0000,
+    32'h0000_0000,
+    32'h0000_0000,
+    32'h0000_0000,
+    32'h0000_0000
+  };
 
   logic              rate_q;
   logic              commit_q;
@@ -122,7 +140,9 @@ module obv_regs
   frame_regs_t       frame_q;
   frame_regs_t       frame_applied_q;
   layer_regs_t [NUM_LAYERS-1:0] layer_q;
-  layer_regs_t [NUM_LAYERS-1:0] layer_applied_q;
+  logic [NUM_LAYERS-1:0][LAYER_WORDS-1:0][31:0] layer_value;
+  logic [31:0]       active_value;
+  logic [31:0]       bg_value;
   logic              rate_applied_cfg;
   logic              switching_cfg;
 
@@ -131,20 +151,29 @@ module obv_regs
   logic              layer_hit;
   logic [1:0]        layer_index;
   logic [3:0]        layer_word;
+  logic [11:0]       local_offset;
+  logic              unused_low_bits;
   logic              mapped;
   logic              write;
+  logic              write_local;
   logic              apply;
+  logic              apply_gate;
+  logic              frame_clk;
   logic [31:0]       local_rdata;
   logic              bridge_done;
   logic              bridge_err;
   logic [31:0]       bridge_rdata;
 
   // Decode the address
-  assign local_hit   = reg_addr[15:12] == 4'h0;
-  assign bridge_hit  = reg_addr[15:12] inside {4'h1, 4'h2, 4'h3};
-  assign layer_hit   = local_hit && reg_addr[11:8] == 4'h1 && reg_addr[5:2] <= LAYER_STEP_Y;
-  assign layer_index = reg_addr[7:6];
-  assign layer_word  = reg_addr[5:2];
+  // The two low address bits are ignored.
+  assign local_hit    = reg_addr[15:12] == 4'h0;
+  assign bridge_hit   = reg_addr[15:12] inside {4'h1, 4'h2, 4'h3};
+  assign layer_hit    = local_hit && reg_addr[11:8] == 4'h1 && reg_addr[5:2] <= LAYER_STEP_Y;
+  assign layer_index  = reg_addr[7:6];
+  assign layer_word   = reg_addr[5:2];
+  assign local_offset = {reg_addr[11:2], 2'b00};
+
+  assign unused_low_bits = ^reg_addr[1:0];
 
   always_comb begin
     mapped = layer_hit;
@@ -153,8 +182,10 @@ module obv_regs
     end
   end
 
-  assign write = reg_req && reg_write && mapped;
-  assign apply = apply_req && commit_q;
+  assign write       = reg_req && reg_write && mapped;
+  assign write_local = write && !layer_hit;
+  assign apply       = apply_req && commit_q;
+  assign apply_gate  = apply || !blk_cfg_rst_n;
 
   // Synchronize the pixel-domain status
   obv_sync #(.WIDTH(2)) u_status_sync (
@@ -164,131 +195,77 @@ module obv_regs
     .q     ({switching_cfg, rate_applied_cfg})
   );
 
-  // Write the programmed registers
+  // Write CTRL, COMMIT and the perf clear
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       rate_q       <= 1'b0;
       commit_q     <= 1'b0;
       perf_clear_q <= 1'b0;
-      frame_q      <= FRAME_RESET;
-      layer_q      <= {NUM_LAYERS{LAYER_RESET}};
     end else begin
-      logic [31:0] image;
+      perf_clear_q <= write_local && local_offset inside {ADDR_PERF_LINE, ADDR_PERF_FILL};
 
-      perf_clear_q <= 1'b0;
+      if (write_local && local_offset == ADDR_CTRL && reg_wstrb[0]) begin
+        rate_q <= reg_wdata[0];
+      end
 
       // Clear the commit as the frame takes the programmed values
       // A COMMIT write in the same cycle wins, so that values written since
       // are applied at the next frame.
-      if (apply) begin
+      if (write_local && local_offset == ADDR_COMMIT && reg_wstrb[0] && reg_wdata[0]) begin
+        commit_q <= 1'b1;
+      end else if (apply) begin
         commit_q <= 1'b0;
-      end
-
-      if (write && !layer_hit) begin
-        unique case (reg_addr[11:0])
-          ADDR_CTRL: begin
-            image  = merge({31'b0, rate_q}, reg_wdata, reg_wstrb);
-            rate_q <= image[0];
-          end
-
-          ADDR_COMMIT: begin
-            if (reg_wstrb[0] && reg_wdata[0]) begin
-              commit_q <= 1'b1;
-            end
-          end
-
-          ADDR_ACTIVE: begin
-            image          = merge({5'b0, frame_q.height, 5'b0, frame_q.width}, reg_wdata, reg_wstrb);
-            frame_q.width  <= image[10:0];
-            frame_q.height <= image[26:16];
-          end
-
-          ADDR_BG: begin
-            image      = merge({8'b0, frame_q.bg}, reg_wdata, reg_wstrb);
-            frame_q.bg <= image[23:0];
-          end
-
-          ADDR_PERF_LINE, ADDR_PERF_FILL: begin
-            perf_clear_q <= 1'b1;
-          end
-
-          default: begin
-          end
-        endcase
-      end
-
-      if (write && layer_hit) begin
-        unique case (layer_word)
-          LAYER_CTRL: begin
-            image                       = merge({31'b0, layer_q[layer_index].enable}, reg_wdata, reg_wstrb);
-            layer_q[layer_index].enable <= image[0];
-          end
-
-          LAYER_COLOR_BASE: begin
-            image                           = merge({layer_q[layer_index].color_base, 7'b0}, reg_wdata, reg_wstrb);
-            layer_q[layer_index].color_base <= image[31:7];
-          end
-
-          LAYER_ALPHA_BASE: begin
-            image                           = merge({layer_q[layer_index].alpha_base, 7'b0}, reg_wdata, reg_wstrb);
-            layer_q[layer_index].alpha_base <= image[31:7];
-          end
-
-          LAYER_STRIDE: begin
-            image = merge({layer_q[layer_index].alpha_stride, 7'b0, layer_q[layer_index].color_stride, 7'b0},
-                          reg_wdata, reg_wstrb);
-            layer_q[layer_index].color_stride <= image[15:7];
-            layer_q[layer_index].alpha_stride <= image[31:23];
-          end
-
-          LAYER_SRC_SIZE: begin
-            image = merge({5'b0, layer_q[layer_index].src_h, 5'b0, layer_q[layer_index].src_w},
-                          reg_wdata, reg_wstrb);
-            layer_q[layer_index].src_w <= image[10:0];
-            layer_q[layer_index].src_h <= image[26:16];
-          end
-
-          LAYER_DST_POS: begin
-            image = merge({5'b0, layer_q[layer_index].dst_y, 5'b0, layer_q[layer_index].dst_x},
-                          reg_wdata, reg_wstrb);
-            layer_q[layer_index].dst_x <= image[10:0];
-            layer_q[layer_index].dst_y <= image[26:16];
-          end
-
-          LAYER_DST_SIZE: begin
-            image = merge({5'b0, layer_q[layer_index].dst_h, 5'b0, layer_q[layer_index].dst_w},
-                          reg_wdata, reg_wstrb);
-            layer_q[layer_index].dst_w <= image[10:0];
-            layer_q[layer_index].dst_h <= image[26:16];
-          end
-
-          LAYER_STEP_X: begin
-            image                       = merge({15'b0, layer_q[layer_index].step_x}, reg_wdata, reg_wstrb);
-            layer_q[layer_index].step_x <= image[16:0];
-          end
-
-          LAYER_STEP_Y: begin
-            image                       = merge({15'b0, layer_q[layer_index].step_y}, reg_wdata, reg_wstrb);
-            layer_q[layer_index].step_y <= image[16:0];
-          end
-
-          default: begin
-          end
-        endcase
       end
     end
   end
 
-  // Load the applied registers at the frame boundary
+  // Write ACTIVE and BG
+  obv_regs_word #(
+    .MASK  (32'h07FF_07FF),
+    .RESET ({5'b0, FRAME_RESET.height, 5'b0, FRAME_RESET.width})
+  ) u_active (
+    .clk     (clk_cfg),
+    .rst_n   (cfg_rst_n),
+    .test_en (test_en),
+    .write   (write_local && local_offset == ADDR_ACTIVE),
+    .wdata   (reg_wdata),
+    .wstrb   (reg_wstrb),
+    .value   (active_value)
+  );
+
+  obv_regs_word #(
+    .MASK  (32'h00FF_FFFF),
+    .RESET (32'h0000_0000)
+  ) u_bg (
+    .clk     (clk_cfg),
+    .rst_n   (cfg_rst_n),
+    .test_en (test_en),
+    .write   (write_local && local_offset == ADDR_BG),
+    .wdata   (reg_wdata),
+    .wstrb   (reg_wstrb),
+    .value   (bg_value)
+  );
+
+  assign frame_q.width  = active_value[10:0];
+  assign frame_q.height = active_value[26:16];
+  assign frame_q.bg     = bg_value[23:0];
+
+  // Load the applied frame registers at the frame boundary
   // They live on the block reset, so the frame in flight keeps its values
-  // through a configuration reset alone.
-  always_ff @(posedge clk_cfg or negedge blk_cfg_rst_n) begin
+  // through a configuration reset alone. Their clocks run during the reset
+  // too, so that a simulation started in reset still loads the reset values.
+  obv_clock_gate u_frame_gate (
+    .clk     (clk_cfg),
+    .en      (apply_gate),
+    .test_en (test_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge blk_cfg_rst_n) begin
     if (!blk_cfg_rst_n) begin
       frame_applied_q <= FRAME_RESET;
-      layer_applied_q <= {NUM_LAYERS{LAYER_RESET}};
-    end else if (apply) begin
+    end else begin
       frame_applied_q <= frame_q;
-      layer_applied_q <= layer_q;
     end
   end
 
@@ -298,19 +275,69 @@ module obv_regs
   assign fcfg.bg     = frame_applied_q.bg;
 
   for (genvar k = 0; k < NUM_LAYERS; k++) begin : g_layer
-    assign lcfg[k].enable       = layer_applied_q[k].enable;
-    assign lcfg[k].color_base   = {layer_applied_q[k].color_base, 7'b0};
-    assign lcfg[k].alpha_base   = {layer_applied_q[k].alpha_base, 7'b0};
-    assign lcfg[k].color_stride = {layer_applied_q[k].color_stride, 7'b0};
-    assign lcfg[k].alpha_stride = {layer_applied_q[k].alpha_stride, 7'b0};
-    assign lcfg[k].src_w        = layer_applied_q[k].src_w;
-    assign lcfg[k].src_h        = layer_applied_q[k].src_h;
-    assign lcfg[k].dst_x        = layer_applied_q[k].dst_x;
-    assign lcfg[k].dst_y        = layer_applied_q[k].dst_y;
-    assign lcfg[k].dst_w        = layer_applied_q[k].dst_w;
-    assign lcfg[k].dst_h        = layer_applied_q[k].dst_h;
-    assign lcfg[k].step_x       = layer_applied_q[k].step_x;
-    assign lcfg[k].step_y       = layer_applied_q[k].step_y;
+    logic        apply_clk;
+    layer_regs_t applied_q;
+
+    // Write the programmed layer words
+    for (genvar w = 0; w < LAYER_WORDS; w++) begin : g_word
+      obv_regs_word #(
+        .MASK  (LAYER_MASK[w]),
+        .RESET (LAYER_RESET_WORD[w])
+      ) u_word (
+        .clk     (clk_cfg),
+        .rst_n   (cfg_rst_n),
+        .test_en (test_en),
+        .write   (write && layer_hit && layer_index == k && layer_word == w),
+        .wdata   (reg_wdata),
+        .wstrb   (reg_wstrb),
+        .value   (layer_value[k][w])
+      );
+    end
+
+    assign layer_q[k].enable       = layer_value[k][LAYER_CTRL][0];
+    assign layer_q[k].color_base   = layer_value[k][LAYER_COLOR_BASE][31:7];
+    assign layer_q[k].alpha_base   = layer_value[k][LAYER_ALPHA_BASE][31:7];
+    assign layer_q[k].color_stride = layer_value[k][LAYER_STRIDE][15:7];
+    assign layer_q[k].alpha_stride = layer_value[k][LAYER_STRIDE][31:23];
+    assign layer_q[k].src_w        = layer_value[k][LAYER_SRC_SIZE][10:0];
+    assign layer_q[k].src_h        = layer_value[k][LAYER_SRC_SIZE][26:16];
+    assign layer_q[k].dst_x        = layer_value[k][LAYER_DST_POS][10:0];
+    assign layer_q[k].dst_y        = layer_value[k][LAYER_DST_POS][26:16];
+    assign layer_q[k].dst_w        = layer_value[k][LAYER_DST_SIZE][10:0];
+    assign layer_q[k].dst_h        = layer_value[k][LAYER_DST_SIZE][26:16];
+    assign layer_q[k].step_x       = layer_value[k][LAYER_STEP_X][16:0];
+    assign layer_q[k].step_y       = layer_value[k][LAYER_STEP_Y][16:0];
+
+    // Load the applied layer registers at the frame boundary
+    obv_clock_gate u_apply_gate (
+      .clk     (clk_cfg),
+      .en      (apply_gate),
+      .test_en (test_en),
+      .gclk    (apply_clk)
+    );
+
+    always_ff @(posedge apply_clk or negedge blk_cfg_rst_n) begin
+      if (!blk_cfg_rst_n) begin
+        applied_q <= LAYER_RESET;
+      end else begin
+        applied_q <= layer_q[k];
+      end
+    end
+
+    // Expand the applied values
+    assign lcfg[k].enable       = applied_q.enable;
+    assign lcfg[k].color_base   = {applied_q.color_base, 7'b0};
+    assign lcfg[k].alpha_base   = {applied_q.alpha_base, 7'b0};
+    assign lcfg[k].color_stride = {applied_q.color_stride, 7'b0};
+    assign lcfg[k].alpha_stride = {applied_q.alpha_stride, 7'b0};
+    assign lcfg[k].src_w        = applied_q.src_w;
+    assign lcfg[k].src_h        = applied_q.src_h;
+    assign lcfg[k].dst_x        = applied_q.dst_x;
+    assign lcfg[k].dst_y        = applied_q.dst_y;
+    assign lcfg[k].dst_w        = applied_q.dst_w;
+    assign lcfg[k].dst_h        = applied_q.dst_h;
+    assign lcfg[k].step_x       = applied_q.step_x;
+    assign lcfg[k].step_y       = applied_q.step_y;
   end
 
   assign rate_prog      = rate_q;
@@ -321,27 +348,19 @@ module obv_regs
   always_comb begin
     local_rdata = '0;
     if (layer_hit) begin
-      unique case (layer_word)
-        LAYER_CTRL:       local_rdata = {31'b0, layer_q[layer_index].enable};
-        LAYER_COLOR_BASE: local_rdata = {layer_q[layer_index].color_base, 7'b0};
-        LAYER_ALPHA_BASE: local_rdata = {layer_q[layer_index].alpha_base, 7'b0};
-        LAYER_STRIDE:     local_rdata = {layer_q[layer_index].alpha_stride, 7'b0,
-                                         layer_q[layer_index].color_stride, 7'b0};
-        LAYER_SRC_SIZE:   local_rdata = {5'b0, layer_q[layer_index].src_h, 5'b0, layer_q[layer_index].src_w};
-        LAYER_DST_POS:    local_rdata = {5'b0, layer_q[layer_index].dst_y, 5'b0, layer_q[layer_index].dst_x};
-        LAYER_DST_SIZE:   local_rdata = {5'b0, layer_q[layer_index].dst_h, 5'b0, layer_q[layer_index].dst_w};
-        LAYER_STEP_X:     local_rdata = {15'b0, layer_q[layer_index].step_x};
-        LAYER_STEP_Y:     local_rdata = {15'b0, layer_q[layer_index].step_y};
-        default:          local_rdata = '0;
-      endcase
+      for (int w = 0; w < LAYER_WORDS; w++) begin
+        if (layer_word == 4'(w)) begin
+          local_rdata = layer_value[layer_index][w];
+        end
+      end
     end else if (mapped) begin
-      unique case (reg_addr[11:0])
+      unique case (local_offset)
         ADDR_ID:        local_rdata = ID_VALUE;
         ADDR_CTRL:      local_rdata = {31'b0, rate_q};
         ADDR_COMMIT:    local_rdata = {31'b0, commit_q};
         ADDR_STATUS:    local_rdata = {30'b0, switching_cfg, rate_applied_cfg};
-        ADDR_ACTIVE:    local_rdata = {5'b0, frame_q.height, 5'b0, frame_q.width};
-        ADDR_BG:        local_rdata = {8'b0, frame_q.bg};
+        ADDR_ACTIVE:    local_rdata = active_value;
+        ADDR_BG:        local_rdata = bg_value;
         ADDR_PERF_LINE: local_rdata = {16'b0, line_cycles_max};
         ADDR_PERF_FILL: local_rdata = {16'b0, fill_cycles_max};
         default:        local_rdata = '0;
@@ -354,10 +373,12 @@ module obv_regs
     .clk_cfg       (clk_cfg),
     .cfg_rst_n     (cfg_rst_n),
     .blk_cfg_rst_n (blk_cfg_rst_n),
+    .test_en       (test_en),
     .start         (reg_req && bridge_hit),
     .write         (reg_write),
     .addr          (reg_addr[13:2]),
     .wdata         (reg_wdata),
+    .wstrb         (reg_wstrb),
     .done          (bridge_done),
     .err           (bridge_err),
     .rdata         (bridge_rdata),
@@ -368,6 +389,7 @@ module obv_regs
     .pr_rd         (pr_rd),
     .pr_addr       (pr_addr),
     .pr_wdata      (pr_wdata),
+    .pr_wstrb      (pr_wstrb),
     .pr_rdata      (pr_rdata)
   );
 

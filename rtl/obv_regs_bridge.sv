@@ -4,10 +4,12 @@ module obv_regs_bridge (
   input  logic        clk_cfg,
   input  logic        cfg_rst_n,
   input  logic        blk_cfg_rst_n,
+  input  logic        test_en,
   input  logic        start,
   input  logic        write,
   input  logic [13:2] addr,
   input  logic [31:0] wdata,
+  input  logic [3:0]  wstrb,
   output logic        done,
   output logic        err,
   output logic [31:0] rdata,
@@ -19,6 +21,7 @@ module obv_regs_bridge (
   output logic        pr_rd,
   output logic [13:2] pr_addr,
   output logic [31:0] pr_wdata,
+  output logic [3:0]  pr_wstrb,
   input  logic [31:0] pr_rdata
 );
 
@@ -26,6 +29,7 @@ module obv_regs_bridge (
   logic        req_write_q;
   logic [13:2] req_addr_q;
   logic [31:0] req_wdata_q;
+  logic [3:0]  req_wstrb_q;
   logic        queued_q;
   logic        waiting_q;
   logic        ack_cfg;
@@ -33,6 +37,7 @@ module obv_regs_bridge (
   logic        busy;
   logic        refused;
   logic        send;
+  logic        send_clk;
 
   logic        req_pix;
   logic        served_q;
@@ -42,10 +47,14 @@ module obv_regs_bridge (
   logic        capture_q;
   logic [13:2] addr_q;
   logic [31:0] wdata_q;
+  logic [3:0]  wstrb_q;
   logic        ack_tgl_q;
   logic        ack_err_q;
   logic [31:0] ack_rdata_q;
   logic        new_req;
+  logic        take_clk;
+  logic        acknowledge;
+  logic        ack_clk;
 
   // Configuration side
 
@@ -71,18 +80,29 @@ module obv_regs_bridge (
   // Send the request toggle with its payload
   // The toggle pair and the payload live on the block reset on both sides.
   // A reset of one side alone would leave the pair unequal, which the other
-  // side takes for a new request and so repeats the last access.
-  always_ff @(posedge clk_cfg or negedge blk_cfg_rst_n) begin
+  // side takes for a new request and so repeats the last access. Every gate
+  // here also opens during the block reset, so that a simulation started in
+  // reset still loads the reset values.
+  obv_clock_gate u_send_gate (
+    .clk     (clk_cfg),
+    .en      (send || !blk_cfg_rst_n),
+    .test_en (test_en),
+    .gclk    (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge blk_cfg_rst_n) begin
     if (!blk_cfg_rst_n) begin
       req_tgl_q   <= 1'b0;
       req_write_q <= 1'b0;
       req_addr_q  <= '0;
       req_wdata_q <= '0;
-    end else if (send) begin
+      req_wstrb_q <= '0;
+    end else begin
       req_tgl_q   <= !req_tgl_q;
       req_write_q <= write;
       req_addr_q  <= addr;
       req_wdata_q <= wdata;
+      req_wstrb_q <= wstrb;
     end
   end
 
@@ -133,55 +153,65 @@ module obv_regs_bridge (
     .q     (req_pix)
   );
 
-  assign new_req = req_pix != served_q;
+  assign new_req     = req_pix != served_q;
+  assign acknowledge = (new_req && !pix_up_q) || wr_q || capture_q;
 
-  // Run the access and toggle the acknowledge
+  // Issue the access
   always_ff @(posedge clk_pix or negedge blk_pix_rst_n) begin
     if (!blk_pix_rst_n) begin
-      served_q    <= 1'b0;
-      wr_q        <= 1'b0;
-      rd_q        <= 1'b0;
-      capture_q   <= 1'b0;
-      addr_q      <= '0;
-      wdata_q     <= '0;
+      wr_q      <= 1'b0;
+      rd_q      <= 1'b0;
+      capture_q <= 1'b0;
+    end else begin
+      wr_q      <= new_req && pix_up_q && req_write_q;
+      rd_q      <= new_req && pix_up_q && !req_write_q;
+      capture_q <= rd_q;
+    end
+  end
+
+  // Take a new request
+  // The payload crosses without a synchronizer. It is held from the toggle
+  // until the acknowledge, so it has settled before the toggle passes both stages.
+  obv_clock_gate u_take_gate (
+    .clk     (clk_pix),
+    .en      (new_req || !blk_pix_rst_n),
+    .test_en (test_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge blk_pix_rst_n) begin
+    if (!blk_pix_rst_n) begin
+      served_q <= 1'b0;
+      addr_q   <= '0;
+      wdata_q  <= '0;
+      wstrb_q  <= '0;
+    end else begin
+      served_q <= req_pix;
+      addr_q   <= req_addr_q;
+      wdata_q  <= req_wdata_q;
+      wstrb_q  <= req_wstrb_q;
+    end
+  end
+
+  // Toggle the acknowledge
+  // A write is acknowledged as it is issued, a read with its data, and a
+  // request that meets the pixel reset at once with an error.
+  obv_clock_gate u_ack_gate (
+    .clk     (clk_pix),
+    .en      (acknowledge || !blk_pix_rst_n),
+    .test_en (test_en),
+    .gclk    (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk or negedge blk_pix_rst_n) begin
+    if (!blk_pix_rst_n) begin
       ack_tgl_q   <= 1'b0;
       ack_err_q   <= 1'b0;
       ack_rdata_q <= '0;
     end else begin
-      wr_q      <= 1'b0;
-      rd_q      <= 1'b0;
-      capture_q <= rd_q;
-
-      // Take a new request
-      // The payload crosses without a synchronizer. It is held from the toggle
-      // until the acknowledge, so it has settled before the toggle passes both stages.
-      if (new_req) begin
-        served_q <= req_pix;
-        addr_q   <= req_addr_q;
-        wdata_q  <= req_wdata_q;
-        if (pix_up_q) begin
-          wr_q <= req_write_q;
-          rd_q <= !req_write_q;
-        end else begin
-          ack_tgl_q   <= !ack_tgl_q;
-          ack_err_q   <= 1'b1;
-          ack_rdata_q <= '0;
-        end
-      end
-
-      // Acknowledge a write as it is issued
-      if (wr_q) begin
-        ack_tgl_q   <= !ack_tgl_q;
-        ack_err_q   <= !pix_up_q;
-        ack_rdata_q <= '0;
-      end
-
-      // Acknowledge a read with its data
-      if (capture_q) begin
-        ack_tgl_q   <= !ack_tgl_q;
-        ack_err_q   <= !pix_up_q;
-        ack_rdata_q <= pix_up_q ? pr_rdata : '0;
-      end
+      ack_tgl_q   <= !ack_tgl_q;
+      ack_err_q   <= !pix_up_q;
+      ack_rdata_q <= (capture_q && pix_up_q) ? pr_rdata : '0;
     end
   end
 
@@ -189,5 +219,6 @@ module obv_regs_bridge (
   assign pr_rd    = rd_q && pix_up_q;
   assign pr_addr  = addr_q;
   assign pr_wdata = wdata_q;
+  assign pr_wstrb = wstrb_q;
 
 endmodule
