@@ -256,6 +256,7 @@ module obv
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .blk_core_rst_n  (blk_core_rst_n),
+    .test_en         (scan_en),
     .fcfg            (fcfg),
     .lcfg            (lcfg),
     .frame_start     (frame_start),
@@ -291,6 +292,7 @@ module obv
   obv_linebuf u_linebuf (
     .clk_core   (clk_core),
     .core_rst_n (core_rst_n),
+    .test_en    (scan_en),
     .lb_wr      (lb_wr),
     .lb_wbuf    (lb_wbuf),
     .lb_waddr   (lb_waddr),
@@ -309,6 +311,7 @@ module obv
     obv_scaler u_scaler (
       .clk_core    (clk_core),
       .core_rst_n  (core_rst_n),
+      .test_en     (scan_en),
       .fcfg        (fcfg),
       .lcfg        (lcfg[layer]),
       .frame_start (frame_start),

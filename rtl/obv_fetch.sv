@@ -6,6 +6,7 @@ module obv_fetch
   input  logic             clk_core,
   input  logic             core_rst_n,
   input  logic             blk_core_rst_n,
+  input  logic             test_en,
   input  frame_cfg_t       fcfg,
   input  layer_cfg_t [3:0] lcfg,
   input  logic             frame_start,
@@ -71,6 +72,7 @@ module obv_fetch
     .clk_core       (clk_core),
     .blk_core_rst_n (blk_core_rst_n),
     .core_rst_n     (core_rst_n),
+    .test_en        (test_en),
     .frame_abort    (frame_abort),
     .issue          (issue),
     .issue_addr     (issue_addr),
@@ -124,34 +126,58 @@ module obv_fetch
   assign round_start = frame_active && !round_active && !draining && (eligible != 4'd0);
   assign round_end   = round_active && (in_round == 4'd0);
 
-  // Buffer accounting and line addresses
   for (genvar k = 0; k < 4; k++) begin : g_line
+    logic        line_clk;
+    logic [10:0] line_next_q;
+    logic [1:0]  fill_buf_q;
+    logic [24:0] color_line_q;
+    logic [24:0] alpha_line_q;
+
+    // Count free buffers
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        line_next[k]    <= 11'd0;
         free_buffers[k] <= 2'd0;
-        fill_buf[k]     <= 2'd0;
-        color_line[k]   <= 25'd0;
-        alpha_line[k]   <= 25'd0;
         line_ready[k]   <= 1'b0;
       end else if (frame_start) begin
-        line_next[k]    <= 11'd0;
         free_buffers[k] <= 2'd3;
-        fill_buf[k]     <= 2'd0;
-        color_line[k]   <= lcfg[k].color_base[31:7];
-        alpha_line[k]   <= lcfg[k].alpha_base[31:7];
         line_ready[k]   <= 1'b0;
       end else begin
         line_ready[k]   <= line_done[k] && !frame_abort;
         free_buffers[k] <= free_buffers[k] + {1'b0, line_free[k]} - {1'b0, round_start && eligible[k]};
-        if (line_done[k]) begin
-          line_next[k]  <= line_next[k] + 11'd1;
-          fill_buf[k]   <= (fill_buf[k] == 2'd2) ? 2'd0 : fill_buf[k] + 2'd1;
-          color_line[k] <= color_line[k] + {16'd0, lcfg[k].color_stride[15:7]};
-          alpha_line[k] <= alpha_line[k] + {16'd0, lcfg[k].alpha_stride[15:7]};
-        end
       end
     end
+
+    // Load the line addresses at frame start and after each line
+    obv_clock_gate u_line_gate (
+      .clk     (clk_core),
+      .en      (frame_start || line_done[k]),
+      .test_en (test_en),
+      .gclk    (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        line_next_q  <= 11'd0;
+        fill_buf_q   <= 2'd0;
+        color_line_q <= 25'd0;
+        alpha_line_q <= 25'd0;
+      end else if (frame_start) begin
+        line_next_q  <= 11'd0;
+        fill_buf_q   <= 2'd0;
+        color_line_q <= lcfg[k].color_base[31:7];
+        alpha_line_q <= lcfg[k].alpha_base[31:7];
+      end else begin
+        line_next_q  <= line_next_q + 11'd1;
+        fill_buf_q   <= (fill_buf_q == 2'd2) ? 2'd0 : fill_buf_q + 2'd1;
+        color_line_q <= color_line_q + {16'd0, lcfg[k].color_stride[15:7]};
+        alpha_line_q <= alpha_line_q + {16'd0, lcfg[k].alpha_stride[15:7]};
+      end
+    end
+
+    assign line_next[k]  = line_next_q;
+    assign fill_buf[k]   = fill_buf_q;
+    assign color_line[k] = color_line_q;
+    assign alpha_line[k] = alpha_line_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -331,7 +357,10 @@ module obv_fetch
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_stage
-    logic take;
+    logic       take;
+    logic       write_clk;
+    logic [7:0] pair_q;
+    logic [9:0] beats_left_q;
     assign take       = in_valid && (in_layer == 2'(k));
     assign drained[k] = (stage_count[k] != 3'd0) && half[k];
     assign line_done[k] = drained[k] && (beats_left[k] == 10'd1);
@@ -343,16 +372,12 @@ module obv_fetch
         stage_rd[k]    <= 2'd0;
         stage_count[k] <= 3'd0;
         half[k]        <= 1'b0;
-        pair[k]        <= 8'd0;
-        beats_left[k]  <= 10'd0;
       end else if (clear) begin
         beat_room[k]   <= 3'd4;
         stage_wr[k]    <= 2'd0;
         stage_rd[k]    <= 2'd0;
         stage_count[k] <= 3'd0;
         half[k]        <= 1'b0;
-        pair[k]        <= 8'd0;
-        beats_left[k]  <= 10'd0;
       end else begin
         beat_room[k]   <= beat_room[k] - {2'd0, keep && (beat_layer == 2'(k))} + {2'd0, drained[k]};
         stage_count[k] <= stage_count[k] + {2'd0, take} - {2'd0, drained[k]};
@@ -363,21 +388,55 @@ module obv_fetch
           half[k] <= !half[k];
         end
         if (drained[k]) begin
-          stage_rd[k]   <= stage_rd[k] + 2'd1;
-          pair[k]       <= (pair[k] == color_last_pair[k]) ? 8'd192 : pair[k] + 8'd1;
-          beats_left[k] <= beats_left[k] - 10'd1;
-        end
-        if (round_start && eligible[k]) begin
-          pair[k]       <= 8'd0;
-          beats_left[k] <= line_beats[k];
+          stage_rd[k] <= stage_rd[k] + 2'd1;
         end
       end
     end
 
-    always_ff @(posedge clk_core) begin
-      if (take) begin
-        stage[k][stage_wr[k]] <= in_data;
+    // Track the write position in the line buffer
+    obv_clock_gate u_write_gate (
+      .clk     (clk_core),
+      .en      (clear || drained[k] || (round_start && eligible[k])),
+      .test_en (test_en),
+      .gclk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        pair_q       <= 8'd0;
+        beats_left_q <= 10'd0;
+      end else if (clear) begin
+        pair_q       <= 8'd0;
+        beats_left_q <= 10'd0;
+      end else if (round_start && eligible[k]) begin
+        pair_q       <= 8'd0;
+        beats_left_q <= line_beats[k];
+      end else begin
+        pair_q       <= (pair_q == color_last_pair[k]) ? 8'd192 : pair_q + 8'd1;
+        beats_left_q <= beats_left_q - 10'd1;
       end
+    end
+
+    assign pair[k]       = pair_q;
+    assign beats_left[k] = beats_left_q;
+
+    // Stage each slot behind its own clock gate
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+      logic         slot_clk;
+      logic [127:0] slot_q;
+
+      obv_clock_gate u_slot_gate (
+        .clk     (clk_core),
+        .en      (take && (stage_wr[k] == 2'(s))),
+        .test_en (test_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_q <= in_data;
+      end
+
+      assign stage[k][s] = slot_q;
     end
 
     assert property (@(posedge clk_core) disable iff (!core_rst_n) take |-> ((stage_count[k] != 3'd4) || drained[k]));
@@ -403,28 +462,61 @@ module obv_fetch
 
   logic        timing_run;
   logic [15:0] fill_cycles;
+  logic        timing_start;
+  logic        timing_count;
+  logic        maximum_load;
+  logic        count_clk;
+  logic        maximum_clk;
+
+  assign timing_start = !clear && issue && !timing_run;
+  assign timing_count = !clear && !timing_start && !round_end && timing_run && (fill_cycles != 16'hFFFF);
+  assign maximum_load = perf_clear || (round_end && timing_run && (fill_cycles > fill_cycles_max));
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      timing_run      <= 1'b0;
-      fill_cycles     <= 16'd0;
+      timing_run <= 1'b0;
+    end else if (clear) begin
+      timing_run <= 1'b0;
+    end else if (timing_start) begin
+      timing_run <= 1'b1;
+    end else if (round_end) begin
+      timing_run <= 1'b0;
+    end
+  end
+
+  // Count cycles of the fill
+  obv_clock_gate u_count_gate (
+    .clk     (clk_core),
+    .en      (timing_start || timing_count),
+    .test_en (test_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fill_cycles <= 16'd0;
+    end else if (timing_start) begin
+      fill_cycles <= 16'd1;
+    end else begin
+      fill_cycles <= fill_cycles + 16'd1;
+    end
+  end
+
+  // Keep the largest fill
+  obv_clock_gate u_maximum_gate (
+    .clk     (clk_core),
+    .en      (maximum_load),
+    .test_en (test_en),
+    .gclk    (maximum_clk)
+  );
+
+  always_ff @(posedge maximum_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fill_cycles_max <= 16'd0;
+    end else if (perf_clear) begin
       fill_cycles_max <= 16'd0;
     end else begin
-      if (clear) begin
-        timing_run <= 1'b0;
-      end else if (issue && !timing_run) begin
-        timing_run  <= 1'b1;
-        fill_cycles <= 16'd1;
-      end else if (round_end) begin
-        timing_run <= 1'b0;
-      end else if (timing_run && (fill_cycles != 16'hFFFF)) begin
-        fill_cycles <= fill_cycles + 16'd1;
-      end
-      if (perf_clear) begin
-        fill_cycles_max <= 16'd0;
-      end else if (round_end && timing_run && (fill_cycles > fill_cycles_max)) begin
-        fill_cycles_max <= fill_cycles;
-      end
+      fill_cycles_max <= fill_cycles;
     end
   end
 
@@ -445,33 +537,48 @@ module obv_fetch
   assign next_x      = ls_eol ? 11'd0 : pos_x + 11'd1;
   assign next_y      = ls_eol ? pos_y + 11'd1 : pos_y;
 
+  logic position_clk;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ls_valid <= 1'b0;
-      pos_x    <= 11'd0;
-      pos_y    <= 11'd0;
-      ls_sof   <= 1'b0;
-      ls_sol   <= 1'b0;
-      ls_eol   <= 1'b0;
-      ls_eof   <= 1'b0;
     end else if (clear) begin
       ls_valid <= 1'b0;
-      pos_x    <= 11'd0;
-      pos_y    <= 11'd0;
-      ls_sof   <= 1'b1;
-      ls_sol   <= 1'b1;
-      ls_eol   <= width_last == 11'd0;
-      ls_eof   <= (width_last == 11'd0) && (height_last == 11'd0);
     end else begin
       ls_valid <= &(px_more | (px_avail & {4{!pop}}));
-      if (pop) begin
-        pos_x  <= next_x;
-        pos_y  <= next_y;
-        ls_sof <= 1'b0;
-        ls_sol <= ls_eol;
-        ls_eol <= next_x == width_last;
-        ls_eof <= (next_x == width_last) && (next_y == height_last);
-      end
+    end
+  end
+
+  // Advance the position at each pixel taken
+  obv_clock_gate u_position_gate (
+    .clk     (clk_core),
+    .en      (clear || pop),
+    .test_en (test_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pos_x  <= 11'd0;
+      pos_y  <= 11'd0;
+      ls_sof <= 1'b0;
+      ls_sol <= 1'b0;
+      ls_eol <= 1'b0;
+      ls_eof <= 1'b0;
+    end else if (clear) begin
+      pos_x  <= 11'd0;
+      pos_y  <= 11'd0;
+      ls_sof <= 1'b1;
+      ls_sol <= 1'b1;
+      ls_eol <= width_last == 11'd0;
+      ls_eof <= (width_last == 11'd0) && (height_last == 11'd0);
+    end else begin
+      pos_x  <= next_x;
+      pos_y  <= next_y;
+      ls_sof <= 1'b0;
+      ls_sol <= ls_eol;
+      ls_eol <= next_x == width_last;
+      ls_eof <= (next_x == width_last) && (next_y == height_last);
     end
   end
 

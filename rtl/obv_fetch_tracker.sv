@@ -4,6 +4,7 @@ module obv_fetch_tracker (
   input  logic        clk_core,
   input  logic        blk_core_rst_n,
   input  logic        core_rst_n,
+  input  logic        test_en,
   input  logic        frame_abort,
   input  logic        issue,
   input  logic [31:0] issue_addr,
@@ -21,6 +22,7 @@ module obv_fetch_tracker (
 
   logic [7:0] owed_q;
   logic       draining_next;
+  logic       address_clk;
 
   assign beat = axi_rvalid && axi_rready;
 
@@ -35,12 +37,26 @@ module obv_fetch_tracker (
   always_ff @(posedge clk_core or negedge blk_core_rst_n) begin
     if (!blk_core_rst_n) begin
       axi_arvalid <= 1'b0;
-      axi_araddr  <= 32'd0;
     end else if (issue) begin
       axi_arvalid <= 1'b1;
-      axi_araddr  <= issue_addr;
     end else if (axi_arready) begin
       axi_arvalid <= 1'b0;
+    end
+  end
+
+  // Load the address at issue only
+  obv_clock_gate u_address_gate (
+    .clk     (clk_core),
+    .en      (issue),
+    .test_en (test_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge blk_core_rst_n) begin
+    if (!blk_core_rst_n) begin
+      axi_araddr <= 32'd0;
+    end else begin
+      axi_araddr <= issue_addr;
     end
   end
 

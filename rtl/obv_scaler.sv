@@ -5,6 +5,7 @@ module obv_scaler
 (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        test_en,
   input  frame_cfg_t  fcfg,
   input  layer_cfg_t  lcfg,
   input  logic        frame_start,
@@ -26,8 +27,8 @@ module obv_scaler
   output logic        px_more
 );
 
-  localparam int COLOR_WORDS = 5;
-  localparam int ALPHA_WORDS = 3;
+  localparam int COLOR_WORDS = 4;
+  localparam int ALPHA_WORDS = 2;
   localparam int OUT_DEPTH   = 4;
 
   // Funnel line position against the stepper line
@@ -103,6 +104,9 @@ module obv_scaler
   logic        hi_pending;
   logic        v1_valid;
   logic [5:0]  phase_y;
+  logic        row_clk;
+  logic        fraction_clk;
+  logic        pair_clk;
 
   assign read_cover = layer_on && (read_y >= lcfg.dst_y) && ({1'b0, read_y} < y_end);
   assign phase_y    = frac_y[15:10];
@@ -116,35 +120,27 @@ module obv_scaler
                         ((phase == RD_DRAIN) && !lb_rd && (in_flight == 2'd0) && !hi_pending && !v1_valid);
   assign release_line = line_next && read_cover && y_step && (rows_left != 11'd0);
 
+  // A credit comes back in the cycle of its pop. The queues then keep up at 1:1 one word shallower.
   assign word_alpha = word == 2'd0;
-  assign credit     = word_alpha ? (alpha_credit < 2'(ALPHA_WORDS)) : (color_credit < 3'(COLOR_WORDS));
+  assign credit     = word_alpha ? ((alpha_credit < 2'(ALPHA_WORDS)) || alpha_pop) :
+                                   ((color_credit < 3'(COLOR_WORDS)) || color_pop);
   assign read_issue = (phase == RD_READ) && !lb_rd && credit;
   assign accept     = lb_rvalid && (in_flight != 2'd0);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      phase     <= RD_DONE;
-      read_y    <= 11'd0;
-      frac_y    <= 16'd0;
-      rows_left <= 11'd0;
-      lb_rbuf0  <= 2'd0;
-      lb_rbuf1  <= 2'd0;
-      resident  <= 2'd0;
-      line_free <= 1'b0;
-      word      <= 2'd0;
-      group     <= 8'd0;
+      phase      <= RD_DONE;
+      resident   <= 2'd0;
+      line_free  <= 1'b0;
+      word       <= 2'd0;
+      group      <= 8'd0;
       color_addr <= 9'd0;
     end else if (clear) begin
-      phase     <= frame_start ? RD_WAIT : RD_DONE;
-      read_y    <= 11'd0;
-      frac_y    <= 16'd0;
-      rows_left <= src_h_last;
-      lb_rbuf0  <= 2'd0;
-      lb_rbuf1  <= (src_h_last == 11'd0) ? 2'd0 : 2'd1;
-      resident  <= 2'd0;
-      line_free <= 1'b0;
-      word      <= 2'd0;
-      group     <= 8'd0;
+      phase      <= frame_start ? RD_WAIT : RD_DONE;
+      resident   <= 2'd0;
+      line_free  <= 1'b0;
+      word       <= 2'd0;
+      group      <= 8'd0;
       color_addr <= 9'd0;
     end else begin
       resident  <= resident + {1'b0, line_ready} - {1'b0, release_line};
@@ -168,17 +164,68 @@ module obv_scaler
         end
       end
       if (line_next) begin
-        phase  <= (read_y == height_last) ? RD_DONE : RD_WAIT;
-        read_y <= read_y + 11'd1;
-        if (read_cover) begin
-          frac_y <= frac_y_sum[15:0];
-          if (y_step && (rows_left != 11'd0)) begin
-            rows_left <= rows_left - 11'd1;
-            lb_rbuf0  <= lb_rbuf1;
-            lb_rbuf1  <= (rows_left == 11'd1) ? lb_rbuf1 : ((lb_rbuf1 == 2'd2) ? 2'd0 : lb_rbuf1 + 2'd1);
-          end
-        end
+        phase <= (read_y == height_last) ? RD_DONE : RD_WAIT;
       end
+    end
+  end
+
+  // Count output lines
+  obv_clock_gate u_row_gate (
+    .clk     (clk_core),
+    .en      (clear || line_next),
+    .test_en (test_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_y <= 11'd0;
+    end else if (clear) begin
+      read_y <= 11'd0;
+    end else begin
+      read_y <= read_y + 11'd1;
+    end
+  end
+
+  // Step the vertical position
+  obv_clock_gate u_fraction_gate (
+    .clk     (clk_core),
+    .en      (clear || (line_next && read_cover)),
+    .test_en (test_en),
+    .gclk    (fraction_clk)
+  );
+
+  always_ff @(posedge fraction_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frac_y <= 16'd0;
+    end else if (clear) begin
+      frac_y <= 16'd0;
+    end else begin
+      frac_y <= frac_y_sum[15:0];
+    end
+  end
+
+  // Advance the line pair as a source line is released
+  obv_clock_gate u_pair_gate (
+    .clk     (clk_core),
+    .en      (clear || release_line),
+    .test_en (test_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rows_left <= 11'd0;
+      lb_rbuf0  <= 2'd0;
+      lb_rbuf1  <= 2'd0;
+    end else if (clear) begin
+      rows_left <= src_h_last;
+      lb_rbuf0  <= 2'd0;
+      lb_rbuf1  <= (src_h_last == 11'd0) ? 2'd0 : 2'd1;
+    end else begin
+      rows_left <= rows_left - 11'd1;
+      lb_rbuf0  <= lb_rbuf1;
+      lb_rbuf1  <= (rows_left == 11'd1) ? lb_rbuf1 : ((lb_rbuf1 == 2'd2) ? 2'd0 : lb_rbuf1 + 2'd1);
     end
   end
 
@@ -284,16 +331,44 @@ module obv_scaler
   assign alpha_done    = v1_valid && v1_half && v1_alpha;
   assign color_rd_next = (color_rd == 3'(COLOR_WORDS - 1)) ? 3'd0 : color_rd + 3'd1;
 
-  always_ff @(posedge clk_core) begin
-    for (int e = 0; e < COLOR_WORDS; e++) begin
-      if (v1_valid && !v1_alpha && (color_wr == 3'(e))) begin
-        color_q[e][32*v1_half +: 32] <= v2_bytes;
+  // Write each half word behind its own clock gate
+  for (genvar e = 0; e < COLOR_WORDS; e++) begin : g_color
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic        half_clk;
+      logic [31:0] half_q;
+
+      obv_clock_gate u_half_gate (
+        .clk     (clk_core),
+        .en      (v1_valid && !v1_alpha && (color_wr == 3'(e)) && (v1_half == 1'(h))),
+        .test_en (test_en),
+        .gclk    (half_clk)
+      );
+
+      always_ff @(posedge half_clk) begin
+        half_q <= v2_bytes;
       end
+
+      assign color_q[e][32*h +: 32] = half_q;
     end
-    for (int e = 0; e < ALPHA_WORDS; e++) begin
-      if (v1_valid && v1_alpha && (alpha_wr == 2'(e))) begin
-        alpha_q[e][32*v1_half +: 32] <= v2_bytes;
+  end
+
+  for (genvar e = 0; e < ALPHA_WORDS; e++) begin : g_alpha
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic        half_clk;
+      logic [31:0] half_q;
+
+      obv_clock_gate u_half_gate (
+        .clk     (clk_core),
+        .en      (v1_valid && v1_alpha && (alpha_wr == 2'(e)) && (v1_half == 1'(h))),
+        .test_en (test_en),
+        .gclk    (half_clk)
+      );
+
+      always_ff @(posedge half_clk) begin
+        half_q <= v2_bytes;
       end
+
+      assign alpha_q[e][32*h +: 32] = half_q;
     end
   end
 
@@ -348,6 +423,7 @@ module obv_scaler
   logic        funnel_end;
   logic        stepper_end;
   logic [1:0]  drop_start;
+  logic        source_clk;
 
   // The R byte of pixel p of a group sits at byte 3p of its 24 color bytes
   always_comb begin
@@ -403,30 +479,40 @@ module obv_scaler
   assign funnel_end = (source_step && source_last && (drop_start == 2'd0)) ||
                       (dropping && (color_count != 3'd0) && (drop_count == 2'd1));
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // Step the source pixel position
+  obv_clock_gate u_source_gate (
+    .clk     (clk_core),
+    .en      (clear || source_step),
+    .test_en (test_en),
+    .gclk    (source_clk)
+  );
+
+  always_ff @(posedge source_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot        <= 3'd0;
       pixels_left <= 11'd0;
-      dropping    <= 1'b0;
-      drop_count  <= 2'd0;
-      lag         <= LAG_SAME;
-    end else if (clear) begin
+    end else if (clear || source_last) begin
       slot        <= 3'd0;
       pixels_left <= src_w_last;
-      dropping    <= 1'b0;
-      drop_count  <= 2'd0;
-      lag         <= LAG_SAME;
     end else begin
-      if (source_step) begin
-        if (source_last) begin
-          slot        <= 3'd0;
-          pixels_left <= src_w_last;
-          dropping    <= drop_start != 2'd0;
-          drop_count  <= drop_start;
-        end else begin
-          slot        <= slot + 3'd1;
-          pixels_left <= pixels_left - 11'd1;
-        end
+      slot        <= slot + 3'd1;
+      pixels_left <= pixels_left - 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dropping   <= 1'b0;
+      drop_count <= 2'd0;
+      lag        <= LAG_SAME;
+    end else if (clear) begin
+      dropping   <= 1'b0;
+      drop_count <= 2'd0;
+      lag        <= LAG_SAME;
+    end else begin
+      if (source_step && source_last) begin
+        dropping   <= drop_start != 2'd0;
+        drop_count <= drop_start;
       end
       if (dropping && (color_count != 3'd0)) begin
         drop_count <= drop_count - 2'd1;
@@ -471,6 +557,10 @@ module obv_scaler
   logic [10:0] next_x;
   logic        h1_valid;
   logic [2:0]  out_count;
+  logic        window_load;
+  logic        step_clk;
+  logic        left_clk;
+  logic        right_clk;
 
   assign cover_y  = layer_on && (pos_y >= lcfg.dst_y) && ({1'b0, pos_y} < y_end);
   assign covered    = cover_y && cover_x;
@@ -488,7 +578,29 @@ module obv_scaler
   assign stepper_end = emit && end_here;
   assign next_x      = line_last ? 11'd0 : pos_x + 11'd1;
 
+  assign window_load = stepping && load && source_ok && (lag == LAG_SAME);
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_fill <= 2'd0;
+    end else if (clear) begin
+      window_fill <= 2'd0;
+    end else if (emit && line_last) begin
+      window_fill <= 2'd0;
+    end else if (window_load) begin
+      window_fill <= ((window_fill == 2'd1) || (src_w_last == 11'd0)) ? 2'd2 : 2'd1;
+    end
+  end
+
+  // Advance the raster at each emitted pixel
+  obv_clock_gate u_step_gate (
+    .clk     (clk_core),
+    .en      (clear || emit),
+    .test_en (test_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stepping    <= 1'b0;
       pos_x       <= 11'd0;
@@ -497,7 +609,6 @@ module obv_scaler
       cover_last  <= 1'b0;
       line_last   <= 1'b0;
       signalled   <= 1'b0;
-      window_fill <= 2'd0;
       phase_x     <= 6'd0;
       frac_x_next <= 17'd0;
       span_left   <= 11'd0;
@@ -509,57 +620,56 @@ module obv_scaler
       cover_last  <= x_end == 12'd1;
       line_last   <= width_last == 11'd0;
       signalled   <= 1'b0;
-      window_fill <= 2'd0;
       phase_x     <= 6'd0;
       frac_x_next <= {1'b0, lcfg.step_x[15:0]};
       span_left   <= src_w_last;
     end else begin
-      if (load && source_ok && (lag == LAG_SAME) && stepping) begin
-        window_fill <= ((window_fill == 2'd1) || (src_w_last == 11'd0)) ? 2'd2 : 2'd1;
+      pos_x      <= next_x;
+      cover_x    <= (next_x >= lcfg.dst_x) && ({1'b0, next_x} < x_end);
+      cover_last <= ({1'b0, next_x} + 12'd1) == x_end;
+      line_last  <= next_x == width_last;
+      if (stepper_end) begin
+        signalled <= 1'b1;
       end
-      if (emit) begin
-        pos_x      <= next_x;
-        cover_x    <= (next_x >= lcfg.dst_x) && ({1'b0, next_x} < x_end);
-        cover_last <= ({1'b0, next_x} + 12'd1) == x_end;
-        line_last  <= next_x == width_last;
-        if (stepper_end) begin
-          signalled <= 1'b1;
+      if (covered) begin
+        phase_x     <= frac_x_next[15:10];
+        frac_x_next <= {1'b0, frac_x_next[15:0]} + {1'b0, lcfg.step_x[15:0]};
+        if (shift) begin
+          span_left <= span_left - 11'd1;
         end
-        if (covered) begin
-          phase_x     <= frac_x_next[15:10];
-          frac_x_next <= {1'b0, frac_x_next[15:0]} + {1'b0, lcfg.step_x[15:0]};
-          if (shift) begin
-            span_left <= span_left - 11'd1;
-          end
-        end
-        if (line_last) begin
-          pos_y       <= pos_y + 11'd1;
-          stepping    <= pos_y != height_last;
-          signalled   <= 1'b0;
-          window_fill <= 2'd0;
-          phase_x     <= 6'd0;
-          frac_x_next <= {1'b0, lcfg.step_x[15:0]};
-          span_left   <= src_w_last;
-        end
+      end
+      if (line_last) begin
+        pos_y       <= pos_y + 11'd1;
+        stepping    <= pos_y != height_last;
+        signalled   <= 1'b0;
+        phase_x     <= 6'd0;
+        frac_x_next <= {1'b0, lcfg.step_x[15:0]};
+        span_left   <= src_w_last;
       end
     end
   end
 
   // Window of source pixels i0 and i1
-  always_ff @(posedge clk_core) begin
-    if (stepping && load && source_ok && (lag == LAG_SAME)) begin
-      if (window_fill == 2'd0) begin
-        left  <= source_pixel;
-        right <= source_pixel;
-      end else begin
-        right <= source_pixel;
-      end
-    end else if (emit && shift) begin
-      left <= right;
-      if (need) begin
-        right <= source_pixel;
-      end
-    end
+  obv_clock_gate u_left_gate (
+    .clk     (clk_core),
+    .en      (window_load ? (window_fill == 2'd0) : (emit && shift)),
+    .test_en (test_en),
+    .gclk    (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    left <= window_load ? source_pixel : right;
+  end
+
+  obv_clock_gate u_right_gate (
+    .clk     (clk_core),
+    .en      (window_load || (emit && shift && need)),
+    .test_en (test_en),
+    .gclk    (right_clk)
+  );
+
+  always_ff @(posedge right_clk) begin
+    right <= source_pixel;
   end
 
   // ---------------------------------------------------------------------------
@@ -627,14 +737,26 @@ module obv_scaler
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int e = 0; e < OUT_DEPTH; e++) begin
-      if (h1_valid && (3'(e) == (out_count - {2'd0, out_pop}))) begin
-        out_pixel[e] <= h2_pixel[31:0];
-      end else if (out_pop) begin
-        out_pixel[e] <= out_pixel[(e + 1) % OUT_DEPTH];
-      end
+  // Load each entry from the lerp or shift it toward the head
+  for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out
+    logic        entry_load;
+    logic        entry_clk;
+    logic [31:0] entry_q;
+
+    assign entry_load = h1_valid && (3'(e) == (out_count - {2'd0, out_pop}));
+
+    obv_clock_gate u_entry_gate (
+      .clk     (clk_core),
+      .en      (entry_load || out_pop),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= entry_load ? h2_pixel[31:0] : out_pixel[(e + 1) % OUT_DEPTH];
     end
+
+    assign out_pixel[e] = entry_q;
   end
 
   assign ls_cov   = out_cover[0];

@@ -3,6 +3,7 @@
 module obv_sram_1p_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        wr,
   input  logic        rd,
   input  logic [8:0]  addr,
@@ -15,6 +16,7 @@ module obv_sram_1p_512x64 (
   logic        read_q;
   logic        capture_q;
   logic [63:0] rdata_q;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -50,10 +52,16 @@ module obv_sram_1p_512x64 (
   end
 
   // Capture at the second edge after the read edge (multicycle path from A_DOUT)
-  always_ff @(posedge clk) begin
-    if (capture_q) begin
-      rdata_q <= dout;
-    end
+  // The clock gate passes that edge alone and replaces the hold mux.
+  obv_clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (capture_q),
+    .test_en (test_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata_q <= dout;
   end
 
   assign rdata = rdata_q;
