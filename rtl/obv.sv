@@ -153,6 +153,7 @@ module obv
   logic        underrun;
   logic        misalign;
   logic        spoil;
+  logic        unaligned_pixel;
   logic        pixel_valid;
   logic        pixel_frame_start;
   logic [10:0] next_x;
@@ -248,7 +249,6 @@ module obv
     .pr_rd           (pr_rd),
     .pr_addr         (pr_addr),
     .pr_wdata        (pr_wdata),
-    .pr_wstrb        (),
     .pr_rdata        (pr_rdata)
   );
 
@@ -379,6 +379,7 @@ module obv
   obv_tap u_tap (
     .clk_pix      (clk_pix),
     .pix_rst_n    (pix_rst_n),
+    .test_en      (scan_en),
     .tap_rgb      (tap_rgb),
     .tap_de       (tap_de),
     .tap_hsync    (tap_hsync),
@@ -394,6 +395,7 @@ module obv
     .underrun     (underrun),
     .misalign     (misalign),
     .spoil        (spoil),
+    .unaligned_pixel (unaligned_pixel),
     .pixel_valid  (pixel_valid),
     .frame_start  (pixel_frame_start),
     .next_x       (next_x),
@@ -415,6 +417,7 @@ module obv
     .underrun       (underrun),
     .misalign       (misalign),
     .spoil          (spoil),
+    .unaligned_pixel (unaligned_pixel),
     .check_en       (check_en),
     .rate_applied   (rate_applied),
     .switching      (switching),
@@ -430,6 +433,7 @@ module obv
   obv_checker u_checker (
     .clk_pix       (clk_pix),
     .pix_rst_n     (pix_rst_n),
+    .test_en       (scan_en),
     .pixel_valid   (pixel_valid),
     .frame_start   (pixel_frame_start),
     .next_x        (next_x),

@@ -3,6 +3,7 @@
 module obv_checker (
   input  logic                            clk_pix,
   input  logic                            pix_rst_n,
+  input  logic                            test_en,
 
   // Broadcast from the tap
   input  logic                            pixel_valid,
@@ -37,7 +38,6 @@ module obv_checker (
 
   localparam int NUM_REGIONS = obv_pkg::NUM_REGIONS;
   localparam int NUM_GROUPS = (NUM_REGIONS + 7) / 8;
-  localparam int INDEX_BITS = $clog2(NUM_REGIONS);
 
   logic        irq_en;
   logic [3:0]  status;
@@ -58,8 +58,18 @@ module obv_checker (
   logic        group_miss [NUM_GROUPS];
   logic [23:0] group_rgb [NUM_GROUPS];
 
+  logic        tolerance_clk;
+  logic        clocks_open;
+  logic        frames_clk;
+  logic        read_clk;
+
   logic [NUM_REGIONS-1:0] region_write;
   logic [31:0]            region_rdata [NUM_REGIONS];
+
+  // Open the gates in reset
+  // The gated flops then see clock edges while the reset is low, so that a simulation that starts
+  // in reset, with no falling reset edge, still loads their reset values.
+  assign clocks_open = test_en | ~pix_rst_n;
 
   // Decode the address
   assign global_space = (pr_addr[13:12] == 2'b01) & (pr_addr[11:4] == 8'd0);
@@ -73,15 +83,10 @@ module obv_checker (
 
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
-      tolerance <= 24'h020202;
       check_en <= 1'b0;
       irq_en <= 1'b0;
       status <= '0;
-      frames <= '0;
     end else begin
-      if (pr_wr && global_space && pr_addr[3:2] == 2'd0)
-        tolerance <= pr_wdata[23:0];
-
       if (pr_wr && global_space && pr_addr[3:2] == 2'd1) begin
         check_en <= pr_wdata[0];
         irq_en <= pr_wdata[1];
@@ -91,10 +96,37 @@ module obv_checker (
         status <= status_set | (status & ~pr_wdata[3:0]);
       else
         status <= status_set | status;
-
-      if (frame_judged)
-        frames <= frames + 16'd1;
     end
+  end
+
+  // Hold the tolerance
+  obv_clock_gate u_tolerance_gate (
+    .clk(clk_pix),
+    .en(pr_wr & global_space & (pr_addr[3:2] == 2'd0)),
+    .test_en(clocks_open),
+    .gclk(tolerance_clk)
+  );
+
+  always_ff @(posedge tolerance_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n)
+      tolerance <= 24'h020202;
+    else
+      tolerance <= pr_wdata[23:0];
+  end
+
+  // Count judged frames
+  obv_clock_gate u_frames_gate (
+    .clk(clk_pix),
+    .en(frame_judged),
+    .test_en(clocks_open),
+    .gclk(frames_clk)
+  );
+
+  always_ff @(posedge frames_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n)
+      frames <= '0;
+    else
+      frames <= frames + 16'd1;
   end
 
   // Copy the broadcast per group
@@ -141,6 +173,7 @@ module obv_checker (
     obv_region u_region (
       .clk_pix(clk_pix),
       .pix_rst_n(pix_rst_n),
+      .test_en(clocks_open),
       .pixel_valid(group_valid[r / 8]),
       .frame_start(group_start[r / 8]),
       .next_x(group_x[r / 8]),
@@ -165,19 +198,30 @@ module obv_checker (
     endcase
   end
 
+  // Select the region by AND-OR, which synthesizes smaller than an indexed multiplexer.
   always_comb begin
     if (global_space)
       read_value = global_rdata;
-    else if (region_space && region_index < 8'(NUM_REGIONS))
-      read_value = region_rdata[region_index[INDEX_BITS-1:0]];
-    else
+    else if (region_space) begin
+      read_value = '0;
+      for (int r = 0; r < NUM_REGIONS; r++)
+        read_value = read_value | (region_rdata[r] & {32{region_index == 8'(r)}});
+    end else
       read_value = '0;
   end
 
-  always_ff @(posedge clk_pix or negedge pix_rst_n) begin
+  // Capture read data
+  obv_clock_gate u_read_gate (
+    .clk(clk_pix),
+    .en(pr_rd),
+    .test_en(clocks_open),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge pix_rst_n) begin
     if (!pix_rst_n)
       pr_rdata <= '0;
-    else if (pr_rd)
+    else
       pr_rdata <= read_value;
   end
 

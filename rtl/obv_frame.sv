@@ -17,6 +17,7 @@ module obv_frame (
   input  logic       underrun,
   input  logic       misalign,
   input  logic       spoil,
+  input  logic       unaligned_pixel,
   input  logic       check_en,
 
   // Core frame control
@@ -38,12 +39,14 @@ module obv_frame (
   logic core_idle_sync;
   logic rate_ack_sync;
   logic draining;
+  logic awaiting_ack;
 
   logic settled;
   logic switch_wanted;
   logic switch_start;
   logic drained;
   logic broken;
+  logic lost;
   logic go;
   logic abort;
 
@@ -69,25 +72,28 @@ module obv_frame (
     .q(core_idle_sync)
   );
 
+  // The acknowledge outlasts a pixel reset, like rate_applied.
   obv_sync #(.WIDTH(1), .STAGES(2)) u_sync_rate_ack (
     .clk(clk_pix),
-    .rst_n(pix_rst_n),
+    .rst_n(blk_pix_rst_n),
     .d(rate_ack),
     .q(rate_ack_sync)
   );
 
   // Decide at vsync
-  // A frame goes only once the chip's clocks follow rate_applied. This also covers a pixel reset
-  // that cleared the switch in progress, because rate_applied and the acknowledge outlast it.
-  assign settled = ~draining & (rate_ack_sync == rate_applied);
+  // An error seen in the vsync cycle ends the old frame only. Its abort is left out, because an
+  // abort that reaches the core after the go would cancel the new frame. A busy core is aborted
+  // as a skip in any case.
+  assign settled = ~draining & ~awaiting_ack;
   assign switch_wanted = commit_sync & (rate_prog_sync != rate_applied);
   assign broken = underrun | misalign;
+  assign lost = broken | spoil | unaligned_pixel;
   assign switch_start = vsync_rise & settled & switch_wanted;
-  assign go = vsync_rise & settled & ~switch_wanted & core_idle_sync & ~broken;
+  assign go = vsync_rise & settled & ~switch_wanted & core_idle_sync;
   assign frame_skipped = vsync_rise & settled & ~switch_wanted & ~core_idle_sync;
-  assign abort = broken | frame_skipped;
+  assign abort = (broken & ~vsync_rise) | frame_skipped;
   assign resync = vsync_rise & ~go;
-  assign frame_judged = vsync_rise & judge;
+  assign frame_judged = vsync_rise & judge & check_en & ~lost;
 
   // Drain before the switch
   assign drained = draining & core_idle_sync & ~pf_valid;
@@ -102,12 +108,13 @@ module obv_frame (
   end
 
   // Report the switch
-  // switching goes to a synchronizer in the cfg domain, so it is taken from a flop.
+  // switching goes to a synchronizer in the cfg domain, so it is taken from a flop. It stays high
+  // until the first frame in the new mode goes.
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
     if (!pix_rst_n)
       switching <= 1'b0;
     else
-      switching <= switch_start | draining | (rate_ack_sync != rate_applied);
+      switching <= switch_start | draining | awaiting_ack | (switching & ~go);
   end
 
   // Judge the frame
@@ -117,19 +124,26 @@ module obv_frame (
     else if (vsync_rise)
       judge <= go & check_en;
     else
-      judge <= judge & check_en & ~(broken | spoil);
+      judge <= judge & check_en & ~lost;
   end
 
   // Hold state across a pixel reset
   always_ff @(posedge clk_pix or negedge blk_pix_rst_n) begin
     if (!blk_pix_rst_n) begin
       rate_applied <= 1'b0;
+      awaiting_ack <= 1'b0;
       frame_go_tgl <= 1'b0;
       frame_go_tag <= '0;
       abort_tgl <= 1'b0;
     end else begin
       if (drained)
         rate_applied <= rate_prog_sync;
+
+      // Wait for the chip's clocks to follow, and ignore the acknowledge otherwise
+      if (drained)
+        awaiting_ack <= 1'b1;
+      else if (rate_ack_sync == rate_applied)
+        awaiting_ack <= 1'b0;
 
       if (go) begin
         frame_go_tgl <= ~frame_go_tgl;

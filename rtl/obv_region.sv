@@ -3,6 +3,7 @@
 module obv_region (
   input  logic        clk_pix,
   input  logic        pix_rst_n,
+  input  logic        test_en,
 
   // Broadcast
   input  logic        pixel_valid,
@@ -62,16 +63,26 @@ module obv_region (
   logic [20:0] count;
   logic [31:0] crc;
   logic        in_rect;
-  logic        at_end;
+  logic        on_last_line;
   logic        last;
   logic        dirty;
   logic        fault_set;
   logic [20:0] count_result;
   logic [31:0] crc_result;
 
+  logic        rctrl_clk;
+  logic        rx_clk;
+  logic        ry_clk;
+  logic        limit_clk;
+  logic        crc_ref_clk;
+  logic        track_clk;
+  logic        result_clk;
+
   logic        setup_write;
   logic        fault_clear;
+  logic        x_below_end;
   logic        hit;
+  logic        track;
   logic [23:0] crc_data;
   logic [31:0] crc_next;
   logic        decide;
@@ -80,48 +91,100 @@ module obv_region (
   assign setup_write = write & (~offset[2] | offset[1:0] == 2'd0);
   assign fault_clear = write & (offset == 3'd7) & wdata[0];
 
+  // Gate the setup clocks
+  // Each register gets its own gate, so that its flops take wdata with no hold multiplexer.
+  obv_clock_gate u_rctrl_gate (
+    .clk(clk_pix),
+    .en(write & (offset == 3'd0)),
+    .test_en(test_en),
+    .gclk(rctrl_clk)
+  );
+
+  obv_clock_gate u_rx_gate (
+    .clk(clk_pix),
+    .en(write & (offset == 3'd1)),
+    .test_en(test_en),
+    .gclk(rx_clk)
+  );
+
+  obv_clock_gate u_ry_gate (
+    .clk(clk_pix),
+    .en(write & (offset == 3'd2)),
+    .test_en(test_en),
+    .gclk(ry_clk)
+  );
+
+  obv_clock_gate u_limit_gate (
+    .clk(clk_pix),
+    .en(write & (offset == 3'd3)),
+    .test_en(test_en),
+    .gclk(limit_clk)
+  );
+
+  obv_clock_gate u_crc_ref_gate (
+    .clk(clk_pix),
+    .en(write & (offset == 3'd4)),
+    .test_en(test_en),
+    .gclk(crc_ref_clk)
+  );
+
   // Hold the region setup
-  always_ff @(posedge clk_pix or negedge pix_rst_n) begin
+  always_ff @(posedge rctrl_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       enable <= 1'b0;
       crc_check <= 1'b0;
+    end else begin
+      enable <= wdata[0];
+      crc_check <= wdata[1];
+    end
+  end
+
+  always_ff @(posedge rx_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
       x0 <= '0;
       x1 <= '0;
+    end else begin
+      x0 <= wdata[10:0];
+      x1 <= wdata[26:16];
+    end
+  end
+
+  always_ff @(posedge ry_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
       y0 <= '0;
       y1 <= '0;
-      limit <= '0;
-      crc_ref <= '0;
-    end else if (write) begin
-      case (offset)
-        3'd0: begin
-          enable <= wdata[0];
-          crc_check <= wdata[1];
-        end
-        3'd1: begin
-          x0 <= wdata[10:0];
-          x1 <= wdata[26:16];
-        end
-        3'd2: begin
-          y0 <= wdata[10:0];
-          y1 <= wdata[26:16];
-        end
-        3'd3: limit <= wdata[20:0];
-        3'd4: crc_ref <= wdata;
-        default: ;
-      endcase
+    end else begin
+      y0 <= wdata[10:0];
+      y1 <= wdata[26:16];
     end
+  end
+
+  always_ff @(posedge limit_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n)
+      limit <= '0;
+    else
+      limit <= wdata[20:0];
+  end
+
+  always_ff @(posedge crc_ref_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n)
+      crc_ref <= '0;
+    else
+      crc_ref <= wdata;
   end
 
   // Test the rectangle a pixel ahead
   // The compares are registered to keep them off the accumulator paths. next_x belongs to the
   // following pixel, and pixel_y changes only in blanking, at least a cycle before a line starts.
+  assign x_below_end = next_x <= x1;
+
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       in_rect <= 1'b0;
-      at_end <= 1'b0;
+      on_last_line <= 1'b0;
     end else begin
-      in_rect <= (next_x >= x0) & (next_x <= x1) & (pixel_y >= y0) & (pixel_y <= y1);
-      at_end <= (next_x == x1) & (pixel_y == y1);
+      in_rect <= (next_x >= x0) & x_below_end & (pixel_y >= y0) & (pixel_y <= y1);
+      on_last_line <= pixel_y == y1;
     end
   end
 
@@ -136,23 +199,37 @@ module obv_region (
   end
 
   // Accumulate misses and CRC
-  always_ff @(posedge clk_pix or negedge pix_rst_n) begin
+  // The clock runs only for a pixel in the rectangle or a frame start.
+  assign track = hit | frame_start;
+
+  obv_clock_gate u_track_gate (
+    .clk(clk_pix),
+    .en(track),
+    .test_en(test_en),
+    .gclk(track_clk)
+  );
+
+  always_ff @(posedge track_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       count <= '0;
       crc <= '0;
+    end else if (frame_start) begin
+      count <= '0;
+      crc <= '0;
+    end else begin
+      count <= count + 21'(pixel_miss);
+      crc <= crc_next;
+    end
+  end
+
+  // Find the last pixel
+  // next_x is one past a hit pixel, so the pixel sits on x1 when next_x has passed x1.
+  always_ff @(posedge clk_pix or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
       last <= 1'b0;
       dirty <= 1'b0;
     end else begin
-      if (frame_start) begin
-        count <= '0;
-        crc <= '0;
-      end else begin
-        count <= count + 21'(hit & pixel_miss);
-        if (hit)
-          crc <= crc_next;
-      end
-
-      last <= hit & at_end;
+      last <= hit & on_last_line & ~x_below_end;
       dirty <= setup_write | (dirty & ~frame_start);
     end
   end
@@ -161,16 +238,27 @@ module obv_region (
   assign decide = last & enable & ~dirty;
 
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
+    if (!pix_rst_n)
       fault_set <= 1'b0;
+    else
+      fault_set <= decide & ((count > limit) | (crc_check & (crc != crc_ref)));
+  end
+
+  // Latch the results
+  obv_clock_gate u_result_gate (
+    .clk(clk_pix),
+    .en(decide),
+    .test_en(test_en),
+    .gclk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
       count_result <= '0;
       crc_result <= '0;
     end else begin
-      fault_set <= decide & ((count > limit) | (crc_check & (crc != crc_ref)));
-      if (decide) begin
-        count_result <= count;
-        crc_result <= crc;
-      end
+      count_result <= count;
+      crc_result <= crc;
     end
   end
 

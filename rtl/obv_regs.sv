@@ -37,7 +37,6 @@ module obv_regs
   output logic                  pr_rd,
   output logic [13:2]           pr_addr,
   output logic [31:0]           pr_wdata,
-  output logic [3:0]            pr_wstrb,
   input  logic [31:0]           pr_rdata
 );
 
@@ -378,7 +377,6 @@ module obv_regs
     .write         (reg_write),
     .addr          (reg_addr[13:2]),
     .wdata         (reg_wdata),
-    .wstrb         (reg_wstrb),
     .done          (bridge_done),
     .err           (bridge_err),
     .rdata         (bridge_rdata),
@@ -389,7 +387,6 @@ module obv_regs
     .pr_rd         (pr_rd),
     .pr_addr       (pr_addr),
     .pr_wdata      (pr_wdata),
-    .pr_wstrb      (pr_wstrb),
     .pr_rdata      (pr_rdata)
   );
 

@@ -9,7 +9,6 @@ module obv_regs_bridge (
   input  logic        write,
   input  logic [13:2] addr,
   input  logic [31:0] wdata,
-  input  logic [3:0]  wstrb,
   output logic        done,
   output logic        err,
   output logic [31:0] rdata,
@@ -21,7 +20,6 @@ module obv_regs_bridge (
   output logic        pr_rd,
   output logic [13:2] pr_addr,
   output logic [31:0] pr_wdata,
-  output logic [3:0]  pr_wstrb,
   input  logic [31:0] pr_rdata
 );
 
@@ -29,7 +27,6 @@ module obv_regs_bridge (
   logic        req_write_q;
   logic [13:2] req_addr_q;
   logic [31:0] req_wdata_q;
-  logic [3:0]  req_wstrb_q;
   logic        queued_q;
   logic        waiting_q;
   logic        ack_cfg;
@@ -47,7 +44,6 @@ module obv_regs_bridge (
   logic        capture_q;
   logic [13:2] addr_q;
   logic [31:0] wdata_q;
-  logic [3:0]  wstrb_q;
   logic        ack_tgl_q;
   logic        ack_err_q;
   logic [31:0] ack_rdata_q;
@@ -96,13 +92,11 @@ module obv_regs_bridge (
       req_write_q <= 1'b0;
       req_addr_q  <= '0;
       req_wdata_q <= '0;
-      req_wstrb_q <= '0;
     end else begin
       req_tgl_q   <= !req_tgl_q;
       req_write_q <= write;
       req_addr_q  <= addr;
       req_wdata_q <= wdata;
-      req_wstrb_q <= wstrb;
     end
   end
 
@@ -184,12 +178,10 @@ module obv_regs_bridge (
       served_q <= 1'b0;
       addr_q   <= '0;
       wdata_q  <= '0;
-      wstrb_q  <= '0;
     end else begin
       served_q <= req_pix;
       addr_q   <= req_addr_q;
       wdata_q  <= req_wdata_q;
-      wstrb_q  <= req_wstrb_q;
     end
   end
 
@@ -219,6 +211,5 @@ module obv_regs_bridge (
   assign pr_rd    = rd_q && pix_up_q;
   assign pr_addr  = addr_q;
   assign pr_wdata = wdata_q;
-  assign pr_wstrb = wstrb_q;
 
 endmodule

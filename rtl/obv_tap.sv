@@ -3,6 +3,7 @@
 module obv_tap (
   input  logic        clk_pix,
   input  logic        pix_rst_n,
+  input  logic        test_en,
 
   // Compositor scanout
   input  logic [23:0] tap_rgb,
@@ -29,6 +30,7 @@ module obv_tap (
   output logic        underrun,
   output logic        misalign,
   output logic        spoil,
+  output logic        unaligned_pixel,
 
   // Broadcast to the regions
   output logic        pixel_valid,
@@ -48,6 +50,9 @@ module obv_tap (
   logic        aligned;
   logic        vsync_seen;
   logic        first_line;
+  logic [23:0] frame_tolerance;
+  logic        tolerance_clk;
+  logic        clocks_open;
 
   logic        line_start;
   logic        line_end;
@@ -58,10 +63,16 @@ module obv_tap (
   logic [23:0] head_rgb;
   logic        head_expected;
   logic        marker_ok;
+  logic        frame_left;
   logic        take;
   logic        arm;
   logic        compared;
   logic        miss;
+
+  // Open the gates in reset
+  // The gated flops then see clock edges while the reset is low, so that a simulation that starts
+  // in reset, with no falling reset edge, still loads their reset values.
+  assign clocks_open = test_en | ~pix_rst_n;
 
   // Register the tap pins
   // The vsync flops start high so that a vsync level held through reset is not taken for an edge.
@@ -111,11 +122,14 @@ module obv_tap (
   end
 
   // Classify the pixel
+  // Entries still at the head when vsync rises belong to the frame that just ended, which was short.
   assign take = aligned & scan_de;
+  assign frame_left = aligned & vsync_rise & pf_valid;
   assign underrun = take & ~pf_valid;
-  assign misalign = take & pf_valid & ~marker_ok;
+  assign misalign = (take & pf_valid & ~marker_ok) | frame_left;
   assign spoil = take & pf_valid & marker_ok & head_spoil;
   assign compared = take & pf_valid & marker_ok & ~head_spoil;
+  assign unaligned_pixel = ~aligned & scan_de;
 
   // Pop or discard entries
   // seeking is low in reset and the cycle after, so that nothing is popped while the tap is in reset.
@@ -123,12 +137,14 @@ module obv_tap (
   assign pf_pop = pf_valid & (aligned ? scan_de : seeking & ~arm);
 
   // Track alignment
+  // Every frame aligns afresh after its vsync, so that a first pixel that comes before its start
+  // entry leaves the frame unjudged instead of counting as an underrun.
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       aligned <= 1'b0;
       seeking <= 1'b0;
     end else begin
-      if (resync)
+      if (vsync_rise)
         aligned <= 1'b0;
       else if (aligned)
         aligned <= ~(underrun | misalign);
@@ -140,13 +156,16 @@ module obv_tap (
   end
 
   // A frame that shows DE before its start entry is at the head is left to the next vsync.
+  // The edge counts even while aligned, because the alignment of the frame before ends there.
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
     if (!pix_rst_n)
       vsync_seen <= 1'b0;
-    else if (resync || aligned || scan_de)
+    else if (resync || scan_de)
       vsync_seen <= 1'b0;
     else if (vsync_rise)
       vsync_seen <= 1'b1;
+    else if (aligned)
+      vsync_seen <= 1'b0;
   end
 
   // Count raster position
@@ -171,6 +190,21 @@ module obv_tap (
     end
   end
 
+  // Sample the tolerance for the frame
+  obv_clock_gate u_tolerance_gate (
+    .clk(clk_pix),
+    .en(vsync_rise),
+    .test_en(clocks_open),
+    .gclk(tolerance_clk)
+  );
+
+  always_ff @(posedge tolerance_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n)
+      frame_tolerance <= 24'h020202;
+    else
+      frame_tolerance <= tolerance;
+  end
+
   // Compare within tolerance
   function automatic logic outside(logic [7:0] scan, logic [7:0] pred, logic [7:0] limit);
     logic [7:0] distance;
@@ -178,9 +212,9 @@ module obv_tap (
     return distance > limit;
   endfunction
 
-  assign miss = outside(scan_rgb[23:16], head_rgb[23:16], tolerance[7:0])
-              | outside(scan_rgb[15:8], head_rgb[15:8], tolerance[15:8])
-              | outside(scan_rgb[7:0], head_rgb[7:0], tolerance[23:16]);
+  assign miss = outside(scan_rgb[23:16], head_rgb[23:16], frame_tolerance[7:0])
+              | outside(scan_rgb[15:8], head_rgb[15:8], frame_tolerance[15:8])
+              | outside(scan_rgb[7:0], head_rgb[7:0], frame_tolerance[23:16]);
 
   // Register the broadcast
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
