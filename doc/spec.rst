@@ -392,9 +392,22 @@ to spare, and a trial synthesis that comes out larger must lower NUM_REGIONS.
 
 NUM_REGIONS is planned at 64, and any value from 16 to 80 is accepted. The trial
 synthesis sets it to the value nearest 105,000 cells at which the die still
-stays under 7 mm2 at 62%. The outline is frozen with the RTL. The units add up
-to about 96,600 cells, and the rest of the 105,000 is left for what synthesis
-and scan insertion add (tie cells for the SRAM pins, buffering, lockup latches).
+stays under 7 mm2 at 62%.
+
+The first trial synthesis at 64 regions gave 158,155 cells and about 2.44 mm2
+of cells before scan. SG13G2 has no flip-flop with an enable, so every loaded
+register paid for a hold multiplexer. With clock gates instantiated through
+obv_clock_gate on every register bank that loads under an enable, the same
+design came to 113,697 cells, and the flow sized its die at 7.61 mm2. At 48
+regions the netlist has 97,354 cells (92,323 without buffers) and 1.75 mm2 of
+cells before scan, and the die is 3,237.57 x 2,158.38 um, 6.988 mm2 at 62%
+utilization. A 49th region would take the die past 7 mm2, so NUM_REGIONS is
+48. The runs record these syntheses as trial-64, trial-64-gated and trial-48. The outline is frozen with the RTL.
+
+The plan's unit estimates add up to about 96,600 cells, and the rest of the
+105,000 was left for what synthesis and scan insertion add. In the trial
+synthesis the clocks column also holds the top level and the gates of the flat
+clock and line-buffer modules.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -424,18 +437,18 @@ and scan insertion add (tie cells for the SRAM pins, buffering, lockup latches).
      - 5,000
      - 600
      - 96,600
-   * - trial synthesis: cells by unit
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+   * - trial synthesis at 48 regions (run trial-48)
+     - 8,587
+     - 828
+     - 23,158
+     - 11,041
+     - 551
+     - 419
+     - 56
+     - 47,314
+     - 3,271
+     - 2,129
+     - 97,354
 
 Floorplan
 =========

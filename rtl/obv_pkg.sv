@@ -3,7 +3,7 @@
 package obv_pkg;
 
   // Sizing
-  parameter int NUM_REGIONS = 64;
+  parameter int NUM_REGIONS = 48;
   parameter int NUM_LAYERS = 4;
 
   // Applied layer configuration
