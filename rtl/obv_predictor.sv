@@ -47,6 +47,7 @@ module obv_predictor (
     WAIT_FETCH,
     APPLY_FIRST,
     APPLY_SECOND,
+    SETTLE,
     RUN,
     DRAIN
   } state_t;
@@ -62,6 +63,7 @@ module obv_predictor (
   logic        abort_seen;
   logic        abort_event;
   logic        abort_held;
+  logic [1:0]  settle_count;
 
   logic        room;
   logic        handshake;
@@ -124,7 +126,7 @@ module obv_predictor (
   // Decode the frame state
   assign in_frame = (state == RUN) || (state == DRAIN);
   assign flush = abort_event && in_frame;
-  assign start = (state == APPLY_SECOND) && !abort_event && !abort_held;
+  assign start = (state == SETTLE) && (settle_count == 2'd3) && !abort_event && !abort_held;
 
   always_comb begin
     state_next = state;
@@ -145,7 +147,14 @@ module obv_predictor (
         state_next = APPLY_SECOND;
       end
       APPLY_SECOND: begin
-        state_next = start ? RUN : IDLE;
+        state_next = SETTLE;
+      end
+      SETTLE: begin
+        if (abort_event || abort_held) begin
+          state_next = IDLE;
+        end else if (start) begin
+          state_next = RUN;
+        end
       end
       RUN: begin
         if (abort_event) begin
@@ -166,12 +175,15 @@ module obv_predictor (
   end
 
   // Register state and pulses
-  // An abort in the first apply cycle is held so that apply_req always
-  // lasts two core cycles, one full configuration clock cycle.
+  // An abort during the apply cycles is held so that apply_req always lasts
+  // two core cycles, one full configuration clock cycle. The frame then waits
+  // four more cycles, because the registers take the request on a clk_cfg
+  // edge and load the applied copies on the next one.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= IDLE;
       abort_held <= 1'b0;
+      settle_count <= '0;
       apply_req <= 1'b0;
       frame_start <= 1'b0;
       frame_abort <= 1'b0;
@@ -181,7 +193,8 @@ module obv_predictor (
       tag <= '0;
     end else begin
       state <= state_next;
-      abort_held <= (state == APPLY_FIRST) && abort_event;
+      abort_held <= (state inside {APPLY_FIRST, APPLY_SECOND, SETTLE}) && (abort_held || abort_event);
+      settle_count <= (state == SETTLE) ? settle_count + 2'd1 : 2'd0;
       apply_req <= (state_next == APPLY_FIRST) || (state_next == APPLY_SECOND);
       frame_start <= start;
       frame_abort <= flush;

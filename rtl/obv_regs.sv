@@ -156,6 +156,7 @@ module obv_regs
   logic              write;
   logic              write_local;
   logic              apply;
+  logic              apply_seen_q;
   logic              apply_gate;
   logic              frame_clk;
   logic [31:0]       local_rdata;
@@ -183,7 +184,7 @@ module obv_regs
 
   assign write       = reg_req && reg_write && mapped;
   assign write_local = write && !layer_hit;
-  assign apply       = apply_req && commit_q;
+  assign apply       = apply_seen_q && commit_q;
   assign apply_gate  = apply || !blk_cfg_rst_n;
 
   // Synchronize the pixel-domain status
@@ -195,12 +196,18 @@ module obv_regs
   );
 
   // Write CTRL, COMMIT and the perf clear
+  // The apply request from clk_core is taken into a flop before the commit and
+  // the applied copies' clock gate use it. clk_cfg is divided by a register on
+  // clk_core, so in a zero-delay simulation the request and the cfg edge change
+  // in one time step, and a latch-based gate could read the other value.
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       rate_q       <= 1'b0;
       commit_q     <= 1'b0;
       perf_clear_q <= 1'b0;
+      apply_seen_q <= 1'b0;
     end else begin
+      apply_seen_q <= apply_req;
       perf_clear_q <= write_local && local_offset inside {ADDR_PERF_LINE, ADDR_PERF_FILL};
 
       if (write_local && local_offset == ADDR_CTRL && reg_wstrb[0]) begin
