@@ -19,6 +19,7 @@
     "rtl/obv_region.sv",
     "rtl/obv_regs.sv",
     "rtl/obv_regs_bridge.sv",
+    "rtl/obv_regs_word.sv",
     "rtl/obv_scaler.sv",
     "rtl/obv_sram_1p_512x64.sv",
     "rtl/obv_sram_2p_512x32.sv",
