@@ -153,6 +153,20 @@ foreach inst [concat $line_buffers $fifo_banks] {
   }
 }
 
+# Keep cells out of the passages beside and between the SRAM rows
+# Every net between the band and a strip runs through the west channel, the clock gap or round
+# the east end of a stack, because no vertical layer crosses a macro. Cells there would take
+# those tracks for their own wiring.
+foreach inst $line_buffers {
+  set box [$inst getBBox]
+  set y0 [expr {double([$box yMin]) / $dbu}]
+  set y1 [expr {double([$box yMax]) / $dbu}]
+  create_blockage -region [list $core_x0 $y0 $stack_x0 $y1]
+  if {$y0 > $band_y1 - 1.0} {
+    create_blockage -region [list $gap_x0 $y0 $gap_x1 $y1]
+  }
+}
+
 # Block the keep-out on every layer
 set keepout_x0 [expr {$core_x1 - $keepout_east_offset - $keepout_size / 2.0}]
 set keepout_y0 [expr {$core_y0 + $keepout_height_share * $core_height - $keepout_size / 2.0}]
@@ -169,13 +183,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
 puts [format "floorplan: keep-out %.1f %.1f %.1f %.1f" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 
 # Remove rows under the keep-out
-# The rails follow the rows, so rows that cross the keep-out are split at its edges.
+# The rails follow the rows, so rows that cross the keep-out are split at its edges. A row
+# whose rail would pass closer than a rail width to the keep-out is split too, because the grid
+# drops that rail and leaves the row's cells without ground.
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_y0 [expr {double([$box yMin]) / $dbu}]
   set row_x0 [expr {double([$box xMin]) / $dbu}]
   set row_x1 [expr {double([$box xMax]) / $dbu}]
-  if {$row_y0 + $row_height <= $keepout_y0 || $row_y0 >= $keepout_y1} {
+  if {$row_y0 + $row_height <= $keepout_y0 - $rail_width || $row_y0 >= $keepout_y1 + $rail_width} {
     continue
   }
   if {$row_x1 <= $keepout_x0 || $row_x0 >= $keepout_x1} {

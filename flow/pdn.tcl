@@ -13,34 +13,15 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Build the cell grid with upright Metal5
-# The grid builder draws straps only in a layer's preferred direction, and Metal5 is horizontal,
-# so its direction is turned for this pass and restored before the SRAM pass.
-set metal5 [[ord::get_db_tech] findLayer Metal5]
-$metal5 setDirection VERTICAL
+# Build the cell grid
+# The rails join the TopMetal1 straps through via stacks. Metal5 carries no straps over the
+# cells, because upright straps on that horizontal layer cut every Metal5 track at each
+# strap and leave Metal3 as the only horizontal signal layer there.
 define_pdn_grid -name core -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $m5_strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-
-# Hold upright Metal5 off the SRAMs for this pass
-set block [ord::get_db_block]
-set sram_covers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set halo [expr {round($macro_halo_other * [$block getDbUnitsPerMicron])}]
-    lappend sram_covers [odb::dbObstruction_create $block $metal5 \
-      [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 pdngen
-foreach cover $sram_covers {
-  odb::dbObstruction_destroy $cover
-}
-$metal5 setDirection HORIZONTAL
 
 # Build the SRAM grids
 # Horizontal Metal5 stripes cross the upright Metal4 supply pins and join the TopMetal1 straps above.

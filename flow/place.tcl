@@ -24,16 +24,29 @@ report_design_area
 # Stitch the scan chains
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Build the reset and scan-enable trees
+source [file dirname [info script]]/fanout_trees.tcl
+
 # Repair drive, slew and fan-out
+# Case analysis holds scan_en constant in the functional modes, and repair skips such nets
+# unless told.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -case_ports
 
 # Legalize
+detailed_placement
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 report_design_area
+
+# Connect the supplies of the cells added since the grid
+global_connect
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -118,7 +118,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       if {$previous_root ne $root} {
         # A lockup latch, open while the launching clock is low, holds the shifted bit for the
         # later tree.
-        set name "scan_lockup_${chain}"
+        set name "scan_lockup_${chain}_$lockups"
         set latch [odb::dbInst_create $block $latch_master $name]
         set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
         lassign [$previous getLocation] x y

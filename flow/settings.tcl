@@ -30,6 +30,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chain_count 8
 set lockup_latch sg13g2_dllrq_1
+set clock_gate_cells sg13g2_slgcp_*
 
 # Floorplan
 set site CoreSite
@@ -46,15 +47,19 @@ set keepout_height_share 0.45
 set macro_halo_pin 40.0
 set macro_halo_other 10.0
 # Gap in the north stack over the core clock root; the clock and core reset pins enter through it.
-set clock_gap 60.0
+# Besides the clock, the band's nets into the north strip cross here. Global routing was short
+# of vertical tracks there at 60 and at 80 um.
+set clock_gap 100.0
 # Shared strip between the two rows of a stack. Each strip holds two scalers and two layers'
 # SRAM wrappers and read-capture registers, about 15,800 cells and 0.29 mm2 with scan flops.
 # Spread at 70% density along the 2,400 um row that takes 172 um, and the two 40 um pin
 # halos come on top.
 set strip_height 255.0
-# Channel at the west end of the stacks. No signal layer crosses an SRAM row, so the fetch's
-# write stream reaches the strips through it.
-set west_channel 60.0
+# Channel at the west end of the stacks. No vertical layer crosses an SRAM row, so the fetch's
+# write stream and the band's other nets into the strips pass here. At 60 um global routing was
+# about 120 vertical tracks short beside the inner rows, and Metal2 and Metal4 give about 2.5
+# usable tracks per micrometre.
+set west_channel 120.0
 # Channel between the two FIFO SRAMs, which face each other: two pin halos and 40 um of cells.
 set fifo_strip_height 120.0
 
@@ -75,16 +80,25 @@ set pin_ver_layer Metal4
 set rail_width 0.44
 set strap_pitch 75.6
 set strap_offset 13.6
-set m5_strap_width 2.2
 set tm1_strap_width 2.2
 set sram_strap_width 2.2
 set sram_strap_pitch 20.0
 
 # Placement
 set place_density 0.70
+# Setup slack kept in hand at placement for the clock tree and the routes
+set setup_margin 0.10
 set dont_use_cells {sg13g2_IOPad* sg13g2_dllrq_1 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1}
 set tie_low sg13g2_tielo/L_LO
 set tie_high sg13g2_tiehi/L_HI
+
+# Reset and scan-enable trees
+# Liberty limits every net to eight loads.
+set tree_fanout 8
+set tree_min_loads 64
+set tree_leaf_buffer sg13g2_buf_4
+set tree_branch_buffer sg13g2_buf_8
+set tree_inverter sg13g2_inv_4
 
 # Read the kit
 proc read_kit {} {

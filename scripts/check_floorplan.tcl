@@ -378,14 +378,47 @@ proc next_link {net} {
   return {none {}}
 }
 
+# Find the clock tree of a register
+# The walk goes back through buffers, inverters and clock gates to the test mux at the root.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match sg13g2_mux2_* $master_name]} {
+      break
+    }
+    set input [$driver findITerm [expr {[string match sg13g2_*gcp_* $master_name] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
 # Trace the scan chains
+# A chain that passes from one clock tree to another needs a lockup latch between the two flops.
 set lengths {}
 set unstitched {}
+set crossings 0
+set unlatched {}
+set sync_ends {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set bterm [$block findBTerm "${scan_in_port}\[$chain\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
   set ending none
+  set previous_root ""
+  set latched 0
+  set last_flop ""
   while {$net ne "NULL" && $length < 1000000} {
     lassign [next_link $net] kind object
     if {$kind ne "cell"} {
@@ -394,13 +427,29 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       }
       break
     }
+    set inst [$object getInst]
     if {[[$object getMTerm] getName] eq "SCD"} {
       incr length
+      set root [clock_root [[$inst findITerm CLK] getNet]]
+      if {$previous_root ne "" && $root ne $previous_root} {
+        incr crossings
+        if {!$latched} {
+          lappend unlatched "chain $chain at [$inst getName]"
+        }
+      }
+      set previous_root $root
+      set latched 0
+      set last_flop [$inst getName]
+    } else {
+      set latched 1
     }
-    set net [[[$object getInst] findITerm Q] getNet]
+    set net [[$inst findITerm Q] getNet]
   }
   if {$ending ne "${scan_out_port}\[$chain\]"} {
     lappend unstitched $chain
+  }
+  if {[regexp {sync_q\\?\[0\\?\]} $last_flop]} {
+    lappend sync_ends "chain $chain ends on $last_flop"
   }
   lappend lengths $length
 }
@@ -410,6 +459,43 @@ set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100
 report scan_chains [expr {[llength $unstitched] == 0 && $shortest > 0 && $spread <= 10.0}] \
   [format "%d chains of %s flops, spread %.1f%%, not reaching scan_out: %s" $scan_chain_count [join $lengths /] $spread \
     [expr {[llength $unstitched] ? $unstitched : "none"}]]
+
+report scan_lockups [expr {[llength $unlatched] == 0}] \
+  [format "%d crossings between clock trees, without a lockup latch: %s" $crossings \
+    [expr {[llength $unlatched] ? [lrange $unlatched 0 4] : "none"}]]
+report scan_chain_ends [expr {[llength $sync_ends] == 0}] \
+  [expr {[llength $sync_ends] ? $sync_ends : "no chain ends on a synchronizer's first stage"}]
+
+# Check the scan-enable tree
+# scan_en must reach the scan flops and clock gates through buffers of its own, at most
+# eight loads a net. The checker and the tap also read it in logic that opens their clock
+# gates during a pixel reset, so those loads are listed, not failed.
+set tree_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set tree_buffers 0
+set logic_loads {}
+set widest 0
+while {[llength $tree_nets]} {
+  set net [lindex $tree_nets end]
+  set tree_nets [lrange $tree_nets 0 end-1]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      incr tree_buffers
+      lappend tree_nets [[$inst findITerm X] getNet]
+    } elseif {[[$iterm getMTerm] getName] ne "SCE"} {
+      lappend logic_loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+report scan_enable_tree [expr {$widest <= 8 && $tree_buffers > 0}] \
+  [format "%d buffers, at most %d loads a net, logic loads: %s" $tree_buffers $widest \
+    [expr {[llength $logic_loads] ? [lrange $logic_loads 0 4] : "none"}]]
 
 if {$failures > 0} {
   puts "check_floorplan: $failures checks failed"
