@@ -60,3 +60,53 @@ that stage.
      -
      - 97,354
      - 6.988 die
+   * - `pd-grid-metal5 <pd-grid-metal5.rst>`_
+     - b3c11e4, flow work tree
+     - global route
+     - +0.377
+     -
+     -
+     - 6,401
+     -
+     - 97,354
+     - 6.988 die
+   * - `pd-fanout-trees <pd-fanout-trees.rst>`_
+     - b3c11e4, flow work tree
+     - placement
+     - +0.723
+     - 0
+     -
+     - 6,860
+     -
+     - 97,354
+     - 6.988 die
+   * - `pd-strip-fence <pd-strip-fence.rst>`_ (failed)
+     - b3c11e4, flow work tree
+     - placement
+     - -2.366
+     -
+     -
+     - 135,766
+     -
+     - 97,354
+     - 6.988 die
+   * - `pd-passages <pd-passages.rst>`_
+     - b3c11e4, flow work tree
+     - placement
+     - +0.369
+     - 0
+     -
+     - 1,209
+     -
+     - 97,354
+     - 6.988 die
+   * - `pd-keepout-rail <pd-keepout-rail.rst>`_ (pd-final2)
+     - b3c11e4, flow 29c3335
+     - placement
+     - +0.793
+     - 0
+     -
+     - 997
+     -
+     - 97,354
+     - 6.988 die
