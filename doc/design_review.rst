@@ -223,3 +223,43 @@ stated.
        restarts at the next vsync. Start-of-frame entries carry a 4-bit frame
        tag, and the tap discards entries until it sees the expected tag.
      - +test=underrun
+
+Changes after the review
+========================
+
+Later work changed the plan in the ways below. Each change came from a trial
+synthesis or a layout run, and each is recorded in runs/. They have not yet had
+a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Cause
+     - Run or test
+   * - NUM_REGIONS is 48, not the planned 64
+     - at 64 regions the die came to 7.61 mm2 at 62% utilization; 49 regions
+       would pass 7 mm2
+     - trial-64-gated, trial-48
+   * - Clock gates (obv_clock_gate) on every register bank that loads under an
+       enable, with scan_en as test enable
+     - SG13G2 has no enable flip-flop, and synthesis with registers kept by
+       name infers no gates: 158,155 cells at 64 regions fell to 113,697
+     - trial-64, trial-64-gated
+   * - No Metal5 straps over the cells; the rails join TopMetal1 through via
+       stacks
+     - upright straps on the horizontal Metal5 overflowed global routing by
+       41,820 tracks
+     - pd-grid-metal5
+   * - West channel 120 um and clock gap 100 um, kept free of cells where they
+       pass the SRAM rows; scalers not fenced into the strips
+     - overflow in the passages between the band and the strips; a fence put
+       clk_core_a at -2.37 ns
+     - pd-passages, pd-strip-fence
+   * - The apply request passes a configuration-domain flop before it loads the
+       applied copies, and the frame starts four core cycles later
+     - the first COMMIT was lost in the mode-switch run, because the request
+       and the divided clock's edge changed in one time step
+     - mode-switch run
+

@@ -574,13 +574,34 @@ rest is left for local wiring and the Metal5 straps.
 The north and south stacks are then about 2 x 191.34 + 275 = 658 um high each,
 which leaves a band of about 820 um in a 2.14 mm core (estimate).
 
+Floorplan as placed
+-------------------
+
+The layout runs changed three parts of this plan. The runs table records each
+change with its figures.
+
+* No vertical layer crosses an SRAM row, so every net between the band and a
+  strip passes the west channel, the gap above the core clock root or the east
+  end of a stack. The west channel is 120 um and the gap 100 um, and placement
+  blockages keep cells out of both where they pass the rows (run pd-passages).
+* The strip is 255 um between the rows, derived from the synthesized scaler
+  and wrapper area. The scalers are not confined to the strips: fenced in, a
+  scaler stretched along 2.35 mm of strip that has too few vertical tracks,
+  and clk_core_a fell to -2.37 ns (run pd-strip-fence). The placer puts about
+  half of each scaler in its strip and half in the band.
+* The grid has no Metal5 straps over the cells (see `Power`_).
+
 Power
 =====
 
-Supplies are VDD and VSS. Metal1 rails, Metal5 straps and TopMetal1 straps form
-the grid. The Metal5 straps run vertically over the cells and horizontally over
-the SRAMs, whose VDD!, VDDARRAY! and VSS! pins stand upright on Metal4.
-VDDARRAY! joins VDD. The block's supply pins are its TopMetal1 straps.
+Supplies are VDD and VSS. Metal1 rails, Metal5 straps over the SRAMs and
+TopMetal1 straps form the grid. The Metal5 straps run horizontally over the
+SRAMs, whose VDD!, VDDARRAY! and VSS! pins stand upright on Metal4. VDDARRAY!
+joins VDD. Over the cells the Metal1 rails join the TopMetal1 straps through
+via stacks. Metal5 is a horizontal routing layer, and upright Metal5 straps
+over the cells cut every one of its tracks and overflowed global routing by
+41,820 tracks (run pd-grid-metal5). The block's supply pins are its TopMetal1
+straps.
 TopMetal2 belongs to the chip. The grid stops at the keep-out edge.
 
 The requirement of 3% static drop per rail is shared between the chip and the
