@@ -1,0 +1,1313 @@
+// Overlay blend verifier testbench
+
+`timescale 1ns / 1ps
+
+module obv_tb;
+
+  import obv_pkg::*;
+  import obv_tb_pkg::*;
+
+  localparam int NOT_JUDGED = 0;
+  localparam int MAYBE = 1;
+  localparam int SURE = 2;
+
+  // Register map
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CTRL = 16'h0004;
+  localparam logic [15:0] COMMIT = 16'h0008;
+  localparam logic [15:0] STATUS = 16'h000C;
+  localparam logic [15:0] ACTIVE = 16'h0010;
+  localparam logic [15:0] BG = 16'h0014;
+  localparam logic [15:0] PERF_LINE = 16'h0018;
+  localparam logic [15:0] PERF_FILL = 16'h001C;
+  localparam logic [15:0] LAYER = 16'h0100;
+  localparam logic [15:0] TOL = 16'h1000;
+  localparam logic [15:0] PCTRL = 16'h1004;
+  localparam logic [15:0] PSTATUS = 16'h1008;
+  localparam logic [15:0] FRAMES = 16'h100C;
+  localparam logic [15:0] REGION = 16'h2000;
+  localparam logic [31:0] ID_VALUE = 32'h4F42_5601;
+
+  // Lines start at least 1,400 core cycles apart in both modes
+  localparam int LINE_TOTAL = 1180;
+
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int ANY = -1;
+
+  // Clocks, free-running with unrelated phases
+  real core_a_period = 7.692;
+  logic clk_core_a = 0;
+  logic clk_core_b = 0;
+  logic clk_pix_a = 0;
+  logic clk_pix_b = 0;
+  logic clk_scan = 0;
+
+  initial begin
+    #0.31;
+    forever #(core_a_period / 2.0) clk_core_a = ~clk_core_a;
+  end
+
+  initial begin
+    #1.73;
+    forever #6.41 clk_core_b = ~clk_core_b;
+  end
+
+  initial begin
+    #2.9;
+    forever begin
+      #4.629 clk_pix_a = 1;
+      #4.630 clk_pix_a = 0;
+    end
+  end
+
+  initial begin
+    #5.06;
+    forever #7.692 clk_pix_b = ~clk_pix_b;
+  end
+
+  initial begin
+    #3.3;
+    forever #20.0 clk_scan = ~clk_scan;
+  end
+
+  // Ports of the design
+  logic                   rst_cfg_n = 0;
+  logic                   rst_core_n = 0;
+  logic                   rst_pix_n = 0;
+  logic                   test_mode = 0;
+  logic                   scan_en = 0;
+  logic [7:0]             scan_in = '0;
+  logic [7:0]             scan_out;
+  logic                   rate_applied;
+  logic                   rate_ack = 0;
+  logic                   axi_arvalid;
+  logic                   axi_arready;
+  logic [31:0]            axi_araddr;
+  logic                   axi_rvalid;
+  logic                   axi_rready;
+  logic [127:0]           axi_rdata;
+  logic [1:0]             axi_rresp;
+  logic                   axi_rlast;
+  logic [23:0]            tap_rgb;
+  logic                   tap_de;
+  logic                   tap_hsync;
+  logic                   tap_vsync;
+  logic [NUM_REGIONS-1:0] flt_region;
+  logic                   flt_irq;
+  logic                   clk_cfg_out;
+  logic                   lite_awvalid;
+  logic                   lite_awready;
+  logic [15:0]            lite_awaddr;
+  logic                   lite_wvalid;
+  logic                   lite_wready;
+  logic [31:0]            lite_wdata;
+  logic [3:0]             lite_wstrb;
+  logic                   lite_bvalid;
+  logic                   lite_bready;
+  logic [1:0]             lite_bresp;
+  logic                   lite_arvalid;
+  logic                   lite_arready;
+  logic [15:0]            lite_araddr;
+  logic                   lite_rvalid;
+  logic                   lite_rready;
+  logic [31:0]            lite_rdata;
+  logic [1:0]             lite_rresp;
+
+  obv dut (
+    .clk_core_a   (clk_core_a),
+    .clk_core_b   (clk_core_b),
+    .clk_pix_a    (clk_pix_a),
+    .clk_pix_b    (clk_pix_b),
+    .clk_scan     (clk_scan),
+    .rst_cfg_n    (rst_cfg_n),
+    .rst_core_n   (rst_core_n),
+    .rst_pix_n    (rst_pix_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .rate_applied (rate_applied),
+    .rate_ack     (rate_ack),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast),
+    .tap_rgb      (tap_rgb),
+    .tap_de       (tap_de),
+    .tap_hsync    (tap_hsync),
+    .tap_vsync    (tap_vsync),
+    .flt_region   (flt_region),
+    .flt_irq      (flt_irq),
+    .clk_cfg_out  (clk_cfg_out),
+    .lite_awvalid (lite_awvalid),
+    .lite_awready (lite_awready),
+    .lite_awaddr  (lite_awaddr),
+    .lite_wvalid  (lite_wvalid),
+    .lite_wready  (lite_wready),
+    .lite_wdata   (lite_wdata),
+    .lite_wstrb   (lite_wstrb),
+    .lite_bvalid  (lite_bvalid),
+    .lite_bready  (lite_bready),
+    .lite_bresp   (lite_bresp),
+    .lite_arvalid (lite_arvalid),
+    .lite_arready (lite_arready),
+    .lite_araddr  (lite_araddr),
+    .lite_rvalid  (lite_rvalid),
+    .lite_rready  (lite_rready),
+    .lite_rdata   (lite_rdata),
+    .lite_rresp   (lite_rresp)
+  );
+
+  // Chip clocks that follow the applied rate, switched without glitches
+  logic rate_b;
+  logic core_en_a = 1;
+  logic core_en_b = 0;
+  logic pix_en_a = 1;
+  logic pix_en_b = 0;
+  logic tb_core_clk;
+  logic tb_pix_clk;
+
+  assign rate_b = rate_applied === 1'b1;
+
+  always @(negedge clk_core_a)
+    core_en_a <= !rate_b && !core_en_b;
+
+  always @(negedge clk_core_b)
+    core_en_b <= rate_b && !core_en_a;
+
+  always @(negedge clk_pix_a)
+    pix_en_a <= !rate_b && !pix_en_b;
+
+  always @(negedge clk_pix_b)
+    pix_en_b <= rate_b && !pix_en_a;
+
+  assign tb_core_clk = (clk_core_a && core_en_a) || (clk_core_b && core_en_b);
+  assign tb_pix_clk = (clk_pix_a && pix_en_a) || (clk_pix_b && pix_en_b);
+
+  // Confirm the applied rate after the chip's clocks have moved
+  always begin
+    @(rate_b);
+    #200;
+    rate_ack = rate_b;
+  end
+
+  // Bench components
+  logic bench_active = 0;
+
+  obv_tb_axi_slave u_slave (
+    .clk     (tb_core_clk),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  obv_tb_axi_monitor u_axi_monitor (
+    .clk          (tb_core_clk),
+    .active       (bench_active),
+    .core_reset_n (rst_core_n),
+    .arvalid      (axi_arvalid),
+    .arready      (axi_arready),
+    .araddr       (axi_araddr),
+    .rvalid       (axi_rvalid),
+    .rready       (axi_rready),
+    .rlast        (axi_rlast)
+  );
+
+  obv_tb_lite_master u_lite (
+    .clk     (clk_cfg_out),
+    .awvalid (lite_awvalid),
+    .awready (lite_awready),
+    .awaddr  (lite_awaddr),
+    .wvalid  (lite_wvalid),
+    .wready  (lite_wready),
+    .wdata   (lite_wdata),
+    .wstrb   (lite_wstrb),
+    .bvalid  (lite_bvalid),
+    .bready  (lite_bready),
+    .bresp   (lite_bresp),
+    .arvalid (lite_arvalid),
+    .arready (lite_arready),
+    .araddr  (lite_araddr),
+    .rvalid  (lite_rvalid),
+    .rready  (lite_rready),
+    .rdata   (lite_rdata),
+    .rresp   (lite_rresp)
+  );
+
+  obv_tb_lite_monitor u_lite_monitor (
+    .clk         (clk_cfg_out),
+    .active      (bench_active),
+    .cfg_reset_n (rst_cfg_n),
+    .awvalid     (lite_awvalid),
+    .awready     (lite_awready),
+    .wvalid      (lite_wvalid),
+    .wready      (lite_wready),
+    .bvalid      (lite_bvalid),
+    .bready      (lite_bready),
+    .bresp       (lite_bresp),
+    .arvalid     (lite_arvalid),
+    .arready     (lite_arready),
+    .rvalid      (lite_rvalid),
+    .rready      (lite_rready),
+    .rdata       (lite_rdata),
+    .rresp       (lite_rresp)
+  );
+
+  obv_tb_clock_monitor u_clock_monitor (
+    .clk    (clk_cfg_out),
+    .active (bench_active)
+  );
+
+  obv_tb_scanout u_scan (
+    .clk      (tb_pix_clk),
+    .rate     (rate_b),
+    .rate_ack (rate_ack),
+    .rgb      (tap_rgb),
+    .de       (tap_de),
+    .hsync    (tap_hsync),
+    .vsync    (tap_vsync)
+  );
+
+  obv_tb_flag_check #(
+    .REGIONS (NUM_REGIONS)
+  ) u_flags (
+    .clk         (tb_pix_clk),
+    .active      (bench_active),
+    .pix_reset_n (rst_pix_n),
+    .tap_de      (tap_de),
+    .tap_vsync   (tap_vsync),
+    .flt_region  (flt_region),
+    .flt_irq     (flt_irq)
+  );
+
+  // Model state: what the design has applied and been told
+  string       test;
+  obv_tb_model model;
+  region_t     region [NUM_REGIONS];
+  int          sure_from = 0;
+  int          frame_class [int];
+  int          forced_class [int];
+  int          suppress_a [NUM_REGIONS];
+  int          suppress_b [NUM_REGIONS];
+  verdict_t    current [NUM_REGIONS];
+  bit          decided [NUM_REGIONS];
+  int          switch_frame = -1;
+  int          commit_due = 1 << 30;
+
+  initial
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      region[r] = '{default: 0};
+      suppress_a[r] = -10;
+      suppress_b[r] = -10;
+      decided[r] = 0;
+    end
+
+  function automatic scene_t make_scene(int width, int height, logic [23:0] bg);
+    scene_t s;
+    s.width = width;
+    s.height = height;
+    s.bg = bg;
+    for (int k = 0; k < NUM_LAYERS; k++)
+      s.layer[k] = no_layer();
+    return s;
+  endfunction
+
+  function automatic void build_images(scene_t s);
+    model.build(s);
+    u_scan.width = s.width;
+    u_scan.height = s.height;
+    u_scan.hblank = s.width >= 1280 ? 1688 - s.width : LINE_TOTAL - s.width;
+  endfunction
+
+  function automatic region_t strict_region(int x0, int y0, int x1, int y1);
+    return model.strict_region(x0, y0, x1, y1);
+  endfunction
+
+  // Expectation of each frame, set at its vsync
+  task automatic prepare_frame(int f);
+    string judgment;
+    int cls;
+    int faults;
+    cls = forced_class.exists(f) ? forced_class[f] : (f >= sure_from ? SURE : MAYBE);
+    frame_class[f] = cls;
+    faults = 0;
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      region_t g;
+      bit watched;
+      bit suppressed;
+      verdict_t v;
+      g = region[r];
+      watched = model.check_en && model.inside_frame(g);
+      v = watched ? model.verdict(f, g) : '{default: 0};
+      suppressed = suppress_a[r] == f || suppress_b[r] == f;
+      u_flags.watched[r] = watched;
+      u_flags.last_x[r] = g.x1;
+      u_flags.last_y[r] = g.y1;
+      u_flags.can_fault[r] = watched && v.fault && !suppressed;
+      u_flags.must_fault[r] = watched && v.fault && !suppressed && cls == SURE;
+      current[r] = v;
+      decided[r] = watched && !suppressed && cls == SURE;
+      if (u_flags.can_fault[r])
+        faults++;
+    end
+    case (cls)
+      SURE: judgment = "judged";
+      MAYBE: judgment = "judgment optional";
+      default: judgment = "not judged";
+    endcase
+    note($sformatf("%s: frame %0d starts, %s, %0d region faults expected", test, f, judgment, faults));
+  endtask
+
+  initial
+    forever begin
+      @(u_scan.frame);
+      prepare_frame(u_scan.frame);
+    end
+
+  // Note an event after which judgment resumes with a later frame
+  task automatic disturb(int frames, string reason);
+    int f;
+    f = u_scan.frame;
+    if (sure_from < f + frames)
+      sure_from = f + frames;
+    if (u_scan.phase != u_scan.IDLE && frame_class.exists(f) && frame_class[f] == SURE)
+      frame_class[f] = MAYBE;
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      u_flags.must_fault[r] = 0;
+      decided[r] = 0;
+    end
+    note($sformatf("%s: %s in frame %0d, judgment certain again from frame %0d", test, reason, f, sure_from));
+  endtask
+
+  function automatic void mark_not_judged(int f);
+    forced_class[f] = NOT_JUDGED;
+    if (frame_class.exists(f))
+      frame_class[f] = NOT_JUDGED;
+  endfunction
+
+  // Switches of the applied rate, only in vertical blanking
+  always @(rate_b)
+    if (bench_active) begin
+      if (u_scan.phase != u_scan.VBLANK)
+        fail($sformatf("rate_applied changed outside vertical blanking (scanout phase %0d)", u_scan.phase));
+      switch_frame = u_scan.frame;
+      disturb(1, $sformatf("rate switch to %s", rate_b ? "B" : "A"));
+      mark_not_judged(switch_frame);
+    end
+
+  // Register access helpers
+  task automatic mark_region_write(int r);
+    int f;
+    f = u_scan.frame;
+    if (u_scan.phase != u_scan.IDLE) begin
+      if (suppress_a[r] != f)
+        suppress_b[r] = suppress_a[r];
+      suppress_a[r] = f;
+      u_flags.can_fault[r] = 0;
+      u_flags.must_fault[r] = 0;
+      decided[r] = 0;
+    end
+  endtask
+
+  // Writes sent in order through one call
+  logic [15:0] write_address [$];
+  logic [31:0] write_data [$];
+
+  function automatic void queue_write(logic [15:0] address, logic [31:0] data);
+    write_address.push_back(address);
+    write_data.push_back(data);
+  endfunction
+
+  task automatic send_writes();
+    while (write_address.size() > 0) begin
+      logic [15:0] address;
+      logic [31:0] data;
+      address = write_address.pop_front();
+      data = write_data.pop_front();
+      u_lite.write(address, data);
+    end
+  endtask
+
+  task automatic write_region(int r, region_t g);
+    logic [15:0] base;
+    base = REGION + 16'(r * 32);
+    mark_region_write(r);
+    queue_write(base + 16'h00, {30'b0, g.crc_check, g.enable});
+    queue_write(base + 16'h04, {5'b0, 11'(g.x1), 5'b0, 11'(g.x0)});
+    queue_write(base + 16'h08, {5'b0, 11'(g.y1), 5'b0, 11'(g.y0)});
+    queue_write(base + 16'h0C, 32'(g.limit));
+    queue_write(base + 16'h10, g.crc_ref);
+    send_writes();
+    region[r] = g;
+    mark_region_write(r);
+  endtask
+
+  task automatic clear_fault(int r);
+    u_flags.clearing[r] = 1;
+    u_lite.write(REGION + 16'(r * 32) + 16'h1C, 32'h1);
+    fork
+      begin
+        automatic int index = r;
+        #400;
+        u_flags.clearing[index] = 0;
+      end
+    join_none
+  endtask
+
+  task automatic set_pctrl(bit check, bit irq);
+    u_flags.irq_settling = 1;
+    u_lite.write(PCTRL, {30'b0, irq, check});
+    model.check_en = check;
+    u_flags.irq_en = irq;
+    fork
+      begin
+        #400;
+        u_flags.irq_settling = 0;
+      end
+    join_none
+  endtask
+
+  task automatic set_tol(logic [23:0] value);
+    u_lite.write(TOL, {8'b0, value});
+    model.tol = value;
+  endtask
+
+  function automatic void queue_layer(int k, layer_cfg_t l);
+    logic [15:0] base;
+    base = LAYER + 16'(k * 64);
+    queue_write(base + 16'h00, {31'b0, l.enable});
+    queue_write(base + 16'h04, l.color_base);
+    queue_write(base + 16'h08, l.alpha_base);
+    queue_write(base + 16'h0C, {l.alpha_stride, l.color_stride});
+    queue_write(base + 16'h10, {5'b0, l.src_h, 5'b0, l.src_w});
+    queue_write(base + 16'h14, {5'b0, l.dst_y, 5'b0, l.dst_x});
+    queue_write(base + 16'h18, {5'b0, l.dst_h, 5'b0, l.dst_w});
+    queue_write(base + 16'h1C, {15'b0, l.step_x});
+    queue_write(base + 16'h20, {15'b0, l.step_y});
+  endfunction
+
+  // Program a scene, commit it and let the monitor know its planes
+  task automatic apply_scene(scene_t s, bit rate);
+    build_images(s);
+    queue_write(ACTIVE, {5'b0, 11'(s.height), 5'b0, 11'(s.width)});
+    queue_write(BG, {8'b0, s.bg});
+    queue_write(CTRL, {31'b0, rate});
+    for (int k = 0; k < NUM_LAYERS; k++) begin
+      layer_cfg_t l;
+      l = s.layer[k];
+      queue_layer(k, l);
+      if (l.enable) begin
+        u_axi_monitor.allow_range(l.color_base,
+                                  l.color_base + (l.src_h - 1) * l.color_stride + ((3 * l.src_w + 127) / 128) * 128 - 1);
+        u_axi_monitor.allow_range(l.alpha_base,
+                                  l.alpha_base + (l.src_h - 1) * l.alpha_stride + ((l.src_w + 127) / 128) * 128 - 1);
+      end
+    end
+    queue_write(COMMIT, 32'h1);
+    send_writes();
+    u_lite.read_check(COMMIT, 32'h1, 32'h1, "COMMIT pending");
+    commit_due = u_scan.frame + (rate == rate_b ? 1 : 2);
+    if (rate != rate_b)
+      u_scan.switch_next = 1;
+  endtask
+
+  task automatic program_regions(int first, int last);
+    for (int r = first; r <= last; r++)
+      write_region(r, region[r]);
+  endtask
+
+  // Scanout control
+  task automatic queue_frames(int n);
+    u_scan.frames_requested += n;
+  endtask
+
+  task automatic run_frames(int n);
+    queue_frames(n);
+    while (u_scan.frames_done < u_scan.frames_requested)
+      @(posedge tb_pix_clk);
+    note($sformatf("%s: scanout paused after frame %0d", test, u_scan.frame));
+    if (u_scan.frame >= commit_due) begin
+      u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after its frame boundary");
+      commit_due = 1 << 30;
+    end
+  endtask
+
+  task automatic wait_frame(int f, int cycles = 0);
+    while (u_scan.frame < f)
+      @(posedge tb_pix_clk);
+    repeat (cycles)
+      @(posedge tb_pix_clk);
+  endtask
+
+  task automatic wait_pixel(int f, int line, int column);
+    while (!(u_scan.frame > f || (u_scan.frame == f && u_scan.line > line)
+             || (u_scan.frame == f && u_scan.line == line && u_scan.column >= column)))
+      @(posedge tb_pix_clk);
+  endtask
+
+  task automatic wait_porch(int f);
+    while (!(u_scan.frame > f || (u_scan.frame == f && u_scan.phase == u_scan.PORCH)))
+      @(posedge tb_pix_clk);
+  endtask
+
+  // Readback of the last judged frame
+  task automatic check_regions(int first, int last, bit status = 1);
+    int checked;
+    checked = 0;
+    for (int r = first; r <= last; r++) begin
+      logic [15:0] base;
+      base = REGION + 16'(r * 32);
+      if (decided[r]) begin
+        u_lite.read_check(base + 16'h14, 32'(current[r].count), 32'h001F_FFFF, $sformatf("COUNT of region %0d", r));
+        u_lite.read_check(base + 16'h18, current[r].crc, 32'hFFFF_FFFF, $sformatf("CRC of region %0d", r));
+        checked++;
+      end
+      if (status)
+        u_lite.read_check(base + 16'h1C, {31'b0, flt_region[r] === 1'b1}, 32'h1,
+                          $sformatf("RSTATUS of region %0d against its pin", r));
+    end
+    note($sformatf("%s: COUNT and CRC of %0d regions read back", test, checked));
+  endtask
+
+  task automatic read_value(logic [15:0] address, output logic [31:0] value);
+    u_lite.read(address, value);
+  endtask
+
+  task automatic check_pstatus(logic [3:0] expected, logic [3:0] mask, string what);
+    logic [31:0] value;
+    u_lite.read(PSTATUS, value);
+    note($sformatf("%s: PSTATUS %b (%s)", test, value[3:0], what));
+    if (((value[3:0] ^ expected) & mask) != 0)
+      fail($sformatf("PSTATUS is %b, expected %b under mask %b (%s)", value[3:0], expected, mask, what));
+  endtask
+
+  function automatic int count_class(int first, int last, int cls);
+    int n;
+    n = 0;
+    for (int f = first; f <= last; f++)
+      if (frame_class.exists(f) && frame_class[f] == cls)
+        n++;
+    return n;
+  endfunction
+
+  // FRAMES read in vertical blanking counts the frames before it
+  task automatic read_frames_in_blanking(int f, output int value);
+    logic [31:0] data;
+    wait_frame(f, 200);
+    u_lite.read(FRAMES, data);
+    value = int'(data[15:0]);
+    note($sformatf("%s: FRAMES %0d in the blanking of frame %0d", test, value, f));
+  endtask
+
+  task automatic check_frames_window(int first, int last, int value_before, int value_after);
+    int delta;
+    int sure;
+    int maybe;
+    delta = (value_after - value_before) & 16'hFFFF;
+    sure = count_class(first, last, SURE);
+    maybe = count_class(first, last, MAYBE);
+    if (delta < sure || delta > sure + maybe)
+      fail($sformatf("FRAMES grew by %0d over frames %0d to %0d, expected %0d to %0d", delta, first, last,
+                     sure, sure + maybe));
+  endtask
+
+  // Power-on and reset values
+  task automatic check_outputs_known();
+    if ($isunknown({rate_applied, axi_arvalid, axi_rready, flt_region, flt_irq, clk_cfg_out, scan_out,
+                    lite_awready, lite_wready, lite_bvalid, lite_arready, lite_rvalid}))
+      fail("a control output is unknown after reset");
+  endtask
+
+  task automatic power_on();
+    logic [31:0] data;
+    #400;
+    rst_pix_n = 1;
+    #3;
+    rst_core_n = 1;
+    #5;
+    rst_cfg_n = 1;
+    repeat (24)
+      @(posedge clk_cfg_out);
+    bench_active = 1;
+    u_clock_monitor.min_phase = 0.99 * core_a_period;
+    check_outputs_known();
+    note($sformatf("%s: out of reset, NUM_REGIONS %0d", test, NUM_REGIONS));
+
+    // Reset values
+    u_lite.read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    u_lite.read_check(CTRL, 32'h0, 32'h1, "CTRL reset");
+    u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT reset");
+    u_lite.read_check(STATUS, 32'h0, 32'h3, "STATUS reset");
+    u_lite.read_check(ACTIVE, {5'b0, 11'd1024, 5'b0, 11'd1280}, 32'h07FF_07FF, "ACTIVE reset");
+    u_lite.read_check(LAYER + 16'h1C, 32'h0001_0000, 32'h0001_FFFF, "STEP_X reset");
+    u_lite.read_check(LAYER + 16'h20, 32'h0001_0000, 32'h0001_FFFF, "STEP_Y reset");
+    u_lite.read_check(TOL, 32'h0002_0202, 32'h00FF_FFFF, "TOL reset");
+    u_lite.read_check(PCTRL, 32'h0, 32'h3, "PCTRL reset");
+    u_lite.read_check(REGION, 32'h0, 32'h3, "RCTRL reset");
+    if (rate_applied !== 1'b0)
+      fail("rate_applied is not A after reset");
+
+    // Unmapped addresses, byte strobes and address fields
+    u_lite.read(16'h0040, data, SLVERR);
+    if (data !== 32'h0)
+      fail($sformatf("unmapped read returned %h", data));
+    u_lite.write(16'h0FF0, 32'h1234_5678, SLVERR);
+    u_lite.write(BG, 32'h0011_2233);
+    u_lite.write(BG, 32'hAABB_CCDD, OKAY, 4'b0010);
+    u_lite.read_check(BG, 32'h0011_CC33, 32'h00FF_FFFF, "BG after a one-byte write");
+    u_lite.write(LAYER + 16'hC0 + 16'h0C, 32'hFFFF_FFFF);
+    u_lite.read_check(LAYER + 16'hC0 + 16'h0C, 32'hFF80_FF80, 32'hFFFF_FFFF, "STRIDE low bits");
+    u_lite.write(LAYER + 16'hC0 + 16'h04, 32'hFFFF_FFFF);
+    u_lite.read_check(LAYER + 16'hC0 + 16'h04, 32'hFFFF_FF80, 32'hFFFF_FFFF, "COLOR_BASE low bits");
+
+    // Write and read waiting together: the write goes first
+    u_lite.write_and_read(BG, 32'h0055_6677, data);
+    if (data !== 32'h0055_6677)
+      fail($sformatf("a read waiting with a write of BG returned %h", data));
+  endtask
+
+  // Final verdict
+  task automatic finish_run();
+    if (u_lite_monitor.write_responses != u_lite.writes_done || u_lite_monitor.read_responses != u_lite.reads_done)
+      fail($sformatf("AXI4-Lite: %0d writes and %0d reads made, %0d and %0d responses counted",
+                     u_lite.writes_done, u_lite.reads_done, u_lite_monitor.write_responses,
+                     u_lite_monitor.read_responses));
+    $display("[%0.3f us] %s: %0d bursts, %0d beats, %0d outstanding at most, %0d flag rises, %0d errors",
+             $realtime / 1000.0, test, u_axi_monitor.bursts, u_axi_monitor.beats,
+             u_axi_monitor.max_outstanding, u_flags.total_rises, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Common regions over a frame
+  task automatic strict_regions(int count);
+    int w;
+    int h;
+    w = model.scene.width;
+    h = model.scene.height;
+    region[0] = strict_region(0, 0, w - 1, h - 1);
+    for (int r = 1; r < count; r++) begin
+      int x0;
+      int y0;
+      x0 = rand_range(0, w - 1);
+      y0 = rand_range(0, h - 1);
+      region[r] = strict_region(x0, y0, rand_range(x0, w - 1), rand_range(y0, h - 1));
+    end
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    scene_t s;
+    logic [31:0] line_cycles;
+    logic [31:0] fill_cycles;
+    logic [31:0] frames;
+    s = make_scene(1280, 2, 24'h20_30_40);
+    for (int k = 0; k < NUM_LAYERS; k++)
+      s.layer[k] = make_layer(k, 1024, 4, 64 * k, 0, 1024, 2);
+    apply_scene(s, 0);
+    strict_regions(5);
+    region[5] = strict_region(1024, 0, 1279, 1);
+    region[6] = strict_region(640, 1, 640, 1);
+    program_regions(0, 6);
+    set_pctrl(1, 1);
+    note("workload: four 1024-pixel layers at 1:1");
+    run_frames(2);
+    check_regions(0, 6);
+    check_pstatus(4'b0000, 4'b0011, "after 1:1 frames");
+
+    // Upscale layer 0 to the full line against the same references
+    s.layer[0] = make_layer(0, 1024, 2, 0, 0, 1280, 2);
+    s.layer[0].step_x = 17'h0CCCC;
+    s.layer[0].step_y = 17'h08000;
+    apply_scene(s, 0);
+    note("workload: layer 0 upscaled from 1024 to 1280");
+    run_frames(1);
+    check_regions(0, 6);
+    read_value(FRAMES, frames);
+    if (frames[15:0] != 2)
+      fail($sformatf("FRAMES is %0d after three frames, expected 2", frames[15:0]));
+
+    // Throughput figures
+    read_value(PERF_LINE, line_cycles);
+    read_value(PERF_FILL, fill_cycles);
+    $display("FIGURE line_cycles %0d", line_cycles[15:0]);
+    $display("FIGURE fill_cycles %0d", fill_cycles[15:0]);
+    if (line_cycles[15:0] == 0 || line_cycles[15:0] > 1400)
+      fail($sformatf("PERF_LINE is %0d, expected 1 to 1400", line_cycles[15:0]));
+    if (fill_cycles[15:0] == 0 || fill_cycles[15:0] > 1400)
+      fail($sformatf("PERF_FILL is %0d, expected 1 to 1400", fill_cycles[15:0]));
+    u_lite.write(PERF_LINE, 32'h0);
+    u_lite.read_check(PERF_LINE, 32'h0, 32'hFFFF, "PERF_LINE after clear");
+    check_pstatus(4'b0000, 4'b0011, "no underrun or misalignment over three frames");
+  endtask
+
+  task automatic test_mode_b();
+    scene_t s;
+    s = make_scene(512, 2, 24'h10_80_F0);
+    s.layer[0] = make_layer(0, 384, 3, 0, 0, 384, 2);
+    s.layer[1] = make_layer(1, 256, 1, 128, 0, 512, 2);
+    s.layer[1].step_x = 17'h08000;
+    s.layer[1].step_y = 17'h08000;
+    s.layer[2] = make_layer(2, 200, 2, 300, 1, 200, 1);
+    apply_scene(s, 1);
+    set_tol(24'h0);
+    strict_regions(8);
+    program_regions(0, 7);
+    set_pctrl(1, 1);
+    run_frames(2);
+    if (switch_frame != 0)
+      fail("mode_b: the rate did not switch to B at the first frame");
+    u_lite.read_check(STATUS, 32'h1, 32'h3, "STATUS in mode B");
+    u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the switch");
+    if (rate_applied !== 1'b1)
+      fail("mode_b: rate_applied is not 1");
+    check_regions(0, 7);
+    check_pstatus(4'b0000, 4'b0011, "mode B frames");
+  endtask
+
+  task automatic test_scale();
+    scene_t s;
+    s = make_scene(1280, 2, 24'h00_00_00);
+    s.layer[0] = make_layer(0, 1024, 2, 0, 0, 1280, 2);
+    s.layer[0].step_x = 17'h0CCCC;
+    s.layer[0].step_y = 17'h08000;
+    s.layer[1] = make_layer(1, 64, 2, 1216, 0, 64, 2);
+    apply_scene(s, 0);
+    region[0] = strict_region(1216, 0, 1279, 1);
+    region[1] = strict_region(0, 0, 1279, 1);
+    region[2] = strict_region(1270, 0, 1279, 1);
+    region[3] = strict_region(0, 0, 255, 1);
+    for (int r = 0; r < 4; r++)
+      note($sformatf("scale: region %0d expects %0d misses", r, region[r].limit));
+    if (region[0].limit != 0 || region[2].limit != 0)
+      fail("scale: the model itself misses at the right edge");
+    program_regions(0, 3);
+    set_pctrl(1, 1);
+    run_frames(1);
+    check_regions(0, 3);
+  endtask
+
+  task automatic test_regions();
+    scene_t s;
+    int w;
+    int h;
+    int faulting;
+    int target_a;
+    int target_b;
+    s = make_scene(128, 2, 24'h40_40_40);
+    s.layer[0] = make_layer(0, 80, 2, 10, 0, 110, 2);
+    s.layer[0].step_x = 17'h0BA2E;
+    s.layer[0].step_y = 17'h0AAAA;
+    s.layer[1] = make_layer(1, 48, 2, 60, 0, 48, 2);
+    s.layer[2] = make_layer(2, 32, 1, 0, 1, 128, 1);
+    s.layer[2].step_x = 17'h04000;
+    s.layer[2].step_y = 17'h08000;
+    apply_scene(s, 0);
+    model.tol = 24'h0;
+    w = s.width;
+    h = s.height;
+
+    // Regions: full frame, single pixels, random overlapping rectangles
+    strict_regions(NUM_REGIONS);
+    region[1] = strict_region(37, 1, 37, 1);
+    region[2] = strict_region(w - 1, h - 1, w - 1, h - 1);
+    faulting = 0;
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      if (r % 4 == 1 && region[r].limit > 0) begin
+        region[r].limit--;
+        faulting++;
+      end else if (r % 4 == 3 || r == 0) begin
+        region[r].crc_ref ^= 32'h0000_0100;
+        faulting++;
+      end else if (r % 8 == 2) begin
+        region[r].crc_check = 0;
+      end
+    end
+    note($sformatf("regions: %0d regions programmed, %0d set to fault", NUM_REGIONS, faulting));
+    set_tol(24'h0);
+    program_regions(0, NUM_REGIONS - 1);
+    set_pctrl(1, 1);
+
+    // Write two regions while their frame is checked
+    target_a = 4;
+    target_b = 6;
+    queue_frames(1);
+    wait_frame(0, 100);
+    begin
+      region_t g;
+      g = region[target_a];
+      g.crc_ref = ~g.crc_ref;
+      write_region(target_a, g);
+      g = region[target_b];
+      g.x0 = g.x0 > 0 ? g.x0 - 1 : 1;
+      g = strict_region(g.x0, g.y0, g.x1, g.y1);
+      write_region(target_b, g);
+    end
+    run_frames(0);
+    check_regions(0, 7, 0);
+    for (int r = 0; r < 8; r++)
+      u_lite.read_check(REGION + 16'(r * 32) + 16'h1C, {31'b0, flt_region[r] === 1'b1}, 32'h1,
+                        $sformatf("RSTATUS of region %0d against its pin", r));
+    if (flt_region[target_a] === 1'b1 || flt_region[target_b] === 1'b1)
+      fail("regions: a region written during its frame flagged");
+
+    // Clear every flag and check again
+    for (int r = 0; r < NUM_REGIONS; r++)
+      if (flt_region[r] === 1'b1)
+        clear_fault(r);
+    #500;
+    if (flt_region !== '0)
+      fail($sformatf("flags still set after clearing: %h", flt_region));
+    run_frames(1);
+    check_regions(0, NUM_REGIONS - 1, 0);
+    if (flt_region[target_a] !== 1'b1)
+      fail("regions: the region written with a wrong CRC_REF did not fault in the next frame");
+  endtask
+
+  task automatic test_faults();
+    scene_t s;
+    logic [23:0] pixel;
+    s = make_scene(128, 2, 24'h60_20_90);
+    s.layer[0] = make_layer(0, 96, 2, 0, 0, 96, 2);
+    s.layer[1] = make_layer(1, 32, 1, 64, 0, 64, 2);
+    s.layer[1].step_x = 17'h08000;
+    s.layer[1].step_y = 17'h08000;
+    apply_scene(s, 0);
+    model.tol = 24'h01_01_01;
+    region[0] = strict_region(0, 0, 127, 1);
+    region[0].crc_check = 0;
+    region[1] = strict_region(32, 0, 63, 1);
+    region[1].crc_check = 0;
+    region[2] = strict_region(0, 1, 20, 1);
+    region[3] = strict_region(90, 0, 110, 1);
+    region[4] = strict_region(40, 1, 40, 1);
+    region[4].crc_check = 0;
+    region[5] = strict_region(30, 0, 105, 1);
+    region[6] = strict_region(110, 0, 127, 0);
+    region[7] = strict_region(0, 0, 20, 1);
+    region[7].crc_check = 0;
+    set_tol(24'h01_01_01);
+    program_regions(0, 7);
+    set_pctrl(1, 1);
+
+    // Corrupted pixel out of tolerance, another changed within it
+    pixel = model.scan_image[1 * s.width + 40];
+    model.inject(u_scan.frame + 1, 40, 1, pixel ^ 24'h80_00_00);
+    pixel = model.scan_image[1 * s.width + 100];
+    pixel[15:8] = pixel[15:8] == 8'hFF ? 8'hFE : pixel[15:8] + 8'h01;
+    model.inject(u_scan.frame + 1, 100, 1, pixel);
+    note("faults: one pixel corrupted and one changed within tolerance in the next frame");
+    run_frames(1);
+    check_regions(0, 7);
+    for (int r = 0; r < 8; r++)
+      if ((flt_region[r] === 1'b1) != current[r].fault)
+        fail($sformatf("faults: flag of region %0d is %b after the changed frame", r, flt_region[r]));
+    if (flt_region[1] !== 1'b1 || flt_region[3] !== 1'b1 || flt_region[4] !== 1'b1)
+      fail("faults: the regions around the changed pixels did not flag");
+    if (flt_irq !== 1'b1)
+      fail("faults: flt_irq not set");
+    for (int r = 0; r < 8; r++)
+      if (flt_region[r] === 1'b1)
+        clear_fault(r);
+    #500;
+    if (flt_irq !== 1'b0 || flt_region !== '0)
+      fail("faults: flags or flt_irq still set after clearing");
+
+    // Frozen frame changed by a new background, interrupt disabled
+    set_pctrl(1, 0);
+    s.bg = 24'h61_20_90;
+    apply_scene(s, 0);
+    note("faults: background changed in the next frame");
+    run_frames(1);
+    check_regions(0, 7);
+    if (u_flags.total_rises == 0)
+      fail("faults: the changed background raised no flag");
+    if (flt_irq !== 1'b0)
+      fail("faults: flt_irq set while IRQ_EN is 0");
+  endtask
+
+  task automatic test_axi_stress();
+    scene_t s;
+    int v1;
+    s = make_scene(256, 2, 24'h00_40_80);
+    s.layer[0] = make_layer(0, 256, 3, 0, 0, 256, 2);
+    s.layer[1] = make_layer(1, 128, 2, 64, 0, 192, 2);
+    s.layer[1].step_x = 17'h0AAAA;
+    s.layer[1].step_y = 17'h08000;
+    s.layer[2] = make_layer(2, 200, 3, 30, 0, 200, 2);
+    s.layer[3] = make_layer(3, 100, 2, 150, 1, 100, 1);
+    apply_scene(s, 0);
+    strict_regions(8);
+    program_regions(0, 7);
+    set_pctrl(1, 1);
+    u_slave.ar_stall_pct = 30;
+    u_slave.r_stall_pct = 25;
+    queue_frames(2);
+
+    // Error responses on two bursts of frame 0
+    u_slave.error_bursts.push_back(u_slave.bursts_accepted + 5);
+    u_slave.error_bursts.push_back(u_slave.bursts_accepted + 30);
+    wait_frame(0, 20);
+    disturb(1, "error responses armed");
+    mark_not_judged(0);
+    read_frames_in_blanking(1, v1);
+    check_frames_window(0, 0, 0, v1);
+    check_pstatus(4'b0100, 4'b0100, "after the error frame");
+    u_lite.write(PSTATUS, 32'hF);
+    run_frames(0);
+    if (u_slave.error_beats_sent == 0)
+      fail("axi_stress: no error beat was sent");
+    check_regions(0, 7);
+    check_pstatus(4'b0000, 4'b0111, "after a clean frame");
+  endtask
+
+  task automatic test_underrun();
+    scene_t s;
+    int v1;
+    int start;
+    s = make_scene(1024, 3, 24'h30_30_30);
+    for (int k = 0; k < NUM_LAYERS; k++)
+      s.layer[k] = make_layer(k, 1024, 4, 0, 0, 1024, 3);
+    apply_scene(s, 0);
+    strict_regions(8);
+    program_regions(0, 7);
+    set_pctrl(1, 1);
+    queue_frames(2);
+
+    // Let source lines 0 and 1 of frame 0 in, then withhold the rest of the frame
+    start = u_axi_monitor.bursts;
+    wait_frame(0);
+    for (int n = 0; n < 20000 && u_axi_monitor.bursts - start < 2 * NUM_LAYERS * 32; n++)
+      @(posedge tb_core_clk);
+    u_slave.hold_ar = 1;
+    disturb(1, "memory withheld after the first two source lines");
+    mark_not_judged(0);
+    wait_porch(0);
+    u_slave.hold_ar = 0;
+    read_frames_in_blanking(1, v1);
+    check_frames_window(0, 0, 0, v1);
+    check_pstatus(4'b0001, 4'b0001, "after the starved frame");
+    u_lite.write(PSTATUS, 32'h1);
+    run_frames(0);
+    check_regions(0, 7);
+    check_pstatus(4'b0000, 4'b0011, "after a clean frame");
+  endtask
+
+  task automatic test_reset_core();
+    scene_t s;
+    s = make_scene(512, 2, 24'h50_50_50);
+    for (int k = 0; k < NUM_LAYERS; k++)
+      s.layer[k] = make_layer(k, 512, 3, 0, 0, 512, 2);
+    apply_scene(s, 0);
+    strict_regions(8);
+    program_regions(0, 7);
+    set_pctrl(1, 1);
+    queue_frames(2);
+
+    // Hold beats during the prefetch, then hold an address with many bursts outstanding
+    wait_frame(0, 10);
+    for (int n = 0; n < 4000 && u_axi_monitor.outstanding < 2; n++)
+      @(posedge tb_core_clk);
+    u_slave.hold_r = 1;
+    for (int n = 0; n < 4000 && u_axi_monitor.outstanding < 15; n++)
+      @(posedge tb_core_clk);
+    u_slave.hold_ar = 1;
+    for (int n = 0; n < 4000 && axi_arvalid !== 1'b1; n++)
+      @(posedge tb_core_clk);
+    if (axi_arvalid !== 1'b1)
+      fail("reset_core: no address waiting before the reset");
+    @(posedge tb_core_clk);
+    #1;
+    rst_core_n = 0;
+    disturb(1, $sformatf("core reset with %0d bursts outstanding and an address waiting",
+                         u_axi_monitor.outstanding));
+    repeat (40)
+      @(posedge tb_core_clk);
+
+    // Answer the address and the owed beats in the first cycle after release
+    #0.5;
+    u_slave.hold_ar = 0;
+    u_slave.hold_r = 0;
+    #0.5;
+    rst_core_n = 1;
+    note("reset_core: released");
+    run_frames(0);
+    check_regions(0, 7);
+    if (u_axi_monitor.outstanding != 0)
+      fail($sformatf("reset_core: %0d bursts still outstanding at the end", u_axi_monitor.outstanding));
+  endtask
+
+  logic [31:0] reset_data;
+
+  task automatic pix_reset_case(int frame, int line, int cycles);
+    logic [31:0] data;
+    region_t g;
+    bit missed;
+
+    // Last region write before the reset
+    wait_pixel(frame, line, 0);
+    g = region[3];
+    g.limit = g.limit + 5;
+    write_region(3, g);
+    wait_pixel(frame, line, 100);
+    @(posedge tb_pix_clk);
+    #1;
+    rst_pix_n = 0;
+    disturb(1, $sformatf("pixel reset of %0d cycles", cycles));
+    if (cycles > 50)
+      fork
+        begin
+          repeat (30)
+            @(posedge tb_pix_clk);
+          u_lite.read(TOL, reset_data, SLVERR);
+          u_lite.read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID during the pixel reset");
+        end
+      join_none
+    repeat (cycles)
+      @(posedge tb_pix_clk);
+    #1;
+    rst_pix_n = 1;
+
+    // Access in the first cycle after release
+    u_lite.read(TOL, data, ANY);
+    note($sformatf("reset_pix: read at release answered %0d", u_lite.last_resp));
+    if (u_lite.last_resp == OKAY && data[23:0] !== 24'h02_02_02 && data[23:0] !== model.tol)
+      fail($sformatf("reset_pix: TOL read %h right after the pixel reset", data));
+
+    // A one-cycle reset may be missed, a longer one resets the whole pixel space
+    repeat (20)
+      @(posedge tb_pix_clk);
+    u_lite.read(PCTRL, data);
+    missed = cycles < 2 && data[0] === 1'b1;
+    if (missed) begin
+      note("reset_pix: the one-cycle reset was missed");
+      u_lite.read_check(REGION + 16'(3 * 32) + 16'h0C, 32'(region[3].limit), 32'h001F_FFFF,
+                        "LIMIT of region 3 after a missed reset");
+      return;
+    end
+    u_lite.read_check(TOL, 32'h0002_0202, 32'h00FF_FFFF, "TOL after the pixel reset");
+    u_lite.read_check(PCTRL, 32'h0, 32'h3, "PCTRL after the pixel reset");
+    u_lite.read_check(REGION + 16'(3 * 32) + 16'h0C, 32'h0, 32'h001F_FFFF, "LIMIT of region 3 after the pixel reset");
+    u_lite.read_check(REGION + 16'(3 * 32), 32'h0, 32'h3, "RCTRL of region 3 after the pixel reset");
+    if (flt_region !== '0)
+      fail("reset_pix: flags set after the pixel reset");
+    for (int r = 0; r < NUM_REGIONS; r++)
+      region[r].enable = 0;
+    model.check_en = 0;
+    model.tol = 24'h02_02_02;
+    u_flags.irq_en = 0;
+
+    // Program the checker again
+    strict_regions(6);
+    program_regions(0, 5);
+    set_pctrl(1, 1);
+  endtask
+
+  task automatic test_reset_pix();
+    scene_t s;
+    s = make_scene(256, 3, 24'h70_10_10);
+    s.layer[0] = make_layer(0, 256, 3, 0, 0, 256, 3);
+    s.layer[1] = make_layer(1, 128, 2, 32, 0, 192, 3);
+    s.layer[1].step_x = 17'h0AAAA;
+    s.layer[1].step_y = 17'h08000;
+    apply_scene(s, 0);
+    strict_regions(6);
+    program_regions(0, 5);
+    set_pctrl(1, 1);
+    queue_frames(2);
+    pix_reset_case(0, 0, 1);
+    pix_reset_case(0, 1, 100);
+    run_frames(0);
+    check_regions(0, 5);
+  endtask
+
+  logic [31:0] owed_data;
+
+  task automatic test_reset_cfg();
+    scene_t s;
+    s = make_scene(256, 2, 24'h22_44_66);
+    s.layer[0] = make_layer(0, 256, 2, 0, 0, 256, 2);
+    s.layer[1] = make_layer(1, 64, 2, 100, 0, 128, 2);
+    s.layer[1].step_x = 17'h08000;
+    apply_scene(s, 1);
+    strict_regions(6);
+    program_regions(0, 5);
+    set_pctrl(1, 1);
+    queue_frames(2);
+    wait_frame(1);
+    if (rate_applied !== 1'b1)
+      fail("reset_cfg: not in mode B");
+
+    // Owed read response when the reset comes
+    wait_pixel(1, 0, 20);
+    u_lite.hold_response = 1;
+    fork
+      u_lite.read(BG, owed_data, SLVERR);
+    join_none
+    while (u_lite_monitor.address_reads == u_lite_monitor.read_responses)
+      @(posedge clk_cfg_out);
+    repeat (2)
+      @(posedge clk_cfg_out);
+    #1;
+    rst_cfg_n = 0;
+    note("reset_cfg: configuration reset with a read response owed");
+    repeat (20)
+      @(posedge clk_cfg_out);
+    #1;
+    rst_cfg_n = 1;
+    repeat (4)
+      @(posedge clk_cfg_out);
+    u_lite.hold_response = 0;
+    while (u_lite.busy)
+      @(posedge clk_cfg_out);
+    if (owed_data !== 32'h0)
+      fail($sformatf("reset_cfg: the interrupted read returned %h", owed_data));
+
+    // Read in the first cycle after release
+    @(posedge clk_cfg_out);
+    #1;
+    rst_cfg_n = 0;
+    note("reset_cfg: configuration reset, then a read in the first cycle after release");
+    repeat (20)
+      @(posedge clk_cfg_out);
+    @(posedge clk_cfg_out);
+    #1;
+    rst_cfg_n = 1;
+    u_lite.start_now = 1;
+    u_lite.read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after the configuration reset");
+
+    // Programmed registers cleared, applied rate kept
+    u_lite.read_check(CTRL, 32'h0, 32'h1, "CTRL after the configuration reset");
+    u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the configuration reset");
+    u_lite.read_check(ACTIVE, {5'b0, 11'd1024, 5'b0, 11'd1280}, 32'h07FF_07FF, "ACTIVE after the configuration reset");
+    u_lite.read_check(STATUS, 32'h1, 32'h1, "STATUS.RATE_APPLIED after the configuration reset");
+    u_lite.read_check(TOL, {8'b0, model.tol}, 32'h00FF_FFFF, "TOL kept");
+    if (rate_applied !== 1'b1)
+      fail("reset_cfg: rate_applied changed");
+    run_frames(0);
+    check_regions(0, 5);
+  endtask
+
+  // Back-to-back accesses while the rate switches
+  bit traffic_on = 0;
+  int traffic_count = 0;
+
+  task automatic background_traffic();
+    logic [15:0] spare;
+    spare = REGION + 16'((NUM_REGIONS - 1) * 32);
+    while (traffic_on) begin
+      traffic_count++;
+      u_lite.read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID under traffic");
+      u_lite.write(spare + 16'h10, 32'(traffic_count));
+      u_lite.read_check(spare + 16'h10, 32'(traffic_count), 32'hFFFF_FFFF, "spare CRC_REF under traffic");
+      u_lite.write(BG, {8'b0, model.scene.bg});
+      u_lite.read_check(BG, {8'b0, model.scene.bg}, 32'h00FF_FFFF, "BG under traffic");
+    end
+  endtask
+
+  // Run traffic from a commit until the switch has settled
+  task automatic switch_with_traffic(bit rate);
+    traffic_on = 1;
+    fork
+      background_traffic();
+    join_none
+    u_lite.write(CTRL, {31'b0, rate});
+    u_lite.write(COMMIT, 32'h1);
+    u_scan.switch_next = 1;
+    note($sformatf("rate_switch: %s committed", rate ? "B" : "A"));
+    for (int n = 0; n < 200000 && !(rate_b == rate && rate_ack == rate); n++)
+      @(posedge tb_pix_clk);
+    #2000;
+    traffic_on = 0;
+    while (u_lite.busy)
+      @(posedge tb_pix_clk);
+  endtask
+
+  task automatic test_rate_switch();
+    scene_t s;
+    s = make_scene(256, 2, 24'h33_66_99);
+    s.layer[0] = make_layer(0, 256, 2, 0, 0, 256, 2);
+    s.layer[1] = make_layer(1, 128, 2, 64, 0, 128, 2);
+    apply_scene(s, 0);
+    strict_regions(6);
+    program_regions(0, 5);
+    set_pctrl(1, 1);
+    queue_frames(5);
+
+    // A to B, then B to A, each committed in the frame before the switch
+    wait_pixel(0, 0, 10);
+    switch_with_traffic(1);
+    if (switch_frame != 1 || rate_applied !== 1'b1)
+      fail("rate_switch: no switch to B at frame 1");
+    u_lite.read_check(STATUS, 32'h3, 32'h3, "STATUS while switching to B");
+    wait_frame(2, 10);
+    u_lite.read_check(STATUS, 32'h1, 32'h3, "STATUS in B");
+    wait_pixel(2, 0, 10);
+    switch_with_traffic(0);
+    if (switch_frame != 3 || rate_applied !== 1'b0)
+      fail("rate_switch: no switch back to A at frame 3");
+    run_frames(0);
+    u_lite.read_check(STATUS, 32'h0, 32'h3, "STATUS after the switch back");
+    check_regions(0, 5);
+    note($sformatf("rate_switch: %0d traffic rounds, shortest clk_cfg_out phase %0.3f ns", traffic_count,
+                   u_clock_monitor.shortest));
+  endtask
+
+  // Run one test under a watchdog
+  initial begin
+    real period;
+    int seed;
+    int lead;
+    crc_init();
+    if (~crc_pixel(crc_pixel(crc_pixel(32'hFFFF_FFFF, "123"), "456"), "789") !== 32'hCBF4_3926)
+      fail("bench CRC-32 fails its check value");
+    model = new();
+    u_scan.model = model;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("period_ns=%f", period) && period > 1.0)
+      core_a_period = period;
+    // Delay each frame by a few pixel clocks to move the frame boundaries against clk_cfg
+    if ($value$plusargs("lead=%d", lead))
+      u_scan.lead = lead;
+    if ($value$plusargs("seed=%d", seed))
+      rand_state = 32'(seed) ^ 32'h1234_5678;
+    note($sformatf("%s: starting, clk_core_a period %0.3f ns", test, core_a_period));
+    power_on();
+    case (test)
+      "workload": test_workload();
+      "mode_b": test_mode_b();
+      "axi_stress": test_axi_stress();
+      "reset_cfg": test_reset_cfg();
+      "reset_core": test_reset_core();
+      "reset_pix": test_reset_pix();
+      "regions": test_regions();
+      "faults": test_faults();
+      "scale": test_scale();
+      "rate_switch": test_rate_switch();
+      "underrun": test_underrun();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #3ms;
+    fail($sformatf("watchdog: %s still running at 3 ms", test));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,143 @@
+// Scanout generator for the tap
+
+`timescale 1ns / 1ps
+
+module obv_tb_scanout (
+  input  logic        clk,
+  input  logic        rate,
+  input  logic        rate_ack,
+  output logic [23:0] rgb,
+  output logic        de,
+  output logic        hsync,
+  output logic        vsync
+);
+
+  import obv_tb_pkg::*;
+
+  // Raster in pixel clocks
+  int width = 64;
+  int height = 2;
+  int hblank = 64;
+  int vblank = 3440;
+  int front_porch = 160;
+  int vsync_width = 96;
+  bit switch_next = 0;
+  int lead = 0;
+  int hsync_start = 8;
+  int hsync_width = 24;
+
+  // Frozen frame and injected pixels
+  obv_tb_model model;
+
+  // Progress for the tests
+  int frames_requested = 0;
+  int frames_done = 0;
+  int frame = -1;
+  int line = -1;
+  int column = 0;
+  int phase = 0;
+
+  localparam int IDLE = 0;
+  localparam int VBLANK = 1;
+  localparam int ACTIVE = 2;
+  localparam int PORCH = 3;
+
+  // Drive on the falling edge, half a cycle ahead of the tap registers
+  task automatic step();
+    @(negedge clk);
+  endtask
+
+  task automatic blank(int t, int total);
+    int position;
+    position = t % total;
+    de = 0;
+    rgb = 24'h5A_3C_A5 ^ 24'(t);
+    hsync = position >= width + hsync_start && position < width + hsync_start + hsync_width;
+  endtask
+
+  // A frame that the rate switch takes ends, without active lines, once the chip has confirmed
+  task automatic send_switch_frame();
+    int total;
+    bit start_rate;
+    total = width + hblank;
+    start_rate = rate;
+    for (int t = 0; t < 20000 && (t < 200 || rate == start_rate || rate_ack != rate); t++) begin
+      step();
+      if (t == 0) begin
+        frame++;
+        phase = VBLANK;
+      end
+      vsync = t < vsync_width;
+      blank(t, total);
+    end
+    phase = PORCH;
+    for (int t = 0; t < front_porch; t++) begin
+      step();
+      blank(t, total);
+    end
+  endtask
+
+  task automatic send_frame();
+    int total;
+    total = width + hblank;
+
+    // Vertical blanking from the rising edge of vsync
+    for (int t = 0; t < vblank; t++) begin
+      step();
+      if (t == 0) begin
+        frame++;
+        phase = VBLANK;
+      end
+      vsync = t < vsync_width;
+      blank(t, total);
+    end
+
+    // Active lines
+    phase = ACTIVE;
+    for (int y = 0; y < height; y++) begin
+      line = y;
+      for (int t = 0; t < total; t++) begin
+        step();
+        column = t;
+        if (t < width) begin
+          de = 1;
+          hsync = 0;
+          rgb = model.pixel(frame, t, y);
+        end else begin
+          blank(t, total);
+        end
+      end
+    end
+    line = -1;
+    phase = PORCH;
+
+    // Front porch
+    for (int t = 0; t < front_porch; t++) begin
+      step();
+      blank(t, total);
+    end
+  endtask
+
+  initial begin
+    rgb = '0;
+    de = 0;
+    hsync = 0;
+    vsync = 0;
+    forever begin
+      step();
+      if (frames_requested > frames_done) begin
+        repeat (lead)
+          step();
+        if (switch_next) begin
+          switch_next = 0;
+          send_switch_frame();
+        end else begin
+          send_frame();
+        end
+        frames_done++;
+        phase = IDLE;
+      end
+    end
+  end
+
+endmodule
