@@ -121,14 +121,20 @@ module obv_lite (
         end
 
         WRITE_RESP: begin
-          if (lite_bready) begin
-            state_q <= IDLE;
+          if (!cfg_up_q) begin
+            failed_q <= 1'b1;
+          end else if (lite_bready) begin
+            failed_q <= 1'b0;
+            state_q  <= IDLE;
           end
         end
 
         READ_RESP: begin
-          if (lite_rready) begin
-            state_q <= IDLE;
+          if (!cfg_up_q) begin
+            failed_q <= 1'b1;
+          end else if (lite_rready) begin
+            failed_q <= 1'b0;
+            state_q  <= IDLE;
           end
         end
 
@@ -211,10 +217,13 @@ module obv_lite (
   assign reg_wstrb = wstrb_q;
 
   // Drive the responses
-  assign lite_bvalid = state_q == WRITE_RESP;
-  assign lite_bresp  = resp_q;
-  assign lite_rvalid = state_q == READ_RESP;
-  assign lite_rdata  = rdata_q;
-  assign lite_rresp  = resp_q;
+  // A response still owed when a configuration reset comes is withdrawn for the
+  // reset and given again after it as SLVERR with zero data, like any access that
+  // the reset interrupts.
+  assign lite_bvalid = cfg_up_q && state_q == WRITE_RESP;
+  assign lite_bresp  = failed_q ? RESP_SLVERR : resp_q;
+  assign lite_rvalid = cfg_up_q && state_q == READ_RESP;
+  assign lite_rdata  = failed_q ? '0 : rdata_q;
+  assign lite_rresp  = failed_q ? RESP_SLVERR : resp_q;
 
 endmodule
