@@ -69,7 +69,11 @@ set_output_delay -clock clk_cfg_out -min 0.0 $lite_outputs
 
 # Asynchronous inputs into their synchronizers
 # The resets and rate_ack enter two-flop synchronizers only, so a bound of one core
-# period keeps the first stage's settling time.
+# period keeps the first stage's settling time. The zero input delay on each port's
+# own synchronizer clock only gives the timer a start point for that bound.
+set_input_delay -clock clk_core_a 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_pix_a 0.0 [get_ports {rst_pix_n rate_ack}]
+set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
 set_max_delay -ignore_clock_latency 7.692 -from [get_ports {rst_cfg_n rst_core_n rst_pix_n rate_ack}]
 set_false_path -hold -from [get_ports {rst_cfg_n rst_core_n rst_pix_n rate_ack}]
 
@@ -77,8 +81,17 @@ set_false_path -hold -from [get_ports {rst_cfg_n rst_core_n rst_pix_n rate_ack}]
 set_max_delay -ignore_clock_latency 9.259 -to [get_ports rate_applied]
 set_false_path -hold -to [get_ports rate_applied]
 
-# Scan outputs carry data only in scan mode
-set_false_path -to [get_ports scan_out*]
+# Scan ports, which carry data only in scan mode
+# Scan enable is held low, so the chains do not shift, but the first flops' scan
+# inputs and the last flops' outputs still have checks. The ports are bounded like
+# asynchronous ones; the zero delays on the core clock only give the timer a start
+# and an end point for that bound.
+set_input_delay -clock clk_core_a 0.0 [get_ports scan_in*]
+set_output_delay -clock clk_core_a 0.0 [get_ports scan_out*]
+set_max_delay -ignore_clock_latency 7.692 -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 7.692 -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # Core and pixel crossings
 # Gray pointers, toggles with held payload and levels, all through two-flop

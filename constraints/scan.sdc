@@ -12,6 +12,12 @@ create_clock -name clk_pix_b -period 15.384 [get_ports clk_pix_b]
 # scan flops. scan_en stays free, so one analysis covers shift and capture.
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold the glitch-free muxes' combiners on source A
+# In test mode the test muxes take the scan clock, so the combiners' outputs reach
+# no register, and their selects need no clock-gating check.
+set_case_analysis 0 [get_pins u_clocks.u_clkmux_core.u_combine.u_cell/S]
+set_case_analysis 0 [get_pins u_clocks.u_clkmux_pix.u_combine.u_cell/S]
+
 # Uncertainty
 set_clock_uncertainty -setup 1.200 [get_clocks clk_scan]
 set_clock_uncertainty -setup 0.230 [get_clocks clk_core_a]
@@ -40,8 +46,10 @@ set_output_delay {*}$scan_outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]
 
 # Functional ports, driven and observed by the tester on the scan clock
+# In test mode clk_cfg_out carries the scan clock through the cfg test mux, and the
+# tester samples it like any other output.
 set tester_inputs [get_ports {axi_arready axi_rvalid axi_rdata* axi_rresp* axi_rlast tap_* lite_awvalid lite_awaddr* lite_wvalid lite_wdata* lite_wstrb* lite_bready lite_arvalid lite_araddr* lite_rready rate_ack}]
-set tester_outputs [get_ports {axi_arvalid axi_araddr* axi_rready flt_* lite_awready lite_wready lite_bvalid lite_bresp* lite_arready lite_rvalid lite_rdata* lite_rresp* rate_applied}]
+set tester_outputs [get_ports {axi_arvalid axi_araddr* axi_rready flt_* lite_awready lite_wready lite_bvalid lite_bresp* lite_arready lite_rvalid lite_rdata* lite_rresp* rate_applied clk_cfg_out}]
 set_input_delay {*}$scan_outside -max 16.0 $tester_inputs
 set_input_delay {*}$scan_outside -min 0.0 $tester_inputs
 set_output_delay {*}$scan_outside -max 16.0 $tester_outputs
