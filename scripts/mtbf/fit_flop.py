@@ -141,7 +141,7 @@ def main():
     # Take the clock-to-Q far from the window
     nominal = simulate(args, EARLY_DATA)
     if not nominal["captured"]:
-        raise FitError("%s: data %.0f ps ahead of the clock was not captured" % (label, nominal["setup_at_pins"] * 1e12))
+        raise FitError("%s: Q did not follow data %.0f ps ahead of the clock, so there is no window to sweep" % (label, nominal["setup_at_pins"] * 1e12))
     print("fit: %s: nominal clock-to-Q %.1f ps" % (label, nominal["clock_to_q"] * 1e12), flush=True)
 
     # Bracket the balance point
@@ -180,17 +180,18 @@ def main():
         print("fit: %s: offset %.2e s clock-to-Q %s" % (label, offset, delay), flush=True)
 
     # Keep the straight part of the capture side
-    # Far from the balance point the delay bends over to the nominal clock-to-Q, so the
-    # largest offsets are dropped until every residual is within 2 ps.
-    used = [(offset, point["clock_to_q"]) for offset, point in zip(offsets, capture)
-            if point["captured"] and point["clock_to_q"] > nominal["clock_to_q"] + 20e-12]
+    # Far from the balance point the delay bends over to the nominal clock-to-Q, and next
+    # to it the simulator's accuracy runs out. The end point with the larger residual is
+    # dropped until every residual is within 2 ps.
+    used = sorted((offset, point["clock_to_q"]) for offset, point in zip(offsets, capture)
+                  if point["captured"] and point["clock_to_q"] > nominal["clock_to_q"] + 20e-12)
     while True:
         if len(used) < 5:
             raise FitError("%s: only %d points in the metastable range, too few for a fit" % (label, len(used)))
         tau, intercept, residuals, r_squared = fit_log([u[0] for u in used], [u[1] for u in used])
         if max(abs(r) for r in residuals) <= 2e-12:
             break
-        used = sorted(used)[:-1]
+        used = used[1:] if abs(residuals[0]) > abs(residuals[-1]) else used[:-1]
     if tau <= 0 or tau > 1e-9 or r_squared < 0.99:
         raise FitError("%s: fit tau %.3g s with R2 %.4f is not a metastable resolution" % (label, tau, r_squared))
     fit_range = (min(u[0] for u in used), max(u[0] for u in used))

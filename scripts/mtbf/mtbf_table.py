@@ -94,9 +94,15 @@ def main():
     constants = read_constants(args.constants, args.corner)
     print("mtbf: %d synchronizers, %d slack figures, %d fits" % (len(rows), len(slack), len(constants)))
 
+    # Check that every synchronizer the timing run found is listed
+    problems = []
+    listed = {row["instance"] for row in rows}
+    for instance, mode in sorted(slack):
+        if instance not in listed:
+            problems.append("%s has settling slack in %s but no row in %s" % (instance, mode, args.synchronizers))
+
     # Work out each row in each mode
     # Every fitted edge that applies is tried and the lowest MTBF kept.
-    problems = []
     below = []
     table = []
     for row in rows:
@@ -118,7 +124,7 @@ def main():
                            "log10_hours": worst[0], "edge": worst[1]}
             if worst[0] < math.log10(REQUIRED_HOURS):
                 below.append("%s in %s" % (row["instance"], mode))
-            print("mtbf: %-34s %s t_r %7.3f ns f_clk %6.1f MHz f_data %10.4g Hz MTBF 1e%.0f h (%s)"
+            print("mtbf: %-34s %s t_r %7.3f ns f_clk %6.1f MHz f_data %10.4g Hz MTBF 10^%.1f h (%s)"
                   % (row["instance"], mode, slack[key], clock_hz / 1e6, data_hz, worst[0], worst[1]))
         table.append(entry)
 
