@@ -111,7 +111,8 @@ the MTBF script finds them.
    * - frame start and abort
      - frame_go_tgl and abort_tgl, pixel to core
      - clk_core
-     - frame_go_tag[3:0] is held, not synchronized. Block reset.
+     - frame_go_tag[3:0] is held and passes its own two-flop synchronizer, and the
+       predictor reads it only after the toggle has settled. Block reset.
    * - core state
      - core_idle, core to pixel
      - clk_pix
@@ -147,7 +148,7 @@ Paths without a synchronizer
 ----------------------------
 
 Paths between clk_core and clk_cfg are timed, because clk_cfg is divided from
-clk_core. A held payload (frame_go_tag and the bridge's address and data) is
+clk_core. A held payload (the bridge's address and data) is
 stable from before its toggle changes until the far side has taken it. The SDC
 bounds each such path with a maximum delay of one period of the receiving
 clock, which is shorter than the toggle's path through two synchronizer flops.

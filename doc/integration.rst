@@ -186,5 +186,6 @@ Not yet delivered
 
 The block is not routed and not signed off yet, so none of these views exists.
 The outline and the keep-out position quoted here are estimates from the
-specification. The feed pitch above is not yet confirmed by
-an IR run, and the MTBF table and the mode-switch run are not produced yet.
+specification. The feed pitch above is not yet confirmed by an IR run. The
+MTBF table in the clock and synchronizer notes rests on placed, not routed,
+settling slack.
