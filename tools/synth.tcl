@@ -40,7 +40,9 @@ if {[llength $hard_cells] > 0} {
   set_dont_touch $hard_cells
 }
 
-synthesize -effort medium
+# Write the inner stages for the equivalence check
+# They guide the proof and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 report_results
 write_netlist -flat -paths $out_dir/synth.v
 
