@@ -19,3 +19,13 @@ EQUIV_RUN = TOP=obv EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(EQUIV_NETLIST) \
   EQUIV_STAGES=$(EQUIV_STAGES) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_THREADS=$(EQUIV_THREADS) \
   EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SYNTH_LIBS)" \
   tools/equiv.sh
+
+# Check that the tools are installed
+# They come with the machine and no package registry serves them, so a missing one
+# fails the run at once.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad klayout verilator
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$tool found"; \
+	done
