@@ -73,6 +73,57 @@ timing-place: $(BUILD_DIR)/place.odb
 congestion: $(BUILD_DIR)/place.odb flow/global_route.tcl
 	SDC_FILE=$(FLOW_SDC) $(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(BUILD_DIR)/groute.log
 
+# Clock tree, routing and the finished layout
+# Each stage reads the database of the one before. Give make -o with the path of an
+# earlier database to restart from a copy of it.
+MODE_SDCS := $(foreach mode,$(MODES),constraints/$(mode).sdc)
+GDS_MERGE := klayout -b -r
+
+.PHONY: cts route final gds clock-report
+
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.png
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(MODE_SDCS) $(FLOW_COMMON)
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
+
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/cts.odb flow/groute.tcl $(MODE_SDCS) $(FLOW_COMMON)
+	$(PNR_RUN) flow/groute.tcl 2>&1 | tee $(BUILD_DIR)/groute.log
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/groute.odb flow/route.tcl $(FLOW_COMMON)
+	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
+
+$(BUILD_DIR)/route.png: $(BUILD_DIR)/route.odb flow/image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/route.def IMAGE_FILE=$@ $(VIEWER) flow/image.tcl 2>&1 | tee $(BUILD_DIR)/route_image.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/final.tcl $(MODE_SDCS) $(FLOW_COMMON)
+	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/final.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds_merge.py
+	$(GDS_MERGE) flow/gds_merge.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ 2>&1 \
+	  | tee $(BUILD_DIR)/gds.log
+
+# Skew and insertion delay of every tree, each mode and corner in its own session
+# The table fails on a missing mode, corner or domain. Run it with -j to take the sessions
+# side by side.
+CLOCK_DEF ?= $(BUILD_DIR)/final.def
+CLOCK_DIR = $(BUILD_DIR)/clock
+CLOCK_RESULTS = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(CLOCK_DIR)/clock_$(mode)_$(corner).txt))
+clock_corner = $(lastword $(subst _, ,$(1)))
+clock_mode = $(patsubst %_$(call clock_corner,$(1)),%,$(1))
+
+clock-report: $(CLOCK_RESULTS)
+	CLOCK_DIR=$(CLOCK_DIR) CLOCK_SUMMARY=1 tclsh scripts/clock_report.tcl 2>&1 | tee $(CLOCK_DIR)/clock_report.log
+
+$(CLOCK_DIR)/clock_%.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(MODE_SDCS)
+	mkdir -p $(CLOCK_DIR)
+	rm -f $@
+	CLOCK_DIR=$(CLOCK_DIR) CLOCK_DEF=$(CLOCK_DEF) MODE=$(call clock_mode,$*) CORNER=$(call clock_corner,$*) \
+	  $(VIEWER) -threads 2 scripts/clock_report.tcl 2>&1 | tee $(CLOCK_DIR)/clock_$*.log
+	test -s $@
+
 # Floorplan rules
 check-floorplan: $(BUILD_DIR)/place.odb
 	FLOORPLAN_DEF=$(BUILD_DIR)/floorplan.def PLACED_DEF=$(BUILD_DIR)/place.def \
@@ -120,31 +171,60 @@ scan-shift: $(BUILD_DIR)/place.odb | $(VERIF_DIR)
 $(VERIF_DIR):
 	mkdir -p $@
 
+# Synchronizer MTBF
+# Settling slack comes from the placed database until a routed one exists. Give MTBF_DATABASE
+# and MTBF_SPEF to take it from the routed design instead.
+MTBF_DIR := build/mtbf
+MTBF_JOBS := 3
+MTBF_MODES := func_a func_b
+MTBF_CASES := $(foreach cell,sg13g2_sdfrbpq_1 sg13g2_dfrbpq_1,$(foreach edge,rise fall release,$(cell)_slow_$(edge)))
+MTBF_FITS := $(foreach case,$(MTBF_CASES),$(MTBF_DIR)/flop_$(case).json)
+MTBF_SLACK := $(foreach mode,$(MTBF_MODES),$(MTBF_DIR)/slack_$(mode).txt)
+MTBF_DATABASE ?= $(BUILD_DIR)/place.odb
+MTBF_SPEF ?=
+mtbf_field = $(word $(1),$(subst _, ,$(2)))
+
+.PHONY: mtbf
+
+mtbf: $(MTBF_FITS) $(MTBF_SLACK)
+	python3 scripts/mtbf/mtbf_table.py --synchronizers scripts/mtbf/synchronizers.txt \
+	  --constants $(MTBF_DIR) --slack $(MTBF_SLACK) --output $(MTBF_DIR)/mtbf_table.rst 2>&1 \
+	  | tee $(MTBF_DIR)/mtbf.log
+
+$(MTBF_DIR)/flop_%.json: scripts/mtbf/flop.sp scripts/mtbf/fit_flop.py | $(MTBF_DIR)
+	python3 scripts/mtbf/fit_flop.py --jobs $(MTBF_JOBS) --work $(MTBF_DIR)/work \
+	  --cell $(call mtbf_field,1,$*)_$(call mtbf_field,2,$*)_$(call mtbf_field,3,$*) \
+	  --corner $(call mtbf_field,4,$*) --edge $(call mtbf_field,5,$*) --output $@ 2>&1 \
+	  | tee $(MTBF_DIR)/fit_$*.log
+
+$(MTBF_DIR)/slack_%.txt: $(MTBF_DATABASE) scripts/mtbf/sync_slack.tcl constraints/%.sdc | $(MTBF_DIR)
+	DATABASE=$(MTBF_DATABASE) SPEF_FILE=$(MTBF_SPEF) MODE=$* SDC_FILE=constraints/$*.sdc SLACK_FILE=$@ \
+	  $(PNR_RUN) scripts/mtbf/sync_slack.tcl 2>&1 | tee $(MTBF_DIR)/slack_$*.log
+
+$(MTBF_DIR):
+	mkdir -p $@
+
 # Continuous integration
 # Every step runs from an empty folder, and the first failure ends the run.
 CI_DIR := build/ci
 CI_BUILD_DIR := $(CI_DIR)/obv
 SIGNOFF_CONFIG := signoff/obv.toml
-SIGNOFF_FUNCTION_CHECKS := lock,design,bench
+SIGNOFF_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS := 4
 
 test: ci
 
+CI_STEPS := tools-check model-test function place check-floorplan early equiv four-state mode-switch scan-shift
+
 ci:
 	rm -rf $(CI_DIR)
-	@echo "ci: model tests"
-	$(MAKE) model-test
-	@echo "ci: function checks"
-	$(MAKE) function
-	@echo "ci: synthesis, floorplan and placement"
-	$(MAKE) BUILD_DIR=$(CI_BUILD_DIR) place
-	@echo "ci: floorplan rules"
-	$(MAKE) BUILD_DIR=$(CI_BUILD_DIR) check-floorplan
-	@echo "ci: early sign-off"
-	$(MAKE) BUILD_DIR=$(CI_BUILD_DIR) early
-	@echo "ci: equivalence"
-	$(MAKE) BUILD_DIR=$(CI_BUILD_DIR) equiv
-	@echo "ci: PASS"
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  $(MAKE) BUILD_DIR=$(CI_BUILD_DIR) $$step || { echo "ci: $$passed passed, 1 failed"; exit 1; }; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
