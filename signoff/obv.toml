@@ -1,10 +1,14 @@
 include = "signoff/obv.limits.toml"
 design = "design.json"
 
+# The layout judged; -D layout=... names another, such as a placed DEF
+[vars]
+layout = "build/obv"
+
 [files]
-synth = "build/obv/synth.v"
-def = "build/obv/final.def"
-gds = "build/obv/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes, each with its own case analysis
 [[mode]]
@@ -81,3 +85,83 @@ output_pct = [0, 40]
 name = "rst_*"
 modes = ["scan"]
 input_pct = [0, 5]
+
+# Lockup latches between clock trees in the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches join scan chain segments of two clock trees"
+
+# Inputs the function does not read
+[[allow]]
+what = "unread_input"
+names = ["lite_araddr[0]", "lite_araddr[1]", "lite_awaddr[0]", "lite_awaddr[1]", "tap_hsync"]
+reason = "registers are 32-bit words, so the two low address bits are ignored; the raster position comes from DE and vsync, as the interface specification states, so hsync is taken at the tap but not needed"
+
+# Asynchronous inputs into two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_ack"]
+to = ["u_frame.u_sync_rate_ack.sync_q"]
+reason = "the chip's confirmation of the rate switch, a level from chip logic on another clock"
+
+# Levels, toggles and Gray pointers between the core, pixel and cfg domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.write_gray", "u_frame.abort_tgl", "u_frame.frame_go_tag", "u_frame.frame_go_tgl", "u_frame.switching", "u_pred.core_idle", "u_regs.commit_q", "u_regs.rate_q", "u_regs.u_bridge.ack_tgl_q", "u_regs.u_bridge.req_tgl_q"]
+reason = "FIFO Gray pointers; frame start and abort toggles with the frame tag held while its toggle settles; the core's idle level; the programmed rate, the pending commit and the switch status as levels; the register bridge's request and acknowledge toggles"
+
+# Payload held while its toggle crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.req_wdata_q", "u_regs.u_bridge.req_addr_q", "u_regs.u_bridge.req_write_q"]
+to = ["u_regs.u_bridge.wdata_q", "u_regs.u_bridge.addr_q", "u_regs.u_bridge.rd_q", "u_regs.u_bridge.wr_q"]
+gated_by = ["u_regs.u_bridge.req_tgl_q"]
+reason = "the bridge's address, data and direction are held from before the request toggle changes until the pixel side has taken them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.ack_err_q", "u_regs.u_bridge.ack_rdata_q"]
+to = ["u_lite.resp_q", "u_lite.rdata_q"]
+gated_by = ["u_regs.u_bridge.ack_tgl_q"]
+reason = "the bridge's read data and error are held from before the acknowledge toggle changes until the cfg side has taken them"
+
+# Port resets into their synchronizers and the block reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n", "rst_core_n", "rst_pix_n", "u_regs.u_bridge.pix_up_q"]
+modes = ["func_a", "func_b"]
+reason = "each port reset enters its own domain's two-flop synchronizer, and all three together form the block reset, released by a synchronizer on each clock; the bridge clears its pixel-side state from the synchronized pixel reset"
+
+# Applied rate into the clock muxes and the status register
+# Each glitch-free mux takes the applied rate into a two-flop chain on each source,
+# gated by the other source's enable, which is the mux's own handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame.rate_applied"]
+to = ["u_clocks.u_clkmux_core.u_select_a.sync_q", "u_clocks.u_clkmux_core.u_select_b.sync_q", "u_clocks.u_clkmux_pix.u_select_a.sync_q", "u_clocks.u_clkmux_pix.u_select_b.sync_q", "u_regs.u_status_sync.sync_q"]
+gated_by = ["u_clocks.u_clkmux_core.u_select_a.sync_q[1]", "u_clocks.u_clkmux_core.u_select_b.sync_q[1]", "u_clocks.u_clkmux_pix.u_select_a.sync_q[1]", "u_clocks.u_clkmux_pix.u_select_b.sync_q[1]"]
+reason = "the applied rate, a level that changes only in vertical blanking; into the muxes it is gated by the other source's enable, and the mode-switch run checks that no clock pulse is shorter than half the faster period"
+
+# Each mux source's enable into the other source's chain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_clkmux_core.u_select_a.sync_q[1]", "u_clocks.u_clkmux_core.u_select_b.sync_q[1]", "u_clocks.u_clkmux_pix.u_select_a.sync_q[1]", "u_clocks.u_clkmux_pix.u_select_b.sync_q[1]"]
+to = ["u_clocks.u_clkmux_core.u_select_a.sync_q", "u_clocks.u_clkmux_core.u_select_b.sync_q", "u_clocks.u_clkmux_pix.u_select_a.sync_q", "u_clocks.u_clkmux_pix.u_select_b.sync_q"]
+gated_by = ["u_frame.rate_applied"]
+reason = "a source starts only after the other source's enable, synchronized into its own chain, has fallen; with the applied rate this is the mux's handshake"
+
+# Scan chain ends in the functional modes
+[[crossing]]
+scheme = "other"
+from = ["u_checker.*"]
+to = ["scan_out"]
+modes = ["func_a", "func_b"]
+reason = "chains that end in the pixel domain reach scan_out, which carries data only in scan mode; the path is bounded by set_max_delay in the functional modes"
+
+# Port resets in test mode
+[[crossing]]
+scheme = "other"
+from = ["rst_cfg_n", "rst_core_n", "rst_pix_n"]
+modes = ["scan"]
+reason = "in test mode the port resets bypass their synchronizers and reach the flops directly, as the tester drives them on clk_scan; the clock-mux flops on the functional sources take them through their own release synchronizers"
