@@ -250,3 +250,7 @@ equiv: $(BUILD_DIR)/synth.v
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Supply feed points for the IR analysis, from the routed grid
+power-sources: $(BUILD_DIR)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD_DIR)/final.def signoff/power_sources.toml

@@ -1,4 +1,5 @@
-include = "signoff/obv.limits.toml"
+# The feed points come from scripts/power_sources.py (make power-sources)
+include = ["signoff/obv.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The layout judged; -D layout=... names another, such as a placed DEF
