@@ -99,7 +99,8 @@
       "+test=faults",
       "+test=scale",
       "+test=rate_switch",
-      "+test=underrun"
+      "+test=underrun",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -35,22 +35,35 @@ module obv_tb;
   localparam int SLVERR = 2;
   localparam int ANY = -1;
 
-  // Clocks, free-running with unrelated phases
+  // Clocks with unrelated phases
+  // After power-on a run stops the sources that it does not select, because each running source
+  // costs simulation time. The muxes need both sources of a pair only during a rate switch.
   real core_a_period = 7.692;
   logic clk_core_a = 0;
   logic clk_core_b = 0;
   logic clk_pix_a = 0;
   logic clk_pix_b = 0;
   logic clk_scan = 0;
+  bit   a_sources_on = 1;
+  bit   b_sources_on = 1;
+  bit   scan_on = 1;
 
   initial begin
     #0.31;
-    forever #(core_a_period / 2.0) clk_core_a = ~clk_core_a;
+    forever begin
+      #(core_a_period / 2.0) clk_core_a = ~clk_core_a;
+      if (!clk_core_a && !a_sources_on)
+        wait (a_sources_on);
+    end
   end
 
   initial begin
     #1.73;
-    forever #6.41 clk_core_b = ~clk_core_b;
+    forever begin
+      #6.41 clk_core_b = ~clk_core_b;
+      if (!clk_core_b && !b_sources_on)
+        wait (b_sources_on);
+    end
   end
 
   initial begin
@@ -58,17 +71,27 @@ module obv_tb;
     forever begin
       #4.629 clk_pix_a = 1;
       #4.630 clk_pix_a = 0;
+      if (!a_sources_on)
+        wait (a_sources_on);
     end
   end
 
   initial begin
     #5.06;
-    forever #7.692 clk_pix_b = ~clk_pix_b;
+    forever begin
+      #7.692 clk_pix_b = ~clk_pix_b;
+      if (!clk_pix_b && !b_sources_on)
+        wait (b_sources_on);
+    end
   end
 
   initial begin
     #3.3;
-    forever #20.0 clk_scan = ~clk_scan;
+    forever begin
+      #20.0 clk_scan = ~clk_scan;
+      if (!clk_scan && !scan_on)
+        wait (scan_on);
+    end
   end
 
   // Ports of the design
@@ -301,6 +324,10 @@ module obv_tb;
   int          suppress_b [NUM_REGIONS];
   verdict_t    current [NUM_REGIONS];
   bit          decided [NUM_REGIONS];
+  bit          may_decide [NUM_REGIONS];
+  verdict_t    latched [NUM_REGIONS];
+  bit          latched_known [NUM_REGIONS];
+  int          closed_frame = -1;
   int          switch_frame = -1;
   int          commit_due = 1 << 30;
 
@@ -310,6 +337,9 @@ module obv_tb;
       suppress_a[r] = -10;
       suppress_b[r] = -10;
       decided[r] = 0;
+      may_decide[r] = 0;
+      latched[r] = '{default: 0};
+      latched_known[r] = 1;
     end
 
   function automatic scene_t make_scene(int width, int height, logic [23:0] bg);
@@ -333,11 +363,32 @@ module obv_tb;
     return model.strict_region(x0, y0, x1, y1);
   endfunction
 
+  // Latch the decisions of a finished frame
+  function automatic void close_frame(int f);
+    if (f <= closed_frame)
+      return;
+    closed_frame = f;
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      if (decided[r]) begin
+        latched[r] = current[r];
+        latched_known[r] = 1;
+      end else if (may_decide[r]) begin
+        latched_known[r] = 0;
+      end
+      decided[r] = 0;
+      may_decide[r] = 0;
+    end
+    if (frame_class.exists(f) && frame_class[f] == SURE)
+      u_axi_monitor.end_frame();
+    u_axi_monitor.frame_checked = 0;
+  endfunction
+
   // Expectation of each frame, set at its vsync
   task automatic prepare_frame(int f);
     string judgment;
     int cls;
     int faults;
+    close_frame(f - 1);
     cls = forced_class.exists(f) ? forced_class[f] : (f >= sure_from ? SURE : MAYBE);
     frame_class[f] = cls;
     faults = 0;
@@ -353,13 +404,22 @@ module obv_tb;
       u_flags.watched[r] = watched;
       u_flags.last_x[r] = g.x1;
       u_flags.last_y[r] = g.y1;
-      u_flags.can_fault[r] = watched && v.fault && !suppressed;
+      u_flags.can_fault[r] = watched && v.fault && !suppressed && cls != NOT_JUDGED;
       u_flags.must_fault[r] = watched && v.fault && !suppressed && cls == SURE;
       current[r] = v;
       decided[r] = watched && !suppressed && cls == SURE;
+      may_decide[r] = watched && !suppressed && cls != NOT_JUDGED;
       if (u_flags.can_fault[r])
         faults++;
     end
+
+    // Expect every source line that the frame reads
+    if (cls == SURE && !u_scan.switch_frame) begin
+      int bursts [logic [31:0]];
+      model.frame_bursts(bursts);
+      u_axi_monitor.expect_frame(f, bursts);
+    end
+
     case (cls)
       SURE: judgment = "judged";
       MAYBE: judgment = "judgment optional";
@@ -386,6 +446,7 @@ module obv_tb;
       u_flags.must_fault[r] = 0;
       decided[r] = 0;
     end
+    u_axi_monitor.frame_checked = 0;
     note($sformatf("%s: %s in frame %0d, judgment certain again from frame %0d", test, reason, f, sure_from));
   endtask
 
@@ -416,6 +477,7 @@ module obv_tb;
       u_flags.can_fault[r] = 0;
       u_flags.must_fault[r] = 0;
       decided[r] = 0;
+      may_decide[r] = 0;
     end
   endtask
 
@@ -438,11 +500,12 @@ module obv_tb;
     end
   endtask
 
-  task automatic write_region(int r, region_t g);
+  task automatic write_region(int r, region_t g, bit with_rctrl = 1);
     logic [15:0] base;
     base = REGION + 16'(r * 32);
     mark_region_write(r);
-    queue_write(base + 16'h00, {30'b0, g.crc_check, g.enable});
+    if (with_rctrl)
+      queue_write(base + 16'h00, {30'b0, g.crc_check, g.enable});
     queue_write(base + 16'h04, {5'b0, 11'(g.x1), 5'b0, 11'(g.x0)});
     queue_write(base + 16'h08, {5'b0, 11'(g.y1), 5'b0, 11'(g.y0)});
     queue_write(base + 16'h0C, 32'(g.limit));
@@ -564,12 +627,14 @@ module obv_tb;
   task automatic check_regions(int first, int last, bit status = 1);
     int checked;
     checked = 0;
+    if (u_scan.phase == u_scan.IDLE)
+      close_frame(u_scan.frame);
     for (int r = first; r <= last; r++) begin
       logic [15:0] base;
       base = REGION + 16'(r * 32);
-      if (decided[r]) begin
-        u_lite.read_check(base + 16'h14, 32'(current[r].count), 32'h001F_FFFF, $sformatf("COUNT of region %0d", r));
-        u_lite.read_check(base + 16'h18, current[r].crc, 32'hFFFF_FFFF, $sformatf("CRC of region %0d", r));
+      if (latched_known[r]) begin
+        u_lite.read_check(base + 16'h14, 32'(latched[r].count), 32'h001F_FFFF, $sformatf("COUNT of region %0d", r));
+        u_lite.read_check(base + 16'h18, latched[r].crc, 32'hFFFF_FFFF, $sformatf("CRC of region %0d", r));
         checked++;
       end
       if (status)
@@ -674,10 +739,21 @@ module obv_tb;
     u_lite.write_and_read(BG, 32'h0055_6677, data);
     if (data !== 32'h0055_6677)
       fail($sformatf("a read waiting with a write of BG returned %h", data));
+
+    // Offer a write while a pixel-space read is in progress
+    u_lite.write(TOL, 32'h0003_0201);
+    u_lite.read_then_write(TOL, REGION + 16'h10, 32'hC0DE_0F0F, data);
+    if (data !== 32'h0003_0201)
+      fail($sformatf("TOL read %h with a write waiting, expected 00030201", data));
+    u_lite.read_check(REGION + 16'h10, 32'hC0DE_0F0F, 32'hFFFF_FFFF, "CRC_REF written after a read");
+    u_lite.write(TOL, 32'h0002_0202);
+    u_lite.write(REGION + 16'h10, 32'h0);
   endtask
 
   // Final verdict
   task automatic finish_run();
+    if (u_scan.phase == u_scan.IDLE && u_scan.frame >= 0)
+      close_frame(u_scan.frame);
     if (u_lite_monitor.write_responses != u_lite.writes_done || u_lite_monitor.read_responses != u_lite.reads_done)
       fail($sformatf("AXI4-Lite: %0d writes and %0d reads made, %0d and %0d responses counted",
                      u_lite.writes_done, u_lite.reads_done, u_lite_monitor.write_responses,
@@ -724,7 +800,7 @@ module obv_tb;
     program_regions(0, 6);
     set_pctrl(1, 1);
     note("workload: four 1024-pixel layers at 1:1");
-    run_frames(2);
+    run_frames(1);
     check_regions(0, 6);
     check_pstatus(4'b0000, 4'b0011, "after 1:1 frames");
 
@@ -737,8 +813,8 @@ module obv_tb;
     run_frames(1);
     check_regions(0, 6);
     read_value(FRAMES, frames);
-    if (frames[15:0] != 2)
-      fail($sformatf("FRAMES is %0d after three frames, expected 2", frames[15:0]));
+    if (frames[15:0] != 1)
+      fail($sformatf("FRAMES is %0d after two frames, expected 1", frames[15:0]));
 
     // Throughput figures
     read_value(PERF_LINE, line_cycles);
@@ -751,23 +827,27 @@ module obv_tb;
       fail($sformatf("PERF_FILL is %0d, expected 1 to 1400", fill_cycles[15:0]));
     u_lite.write(PERF_LINE, 32'h0);
     u_lite.read_check(PERF_LINE, 32'h0, 32'hFFFF, "PERF_LINE after clear");
-    check_pstatus(4'b0000, 4'b0011, "no underrun or misalignment over three frames");
+    check_pstatus(4'b0000, 4'b0011, "no underrun or misalignment over two frames");
   endtask
 
   task automatic test_mode_b();
     scene_t s;
     s = make_scene(512, 2, 24'h10_80_F0);
-    s.layer[0] = make_layer(0, 384, 3, 0, 0, 384, 2);
-    s.layer[1] = make_layer(1, 256, 1, 128, 0, 512, 2);
+    s.layer[0] = make_layer(0, 388, 3, 0, 0, 388, 2);
+    s.layer[1] = make_layer(1, 257, 1, 128, 0, 512, 2);
     s.layer[1].step_x = 17'h08000;
     s.layer[1].step_y = 17'h08000;
-    s.layer[2] = make_layer(2, 200, 2, 300, 1, 200, 1);
+    s.layer[2] = make_layer(2, 160, 2, 300, 1, 200, 1);
+    s.layer[3] = make_layer(3, 20, 2, 480, 0, 32, 2);
     apply_scene(s, 1);
     set_tol(24'h0);
     strict_regions(8);
     program_regions(0, 7);
     set_pctrl(1, 1);
-    run_frames(2);
+    queue_frames(2);
+    wait (rate_b && rate_ack === 1'b1);
+    settle_sources();
+    run_frames(0);
     if (switch_frame != 0)
       fail("mode_b: the rate did not switch to B at the first frame");
     u_lite.read_check(STATUS, 32'h1, 32'h3, "STATUS in mode B");
@@ -785,19 +865,25 @@ module obv_tb;
     s.layer[0].step_x = 17'h0CCCC;
     s.layer[0].step_y = 17'h08000;
     s.layer[1] = make_layer(1, 64, 2, 1216, 0, 64, 2);
+    s.layer[2] = make_layer(2, 40, 2, 300, 0, 100, 2);
+    s.layer[2].step_x = 17'h08000;
+    s.layer[2].step_y = 17'h08000;
+    s.layer[3] = make_layer(3, 129, 2, 700, 0, 129, 2);
     apply_scene(s, 0);
     region[0] = strict_region(1216, 0, 1279, 1);
     region[1] = strict_region(0, 0, 1279, 1);
     region[2] = strict_region(1270, 0, 1279, 1);
     region[3] = strict_region(0, 0, 255, 1);
-    for (int r = 0; r < 4; r++)
+    region[4] = strict_region(300, 0, 399, 1);
+    region[5] = strict_region(700, 0, 828, 1);
+    for (int r = 0; r < 6; r++)
       note($sformatf("scale: region %0d expects %0d misses", r, region[r].limit));
     if (region[0].limit != 0 || region[2].limit != 0)
       fail("scale: the model itself misses at the right edge");
-    program_regions(0, 3);
+    program_regions(0, 5);
     set_pctrl(1, 1);
     run_frames(1);
-    check_regions(0, 3);
+    check_regions(0, 5);
   endtask
 
   task automatic test_regions();
@@ -805,8 +891,6 @@ module obv_tb;
     int w;
     int h;
     int faulting;
-    int target_a;
-    int target_b;
     s = make_scene(128, 2, 24'h40_40_40);
     s.layer[0] = make_layer(0, 80, 2, 10, 0, 110, 2);
     s.layer[0].step_x = 17'h0BA2E;
@@ -824,6 +908,7 @@ module obv_tb;
     strict_regions(NUM_REGIONS);
     region[1] = strict_region(37, 1, 37, 1);
     region[2] = strict_region(w - 1, h - 1, w - 1, h - 1);
+    region[4] = strict_region(0, 0, w - 1, h - 1);
     faulting = 0;
     for (int r = 0; r < NUM_REGIONS; r++) begin
       if (r % 4 == 1 && region[r].limit > 0) begin
@@ -836,45 +921,45 @@ module obv_tb;
         region[r].crc_check = 0;
       end
     end
-    note($sformatf("regions: %0d regions programmed, %0d set to fault", NUM_REGIONS, faulting));
+    note($sformatf("regions: %0d regions, %0d set to fault", NUM_REGIONS, faulting));
     set_tol(24'h0);
-    program_regions(0, NUM_REGIONS - 1);
     set_pctrl(1, 1);
 
-    // Write two regions while their frame is checked
-    target_a = 4;
-    target_b = 6;
+    // Program every region in a frame whose pixels all miss, so that any decision would fault
+    model.frame_change[u_scan.frame + 1] = 24'h01_00_00;
     queue_frames(1);
-    wait_frame(0, 100);
-    begin
-      region_t g;
-      g = region[target_a];
-      g.crc_ref = ~g.crc_ref;
-      write_region(target_a, g);
-      g = region[target_b];
-      g.x0 = g.x0 > 0 ? g.x0 - 1 : 1;
-      g = strict_region(g.x0, g.y0, g.x1, g.y1);
-      write_region(target_b, g);
+    wait_frame(u_scan.frame + 1, 20);
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      mark_region_write(r);
+      u_lite.write(REGION + 16'(r * 32), {30'b0, region[r].crc_check, region[r].enable});
     end
+    if (u_scan.phase != u_scan.VBLANK)
+      fail("regions: the RCTRL writes ran past the vertical blanking");
+    for (int r = 0; r < NUM_REGIONS; r++)
+      write_region(r, region[r], 0);
+    note($sformatf("regions: all regions written in frame %0d, scanout phase %0d", u_scan.frame, u_scan.phase));
     run_frames(0);
-    check_regions(0, 7, 0);
+    if (flt_region !== '0)
+      fail($sformatf("regions: flags set in the frame that wrote every region: %h", flt_region));
+    check_regions(0, 7);
+
+    // Read region 4 after the first line of the next frame has passed it, before its decision
+    queue_frames(1);
+    wait_pixel(u_scan.frame + 1, 0, w + 20);
+    u_lite.read_check(REGION + 16'(4 * 32) + 16'h14, 32'(latched[4].count), 32'h001F_FFFF,
+                      "COUNT of region 4 during a frame");
+    u_lite.read_check(REGION + 16'(4 * 32) + 16'h18, latched[4].crc, 32'hFFFF_FFFF, "CRC of region 4 during a frame");
+    if (u_scan.line != 0)
+      fail("regions: the reads of region 4 ran past the first line");
+
+    // Decide with the values written in the frame before
+    run_frames(0);
+    check_regions(0, NUM_REGIONS - 1, 0);
     for (int r = 0; r < 8; r++)
       u_lite.read_check(REGION + 16'(r * 32) + 16'h1C, {31'b0, flt_region[r] === 1'b1}, 32'h1,
                         $sformatf("RSTATUS of region %0d against its pin", r));
-    if (flt_region[target_a] === 1'b1 || flt_region[target_b] === 1'b1)
-      fail("regions: a region written during its frame flagged");
-
-    // Clear every flag and check again
-    for (int r = 0; r < NUM_REGIONS; r++)
-      if (flt_region[r] === 1'b1)
-        clear_fault(r);
-    #500;
-    if (flt_region !== '0)
-      fail($sformatf("flags still set after clearing: %h", flt_region));
-    run_frames(1);
-    check_regions(0, NUM_REGIONS - 1, 0);
-    if (flt_region[target_a] !== 1'b1)
-      fail("regions: the region written with a wrong CRC_REF did not fault in the next frame");
+    if (flt_region[0] !== 1'b1 || flt_region[3] !== 1'b1)
+      fail("regions: the regions with a wrong CRC_REF did not fault in the frame after their writes");
   endtask
 
   task automatic test_faults();
@@ -1104,34 +1189,72 @@ module obv_tb;
     u_lite.read_check(REGION + 16'(3 * 32), 32'h0, 32'h3, "RCTRL of region 3 after the pixel reset");
     if (flt_region !== '0)
       fail("reset_pix: flags set after the pixel reset");
-    for (int r = 0; r < NUM_REGIONS; r++)
+    program_after_pixel_reset();
+  endtask
+
+  // Forget the pixel space and program the checker again
+  task automatic program_after_pixel_reset();
+    for (int r = 0; r < NUM_REGIONS; r++) begin
       region[r].enable = 0;
+      latched[r] = '{default: 0};
+      latched_known[r] = 1;
+      decided[r] = 0;
+      may_decide[r] = 0;
+    end
     model.check_en = 0;
     model.tol = 24'h02_02_02;
     u_flags.irq_en = 0;
-
-    // Program the checker again
     strict_regions(6);
     program_regions(0, 5);
     set_pctrl(1, 1);
   endtask
 
+  // Pixel reset from the blanking, with the start of frame waiting, to the middle of line 0
+  task automatic pix_reset_into_line(int frame);
+    wait_frame(frame, 1500);
+    @(posedge tb_pix_clk);
+    #1;
+    rst_pix_n = 0;
+    disturb(1, "pixel reset from the blanking into line 0");
+    wait_pixel(frame, 0, model.scene.width / 2);
+    @(posedge tb_pix_clk);
+    #1;
+    rst_pix_n = 1;
+
+    // The tap must wait for the next vsync, so the rest of the frame raises no error
+    wait_pixel(frame, 1, 40);
+    check_pstatus(4'b0000, 4'b1111, "after a pixel reset that ended inside a line");
+    if (flt_region !== '0)
+      fail("reset_pix: flags set after the pixel reset");
+    program_after_pixel_reset();
+  endtask
+
   task automatic test_reset_pix();
     scene_t s;
-    s = make_scene(256, 3, 24'h70_10_10);
-    s.layer[0] = make_layer(0, 256, 3, 0, 0, 256, 3);
-    s.layer[1] = make_layer(1, 128, 2, 32, 0, 192, 3);
+    s = make_scene(256, 4, 24'h70_10_10);
+    s.layer[0] = make_layer(0, 256, 4, 0, 0, 256, 4);
+    s.layer[1] = make_layer(1, 128, 2, 32, 0, 192, 4);
     s.layer[1].step_x = 17'h0AAAA;
-    s.layer[1].step_y = 17'h08000;
+    s.layer[1].step_y = 17'h04000;
     apply_scene(s, 0);
     strict_regions(6);
     program_regions(0, 5);
     set_pctrl(1, 1);
-    queue_frames(2);
-    pix_reset_case(0, 0, 1);
-    pix_reset_case(0, 1, 100);
+
+    // Start with a frame whose first pixel comes before its start of frame can be ready
+    u_scan.short_frame = 0;
+    mark_not_judged(0);
+    queue_frames(3);
+    wait_frame(1, 10);
+    check_pstatus(4'b0000, 4'b1111, "after a frame that began before its start of frame");
+
+    // Resets of the pixel domain alone
+    pix_reset_into_line(1);
+    pix_reset_case(1, 2, 1);
+    pix_reset_case(1, 3, 100);
     run_frames(0);
     check_regions(0, 5);
+    check_pstatus(4'b0000, 4'b1111, "after the judged frame");
   endtask
 
   logic [31:0] owed_data;
@@ -1150,6 +1273,7 @@ module obv_tb;
     wait_frame(1);
     if (rate_applied !== 1'b1)
       fail("reset_cfg: not in mode B");
+    settle_sources();
 
     // Owed read response when the reset comes
     wait_pixel(1, 0, 20);
@@ -1197,8 +1321,30 @@ module obv_tb;
     u_lite.read_check(TOL, {8'b0, model.tol}, 32'h00FF_FFFF, "TOL kept");
     if (rate_applied !== 1'b1)
       fail("reset_cfg: rate_applied changed");
+    walk_layer_registers();
     run_frames(0);
     check_regions(0, 5);
+  endtask
+
+  // Write every layer register with its own value, write another register, and read them all back
+  task automatic walk_layer_registers();
+    logic [31:0] value [NUM_LAYERS * 9];
+    logic [31:0] mask [9];
+    logic [31:0] other [2];
+    mask = '{32'h0000_0001, 32'hFFFF_FF80, 32'hFFFF_FF80, 32'hFF80_FF80, 32'h07FF_07FF, 32'h07FF_07FF,
+             32'h07FF_07FF, 32'h0001_FFFF, 32'h0001_FFFF};
+    other = '{32'h0000_0000, 32'hFFFF_FFFF};
+    for (int n = 0; n < NUM_LAYERS * 9; n++) begin
+      value[n] = rand32() & mask[n % 9];
+      u_lite.write(LAYER + 16'(64 * (n / 9) + 4 * (n % 9)), value[n]);
+    end
+    foreach (other[m]) begin
+      u_lite.write(BG, other[m]);
+      for (int n = 0; n < NUM_LAYERS * 9; n++)
+        u_lite.read_check(LAYER + 16'(64 * (n / 9) + 4 * (n % 9)), value[n], 32'hFFFF_FFFF,
+                          $sformatf("layer %0d register %0d after a write of %h elsewhere", n / 9, n % 9, other[m]));
+    end
+    note($sformatf("%s: %0d layer registers written and read back twice", test, NUM_LAYERS * 9));
   endtask
 
   // Back-to-back accesses while the rate switches
@@ -1219,7 +1365,7 @@ module obv_tb;
   endtask
 
   // Run traffic from a commit until the switch has settled
-  task automatic switch_with_traffic(bit rate);
+  task automatic switch_with_traffic(bit rate, int frames);
     traffic_on = 1;
     fork
       background_traffic();
@@ -1227,6 +1373,7 @@ module obv_tb;
     u_lite.write(CTRL, {31'b0, rate});
     u_lite.write(COMMIT, 32'h1);
     u_scan.switch_next = 1;
+    queue_frames(frames);
     note($sformatf("rate_switch: %s committed", rate ? "B" : "A"));
     for (int n = 0; n < 200000 && !(rate_b == rate && rate_ack == rate); n++)
       @(posedge tb_pix_clk);
@@ -1245,25 +1392,98 @@ module obv_tb;
     strict_regions(6);
     program_regions(0, 5);
     set_pctrl(1, 1);
-    queue_frames(5);
 
-    // A to B, then B to A, each committed in the frame before the switch
-    wait_pixel(0, 0, 10);
-    switch_with_traffic(1);
-    if (switch_frame != 1 || rate_applied !== 1'b1)
-      fail("rate_switch: no switch to B at frame 1");
+    // A to B at the first frame, then B to A, committed in the frame before
+    switch_with_traffic(1, 4);
+    if (switch_frame != 0 || rate_applied !== 1'b1)
+      fail("rate_switch: no switch to B at frame 0");
     u_lite.read_check(STATUS, 32'h3, 32'h3, "STATUS while switching to B");
-    wait_frame(2, 10);
+    settle_sources();
+    wait_frame(1, 10);
     u_lite.read_check(STATUS, 32'h1, 32'h3, "STATUS in B");
-    wait_pixel(2, 0, 10);
-    switch_with_traffic(0);
-    if (switch_frame != 3 || rate_applied !== 1'b0)
-      fail("rate_switch: no switch back to A at frame 3");
+    wait_pixel(1, 0, 10);
+    start_sources();
+    switch_with_traffic(0, 0);
+    if (switch_frame != 2 || rate_applied !== 1'b0)
+      fail("rate_switch: no switch back to A at frame 2");
+    settle_sources();
     run_frames(0);
     u_lite.read_check(STATUS, 32'h0, 32'h3, "STATUS after the switch back");
     check_regions(0, 5);
     note($sformatf("rate_switch: %0d traffic rounds, shortest clk_cfg_out phase %0.3f ns", traffic_count,
                    u_clock_monitor.shortest));
+  endtask
+
+  // Stop the sources of the rate not applied, and start them again before a switch
+  task automatic settle_sources();
+    a_sources_on = !rate_b;
+    b_sources_on = rate_b;
+  endtask
+
+  task automatic start_sources();
+    a_sources_on = 1;
+    b_sources_on = 1;
+    #200;
+  endtask
+
+  // Functional checks on clk_scan, with every reset straight from its port
+  task automatic test_test_mode();
+    logic [31:0] data;
+    logic [31:0] owed;
+    int reads;
+
+    // A one-cycle configuration reset clears the programmed copies and keeps the pixel space
+    u_lite.write(BG, 32'h0012_3456);
+    u_lite.write(TOL, 32'h0004_0506);
+    u_lite.write(PCTRL, 32'h2);
+    @(posedge clk_cfg_out);
+    #1;
+    rst_cfg_n = 0;
+    #2;
+    if (lite_awready !== 1'b0 || lite_wready !== 1'b0 || lite_arready !== 1'b0)
+      fail("test_mode: a ready is high in the cycle that rst_cfg_n falls");
+    @(posedge clk_cfg_out);
+    #1;
+    rst_cfg_n = 1;
+    u_lite.start_now = 1;
+    u_lite.read_check(BG, 32'h0, 32'h00FF_FFFF, "BG after a one-cycle rst_cfg_n");
+    u_lite.read_check(TOL, 32'h0004_0506, 32'h00FF_FFFF, "TOL kept over rst_cfg_n");
+
+    // Cut a pixel-space read with a configuration reset, then read another register at once
+    for (int delay = 1; delay <= 4; delay++) begin
+      u_lite.write(TOL, 32'h0001_0100 + 32'(delay));
+      reads = u_lite_monitor.address_reads;
+      fork
+        u_lite.read(TOL, owed, SLVERR);
+      join_none
+      while (u_lite_monitor.address_reads == reads)
+        @(posedge clk_cfg_out);
+      repeat (delay)
+        @(posedge clk_cfg_out);
+      #1;
+      rst_cfg_n = 0;
+      @(posedge clk_cfg_out);
+      #1;
+      rst_cfg_n = 1;
+      u_lite.read_check(PCTRL, 32'h2, 32'h3, $sformatf("PCTRL after a read cut %0d cycles in", delay));
+      if (owed !== 32'h0)
+        fail($sformatf("test_mode: the cut read returned %h", owed));
+    end
+
+    // A pixel reset refuses pixel-space access and clears the pixel space
+    @(posedge clk_cfg_out);
+    #1;
+    rst_pix_n = 0;
+    u_lite.read(TOL, data, SLVERR);
+    if (data !== 32'h0)
+      fail($sformatf("test_mode: TOL read %h during the pixel reset", data));
+    rst_pix_n = 1;
+
+    // The bridge learns of the release through a synchronizer, so the first access may still be refused
+    u_lite.read(TOL, data, ANY);
+    u_lite.read_check(TOL, 32'h0002_0202, 32'h00FF_FFFF, "TOL after a pixel reset");
+    u_lite.read_check(PCTRL, 32'h0, 32'h3, "PCTRL after a pixel reset");
+    u_lite.read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode");
   endtask
 
   // Run one test under a watchdog
@@ -1285,8 +1505,17 @@ module obv_tb;
       u_scan.lead = lead;
     if ($value$plusargs("seed=%d", seed))
       rand_state = 32'(seed) ^ 32'h1234_5678;
+    test_mode = test == "test_mode";
     note($sformatf("%s: starting, clk_core_a period %0.3f ns", test, core_a_period));
     power_on();
+
+    // Stop the sources that the run never selects
+    if (test == "test_mode")
+      a_sources_on = 0;
+    else
+      scan_on = 0;
+    if (test != "mode_b" && test != "reset_cfg" && test != "rate_switch")
+      b_sources_on = 0;
     case (test)
       "workload": test_workload();
       "mode_b": test_mode_b();
@@ -1299,6 +1528,7 @@ module obv_tb;
       "scale": test_scale();
       "rate_switch": test_rate_switch();
       "underrun": test_underrun();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -36,6 +36,39 @@ module obv_tb_axi_monitor (
     range_high.push_back(high);
   endfunction
 
+  // Bursts that the frame in progress must issue, and those it issued
+  int  expected [logic [31:0]];
+  bit  issued [logic [31:0]];
+  bit  frame_checked = 0;
+  int  frame_number = -1;
+  int  frame_bursts = 0;
+
+  function automatic void expect_frame(int f, int bursts [logic [31:0]]);
+    expected = bursts;
+    issued.delete();
+    frame_number = f;
+    frame_bursts = 0;
+    frame_checked = 1;
+  endfunction
+
+  function automatic void end_frame();
+    int missing;
+    logic [31:0] first;
+    if (!frame_checked)
+      return;
+    frame_checked = 0;
+    missing = 0;
+    foreach (expected[address])
+      if (expected[address] > 0) begin
+        if (missing == 0)
+          first = address;
+        missing += expected[address];
+      end
+    if (missing > 0)
+      fail($sformatf("AXI: frame %0d issued %0d bursts and left out %0d, the first at %h", frame_number,
+                     frame_bursts, missing, first));
+  endfunction
+
   function automatic bit address_allowed(logic [31:0] address);
     foreach (range_low[n])
       if (address >= range_low[n] && address + 127 <= range_high[n])
@@ -85,6 +118,16 @@ module obv_tb_axi_monitor (
           fail($sformatf("AXI: burst at %h crosses 4 KiB", araddr));
         if (range_low.size() > 0 && !address_allowed(araddr))
           fail($sformatf("AXI: address %h outside every layer plane", araddr));
+
+        // A line beyond the visible ones may be fetched ahead, but no burst twice in a frame
+        if (frame_checked) begin
+          frame_bursts++;
+          if (issued.exists(araddr))
+            fail($sformatf("AXI: burst at %h issued twice in frame %0d", araddr, frame_number));
+          issued[araddr] = 1;
+          if (expected.exists(araddr))
+            expected[araddr]--;
+        end
       end
       waiting = arvalid === 1'b1 && !arready;
       waiting_address = araddr;

@@ -42,6 +42,8 @@ module obv_tb_lite_master (
   bit          request = 0;
   bit          request_write;
   bit          request_both = 0;
+  bit          request_overlap = 0;
+  logic [15:0] request_read_address;
   logic [15:0] request_address;
   logic [31:0] request_data;
   logic [3:0]  request_strobe;
@@ -62,6 +64,8 @@ module obv_tb_lite_master (
       wait (request);
       if (request_both)
         serve_both();
+      else if (request_overlap)
+        serve_overlap();
       else if (request_write)
         serve_write();
       else
@@ -106,6 +110,15 @@ module obv_tb_lite_master (
     request_both = 0;
   endtask
 
+  // Offer a write while a read is in progress and its response is held back
+  task automatic read_then_write(logic [15:0] read_address, logic [15:0] write_address, logic [31:0] data,
+                                 output logic [31:0] result);
+    request_overlap = 1;
+    request_read_address = read_address;
+    access(1, write_address, data, 4'hF, OKAY, result);
+    request_overlap = 0;
+  endtask
+
   task automatic read_check(logic [15:0] address, logic [31:0] expected_data,
                             logic [31:0] mask = 32'hFFFF_FFFF, string name = "");
     logic [31:0] data;
@@ -133,17 +146,19 @@ module obv_tb_lite_master (
   endtask
 
   task automatic serve_write();
-    bit address_done;
-    bit data_done;
-    int cycles;
     align();
     awvalid = 1;
     awaddr = request_address;
     wvalid = 1;
     wdata = request_data;
     wstrb = request_strobe;
-    address_done = 0;
-    data_done = 0;
+    finish_write(0, 0);
+  endtask
+
+  task automatic finish_write(bit address_done, bit data_done);
+    int cycles;
+    awvalid = !address_done;
+    wvalid = !data_done;
     cycles = 0;
 
     // Address and data, in either order
@@ -220,6 +235,75 @@ module obv_tb_lite_master (
     rready = 0;
     arvalid = 0;
     reads_done++;
+  endtask
+
+  task automatic serve_overlap();
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    int held;
+    int cycles;
+    align();
+    arvalid = 1;
+    araddr = request_read_address;
+    cycles = 0;
+    response_data = 'x;
+
+    // Read address
+    while (cycles < TIMEOUT) begin
+      @(negedge clk);
+      if (arready === 1'b1)
+        break;
+      @(posedge clk);
+      #1;
+      cycles++;
+    end
+    @(posedge clk);
+    #1;
+    arvalid = 0;
+
+    // Offer the write and hold the read response for a few cycles
+    awvalid = 1;
+    awaddr = request_address;
+    wvalid = 1;
+    wdata = request_data;
+    wstrb = request_strobe;
+    address_done = 0;
+    data_done = 0;
+    read_done = 0;
+    held = 0;
+    while (!read_done && cycles < TIMEOUT) begin
+      @(negedge clk);
+      if ((awvalid && awready === 1'b1) || (wvalid && wready === 1'b1))
+        fail($sformatf("AXI4-Lite: write of %h taken while the read of %h was in progress", request_address,
+                       request_read_address));
+      if (awvalid && awready === 1'b1)
+        address_done = 1;
+      if (wvalid && wready === 1'b1)
+        data_done = 1;
+      if (rready && rvalid === 1'b1) begin
+        read_done = 1;
+        response_data = rdata;
+        last_resp = int'(rresp);
+        if (rresp != 2'b00)
+          fail($sformatf("AXI4-Lite: read of %h answered %0d with a write waiting", request_read_address, rresp));
+      end
+      if (rvalid === 1'b1)
+        held++;
+      @(posedge clk);
+      #1;
+      awvalid = !address_done;
+      wvalid = !data_done;
+      rready = held >= 6 && !read_done;
+      cycles++;
+    end
+    rready = 0;
+    if (!read_done)
+      fail($sformatf("AXI4-Lite: read of %h timed out with a write waiting", request_read_address));
+    reads_done++;
+
+    // Complete the write
+    finish_write(address_done, data_done);
   endtask
 
   task automatic serve_both();

@@ -244,6 +244,7 @@ package obv_tb_pkg;
     logic [23:0] pred_image [];
     logic [23:0] tol = 24'h02_02_02;
     bit          check_en = 0;
+    logic [23:0] frame_change [int];
     int          inject_frame [$];
     int          inject_x [$];
     int          inject_y [$];
@@ -271,7 +272,55 @@ package obv_tb_pkg;
       foreach (inject_frame[n])
         if (inject_frame[n] == f && inject_x[n] == x && inject_y[n] == y)
           return inject_rgb[n];
+      if (frame_change.exists(f))
+        return scan_image[y * scene.width + x] ^ frame_change[f];
       return scan_image[y * scene.width + x];
+    endfunction
+
+    // List the source lines that the visible output lines of a layer read
+    function void fetched_lines(int k, ref bit needed [int]);
+      layer_cfg_t l;
+      l = scene.layer[k];
+      needed.delete();
+      if (!l.enable || int'(l.dst_x) >= scene.width || l.dst_w == 0)
+        return;
+      for (int y = int'(l.dst_y); y < int'(l.dst_y) + int'(l.dst_h) && y < scene.height; y++) begin
+        longint sy;
+        int j;
+        int h;
+        sy = longint'(y - int'(l.dst_y)) * longint'(l.step_y);
+        j = int'(sy >> 16);
+        h = int'(l.src_h);
+        needed[(j < h - 1) ? j : h - 1] = 1;
+        needed[(j + 1 < h - 1) ? j + 1 : h - 1] = 1;
+      end
+    endfunction
+
+    // Count the bursts of every source line that the frame reads
+    function void frame_bursts(ref int bursts [logic [31:0]]);
+      bursts.delete();
+      for (int k = 0; k < NUM_LAYERS; k++) begin
+        bit needed [int];
+        layer_cfg_t l;
+        int color_bursts;
+        int alpha_bursts;
+        l = scene.layer[k];
+        fetched_lines(k, needed);
+        color_bursts = (3 * int'(l.src_w) + 127) / 128;
+        alpha_bursts = (int'(l.src_w) + 127) / 128;
+        foreach (needed[j]) begin
+          for (int n = 0; n < color_bursts; n++) begin
+            logic [31:0] address;
+            address = l.color_base + 32'(j) * 32'(l.color_stride) + 32'(128 * n);
+            bursts[address] = bursts.exists(address) ? bursts[address] + 1 : 1;
+          end
+          for (int n = 0; n < alpha_bursts; n++) begin
+            logic [31:0] address;
+            address = l.alpha_base + 32'(j) * 32'(l.alpha_stride) + 32'(128 * n);
+            bursts[address] = bursts.exists(address) ? bursts[address] + 1 : 1;
+          end
+        end
+      end
     endfunction
 
     function verdict_t verdict(int f, region_t g);

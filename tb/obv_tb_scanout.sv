@@ -22,6 +22,12 @@ module obv_tb_scanout (
   int front_porch = 160;
   int vsync_width = 96;
   bit switch_next = 0;
+  bit switch_frame = 0;
+
+  // A frame whose first pixel comes before its prediction can be ready
+  int short_frame = -1;
+  int short_vblank = 20;
+  int short_height = 2;
   int lead = 0;
   int hsync_start = 8;
   int hsync_width = 24;
@@ -61,6 +67,7 @@ module obv_tb_scanout (
     bit start_rate;
     total = width + hblank;
     start_rate = rate;
+    switch_frame = 1;
     for (int t = 0; t < 20000 && (t < 200 || rate == start_rate || rate_ack != rate); t++) begin
       step();
       if (t == 0) begin
@@ -75,14 +82,19 @@ module obv_tb_scanout (
       step();
       blank(t, total);
     end
+    switch_frame = 0;
   endtask
 
   task automatic send_frame();
     int total;
+    int blanking;
+    int lines;
     total = width + hblank;
+    blanking = frame + 1 == short_frame ? short_vblank : vblank;
+    lines = frame + 1 == short_frame ? short_height : height;
 
     // Vertical blanking from the rising edge of vsync
-    for (int t = 0; t < vblank; t++) begin
+    for (int t = 0; t < blanking; t++) begin
       step();
       if (t == 0) begin
         frame++;
@@ -91,10 +103,11 @@ module obv_tb_scanout (
       vsync = t < vsync_width;
       blank(t, total);
     end
+    vsync = 0;
 
     // Active lines
     phase = ACTIVE;
-    for (int y = 0; y < height; y++) begin
+    for (int y = 0; y < lines; y++) begin
       line = y;
       for (int t = 0; t < total; t++) begin
         step();
