@@ -409,7 +409,10 @@ output lines read, once and in increasing line order. An output line v reads
 source lines j0 and j1 (see `Scaling`_), and a layer's destination is visible
 where it lies inside the active area. Lines 0 and 1 are fetched after the frame
 starts and before the first output line, and a later line is fetched as soon as
-one of the layer's three line buffers is free.
+one of the layer's three line buffers is free. The fetch can therefore also read
+a source line that no visible output line uses, such as the line below the last
+one read, so the memory must hold readable data there (up to two lines past the
+last line that the frame reads).
 
 Line buffers
 ------------
@@ -827,6 +830,11 @@ At each rising edge of tap_vsync the block does exactly one of these:
    it, and marks its first prediction with the start of frame and that tag.
 #. Otherwise the core is still busy with the previous frame. The block aborts
    that frame, sets PSTATUS.SKIPPED, and does not predict the new one.
+
+While a rate switch is in progress (from the edge that starts it until rate_ack
+equals the new rate_applied), a rising edge of tap_vsync starts nothing; the
+first frame in the new mode starts at the first edge after the switch is done,
+as `Rate switch`_ describes.
 
 The prediction of the first pixel of each line carries a start-of-line mark.
 The tap discards predictions until it finds the start of frame with the
