@@ -254,3 +254,105 @@ clean:
 # Supply feed points for the IR analysis, from the routed grid
 power-sources: $(BUILD_DIR)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD_DIR)/final.def signoff/power_sources.toml
+
+# Hand-off views from the routed database
+# Each timing model is written in a session with one corner loaded, from a copy of the
+# mode's constraints without set_driving_cell. The model would otherwise count the driving
+# cell into every arc, and the chip times the pins with its own drivers.
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_WORK = $(BUILD_DIR)/views_work
+VIEW_CORNERS := slow typical fast
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/obv_$(corner).spef)
+VIEW_LIBS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/obv_$(mode)_$(corner).lib))
+VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS_DIR)/sdc/obv_$(mode).sdc)
+MODEL_SDCS = $(foreach mode,$(MODES),$(VIEWS_WORK)/$(mode)_model.sdc)
+VIEW_FILES = $(VIEWS_DIR)/obv.gds $(VIEWS_DIR)/obv.lef $(VIEWS_DIR)/obv.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
+
+# The kit's calibrated extraction rules hold a nominal model only. The slow and fast SPEFs
+# scale its capacitance through the unit line by the spread of the kit's max and min rule
+# sets, which measured +11.4% and -11.3% on this block.
+SPEF_SCALE_slow := 1.11
+SPEF_SCALE_fast := 0.89
+
+.PHONY: views views-start
+
+views: views-start $(VIEW_FILES)
+	@echo "views: built in $$(( $$(date +%s) - $$(cat $(VIEWS_WORK)/start) )) s"
+	@find $(VIEWS_DIR) -type f -printf '%12s  %P\n' | sort -k 2
+
+views-start:
+	@mkdir -p $(VIEWS_WORK)
+	@date +%s >$(VIEWS_WORK)/start
+
+$(VIEWS_DIR)/obv.gds: $(BUILD_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/obv.lef $(VIEWS_DIR)/obv.v &: $(BUILD_DIR)/final.odb flow/views/layout.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views/layout.tcl 2>&1 | tee $(VIEWS_WORK)/layout.log
+
+$(VIEWS_DIR)/spef/obv_typical.spef: $(BUILD_DIR)/final.odb flow/views/parasitics.tcl $(FLOW_COMMON)
+	mkdir -p $(@D) $(VIEWS_WORK)
+	SPEF_FILE=$@ $(PNR_RUN) flow/views/parasitics.tcl 2>&1 | tee $(VIEWS_WORK)/parasitics.log
+
+$(VIEWS_DIR)/spef/obv_slow.spef $(VIEWS_DIR)/spef/obv_fast.spef: $(VIEWS_DIR)/spef/obv_%.spef: $(VIEWS_DIR)/spef/obv_typical.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< >$@
+	head -n 20 $@ | grep '^\*C_UNIT $(SPEF_SCALE_$*) PF$$'
+
+$(VIEWS_WORK)/%_model.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< >$@
+	@echo "views: $$(grep -c '^[[:space:]]*set_driving_cell' $<) set_driving_cell lines left out of $<"
+
+$(VIEWS_DIR)/lib/obv_%.lib: $(BUILD_DIR)/final.odb flow/views/timing.tcl $(MODEL_SDCS) $(VIEW_SPEFS) $(FLOW_COMMON)
+	mkdir -p $(@D)
+	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SDC_FILE=$(VIEWS_WORK)/$(call view_mode,$*)_model.sdc \
+	  SPEF_FILE=$(VIEWS_DIR)/spef/obv_$(call view_corner,$*).spef LIB_FILE=$@ \
+	  $(PNR_RUN) flow/views/timing.tcl 2>&1 | tee $(VIEWS_WORK)/timing_$*.log
+	test -s $@
+
+$(VIEWS_DIR)/sdc/obv_%.sdc: constraints/%.sdc $(BUILD_DIR)/final.odb flow/views/constraints.tcl $(VIEWS_DIR)/spef/obv_slow.spef $(FLOW_COMMON)
+	mkdir -p $(@D)
+	SDC_FILE=$< SDC_VIEW=$@ SPEF_FILE=$(VIEWS_DIR)/spef/obv_slow.spef \
+	  $(PNR_RUN) flow/views/constraints.tcl 2>&1 | tee $(VIEWS_WORK)/constraints_$*.log
+	test -s $@
+
+# Whole sign-off
+# The layout is rebuilt first, as far as make finds it out of date. Later steps hold its
+# databases with -o, so that a failed stage is not run again by every check behind it. Every
+# step runs even after a failure, and a verdict of SIGNOFF OPEN passes.
+SIGNOFF_LAYOUT := synth.v scan.odb floorplan.odb pdn.odb place.odb cts.odb groute.odb route.odb final.odb final.gds
+SIGNOFF_HELD = $(foreach file,$(SIGNOFF_LAYOUT),-o $(BUILD_DIR)/$(file))
+SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch scan-shift signoff-mtbf check-floorplan
+MTBF_ROUTED = MTBF_DATABASE=$(BUILD_DIR)/final.odb MTBF_SPEF=$(VIEWS_DIR)/spef/obv_slow.spef
+
+.PHONY: signoff signoff-check signoff-mtbf
+
+signoff:
+	@passed=0; failed=0; \
+	echo "signoff: layout"; \
+	if $(MAKE) gds; then passed=1; else failed=1; echo "signoff: layout failed"; fi; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) $(SIGNOFF_HELD) $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "signoff: $$step failed"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-check:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(BUILD_DIR)
+
+# Settling slack from the routed design at the slow corner
+# The slack files are removed first, because make cannot tell that they came from the
+# placed database.
+signoff-mtbf: $(VIEWS_DIR)/spef/obv_slow.spef
+	rm -f $(MTBF_SLACK)
+	$(MAKE) $(SIGNOFF_HELD) $(MTBF_ROUTED) mtbf

@@ -151,33 +151,63 @@ LEF once the outline is frozen.
 Hand-off views
 ==============
 
-``make views`` builds all views from the last routed database of the block.
+``make views`` builds every view from the routed database of the block
+(``final.odb`` and ``final.gds`` of the final stage) into ``build/obv/views``.
+It prints its run time and the files with their sizes when it ends. On the
+current layout the views take about two minutes on four threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 22 52 26
 
-   * - View
+   * - File
      - Contents
      - Variants
-   * - GDS
+   * - ``obv.gds``
      - the block's layout with the SRAMs merged
      - one
-   * - LEF
-     - outline, pins, obstructions on Metal1 to TopMetal1, keep-out open
+   * - ``obv.lef``
+     - outline, pins with antenna data, obstructions on Metal1 to TopMetal1,
+       keep-out open
      - one
-   * - netlist
-     - Verilog after scan insertion and routing, SRAMs as instances
+   * - ``obv.v``
+     - Verilog after scan insertion and routing, SRAMs as instances, without
+       supply pins or fill cells
      - one
-   * - Liberty
-     - timing at the block's pins, clock insertion delays included
-     - func_a, func_b and scan at the slow and fast corners
-   * - SDC
-     - the block's constraints
-     - func_a, func_b and scan
-   * - SPEF
+   * - ``spef/obv_CORNER.spef``
      - parasitics of the routed block
-     - one per extraction corner
+     - slow, typical, fast
+   * - ``lib/obv_MODE_CORNER.lib``
+     - timing at the block's pins, clock insertion delays included
+     - func_a, func_b and scan at each corner
+   * - ``sdc/obv_MODE.sdc``
+     - the block's constraints as signed off
+     - func_a, func_b and scan
+
+The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, with the SRAM views of the same voltage (the fast SRAM
+view is characterized at -55 C).
+
+Each Liberty view is written in a session of its own with only its corner
+loaded. With several corners loaded, the fast view would carry the slow
+clock-to-output and hide hold misses at the chip. The views are written from a
+copy of the mode's constraints without ``set_driving_cell``, because the model
+would otherwise count the block's assumed driver into every arc. Time the pins
+with your own drivers and loads.
+
+The kit's calibrated extraction rules give a nominal model only, which is the
+typical SPEF. The slow and fast SPEFs scale its capacitance by 1.11 and 0.89
+through the ``*C_UNIT`` line. These factors are the spread of the kit's max and
+min rule sets against their nominal set on this layout. Read them with a SPEF
+reader that honours the unit line.
+
+The SDC views are written from the routed database, so each port budget refers
+to a register clock pin near the mean clock arrival. They serve as a record of
+how the block was timed. You time the block at the chip with its Liberty views.
+
+The floorplan obstructs the monitor keep-out on every layer to keep the router
+out. These obstructions are left out of the abstract, and ``make views`` fails
+if any pin or obstruction of the LEF enters the keep-out.
 
 The clock and synchronizer notes belong to the hand-off too.
 

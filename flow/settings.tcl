@@ -71,6 +71,9 @@ set track_y_pitch 0.42
 # Routing
 set signal_min_layer Metal2
 set signal_max_layer Metal5
+# Clock nets keep to the two upper layers, whose resistance is a quarter of Metal2's.
+# Priced on Metal3 as well, the core tree came out 0.45 ns later.
+set clock_min_layer Metal4
 # Crowding Metal2 next to the SRAM pins slows the router, so Metal2 and Metal3 get less capacity.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set pin_hor_layer Metal3
@@ -99,6 +102,126 @@ set tree_min_loads 64
 set tree_leaf_buffer sg13g2_buf_4
 set tree_branch_buffer sg13g2_buf_8
 set tree_inverter sg13g2_inv_4
+
+# Clock tree
+# Each tree's root is its test mux. The cells listed with it move to the centre of the
+# sinks of the domain named last before the tree is built. The divider stands at the core
+# root, so that the cfg tree starts where the core tree does.
+set clock_roots {
+  core  {u_clocks.u_test_core.u_cell {u_clocks.u_clkmux_core.*} core}
+  pixel {u_clocks.u_test_pix.u_cell {u_clocks.u_clkmux_pix.*} pixel}
+  cfg   {u_clocks.u_test_cfg.u_cell {u_clocks.clkdiv_q*} core}
+}
+set divider_pattern {u_clocks.clkdiv_q*}
+# Trunks from the clock pins to the roots are buffered by hand with strong buffers at wide
+# spacing and left out of the tree. The builder gave them four to six small stages.
+set clock_ports {clk_core_a clk_core_b clk_pix_a clk_pix_b clk_scan}
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 900.0
+# Loads of a trunk within this distance of each other share a branch
+set trunk_cluster 150.0
+set sram_clock_pins {A_CLK B_CLK}
+set forwarded_clock_port clk_cfg_out
+set forwarded_clock_delay sg13g2_dlygate4sd3_1
+set cts_root_buffer sg13g2_buf_16
+# Liberty allows eight loads on every net, clock nets included. Leaves take seven, so that
+# each keeps room for an SRAM clock pin.
+set cts_cluster_size 7
+set clock_fanout_limit 8
+# Skew the builder may reach, half of the 0.6 ns target, so that routing and the fast corner have room
+set cts_max_skew 0.25
+
+# Timing modes and corners
+set timing_modes {func_a func_b scan}
+set constraints_dir constraints
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_1p}_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_2p}_fast_1p32V_m55C.lib]
+# Hold slack kept in hand after the tree. Hold into the SRAMs needs 0.1 ns at sign-off.
+set hold_margin 0.10
+
+# Global and detailed routing
+# The routing stages cut no capacity. Behind the clock tree, with the placement's cuts or
+# with a third of them, gcells south-west of the keep-out and those that its edges cut in
+# part still overflowed, while every one of them had free tracks.
+set route_layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# Setup slack kept in hand on the global routes, for what detailed routing adds
+set route_setup_margin 0.05
+set antenna_diode sg13g2_antennanp
+# Antenna ratio kept below the rule's limit, in percent
+set antenna_margin 10
+
+# Fill
+# Decap cells break Metal1 spacing in this kit, so the rows get plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Read the kit with the slow and fast libraries
+proc read_kit_corners {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib [concat $::slow_libs $::fast_libs] {
+    read_liberty $lib
+  }
+}
+
+# Read the constraints of every mode
+proc read_constraints {} {
+  foreach mode $::timing_modes {
+    read_sdc -mode $mode $::constraints_dir/$mode.sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $::timing_modes 0]
+}
+
+# Time every mode at both corners
+# Behind a built tree the constraints are read a second time, because the port budgets
+# count from the mean clock arrival, which needs the scenes to exist.
+proc read_modes {} {
+  read_constraints
+  foreach mode $::timing_modes {
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_constraints
+  }
+}
+
+# Keep the scan-enable tree as placement built it
+# Timing repair after the clock tree rebuilt it with inverter pairs and left scan_en
+# without buffers of its own.
+proc protect_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $::scan_enable_port] getNet]]
+  set count 0
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* $master_name]} {
+        continue
+      }
+      $inst setDoNotTouch 1
+      incr count
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "scan-enable tree: $count buffers kept"
+}
 
 # Read the kit
 proc read_kit {} {

@@ -166,3 +166,8 @@ scheme = "other"
 from = ["rst_cfg_n", "rst_core_n", "rst_pix_n"]
 modes = ["scan"]
 reason = "in test mode the port resets bypass their synchronizers and reach the flops directly, as the tester drives them on clk_scan; the clock-mux flops on the functional sources take them through their own release synchronizers"
+
+# Registers clocked apart from their tree
+[[timing.offset]]
+name = ["u_clocks.clkdiv_q"]
+reason = "the divider flop stands at the core clock root, ahead of the configuration tree it drives; it holds no port data, and in scan mode its output reaches clk_cfg_out only through the cfg test mux, which test mode holds on clk_scan"

@@ -1,0 +1,398 @@
+# Clock tree
+
+source [file dirname [info script]]/settings.tcl
+read_kit_corners
+read_db $build_dir/place.odb
+read_modes
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Netlist helpers
+proc is_repeater {inst} {
+  set master_name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]}]
+}
+
+proc is_register {inst} {
+  set master_name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_*df* $master_name] || [string match sg13g2_dl* $master_name]}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Collect the clock pins behind a net, through clock gates and repeaters
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match $::clock_gate_cells [[$inst getMaster] getName]] || [is_repeater $inst]} {
+        set output [output_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Find the leaf nets of a tree that are neither gated nor inverted
+proc leaf_nets {root} {
+  set leaves {}
+  set nets [list [list $root 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets end] net inverted
+    set nets [lrange $nets 0 end-1]
+    set drives_sink 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        lappend nets [list [[output_of $inst] getNet] [expr {$inverted ^ $flip}]]
+      } elseif {![string match $::clock_gate_cells [[$inst getMaster] getName]]} {
+        set drives_sink 1
+      }
+    }
+    if {$drives_sink && !$inverted && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Find the nearest net of a tree with room for one more load
+# With a macro given, only nets on its pin side count.
+proc nearest_net {nets x y {macro NULL}} {
+  set best NULL
+  set best_distance 1e12
+  if {$macro ne "NULL"} {
+    set macro_box [$macro getBBox]
+    set pins_below [expr {$y < ([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]] > $::clock_fanout_limit} {
+      continue
+    }
+    lassign [[[driver_of $net] getInst] getLocation] net_x net_y
+    if {$macro ne "NULL" && (($pins_below && $net_y > [$macro_box yMin]) || (!$pins_below && $net_y < [$macro_box yMax]))} {
+      continue
+    }
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Find the centre of each domain's sinks
+foreach {domain root} $clock_roots {
+  set mux [$block findInst [lindex $root 0]]
+  set sinks [clock_sinks [[output_of $mux] getNet]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre($domain) [list [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]]
+  puts [format "cts: %s sinks %d, centre %.1f %.1f um" $domain [llength $sinks] \
+    [expr {double([lindex $centre($domain) 0]) / $dbu}] [expr {double([lindex $centre($domain) 1]) / $dbu}]]
+}
+
+# Move the roots to their centres
+# The placer leaves the clock muxes where their few data nets pull them, at the edge of
+# their domains. Gates that only serve a moved cell (select inverters, ties) go with it,
+# but never the cells of another root: the scan clock ties all three test muxes together.
+foreach {domain root} $clock_roots {
+  lassign $root mux_name patterns anchor
+  set root_cells($domain) [list [$block findInst $mux_name]]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend root_cells($domain) $inst
+      }
+    }
+  }
+}
+set all_root_cells [concat {*}[lmap {domain root} $clock_roots {set root_cells($domain)}]]
+foreach {domain root} $clock_roots {
+  set anchor [lindex $root 2]
+  set moved $root_cells($domain)
+  set companions {}
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 4} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst in $all_root_cells || $other_inst in $companions} {
+          continue
+        }
+        if {[[$other_inst getMaster] isBlock] || [is_register $other_inst] || [$other_inst isFixed]} {
+          continue
+        }
+        if {[is_repeater $other_inst] && [llength [[[$other_inst findITerm A] getNet] getBTerms]]} {
+          continue
+        }
+        lappend companions $other_inst
+      }
+    }
+  }
+  lassign $centre($anchor) x y
+  foreach inst [concat $moved $companions] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "cts: $domain root at the $anchor centre, [llength $moved] cells and [llength $companions] companions moved"
+}
+detailed_placement
+
+# Buffer the trunks from the clock pins
+# Loads near each other share a branch. The last buffer of a branch stands one spacing
+# short of its loads, and the first just inside the pin.
+set buffer_master [[ord::get_db] findMaster $trunk_buffer]
+set trunk_nets {}
+foreach port_name $clock_ports {
+  set net [[$block findBTerm $port_name] getNet]
+  lappend trunk_nets [$net getName]
+  set pin_box [[$block findBTerm $port_name] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # Start after an input buffer that placement put on the port
+  set loads [$net getITerms]
+  while {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set input_buffer [[lindex $loads 0] getInst]
+    $input_buffer setLocation $pin_x $pin_y
+    $input_buffer setPlacementStatus PLACED
+    set net [[output_of $input_buffer] getNet]
+    lappend trunk_nets [$net getName]
+    set loads [$net getITerms]
+    set loads [lsearch -all -inline -not $loads [output_of $input_buffer]]
+  }
+  set clusters {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] first_x first_y members
+      if {abs($x - $first_x) + abs($y - $first_y) <= $trunk_cluster * $dbu} {
+        lset clusters $index 2 [concat $members [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list $iterm]]
+    }
+  }
+  set branch 0
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set end_x [expr {$sum_x / [llength $members]}]
+    set end_y [expr {$sum_y / [llength $members]}]
+    set rise [expr {abs($end_y - $pin_y)}]
+    set length [expr {$rise + abs($end_x - $pin_x)}]
+    set count [expr {max(1, int(ceil($length / ($trunk_spacing * $dbu))))}]
+    set driver_net $net
+    for {set stage 0} {$stage < $count} {incr stage} {
+      # Walk down from the pin first, then across
+      set along [expr {$length * $stage / $count}]
+      if {$along <= $rise} {
+        set x $pin_x
+        set y [expr {$pin_y + ($end_y > $pin_y ? $along : -$along)}]
+      } else {
+        set x [expr {$pin_x + ($end_x > $pin_x ? 1 : -1) * ($along - $rise)}]
+        set y $end_y
+      }
+      set name trunk_${port_name}_${branch}_$stage
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      # Name the net apart from its buffer, since a netlist keeps both in one name space
+      set output_net [odb::dbNet_create $block ${name}_clk]
+      $output_net setSigType CLOCK
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm X] connect $output_net
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      lappend trunk_nets ${name}_clk
+      set driver_net $output_net
+    }
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $driver_net
+    }
+    puts [format "cts: trunk of %s, branch %d: %d buffers over %.0f um to %d loads" \
+      $port_name $branch $count [expr {$length / $dbu}] [llength $members]]
+    incr branch
+  }
+}
+detailed_placement
+
+# Take the SRAM, divider and forwarded clock pins off the tree
+# The builder would give the macros a subtree of their own, clocked apart from the
+# registers, and would clock the divider as a leaf, so that the cfg tree starts where the
+# core tree ends. All are joined again once the trees are built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $sram_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+set divider_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match $divider_pattern [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend divider_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+set port_buffer [[driver_of [[$block findBTerm $forwarded_clock_port] getNet]] getInst]
+if {![is_repeater $port_buffer]} {
+  error "cts: $forwarded_clock_port has no output buffer"
+}
+set forwarded_clock {}
+foreach iterm [$port_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    set forwarded_clock [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM, [llength $divider_clocks] divider and 1 port clock pins taken off"
+
+# Build the trees
+# Gate clones would leave copies of the test muxes without the case analysis that the
+# constraints put on their select pins.
+set_cts_config -skip_nets $trunk_nets
+clock_tree_synthesis -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew \
+  -no_gate_clones
+
+# Clock the divider from the root of the core tree
+foreach entry $divider_clocks {
+  lassign $entry iterm root
+  $iterm connect $root
+  puts "cts: [[$iterm getInst] getName] on [$root getName], [llength [$root getITerms]] pins"
+}
+
+# Hang each SRAM clock pin on the nearest leaf net with room on its pin side
+# A net behind the macro would route round the whole row. Branch nets above the leaves
+# clocked the FIFO macros up to 0.9 ns ahead of the core registers.
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_net [leaf_nets $root] $pin_x $pin_y $inst] best distance
+  if {$best eq "NULL"} {
+    error "cts: no leaf net with room for [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.0f um from its driver" [$inst getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {double($distance) / $dbu}]]
+}
+
+# Hang the forwarded clock on a leaf of the cfg tree, behind a delay cell
+# The port then follows the cfg registers' latency. In scan mode the tester samples the
+# port against the mean scan-clock arrival over all three trees, which lies later than the
+# cfg leaves, so the delay cell keeps hold there. In the functional modes it only moves
+# the AXI4-Lite budgets' reference later, which their margins take.
+lassign $forwarded_clock iterm root
+set port_buffer [$iterm getInst]
+lassign [$port_buffer getLocation] buffer_x buffer_y
+lassign [nearest_net [leaf_nets $root] $buffer_x $buffer_y] best distance
+set delay [odb::dbInst_create $block [[ord::get_db] findMaster $forwarded_clock_delay] ${forwarded_clock_port}_delay]
+set delayed [odb::dbNet_create $block ${forwarded_clock_port}_delayed]
+$delayed setSigType CLOCK
+[$delay findITerm A] connect $best
+[output_of $delay] connect $delayed
+$iterm connect $delayed
+$delay setLocation $buffer_x $buffer_y
+$delay setPlacementStatus PLACED
+set_dont_touch [get_cells ${forwarded_clock_port}_delay]
+puts [format "cts: %s on %s through %s, %.0f um from its driver" $forwarded_clock_port [$best getName] \
+  $forwarded_clock_delay [expr {double($distance) / $dbu}]]
+
+# Connect the supplies of the new cells
+global_connect
+detailed_placement
+
+# Time the trees
+# The port budgets follow the mean clock arrival once the tree is built, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+foreach mode $timing_modes {
+  report_clock_latency -scenes ${mode}_slow -digits 3
+}
+write_db $build_dir/cts_tree.odb
+
+# Repair slew, setup and hold in every mode at both corners
+protect_scan_enable_tree
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

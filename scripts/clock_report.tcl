@@ -1,0 +1,224 @@
+# Clock skew and insertion delay
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set result_dir $::env(CLOCK_DIR)
+set modes {func_a func_b scan}
+set corners {slow fast}
+set skew_target 0.6
+set insertion_target 3.0
+
+# Domains of each mode, as the clock that reaches the tree behind each test mux
+set tree_roots {
+  core  u_clocks.u_test_core.u_cell
+  pixel u_clocks.u_test_pix.u_cell
+  cfg   u_clocks.u_test_cfg.u_cell
+}
+set domain_clocks {
+  func_a {core clk_core_a pixel clk_pix_a cfg clk_cfg}
+  func_b {core clk_core_b pixel clk_pix_b cfg clk_cfg}
+  scan   {core clk_scan pixel clk_scan cfg clk_scan scan clk_scan}
+}
+
+# Print the table of every session and judge it
+# Each row is mode, corner, domain, clock, sinks, earliest, latest and skew in ns.
+proc summarize {} {
+  set failures 0
+  puts [format "%-7s %-5s %-6s %-11s %6s %9s %9s %8s  %s" mode corner domain clock sinks "min (ns)" "max (ns)" "skew" result]
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set file $::result_dir/clock_${mode}_$corner.txt
+      if {![file exists $file]} {
+        puts "clock_report: no result for $mode at the $corner corner"
+        incr failures
+        continue
+      }
+      set channel [open $file]
+      set rows [split [string trim [read $channel]] "\n"]
+      close $channel
+      foreach domain [dict keys [dict get $::domain_clocks $mode]] {
+        set row [lsearch -inline -index 2 $rows $domain]
+        if {$row eq ""} {
+          puts "clock_report: no $domain domain in $mode at the $corner corner"
+          incr failures
+          continue
+        }
+        lassign $row row_mode row_corner row_domain clock sinks earliest latest skew
+        set result pass
+        if {$sinks == 0 || $skew > $::skew_target || $latest > $::insertion_target} {
+          set result FAIL
+          incr failures
+        }
+        puts [format "%-7s %-5s %-6s %-11s %6d %9.3f %9.3f %8.3f  %s" $mode $corner $domain $clock $sinks \
+          $earliest $latest $skew $result]
+      }
+    }
+  }
+  puts "clock_report: targets skew $::skew_target ns, insertion $::insertion_target ns"
+  if {$failures} {
+    puts "clock_report: FAIL ($failures)"
+    exit 1
+  }
+  puts "clock_report: PASS"
+  exit 0
+}
+
+if {[info exists ::env(CLOCK_SUMMARY)]} {
+  summarize
+}
+
+# Read the layout at one corner
+set mode $::env(MODE)
+set corner $::env(CORNER)
+puts "clock_report: $mode at the $corner corner from $::env(CLOCK_DEF)"
+set sram_1p RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_2p RM_IHPSG13_2P_512x32_c2_bm_bist
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit_dir/sg13g2_sram/lef/$sram_1p.lef
+read_lef $kit_dir/sg13g2_sram/lef/$sram_2p.lef
+set library_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$library_corner.lib
+read_liberty $kit_dir/sg13g2_sram/lib/${sram_1p}_$sram_corner.lib
+read_liberty $kit_dir/sg13g2_sram/lib/${sram_2p}_$sram_corner.lib
+read_def $::env(CLOCK_DEF)
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Extract a routed layout, or estimate from the placement
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+source $platform_dir/setRC.tcl
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $result_dir/clock_${mode}_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  puts "clock_report: parasitics extracted"
+} else {
+  estimate_parasitics -placement
+  puts "clock_report: parasitics estimated from the placement"
+}
+report_worst_slack -max
+
+# Collect the clock pins behind each tree root
+# The search passes repeaters and clock gates. A sink whose cell drives a test mux (the
+# divider) makes a clock and is no register of the tree. Pins, not cells, belong to a tree,
+# since a FIFO macro is clocked from two.
+set roots {}
+foreach {domain name} $tree_roots {
+  lappend roots [$block findInst $name]
+}
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc drives_root {inst} {
+  set output [output_iterm $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getInst] in $::roots} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach {domain name} $tree_roots {
+  set nets [list [[output_iterm [$block findInst $name]] getNet]]
+  set members($domain) {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name] \
+          || [string match sg13g2_slgcp_* $master_name]} {
+        lappend nets [[output_iterm $inst] getNet]
+      } elseif {![drives_root $inst]} {
+        dict set members($domain) [$inst getName]/[[$iterm getMTerm] getName] 1
+      }
+    }
+  }
+  puts "clock_report: $domain tree has [dict size $members($domain)] sinks"
+}
+
+# Measure the latency of a rising clock pin, from the clock's own edge at the block pin
+proc pin_latency {pin clock_name} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> clock mark] || $clock ne $clock_name} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e9}]
+    if {$mark eq "v"} {
+      set time [expr {$time - [get_property [get_clocks $clock] period] / 2.0}]
+    }
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Measure every domain of the mode
+set output [open $result_dir/clock_${mode}_$corner.txt w]
+dict for {domain clock_name} [dict get $domain_clocks $mode] {
+  set sources [expr {$domain eq "scan" ? {core pixel cfg} : [list $domain]}]
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set member 0
+    foreach source $sources {
+      if {[dict exists $members($source) $pin_name]} {
+        set member 1
+      }
+    }
+    if {!$member} {
+      continue
+    }
+    set time [pin_latency $pin $clock_name]
+    if {$time ne ""} {
+      lappend times [list $time [get_full_name $pin]]
+    }
+  }
+  if {[llength $times]} {
+    set times [lsort -real -index 0 $times]
+    lassign [lindex $times 0] earliest earliest_pin
+    lassign [lindex $times end] latest latest_pin
+    puts [format "clock_report: %s earliest %.3f at %s, latest %.3f at %s" $domain $earliest $earliest_pin \
+      $latest $latest_pin]
+  } else {
+    set earliest 0.0
+    set latest 0.0
+  }
+  set line [format "%s %s %s %s %d %.3f %.3f %.3f" $mode $corner $domain $clock_name [llength $times] \
+    $earliest $latest [expr {$latest - $earliest}]]
+  puts $output $line
+  puts "clock_report: $line"
+}
+close $output
