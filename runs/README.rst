@@ -3,9 +3,12 @@ Runs
 ====
 
 Each row is a run that decided something. The record of a run is the file of
-its name in this folder. Slack figures are at the slow corner in mode func_a
-unless a record says otherwise; an empty field means that the run did not reach
-that stage.
+its name in this folder. Setup figures are at the slow corner in mode func_a
+and hold figures the worst over all modes and corners, unless a record says
+otherwise; routed runs are timed on extracted routes. An empty field means that
+the run did not reach that stage. The cell count is the synthesized netlist's.
+The records be-cts-trees and be-groute-cuts describe the clock-tree and
+global-route settings that the routed runs share.
 
 .. list-table::
    :header-rows: 1
@@ -108,5 +111,55 @@ that stage.
      -
      - 997
      -
+     - 97,354
+     - 6.988 die
+   * - `be-r3 <be-r3.rst>`_
+     - placement 29c3335, flow work tree
+     - routed, GDS
+     - +0.067
+     - 0
+     - -0.252
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die
+   * - `be-r7 <be-r7.rst>`_
+     - placement 29c3335, flow work tree
+     - routed, GDS
+     - +0.146
+     - 0
+     - +0.054
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die
+   * - `be-r10 <be-r10.rst>`_
+     - placement 29c3335, flow work tree
+     - routed, GDS
+     - +0.103
+     - 0
+     - +0.058
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die
+   * - `be-r11 <be-r11.rst>`_
+     - placement 29c3335, flow 73aac6d
+     - routed, GDS
+     - +0.103
+     - 0
+     - +0.058
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die
+   * - `be-r12 <be-r12.rst>`_
+     - placement 29c3335, flow 73aac6d
+     - routed, GDS
+     - -0.237
+     - -1.459
+     - +0.064
+     - 0
+     - 0 (router)
      - 97,354
      - 6.988 die
