@@ -12,7 +12,11 @@ a frame breaks that region's limit. The chip holds two instances, one per head.
 
 The predictor blends front to back while the compositor blends back to front.
 The two results therefore differ by rounding, which the tolerance absorbs, and a
-fault in the compositor's arithmetic is not repeated by the check.
+fault in the compositor's arithmetic is not repeated by the check. The reference
+model's run ``python3 -m model.blend_error`` (every single-layer case and
+6,000,000 seeded random cases of two to four layers) finds a largest difference
+of 2 per channel, so TOL resets to 2 in each channel. That run samples the
+multi-layer cases and proves no bound.
 
 The block is one flat hard macro on IHP SG13G2. One layout closes two rate modes
 and scan. You will find the ports, registers, number formats and reset
