@@ -98,6 +98,7 @@ proc build_level {loads master} {
     incr tree_count
     set buffer [odb::dbInst_create $block $master "fanout_tree_buf_$tree_count"]
     set net [odb::dbNet_create $block "fanout_tree_net_$tree_count"]
+    lappend ::tree_nets $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [output_iterm $buffer] connect $net
@@ -141,6 +142,7 @@ foreach inst [$block getInsts] {
 # stages on the core reset. Clustered groups need about log8 of the load count. Loads that
 # took an inverted copy get their own tree behind one inverter at the root.
 set inverter_master [[ord::get_db] findMaster $tree_inverter]
+set root_buffer_master [[ord::get_db] findMaster $tree_root_buffer]
 dict for {root_name count} $root_loads {
   if {$count < $tree_min_loads} {
     continue
@@ -166,11 +168,37 @@ dict for {root_name count} $root_loads {
       odb::dbNet_destroy $net
     }
   }
-  set levels [build_tree $root $true_entries]
+  set tree_nets {}
+
+  # Drive the tree of a cell's output through a strong buffer beside that cell
+  # A port's tree, such as scan_en, keeps its input buffer and stays open to repair here.
+  set driver NULL
+  if {[llength [$root getBTerms]] == 0} {
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  set tree_net $root
+  if {$driver ne "NULL" && [llength $true_entries]} {
+    incr tree_count
+    set root_buffer [odb::dbInst_create $block $root_buffer_master "fanout_tree_root_$tree_count"]
+    set tree_net [odb::dbNet_create $block "fanout_tree_net_$tree_count"]
+    lappend tree_nets $tree_net
+    lassign [$driver getLocation] x y
+    $root_buffer setLocation $x $y
+    $root_buffer setPlacementStatus PLACED
+    [$root_buffer findITerm A] connect $root
+    [output_iterm $root_buffer] connect $tree_net
+  }
+
+  set levels [build_tree $tree_net $true_entries]
   if {[llength $inverted_entries]} {
     incr tree_count
     set inverter [odb::dbInst_create $block $inverter_master "fanout_tree_inv_$tree_count"]
     set inverted_net [odb::dbNet_create $block "fanout_tree_net_$tree_count"]
+    lappend tree_nets $inverted_net
     set sum_x 0
     set sum_y 0
     foreach entry $inverted_entries {
@@ -185,5 +213,16 @@ dict for {root_name count} $root_loads {
     [output_iterm $inverter] connect $inverted_net
     build_tree $inverted_net $inverted_entries
   }
-  puts "trees: $root_name drives [llength $true_entries] loads and [llength $inverted_entries] inverted ones in $levels levels"
+
+  # Keep later repairs off the nets of a cell-driven tree
+  # Repair strung up to 60 buffers on the block resets behind their bypass muxes, 7 ns of
+  # recovery path. It may still size the tree's buffers.
+  set kept 0
+  if {$driver ne "NULL"} {
+    foreach net $tree_nets {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "trees: $root_name drives [llength $true_entries] loads and [llength $inverted_entries] inverted ones in $levels levels, $kept nets kept"
 }

@@ -88,7 +88,8 @@ set row_orient(3) MX
 
 # Choose the column boundary for the clock gap
 # The core domain spans the west half of the die, so its root is about a quarter of the core width in.
-set column_pitch [snap $sram_width $site_width]
+set column_pitch [snap [expr {$sram_width + $sram_nwell_space}] $site_width]
+puts [format "floorplan: SRAM column pitch %.2f um, %.2f um between neighbours" $column_pitch [expr {$column_pitch - $sram_width}]]
 set stack_x0 [expr {$core_x0 + [snap $west_channel $site_width]}]
 set core_root_x [expr {$core_x0 + 0.25 * $core_width}]
 set gap_after 0

@@ -62,6 +62,15 @@ set strip_height 255.0
 set west_channel 120.0
 # Channel between the two FIFO SRAMs, which face each other: two pin halos and 40 um of cells.
 set fifo_strip_height 120.0
+# Spacing between neighbouring SRAMs of a row, from the kit's DRC deck
+# The macros' nwell reaches their edges and may sit on another supply net than the neighbour's,
+# so the gap must hold the nwell spacing between nets (NW.b1). At 0.32 um the rows broke NW.b.
+set drc_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+set rules_channel [open $drc_rules_file]
+if {![regexp {"NW_b1"\s*:\s*([0-9.]+)} [read $rules_channel] -> sram_nwell_space]} {
+  error "settings: no NW_b1 in $drc_rules_file"
+}
+close $rules_channel
 
 # Tracks on the cells' grid
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -102,6 +111,8 @@ set tree_min_loads 64
 set tree_leaf_buffer sg13g2_buf_4
 set tree_branch_buffer sg13g2_buf_8
 set tree_inverter sg13g2_inv_4
+# Strong buffer beside a tree's driving cell, which is often a small bypass mux
+set tree_root_buffer sg13g2_buf_16
 
 # Clock tree
 # Each tree's root is its test mux. The cells listed with it move to the centre of the

@@ -163,3 +163,13 @@ global-route settings that the routed runs share.
      - 0 (router)
      - 97,354
      - 6.988 die
+   * - `be2-r1 <be2-r1.rst>`_
+     - flow work tree after 73aac6d
+     - routed, GDS
+     - -0.919
+     - -9.654
+     - -0.114
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die

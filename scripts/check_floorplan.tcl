@@ -171,6 +171,30 @@ foreach column {0 1 2} {
 report macro_orientation [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? $wrong : "north R0 over MX, south R0 over MX, rows in layer order"}]
 
+# Check the spacing between neighbouring SRAMs of a row
+set rows [dict create]
+foreach inst $srams {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [microns [$box xMin]] [microns [$box xMax]] [$inst getName]]
+}
+set narrowest 1e9
+set close_pairs {}
+dict for {bottom boxes} $rows {
+  set boxes [lsort -real -index 0 $boxes]
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    lassign [lindex $boxes [expr {$index - 1}]] west_x0 west_x1 west_name
+    lassign [lindex $boxes $index] east_x0 east_x1 east_name
+    set spacing [expr {$east_x0 - $west_x1}]
+    set narrowest [expr {min($narrowest, $spacing)}]
+    if {$spacing < $sram_nwell_space - 1e-6} {
+      lappend close_pairs "$west_name:$east_name"
+    }
+  }
+}
+report sram_spacing [expr {[llength $close_pairs] == 0}] \
+  [format "narrowest %.2f um between SRAMs of a row, rule %.2f um (NW.b1)%s" $narrowest $sram_nwell_space \
+    [expr {[llength $close_pairs] ? ", too close: $close_pairs" : ""}]]
+
 # Check that every pin edge faces a placeable strip
 # In front of the pin edge the halo must hold no macro and no cell, and rows must follow it.
 set blind {}
