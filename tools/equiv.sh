@@ -1,6 +1,10 @@
 #!/bin/bash
-# Equivalence of the synthesized netlist
+# Equivalence of a netlist with the RTL
 set -euo pipefail
+
+EQUIV_STAGES=${EQUIV_STAGES:-}
+EQUIV_CONSTANTS=${EQUIV_CONSTANTS:-}
+EQUIV_REMOVE_PORTS=${EQUIV_REMOVE_PORTS:-}
 
 # Work in the real folder
 # The checker refuses paths through a link and inputs in its own folder, so the build link is
@@ -13,8 +17,37 @@ mkdir -p "$input_dir"
 
 # Copy the netlist and its stages
 echo "equiv: netlist $EQUIV_NETLIST"
-cp "$EQUIV_NETLIST" "$input_dir/synth.v"
-cp -r "$EQUIV_STAGES" "$input_dir/stages"
+cp "$EQUIV_NETLIST" "$input_dir/netlist.v"
+if [ -n "$EQUIV_STAGES" ]; then
+  echo "equiv: hints from $EQUIV_STAGES"
+  cp -r "$EQUIV_STAGES" "$input_dir/stages"
+fi
+
+# Take the removed outputs off the copy
+# They become plain wires, so the cells that drive them stay in the netlist.
+for port in $EQUIV_REMOVE_PORTS; do
+  echo "equiv: removing output $port from the netlist copy"
+  python3 - "$input_dir/netlist.v" "$port" <<'PYTHON'
+import re
+import sys
+
+path, port = sys.argv[1], sys.argv[2]
+text = open(path).read()
+header_end = text.index(");") + 2
+header, body = text[:header_end], text[header_end:]
+names = [name.strip() for name in header[header.index("(") + 1:-2].split(",")]
+if port not in names:
+    sys.exit(f"equiv: {port} is not a port of the netlist")
+names.remove(port)
+header = header[:header.index("(") + 1] + ",\n    ".join(names) + ");"
+body, count = re.subn(rf"^(\s*)output(\s+\[[^\]]+\])?\s+{re.escape(port)};",
+                      lambda m: f"{m.group(1)}wire{m.group(2) or ''} {port};", body, count=1,
+                      flags=re.M)
+if count != 1:
+    sys.exit(f"equiv: no output declaration of {port} in the netlist")
+open(path, "w").write(header + body)
+PYTHON
+done
 
 # Write the reference from the RTL
 echo "equiv: writing the reference from $(echo $RTL_FILES | wc -w) RTL files"
@@ -22,7 +55,11 @@ lib_args=()
 for lib in $LIB_FILES; do
   lib_args+=(--lib "$(realpath "$lib")")
 done
-gatesyn ref --top "$TOP" --threads "$EQUIV_THREADS" "${lib_args[@]}" \
+port_args=()
+for port in $EQUIV_REMOVE_PORTS; do
+  port_args+=(--remove-port "$port")
+done
+gatesyn ref --top "$TOP" --threads "$EQUIV_THREADS" "${lib_args[@]}" "${port_args[@]}" \
   -o "$input_dir/ref.v" --findings "$input_dir/ref_findings.txt" $RTL_FILES \
   > "$work_dir/equiv.ref.log" 2>&1 || { tail -20 "$work_dir/equiv.ref.log"; exit 1; }
 
@@ -40,9 +77,20 @@ clocks=""
 for clock in $EQUIV_CLOCKS; do
   clocks+="${clocks:+, }$clock"
 done
+constants=""
+for constant in $EQUIV_CONSTANTS; do
+  constants+="${constants:+, }${constant%%=*}: ${constant#*=}"
+done
 job=$work_dir/equiv.yaml
 sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|$libs|" -e "s|@CLOCKS@|$clocks|" \
   -e "s|@THREADS@|$EQUIV_THREADS|" -e "s|@BUDGET@|$EQUIV_BUDGET_S|" tools/equiv.yaml > "$job"
+if [ -z "$EQUIV_STAGES" ]; then
+  sed -i '/^hints:/d' "$job"
+fi
+if [ -n "$constants" ]; then
+  echo "constants: {$constants}" >> "$job"
+  echo "equiv: holding $constants"
+fi
 
 # Prove
 echo "equiv: proving on $EQUIV_THREADS threads within $EQUIV_BUDGET_S s"
