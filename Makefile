@@ -214,7 +214,11 @@ SIGNOFF_JOBS := 4
 
 test: ci
 
-CI_STEPS := tools-check model-test function place check-floorplan early equiv four-state mode-switch scan-shift
+# The routed netlist is not proved here. Within 1,200 s on 4 threads the proof left the scalers'
+# interpolation registers open, so CI proves the synthesized netlist, and make equiv-routed
+# remains for a run by hand.
+CI_STEPS := tools-check model-test function place check-floorplan early equiv cts route final route-check \
+  four-state mode-switch scan-shift
 
 ci:
 	rm -rf $(CI_DIR)
@@ -246,6 +250,26 @@ EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 1200
 
 equiv: $(BUILD_DIR)/synth.v
+	$(EQUIV_RUN)
+
+# Router violations, antennas, overflow and slack of the routed run
+# A miss passes only where signoff/pending lists it under its route_check_ key.
+.PHONY: route-check equiv-routed
+
+route-check: $(BUILD_DIR)/final.odb scripts/route_check.py
+	python3 scripts/route_check.py --build $(BUILD_DIR) --pending signoff/pending --modes $(MODES) 2>&1 \
+	  | tee $(BUILD_DIR)/route_check.log
+
+# Equivalence of the routed netlist, with scan held off
+# The RTL ties scan_out to 0, so the chain outputs come off both sides of the proof.
+$(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb scripts/write_netlist.tcl $(FLOW_COMMON)
+	NETLIST_FILE=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(BUILD_DIR)/final_netlist.log
+
+equiv-routed: EQUIV_DIR = $(BUILD_DIR)/equiv-routed
+equiv-routed: EQUIV_NETLIST = $(BUILD_DIR)/final.v
+equiv-routed: EQUIV_CONSTANTS = scan_en=0
+equiv-routed: EQUIV_REMOVE_PORTS = scan_out
+equiv-routed: $(BUILD_DIR)/final.v
 	$(EQUIV_RUN)
 
 clean:

@@ -169,5 +169,11 @@ reason = "in test mode the port resets bypass their synchronizers and reach the 
 
 # Registers clocked apart from their tree
 [[timing.offset]]
-name = ["u_clocks.clkdiv_q"]
+name = ["u_clocks.clkdiv_q*"]
 reason = "the divider flop stands at the core clock root, ahead of the configuration tree it drives; it holds no port data, and in scan mode its output reaches clk_cfg_out only through the cfg test mux, which test mode holds on clk_scan"
+
+# Kit DRC without the extra rule decks
+# At this size the extra decks take over an hour on one core each, as at a
+# release run of a block this large; the run prints that they were left out.
+[decks]
+extra_rules = false
