@@ -63,14 +63,21 @@ set west_channel 120.0
 # Channel between the two FIFO SRAMs, which face each other: two pin halos and 40 um of cells.
 set fifo_strip_height 120.0
 # Spacing between neighbouring SRAMs of a row, from the kit's DRC deck
-# The macros' nwell reaches their edges and may sit on another supply net than the neighbour's,
-# so the gap must hold the nwell spacing between nets (NW.b1). At 0.32 um the rows broke NW.b.
+# The macros' nwell and buried n-layer reach their edges and may sit on another supply net than
+# the neighbour's, so the gap must hold the widest of the nwell spacing (NW.b1) and the pwell
+# widths between buried n-layer regions and nwell (NBL.c, NBL.d). At 0.32 um the rows broke
+# NW.b, and at 2.24 um still NBL.c.
 set drc_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 set rules_channel [open $drc_rules_file]
-if {![regexp {"NW_b1"\s*:\s*([0-9.]+)} [read $rules_channel] -> sram_nwell_space]} {
-  error "settings: no NW_b1 in $drc_rules_file"
-}
+set rules_text [read $rules_channel]
 close $rules_channel
+set sram_nwell_space 0.0
+foreach rule {NW_b1 NBL_c NBL_d} {
+  if {![regexp "\"$rule\"\\s*:\\s*(\[0-9.\]+)" $rules_text -> value]} {
+    error "settings: no $rule in $drc_rules_file"
+  }
+  set sram_nwell_space [expr {max($sram_nwell_space, $value)}]
+}
 
 # Tracks on the cells' grid
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

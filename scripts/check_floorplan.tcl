@@ -192,7 +192,7 @@ dict for {bottom boxes} $rows {
   }
 }
 report sram_spacing [expr {[llength $close_pairs] == 0}] \
-  [format "narrowest %.2f um between SRAMs of a row, rule %.2f um (NW.b1)%s" $narrowest $sram_nwell_space \
+  [format "narrowest %.2f um between SRAMs of a row, rule %.2f um (NW.b1, NBL.c, NBL.d)%s" $narrowest $sram_nwell_space \
     [expr {[llength $close_pairs] ? ", too close: $close_pairs" : ""}]]
 
 # Check that every pin edge faces a placeable strip
