@@ -173,3 +173,13 @@ global-route settings that the routed runs share.
      - 0 (router)
      - 97,354
      - 6.988 die
+   * - `be3 <be3.rst>`_
+     - ce577c6
+     - routed, GDS
+     - -0.556
+     - -11.117
+     - +0.032
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die
