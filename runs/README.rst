@@ -183,3 +183,13 @@ global-route settings that the routed runs share.
      - 0 (router)
      - 97,354
      - 6.988 die
+   * - `signoff-be3 <signoff-be3.rst>`_
+     - ce577c6
+     - whole sign-off run
+     - -0.730
+     -
+     - -0.092
+     - 0
+     - 0 (kit DRC, main rules)
+     - 97,244
+     - 6.988 die
