@@ -4,7 +4,8 @@ Whole sign-off run on be3 (signoff-be3)
 The first whole run of the sign-off command, on the routed layout be3 (commit
 ce577c6, the RTL at its freeze), with ``signoff run signoff/obv.toml -D
 layout=build/ci-flow -j 6``. It took 34 minutes. Verdict: SIGNOFF FAIL, with 26
-checks passed and ir, slack, electrical and record failed.
+checks passed and ir, slack, electrical and record failed; ir passed in a
+rerun with corrected feed points (below).
 
 ::
 
@@ -32,7 +33,9 @@ What failed:
   all on long nets of the south strip.
 * ir: the feed points had been written from be-r11's grid, and one VDD point
   fell where be3's trimmed strap no longer reaches. The points are now written
-  from be3 (930 VDD, 870 VSS); VSS passed in this run. See ir-be3.
+  from be3 (930 VDD, 870 VSS), and a run of the ir check alone on be3 then
+  passed both rails: a drop of 0.073% (0.878 mV) against the block's 2.0%,
+  fed at every crossing of the chip's TopMetal2 straps.
 * record: runs/signoff.csv does not exist yet; it is written by a run with
   --record, which has not been made.
 
