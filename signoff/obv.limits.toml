@@ -174,9 +174,10 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The outline fixed at RTL freeze: a 3:2 die at 62% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6988000
 
 [[goal]]
 figure = "bench_line_cycles"
