@@ -79,10 +79,11 @@ congestion: $(BUILD_DIR)/place.odb flow/global_route.tcl
 MODE_SDCS := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 GDS_MERGE := klayout -b -r
 
-.PHONY: cts route final gds clock-report
+.PHONY: cts route eco final gds clock-report
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.png
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -98,7 +99,10 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/groute.odb flow/route.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/route.png: $(BUILD_DIR)/route.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD_DIR)/route.def IMAGE_FILE=$@ $(VIEWER) flow/image.tcl 2>&1 | tee $(BUILD_DIR)/route_image.log
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/final.tcl $(MODE_SDCS) $(FLOW_COMMON)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl $(MODE_SDCS) $(FLOW_COMMON)
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb flow/final.tcl $(MODE_SDCS) $(FLOW_COMMON)
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/final.log
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds_merge.py
@@ -217,7 +221,7 @@ test: ci
 # The routed netlist is not proved here. Within 1,200 s on 4 threads the proof left the scalers'
 # interpolation registers open, so CI proves the synthesized netlist, and make equiv-routed
 # remains for a run by hand.
-CI_STEPS := tools-check model-test function place check-floorplan early equiv cts route final route-check \
+CI_STEPS := tools-check model-test function place check-floorplan early equiv cts route eco final route-check \
   four-state mode-switch scan-shift
 
 ci:
@@ -348,7 +352,7 @@ $(VIEWS_DIR)/sdc/obv_%.sdc: constraints/%.sdc $(BUILD_DIR)/final.odb flow/views/
 # The layout is rebuilt first, as far as make finds it out of date. Later steps hold its
 # databases with -o, so that a failed stage is not run again by every check behind it. Every
 # step runs even after a failure, and a verdict of SIGNOFF OPEN passes.
-SIGNOFF_LAYOUT := synth.v scan.odb floorplan.odb pdn.odb place.odb cts.odb groute.odb route.odb final.odb final.gds
+SIGNOFF_LAYOUT := synth.v scan.odb floorplan.odb pdn.odb place.odb cts.odb groute.odb route.odb eco.odb final.odb final.gds
 SIGNOFF_HELD = $(foreach file,$(SIGNOFF_LAYOUT),-o $(BUILD_DIR)/$(file))
 SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch scan-shift signoff-mtbf check-floorplan
 MTBF_ROUTED = MTBF_DATABASE=$(BUILD_DIR)/final.odb MTBF_SPEF=$(VIEWS_DIR)/spef/obv_slow.spef

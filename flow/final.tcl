@@ -2,10 +2,8 @@
 
 source [file dirname [info script]]/settings.tcl
 read_kit_corners
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
-read_modes
-source $platform_dir/setRC.tcl
 
 # Fill the rows
 filler_placement $fill_cells
@@ -22,8 +20,7 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
 # Time every mode at both corners on the extracted wires
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_routed_modes $build_dir/final
 set report [open $build_dir/final_timing.rpt w]
 puts $report [format "%-14s %10s %10s %10s" scene "setup (ns)" "tns (ns)" "hold (ns)"]
 foreach mode $timing_modes {

@@ -170,6 +170,11 @@ set antenna_diode sg13g2_antennanp
 # Antenna ratio kept below the rule's limit, in percent
 set antenna_margin 10
 
+# Timing repair on the routed design
+# The flow now times the routes as sign-off does, so the repair keeps only a small margin.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+
 # Fill
 # Decap cells break Metal1 spacing in this kit, so the rows get plain fill cells only.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -210,6 +215,42 @@ proc read_modes {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     read_constraints
   }
+}
+
+# Time every mode on the routed wires, at the extraction corners of sign-off
+# The kit's rules hold a nominal model. Sign-off scales their capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one, so the flow writes the same two copies. Timed on the
+# nominal model, the flow read setup 0.17 ns kinder than sign-off on the same layout.
+set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_scale {slow 1.12 fast 0.88}
+
+proc read_routed_modes {spef_prefix} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef ${spef_prefix}_nominal.spef
+  foreach {corner scale} $::extraction_scale {
+    set source [open ${spef_prefix}_nominal.spef]
+    set target [open ${spef_prefix}_$corner.spef w]
+    set header 1
+    while {[gets $source line] >= 0} {
+      if {$header && [regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT $scale PF"
+        set header 0
+      }
+      puts $target $line
+    }
+    close $source
+    close $target
+    if {$header} {
+      error "parasitics: no C_UNIT line in ${spef_prefix}_nominal.spef"
+    }
+    read_spef -name $corner ${spef_prefix}_$corner.spef
+  }
+  read_constraints
+  foreach mode $::timing_modes {
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs -spef slow
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs -spef fast
+  }
+  read_constraints
 }
 
 # Keep the scan-enable tree as placement built it

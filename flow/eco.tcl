@@ -1,0 +1,137 @@
+# Timing repair on the routed design
+
+source [file dirname [info script]]/settings.tcl
+read_kit_corners
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_routed_modes $build_dir/eco_before
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+# Note every cell's master and place, and every net's pins
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# Repair slew, capacitance, setup and hold on the extracted wires
+# Only misses are repaired here, so the margins are small. Detailed routing of the
+# new cells adds little, because each of them sits beside the pins it drives.
+global_route -start_incremental
+protect_scan_enable_tree
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Legalize the new and resized cells around the others, which stay where they are
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Take the wires off every net whose pins changed or whose cells moved or changed
+set changed_cells 0
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set moved [$net getName] 1
+      }
+    }
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $moved $name] || ![dict exists $nets_before $name]
+      || [dict get $nets_before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $changed_cells cells new, resized or moved, $rerouted nets to route again"
+
+# Route the changed nets
+# The incremental router can leave a few gcell edges over capacity in the channels beside
+# the macros, where free tracks remain. The detailed router then finds its own way, so the
+# report is kept for the routed check and the stage goes on.
+set congestion_report $build_dir/eco_congestion.rpt
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  puts "eco: global routing left overflow, see $congestion_report"
+}
+detailed_route -output_drc $build_dir/eco_drc.rpt \
+  -bottom_routing_layer $signal_min_layer \
+  -top_routing_layer $signal_max_layer \
+  -verbose 1
+
+# Check antennas and repair what the router left
+set antenna_violations [check_antennas -report_file $build_dir/eco_antenna.rpt]
+puts "eco: $antenna_violations antenna violations"
+if {$antenna_violations > 0} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  global_connect
+  detailed_route -output_drc $build_dir/eco_drc.rpt \
+    -bottom_routing_layer $signal_min_layer \
+    -top_routing_layer $signal_max_layer \
+    -verbose 1
+  set antenna_violations [check_antennas -report_file $build_dir/eco_antenna.rpt]
+  puts "eco: $antenna_violations antenna violations after repair"
+}
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
