@@ -176,24 +176,28 @@ $(VERIF_DIR):
 	mkdir -p $@
 
 # Synchronizer MTBF
-# Settling slack comes from the placed database until a routed one exists. Give MTBF_DATABASE
-# and MTBF_SPEF to take it from the routed design instead.
+# Settling slack comes from the routed database with its slow-corner parasitics, in every
+# mode. The flop fits follow the cells that the netlist has as first stages, so the list of
+# fits is asked of the table script once the slack is known. CASE=NAME applies the bad input
+# tests/cases/NAME.txt, which must make the table fail.
 MTBF_DIR := build/mtbf
 MTBF_JOBS := 3
-MTBF_MODES := func_a func_b
-MTBF_CASES := $(foreach cell,sg13g2_sdfrbpq_1 sg13g2_dfrbpq_1,$(foreach edge,rise fall release,$(cell)_slow_$(edge)))
-MTBF_FITS := $(foreach case,$(MTBF_CASES),$(MTBF_DIR)/flop_$(case).json)
-MTBF_SLACK := $(foreach mode,$(MTBF_MODES),$(MTBF_DIR)/slack_$(mode).txt)
-MTBF_DATABASE ?= $(BUILD_DIR)/place.odb
-MTBF_SPEF ?=
+MTBF_LIST := scripts/mtbf/synchronizers.txt
+MTBF_SLACK := $(foreach mode,$(MODES),$(MTBF_DIR)/slack_$(mode).txt)
+MTBF_DATABASE ?= $(BUILD_DIR)/final.odb
+MTBF_SPEF ?= $(BUILD_DIR)/final_slow.spef
+MTBF_FITS ?=
+MTBF_TABLE = python3 scripts/mtbf/mtbf_table.py --synchronizers $(MTBF_LIST) $(if $(CASE),--case tests/cases/$(CASE).txt) \
+  --constants $(MTBF_DIR) --slack $(MTBF_SLACK) --database $(MTBF_DATABASE) --spef $(or $(MTBF_SPEF),none)
 mtbf_field = $(word $(1),$(subst _, ,$(2)))
 
-.PHONY: mtbf
+.PHONY: mtbf mtbf-fits
 
-mtbf: $(MTBF_FITS) $(MTBF_SLACK)
-	python3 scripts/mtbf/mtbf_table.py --synchronizers scripts/mtbf/synchronizers.txt \
-	  --constants $(MTBF_DIR) --slack $(MTBF_SLACK) --output $(MTBF_DIR)/mtbf_table.rst 2>&1 \
-	  | tee $(MTBF_DIR)/mtbf.log
+mtbf: $(MTBF_SLACK)
+	fits="$$($(MTBF_TABLE) --list-fits)" && $(MAKE) mtbf-fits MTBF_FITS="$$(echo $$fits)"
+	$(MTBF_TABLE) --output $(MTBF_DIR)/$(or $(CASE),mtbf_table).rst 2>&1 | tee $(MTBF_DIR)/$(or $(CASE),mtbf).log
+
+mtbf-fits: $(MTBF_FITS)
 
 $(MTBF_DIR)/flop_%.json: scripts/mtbf/flop.sp scripts/mtbf/fit_flop.py | $(MTBF_DIR)
 	python3 scripts/mtbf/fit_flop.py --jobs $(MTBF_JOBS) --work $(MTBF_DIR)/work \
@@ -201,7 +205,8 @@ $(MTBF_DIR)/flop_%.json: scripts/mtbf/flop.sp scripts/mtbf/fit_flop.py | $(MTBF_
 	  --corner $(call mtbf_field,4,$*) --edge $(call mtbf_field,5,$*) --output $@ 2>&1 \
 	  | tee $(MTBF_DIR)/fit_$*.log
 
-$(MTBF_DIR)/slack_%.txt: $(MTBF_DATABASE) scripts/mtbf/sync_slack.tcl constraints/%.sdc | $(MTBF_DIR)
+$(MTBF_SLACK): THREADS := $(MTBF_JOBS)
+$(MTBF_DIR)/slack_%.txt: $(MTBF_DATABASE) $(MTBF_SPEF) scripts/mtbf/sync_slack.tcl constraints/%.sdc | $(MTBF_DIR)
 	DATABASE=$(MTBF_DATABASE) SPEF_FILE=$(MTBF_SPEF) MODE=$* SDC_FILE=constraints/$*.sdc SLACK_FILE=$@ \
 	  $(PNR_RUN) scripts/mtbf/sync_slack.tcl 2>&1 | tee $(MTBF_DIR)/slack_$*.log
 
@@ -355,7 +360,6 @@ $(VIEWS_DIR)/sdc/obv_%.sdc: constraints/%.sdc $(BUILD_DIR)/final.odb flow/views/
 SIGNOFF_LAYOUT := synth.v scan.odb floorplan.odb pdn.odb place.odb cts.odb groute.odb route.odb eco.odb final.odb final.gds
 SIGNOFF_HELD = $(foreach file,$(SIGNOFF_LAYOUT),-o $(BUILD_DIR)/$(file))
 SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch scan-shift signoff-mtbf check-floorplan
-MTBF_ROUTED = MTBF_DATABASE=$(BUILD_DIR)/final.odb MTBF_SPEF=$(VIEWS_DIR)/spef/obv_slow.spef
 
 .PHONY: signoff signoff-check signoff-mtbf
 
@@ -378,9 +382,8 @@ signoff:
 signoff-check:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(BUILD_DIR)
 
-# Settling slack from the routed design at the slow corner
-# The slack files are removed first, because make cannot tell that they came from the
-# placed database.
-signoff-mtbf: $(VIEWS_DIR)/spef/obv_slow.spef
+# MTBF table on the closed layout
+# The slack files are removed first, so that they are taken again from this layout.
+signoff-mtbf:
 	rm -f $(MTBF_SLACK)
-	$(MAKE) $(SIGNOFF_HELD) $(MTBF_ROUTED) mtbf
+	$(MAKE) $(SIGNOFF_HELD) mtbf

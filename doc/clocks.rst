@@ -156,87 +156,139 @@ The Gray pointer paths are bounded by one period of the sending clock, so that
 no more than one bit is in flight. The tap and fault ports are synchronous to
 clk_pix, and the AXI4 ports to clk_core. They need no synchronizer.
 
-MTBF method
-===========
+MTBF
+====
 
-Each synchronizer must reach an MTBF of 10^9 hours or more in both functional modes. It is
-computed as
+Every synchronizer, the clock muxes' own included, must reach an MTBF of 10^9 hours or more
+in func_a, func_b and scan. The MTBF of one first-stage flop is
 
 .. code-block:: text
 
-   MTBF = exp(t_r / tau) / (T0 * f_clk * f_data)
+   MTBF = exp(t_r / tau) / (Tw * f_clk * f_data)
 
 which is the form given in "Metastability and MTBF", section 7.5, under "The Mean Time
-Between Failures Formula". tau and T0 are fitted for the first stage's cell with ngspice, and
-the other terms come from the design.
+Between Failures Formula", where the window Tw is called T0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 12 44 44
 
    * - Term
      - Meaning
      - Source
    * - t_r
-     - time that the first stage may take beyond its nominal clock-to-Q before the second
+     - time that the first stage may take beyond its nominal clock-to-Q before the next
        stage misses its setup
-     - setup slack of the path from the first stage to the second, slow corner, each
-       functional mode. The slack already takes off the period, the second stage's setup,
-       the first stage's clock-to-Q, the wire and the clock uncertainty. For three stages
+     - setup slack from the first stage to the second, on the routed database with the
+       slow-corner parasitics and the slow library, in the mode's constraints with
+       propagated clocks. The slack already takes off the second stage's setup, the first
+       stage's clock-to-Q, the wire, the uncertainty and the 5% derate. With three stages
        the slacks of both stage-to-stage paths add.
    * - tau
      - time constant with which the flop leaves a metastable state
-     - fitted from ngspice
-   * - T0
+     - fitted with ngspice for the first stage's cell
+   * - Tw
      - window of data offsets, scaled to a settling time of zero beyond the nominal
        clock-to-Q
-     - fitted from ngspice
+     - fitted with ngspice for the first stage's cell
    * - f_clk
      - frequency of the receiving clock
-     - the clock table in the specification, each functional mode
+     - the mode's constraints
    * - f_data
-     - worst toggle rate at the synchronizer input
-     - the toggle bounds below
+     - worst toggle rate at the first stage
+     - the sources that the timer finds, as described below
 
-A multi-bit synchronizer counts as one, with the toggle rates of the bits that can change
-together added. Its worst bit gives t_r.
+Each bit of a multi-bit synchronizer has a first stage of its own. Every bit is given the
+whole toggle rate of its sources, and the failure rates of the bits add, so a Gray pointer
+is counted as if all eleven bits could change at once.
 
 Running the table
 -----------------
 
-``make mtbf`` fits the flop constants, reads the settling slack of every synchronizer from
-the placed database in func_a and func_b, and writes the table to build/mtbf/mtbf_table.rst.
-It exits with an error if any synchronizer is below 10^9 hours or lacks a slack figure or a
-fit. The fits are kept in build/mtbf/flop_*.json and are only rerun when the deck or the
-fitting script changes.
+Run ``make mtbf``. It times build/obv/final.odb with build/obv/final_slow.spef, the flow's
+routed extraction scaled to sign-off's slow corner, in the three modes, fits the cells that
+it finds as first stages, and writes build/mtbf/mtbf_table.rst. Give MTBF_DATABASE and
+MTBF_SPEF to take another layout. The fits are kept as build/mtbf/flop_*.json and run again
+only when the deck or the fitting script changes.
 
-The slack comes from a file that scripts/mtbf/sync_slack.tcl writes for one mode. Each line
-holds the instance, the mode and the slack in ns, separated by spaces, and ``#`` starts a
-comment:
+``make mtbf`` exits with an error in each of these cases:
 
-.. code-block:: text
+* a synchronizer is under 10^9 hours in a mode;
+* the netlist has a synchronizer without a row in scripts/mtbf/synchronizers.txt, or a row
+  names none;
+* a register that the scan clock does not reach is neither a synchronizer stage nor listed;
+* the sources or the receiving clock that the timer finds differ from the row;
+* the slack was estimated without routed parasitics, or it was taken from another database
+  or SPEF, or from one that has changed since;
+* a fit is missing or fails, or a line of the slack files cannot be read.
 
-   u_fifo.u_read_sync func_a 6.727
+Two bad inputs in tests/cases show the first two failures. ``make mtbf
+CASE=mtbf_missing_row`` drops the scan-mode row of u_clocks.u_clkmux_pix.u_select_b, and
+``make mtbf CASE=mtbf_short_settling`` gives every bit of u_fifo.u_read_sync 3.0 ns of
+settling slack in func_a. Both must fail.
 
-The script finds the stage registers by their name (sync_q) and follows the chain through
-the D pins, so a scan path between stages is not mistaken for the data path. To take the
-slack from a routed design, give the database and its parasitics:
+Finding the synchronizers
+-------------------------
 
-.. code-block:: text
+scripts/mtbf/sync_slack.tcl finds the stage registers of every obv_sync instance by their
+name (sync_q) and follows each bit from stage to stage through the D pins, so a scan path
+between stages is not taken for the data path. The first stage is the one that no other
+stage of its instance drives. A synchronizer added through obv_sync therefore appears in the
+table without any change to the scripts, and fails it until its rows are added.
 
-   make mtbf MTBF_DATABASE=build/obv/route.odb MTBF_SPEF=build/obv/route.spef
+The clock muxes' flops are found by their clock as well. In scan mode the scan clock drives
+every tree, so the registers that it does not reach are the clock muxes' own. Each of them
+must be a stage of a synchronizer or stand in the list with a reason. The two select_b_q
+flops, which steer the combiners, are listed so. Each takes run_b on the falling edge of its
+own source, and where its reset is released without a synchronizer (in test mode) run_b is
+held at 0 by the same reset.
 
-Fitting tau and T0
+Sources and toggle rates
+------------------------
+
+For each first stage the script lists every timed path into D and into RESET_B, with its
+start: a port by name, a register by its clock. Starts on the receiving clock are timed
+paths and drop out. So does a port that clk_scan receives in scan mode, because the tester
+drives every port on clk_scan. What is left are the asynchronous sources. A data source can
+leave the first stage metastable through a change of D, and a release source through the
+release of RESET_B while D is high.
+
+The list holds, for every synchronizer and mode, the receiving clock and both sets of
+sources, and the table fails where the timer finds others. A change in the RTL that moves a
+source therefore shows up in review. The toggle rate of each source is bounded from the
+netlist alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Source
+     - Toggle rate
+   * - register
+     - one change per cycle of its clock
+   * - rst_core_n, rst_pix_n, rst_cfg_n
+     - one change per cycle of the domain clock (clk_core, clk_pix or clk_cfg of the
+       mode). The interface asks for each reset to stay low for two cycles.
+   * - rate_ack
+     - one change per cycle of clk_pix in the mode
+   * - any port in scan mode
+     - one change per cycle of clk_scan
+
+The rates of a bit's sources add. These bounds lie far above the real rates (frame_go_tgl
+changes once a frame, a reset pin rarely), and they are kept because they need no argument
+about the function.
+
+Fitting tau and Tw
 ------------------
 
-After scan replacement every synchronizer's first stage is an sg13g2_sdfrbpq_1, except the
-eight clock-mux synchronizers, which are left as sg13g2_dfrbpq_1 (the placed database has
-86 of the first and 16 of the second). Both cells are fitted at the slow corner (mos_ss,
-1.08 V, 125 C) with the deck scripts/mtbf/flop.sp. Clock and data reach the flop through two
-sg13g2_buf_1 cells each, and its output is loaded by the D pin of a second flop of the same
-cell and 2 fF of wire. scripts/mtbf/fit_flop.py runs each point in its own folder under
-build/mtbf/work, with a copy of the kit's .spiceinit and PDK set to ihp-sg13g2. It proceeds
-as follows:
+After scan replacement and timing repair, the first stages are sg13g2_sdfrbpq_1 or
+sg13g2_sdfrbpq_2, except those of the eight clock-mux synchronizers, which stay
+sg13g2_dfrbpq_1. The table asks for a fit of each cell and edge that its first stages need.
+The deck scripts/mtbf/flop.sp runs at the slow corner (mos_ss, 1.08 V, 125 C). Clock and
+data reach the flop through two sg13g2_buf_1 cells each, and its output is loaded by the D
+pin of a second flop of the same cell and 2 fF of wire. scripts/mtbf/fit_flop.py runs each
+point in its own folder under build/mtbf/work, with a copy of the kit's .spiceinit and PDK
+set to ihp-sg13g2. It proceeds as follows:
 
 #. Measure the nominal clock-to-Q with the data edge about 700 ps ahead of the clock, from
    the clock's 50% point to Q's 50% point.
@@ -252,524 +304,159 @@ as follows:
 #. Compute the window. The capturing side alone gives ``exp((t_a - t_cq) / tau)``, with
    t_cq the nominal clock-to-Q. The master latch resolves on the other side with the same
    tau, so the difference between the two sides' resolution times at equal offsets gives
-   that side's share, and T0 is the sum.
+   that side's share, and Tw is the sum.
 
-Counting the settling time from the nominal clock-to-Q keeps T0 consistent with t_r, which is
-a slack from the timing model. The simulated clock-to-Q of sg13g2_sdfrbpq_1 (312 ps) agrees
-with the 0.31 ns that the placed timing gives the same cell. The discussion "Metastability
-resolution" explains why the window is measured this way rather than taken from the setup
-and hold times.
-
-A data synchronizer is fitted for both data edges. The reset release synchronizers
-(u_release_a, u_release_b and u_blk_*) have D tied high, and the event that can leave their
-first stage metastable is the release of RESET_B. They are fitted by sweeping RESET_B
-against the clock with D high (the release edge). The table keeps the lowest MTBF among the
-edges that apply.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 10 10 10 14 10 12 12
-
-   * - Cell
-     - Edge
-     - tau (ps)
-     - T0 (ps)
-     - Nominal clock-to-Q (ps)
-     - Points
-     - Offsets (s)
-     - Residual rms (ps)
-   * - sg13g2_sdfrbpq_1
-     - rise
-     - 105.4
-     - 49.9
-     - 311.7
-     - 8
-     - 1e-16 to 3e-13
-     - 1.04
-   * - sg13g2_sdfrbpq_1
-     - fall
-     - 105.9
-     - 63.7
-     - 314.8
-     - 7
-     - 3e-16 to 3e-13
-     - 0.92
-   * - sg13g2_sdfrbpq_1
-     - release
-     - 105.0
-     - 51.1
-     - 311.7
-     - 7
-     - 3e-16 to 3e-13
-     - 0.74
-   * - sg13g2_dfrbpq_1
-     - rise
-     - 112.5
-     - 39.9
-     - 269.2
-     - 7
-     - 1e-16 to 1e-13
-     - 1.06
-   * - sg13g2_dfrbpq_1
-     - fall
-     - 104.2
-     - 69.8
-     - 262.7
-     - 8
-     - 3e-16 to 1e-12
-     - 0.93
-   * - sg13g2_dfrbpq_1
-     - release
-     - 112.5
-     - 39.5
-     - 269.2
-     - 7
-     - 1e-16 to 1e-13
-     - 1.10
+Counting the settling time from the nominal clock-to-Q keeps Tw consistent with t_r, which
+is a slack from the timing model. The discussion "Metastability resolution" explains why the
+window is measured this way rather than taken from the setup and hold times. A change of D
+is fitted for both edges, and the worse of the two is used. A release is fitted by sweeping
+RESET_B against the clock with D held high (the release edge).
 
 The deck and the script also run at the typical corner (``--corner typical``, mos_tt,
-1.20 V, 25 C). There sg13g2_sdfrbpq_1 gives tau = 56.8 ps and T0 = 30.3 ps for the rising
+1.20 V, 25 C). There sg13g2_sdfrbpq_1 gives tau = 56.8 ps and Tw = 30.3 ps for the rising
 edge, with a nominal clock-to-Q of 194 ps, so the slow corner nearly doubles tau. The table
-uses the slow corner only. The typical fits of the other edges and of sg13g2_dfrbpq_1 have
-not been run.
-
-Toggle rates
-------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 16 54
-
-   * - Bound
-     - Mode A
-     - Mode B
-     - Basis
-   * - line
-     - 64.0 kHz
-     - 48.4 kHz
-     - one change per line (1,688 pixel clocks in A, 1,344 in B). These signals change a
-       few times per frame at most, so the bound holds with a wide margin.
-   * - register
-     - 32.5 MHz
-     - 19.5 MHz
-     - one change per AXI4-Lite write, and a write takes at least two cfg cycles
-   * - core
-     - 130 MHz
-     - 78 MHz
-     - one Gray bit per FIFO write, at most one write per core cycle
-   * - pixel
-     - 108 MHz
-     - 65 MHz
-     - one Gray bit per FIFO read, at most one read per pixel cycle
-   * - reset
-     - 1 MHz
-     - 1 MHz
-     - one change per microsecond at a reset pin, far above any use
-
-Every obv_sync instance in the RTL is listed below. The clock-mux synchronizers run on their
-own source, which is present in both modes, so a source's select flops see the same clock in
-A and in B. The table script reads the same list from scripts/mtbf/synchronizers.txt and
-fails if the timing run finds a synchronizer that the list lacks. A bound of "line x 4"
-counts the four tag bits that can change at one frame_go.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 22 14 14 8 10
-
-   * - Instance
-     - Signal
-     - Clock in A
-     - Clock in B
-     - Stages
-     - Bound
-   * - u_clocks.u_clkmux_core.u_release_a
-     - ``blk_rst_n``
-     - clk_core_a
-     - clk_core_a
-     - 2
-     - reset
-   * - u_clocks.u_clkmux_core.u_release_b
-     - ``blk_rst_n``
-     - clk_core_b
-     - clk_core_b
-     - 2
-     - reset
-   * - u_clocks.u_clkmux_core.u_select_a
-     - ``rate_applied || run_b``
-     - clk_core_a
-     - clk_core_a
-     - 2
-     - line
-   * - u_clocks.u_clkmux_core.u_select_b
-     - ``rate_applied && stop_a``
-     - clk_core_b
-     - clk_core_b
-     - 2
-     - line
-   * - u_clocks.u_clkmux_pix.u_release_a
-     - ``blk_rst_n``
-     - clk_pix_a
-     - clk_pix_a
-     - 2
-     - reset
-   * - u_clocks.u_clkmux_pix.u_release_b
-     - ``blk_rst_n``
-     - clk_pix_b
-     - clk_pix_b
-     - 2
-     - reset
-   * - u_clocks.u_clkmux_pix.u_select_a
-     - ``rate_applied || run_b``
-     - clk_pix_a
-     - clk_pix_a
-     - 2
-     - line
-   * - u_clocks.u_clkmux_pix.u_select_b
-     - ``rate_applied && stop_a``
-     - clk_pix_b
-     - clk_pix_b
-     - 2
-     - line
-   * - u_clocks.u_blk_core
-     - ``blk_rst_n``
-     - clk_core
-     - clk_core
-     - 2
-     - reset
-   * - u_clocks.u_blk_pix
-     - ``blk_rst_n``
-     - clk_pix
-     - clk_pix
-     - 2
-     - reset
-   * - u_clocks.u_blk_cfg
-     - ``blk_rst_n``
-     - clk_cfg
-     - clk_cfg
-     - 2
-     - reset
-   * - u_clocks.u_core_reset
-     - ``rst_core_n``
-     - clk_core
-     - clk_core
-     - 2
-     - reset
-   * - u_clocks.u_pix_reset
-     - ``rst_pix_n``
-     - clk_pix
-     - clk_pix
-     - 2
-     - reset
-   * - u_clocks.u_cfg_reset
-     - ``rst_cfg_n``
-     - clk_cfg
-     - clk_cfg
-     - 2
-     - reset
-   * - u_fifo.u_write_sync
-     - ``write_gray[10:0]``
-     - clk_pix
-     - clk_pix
-     - 2
-     - core
-   * - u_fifo.u_read_sync
-     - ``read_gray[10:0]``
-     - clk_core
-     - clk_core
-     - 2
-     - pixel
-   * - u_pred.u_go_sync
-     - ``frame_go_tgl``
-     - clk_core
-     - clk_core
-     - 2
-     - line
-   * - u_pred.u_tag_sync
-     - ``frame_go_tag[3:0]``
-     - clk_core
-     - clk_core
-     - 2
-     - line x 4
-   * - u_pred.u_abort_sync
-     - ``abort_tgl``
-     - clk_core
-     - clk_core
-     - 2
-     - line
-   * - u_frame.u_sync_rate_prog
-     - ``rate_prog``
-     - clk_pix
-     - clk_pix
-     - 2
-     - register
-   * - u_frame.u_sync_commit
-     - ``commit_pending``
-     - clk_pix
-     - clk_pix
-     - 2
-     - register
-   * - u_frame.u_sync_core_idle
-     - ``core_idle``
-     - clk_pix
-     - clk_pix
-     - 2
-     - line
-   * - u_frame.u_sync_rate_ack
-     - ``rate_ack``
-     - clk_pix
-     - clk_pix
-     - 2
-     - line
-   * - u_regs.u_status_sync
-     - ``switching, rate_applied``
-     - clk_cfg
-     - clk_cfg
-     - 2
-     - line x 2
-   * - u_regs.u_bridge.u_pix_state
-     - ``pix_up_q``
-     - clk_cfg
-     - clk_cfg
-     - 2
-     - reset
-   * - u_regs.u_bridge.u_req_sync
-     - ``req_tgl_q``
-     - clk_pix
-     - clk_pix
-     - 2
-     - register
-   * - u_regs.u_bridge.u_ack_sync
-     - ``ack_tgl_q``
-     - clk_cfg
-     - clk_cfg
-     - 2
-     - register
+uses the slow corner only.
 
 Results
 -------
 
-The table below is an estimate. Its settling slack comes from the placed database, with
-wires estimated from placement and ideal clocks, because no routed database exists yet.
-Rerun ``make mtbf`` on the routed design to replace it. MTBF is rounded down to a power of
-ten.
+The tables below were written by ``make mtbf`` from the routed run at commit 80486a5, with
+its final.odb and final_slow.spef. Every synchronizer passes with two stages, so none needs
+a third. Each row gives the worst bit's settling time, the toggle rate of one bit, and the
+fit of the edge that fails most often. MTBF is in hours.
 
-.. list-table::
-   :header-rows: 1
+func_a
+~~~~~~
 
-   * - Instance
-     - Stages
-     - t_r A (ns)
-     - MTBF A (h)
-     - t_r B (ns)
-     - MTBF B (h)
-   * - u_clocks.u_clkmux_core.u_release_a
-     - 2
-     - 7.01
-     - 10^19
-     - 7.01
-     - 10^19
-   * - u_clocks.u_clkmux_core.u_release_b
-     - 2
-     - 11.98
-     - 10^39
-     - 11.98
-     - 10^39
-   * - u_clocks.u_clkmux_core.u_select_a
-     - 2
-     - 7.00
-     - 10^20
-     - 7.00
-     - 10^21
-   * - u_clocks.u_clkmux_core.u_select_b
-     - 2
-     - 11.98
-     - 10^40
-     - 11.98
-     - 10^40
-   * - u_clocks.u_clkmux_pix.u_release_a
-     - 2
-     - 8.52
-     - 10^25
-     - 8.52
-     - 10^25
-   * - u_clocks.u_clkmux_pix.u_release_b
-     - 2
-     - 14.46
-     - 10^48
-     - 14.46
-     - 10^48
-   * - u_clocks.u_clkmux_pix.u_select_a
-     - 2
-     - 8.53
-     - 10^26
-     - 8.53
-     - 10^27
-   * - u_clocks.u_clkmux_pix.u_select_b
-     - 2
-     - 14.46
-     - 10^50
-     - 14.46
-     - 10^50
-   * - u_clocks.u_blk_core
-     - 2
-     - 6.79
-     - 10^20
-     - 11.76
-     - 10^41
-   * - u_clocks.u_blk_pix
-     - 2
-     - 8.07
-     - 10^26
-     - 14.01
-     - 10^50
-   * - u_clocks.u_blk_cfg
-     - 2
-     - 12.32
-     - 10^43
-     - 22.27
-     - 10^85
-   * - u_clocks.u_core_reset
-     - 2
-     - 5.24
-     - 10^14
-     - 10.21
-     - 10^34
-   * - u_clocks.u_pix_reset
-     - 2
-     - 8.27
-     - 10^26
-     - 14.21
-     - 10^51
-   * - u_clocks.u_cfg_reset
-     - 2
-     - 14.24
-     - 10^51
-     - 24.19
-     - 10^92
-   * - u_fifo.u_write_sync
-     - 2
-     - 8.22
-     - 10^24
-     - 14.16
-     - 10^48
-   * - u_fifo.u_read_sync
-     - 2
-     - 6.73
-     - 10^18
-     - 11.70
-     - 10^38
-   * - u_pred.u_go_sync
-     - 2
-     - 6.69
-     - 10^21
-     - 11.66
-     - 10^41
-   * - u_pred.u_tag_sync
-     - 2
-     - 6.71
-     - 10^20
-     - 11.69
-     - 10^41
-   * - u_pred.u_abort_sync
-     - 2
-     - 6.56
-     - 10^20
-     - 11.54
-     - 10^41
-   * - u_frame.u_sync_rate_prog
-     - 2
-     - 8.15
-     - 10^24
-     - 14.09
-     - 10^49
-   * - u_frame.u_sync_commit
-     - 2
-     - 8.24
-     - 10^24
-     - 14.18
-     - 10^49
-   * - u_frame.u_sync_core_idle
-     - 2
-     - 8.28
-     - 10^27
-     - 14.22
-     - 10^52
-   * - u_frame.u_sync_rate_ack
-     - 2
-     - 8.27
-     - 10^27
-     - 14.22
-     - 10^52
-   * - u_regs.u_status_sync
-     - 2
-     - 14.20
-     - 10^51
-     - 24.15
-     - 10^93
-   * - u_regs.u_bridge.u_pix_state
-     - 2
-     - 14.21
-     - 10^51
-     - 24.16
-     - 10^92
-   * - u_regs.u_bridge.u_req_sync
-     - 2
-     - 8.30
-     - 10^25
-     - 14.24
-     - 10^49
-   * - u_regs.u_bridge.u_ack_sync
-     - 2
-     - 14.20
-     - 10^49
-     - 24.15
-     - 10^90
+==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
+Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
+==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.787     303.0 MHz    release  112.5     39.5     2.8e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.769    303.0 MHz    release  112.5     39.5     7.7e35
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.817     186.0 MHz    rise     112.5     39.9     6.0e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.820    238.0 MHz    rise     112.5     39.9     1.6e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.358     303.0 MHz    release  112.5     39.5     3.8e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.167    303.0 MHz    release  112.5     39.5     1.7e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.317     65.0 MHz     rise     112.5     39.9     1.3e23
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.289    108.0 MHz    rise     112.5     39.9     1.5e46
+u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.721     303.0 MHz    release  105.0     51.1     8.8e17
+u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.212     303.0 MHz    release  105.0     51.1     1.6e24
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  12.486    303.0 MHz    release  105.0     51.1     1.2e42
+u_clocks.u_core_reset               clk_core_a  rst_core_n                        6.737     130.0 MHz    fall     105.9     63.7     1.1e18
+u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         8.237     108.0 MHz    fall     105.9     63.7     2.2e24
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.107    65.0 MHz     fall     105.9     63.7     6.9e48
+u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.138     130.0 MHz    fall     105.9     63.7     1.1e23
+u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         6.361     108.0 MHz    fall     105.6     65.2     3.1e16
+u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.709     108.0 MHz    fall     105.9     63.7     9.9e17
+u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.719     108.0 MHz    fall     105.9     63.7     3.6e17
+u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.731     108.0 MHz    fall     105.9     63.7     1.2e18
+u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           8.244     65.0 MHz     fall     105.9     63.7     3.9e24
+u_frame.u_sync_commit               clk_pix_a   clk_cfg                           8.177     65.0 MHz     fall     105.9     63.7     2.1e24
+u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        8.288     130.0 MHz    fall     105.9     63.7     2.9e24
+u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          8.199     108.0 MHz    fall     105.9     63.7     1.5e24
+u_regs.u_status_sync                clk_cfg     clk_pix_a                         14.105    108.0 MHz    fall     105.9     63.7     2.2e48
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.188    108.0 MHz    fall     105.9     63.7     9.0e48
+u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           8.262     65.0 MHz     fall     105.9     63.7     4.6e24
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.212    108.0 MHz    fall     105.9     63.7     1.1e49
+==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
-Every synchronizer passes with two stages, so none needs a third. The lowest figures are:
+func_b
+~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 8 14 16 14 14
+==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
+Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
+==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.787     182.0 MHz    release  112.5     39.5     4.6e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.769    182.0 MHz    release  112.5     39.5     1.3e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.817     143.0 MHz    rise     112.5     39.9     7.8e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.820    195.0 MHz    rise     112.5     39.9     2.0e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.358     182.0 MHz    release  112.5     39.5     6.4e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.167    182.0 MHz    release  112.5     39.5     2.8e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.317     65.0 MHz     rise     112.5     39.9     1.3e23
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.289    108.0 MHz    rise     112.5     39.9     1.5e46
+u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.694    182.0 MHz    release  105.0     51.1     9.1e38
+u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.155    182.0 MHz    release  105.0     51.1     1.7e49
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  22.435    182.0 MHz    release  105.0     51.1     5.0e83
+u_clocks.u_core_reset               clk_core_b  rst_core_n                        11.710    78.0 MHz     fall     105.9     63.7     7.2e38
+u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         14.180    65.0 MHz     fall     105.9     63.7     1.4e49
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.056    39.0 MHz     fall     105.9     63.7     1.2e90
+u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.081    78.0 MHz     fall     105.9     63.7     7.2e47
+u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         11.334    65.0 MHz     fall     105.6     65.2     2.3e37
+u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.682    65.0 MHz     fall     105.9     63.7     6.6e38
+u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.692    65.0 MHz     fall     105.9     63.7     2.4e38
+u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.704    65.0 MHz     fall     105.9     63.7     8.2e38
+u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           14.187    39.0 MHz     fall     105.9     63.7     2.5e49
+u_frame.u_sync_commit               clk_pix_b   clk_cfg                           14.120    39.0 MHz     fall     105.9     63.7     1.3e49
+u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        14.231    78.0 MHz     fall     105.9     63.7     1.9e49
+u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          14.142    65.0 MHz     fall     105.9     63.7     9.6e48
+u_regs.u_status_sync                clk_cfg     clk_pix_b                         24.054    65.0 MHz     fall     105.9     63.7     3.7e89
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.137    65.0 MHz     fall     105.9     63.7     1.5e90
+u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           14.205    39.0 MHz     fall     105.9     63.7     2.9e49
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.161    65.0 MHz     fall     105.9     63.7     1.9e90
+==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
-   * - Instance
-     - Mode
-     - t_r (ns)
-     - f_data
-     - Edge
-     - MTBF (h)
-   * - u_clocks.u_core_reset
-     - A
-     - 5.24
-     - 1 MHz
-     - fall
-     - 10^14
-   * - u_fifo.u_read_sync
-     - A
-     - 6.73
-     - 108 MHz
-     - fall
-     - 10^18
-   * - u_clocks.u_clkmux_core.u_release_a
-     - A, B
-     - 7.01
-     - 1 MHz
-     - release
-     - 10^19
+scan
+~~~~
 
-u_core_reset has the least settling time because placement put its second stage about
-430 um from the first, which costs about 1.5 ns of wire and buffers. It still clears
-10^9 hours by five orders of magnitude. Keep the stages of a synchronizer next to each other
-in placement to avoid losing that margin in later runs.
+==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
+Synchronizer                        Clock       Asynchronous sources                                    t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
+==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.787     75.0 MHz     release  112.5     39.5     1.1e17
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.769    75.0 MHz     release  112.5     39.5     3.1e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.817     178.0 MHz    rise     112.5     39.9     6.2e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.820    230.0 MHz    rise     112.5     39.9     1.7e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.358     75.0 MHz     release  112.5     39.5     1.6e23
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.167    75.0 MHz     release  112.5     39.5     6.7e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.317     165.0 MHz    rise     112.5     39.9     5.0e22
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.289    208.0 MHz    rise     112.5     39.9     7.4e45
+u_clocks.u_blk_core                 clk_scan    none                                                    38.059                                             timed on clk_scan
+u_clocks.u_blk_pix                  clk_scan    none                                                    38.033                                             timed on clk_scan
+u_clocks.u_blk_cfg                  clk_scan    none                                                    36.364                                             timed on clk_scan
+u_clocks.u_core_reset               clk_scan    none                                                    38.075                                             timed on clk_scan
+u_clocks.u_pix_reset                clk_scan    none                                                    38.057                                             timed on clk_scan
+u_clocks.u_cfg_reset                clk_scan    none                                                    37.985                                             timed on clk_scan
+u_fifo.u_write_sync                 clk_scan    none                                                    37.959                                             timed on clk_scan
+u_fifo.u_read_sync                  clk_scan    none                                                    37.699                                             timed on clk_scan
+u_pred.u_go_sync                    clk_scan    none                                                    38.047                                             timed on clk_scan
+u_pred.u_tag_sync                   clk_scan    none                                                    38.057                                             timed on clk_scan
+u_pred.u_abort_sync                 clk_scan    none                                                    38.069                                             timed on clk_scan
+u_frame.u_sync_rate_prog            clk_scan    none                                                    38.065                                             timed on clk_scan
+u_frame.u_sync_commit               clk_scan    none                                                    37.998                                             timed on clk_scan
+u_frame.u_sync_core_idle            clk_scan    none                                                    38.109                                             timed on clk_scan
+u_frame.u_sync_rate_ack             clk_scan    none                                                    38.019                                             timed on clk_scan
+u_regs.u_status_sync                clk_scan    none                                                    37.983                                             timed on clk_scan
+u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.066                                             timed on clk_scan
+u_regs.u_bridge.u_req_sync          clk_scan    none                                                    38.083                                             timed on clk_scan
+u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.090                                             timed on clk_scan
+==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 
-Special cases
--------------
+Flop constants
+~~~~~~~~~~~~~~
 
-In mode A, rate_applied is launched on clk_pix, which is then clk_pix_a itself. Its path into
-u_clkmux_pix.u_select_a is timed as a synchronous path (setup and hold on clk_pix_a), so
-that crossing cannot go metastable while it meets timing. The same holds for
-u_clkmux_pix.u_select_b in mode B. Their rows are kept as a bound.
+================  =======  ========  =======  ===============  ======  ==============  =================
+Cell              Edge     tau (ps)  Tw (ps)  Clock-to-Q (ps)  Points  Offsets (s)     Residual rms (ps)
+================  =======  ========  =======  ===============  ======  ==============  =================
+sg13g2_dfrbpq_1   fall     104.2     69.8     262.7            8       3e-16 to 1e-12  0.93
+sg13g2_dfrbpq_1   release  112.5     39.5     269.2            7       1e-16 to 1e-13  1.10
+sg13g2_dfrbpq_1   rise     112.5     39.9     269.2            7       1e-16 to 1e-13  1.06
+sg13g2_sdfrbpq_1  fall     105.9     63.7     314.8            7       3e-16 to 3e-13  0.92
+sg13g2_sdfrbpq_1  release  105.0     51.1     311.7            7       3e-16 to 3e-13  0.74
+sg13g2_sdfrbpq_1  rise     105.4     49.9     311.7            8       1e-16 to 3e-13  1.04
+sg13g2_sdfrbpq_2  fall     105.6     65.2     336.5            7       3e-16 to 3e-13  0.73
+sg13g2_sdfrbpq_2  rise     104.4     53.3     332.2            6       1e-15 to 3e-13  0.58
+================  =======  ========  =======  ===============  ======  ==============  =================
+
+The lowest figures are those of u_clocks.u_clkmux_core.u_release_a (2.8e16 h in func_a,
+6.787 ns of settling time against three reset ports) and of u_fifo.u_read_sync (3.1e16 h in
+func_a, 6.361 ns at bit 0, whose first stage timing repair sized up to sg13g2_sdfrbpq_2).
+Either would miss the bar only with about 1.9 ns less settling time.
+
+In scan mode the test muxes take every tree off the clock muxes, so the clock muxes' own
+synchronizers are the only ones left with asynchronous sources. Their outputs reach no
+register in test mode, and they are kept in the table all the same. Every other synchronizer
+runs on clk_scan, whose sources the tester drives on clk_scan too, so its paths are timed.
 
 The formula assumes that data and clock are unrelated, as the discussion "Metastability
 resolution" points out. rate_ack and the port resets come from chip logic whose clock may be
-related to the receiving one. For them the bound above is kept and the result is read as an
+related to the receiving one. For them the bound above is kept, and the result is read as an
 estimate.

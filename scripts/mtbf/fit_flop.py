@@ -22,7 +22,9 @@ CORNERS = {
 # Pin order of each cell after Q, CLK, D and RESET_B, with the scan inputs held inactive
 CELLS = {
     "sg13g2_dfrbpq_1": "vdd vss",
+    "sg13g2_dfrbpq_2": "vdd vss",
     "sg13g2_sdfrbpq_1": "vss vss vdd vss",
+    "sg13g2_sdfrbpq_2": "vss vss vdd vss",
 }
 
 # Swept input and starting level of each edge
