@@ -2,9 +2,14 @@
 
 source [file dirname [info script]]/settings.tcl
 read_kit_corners
-read_db $build_dir/route.odb
+# Each round starts from the last routed database
+# The repair sizes and buffers on estimated wires for the nets it changes, and a resized
+# driver can lose hold slack that only the routed extraction shows, so make runs two rounds.
+set eco_from $build_dir/$::env(ECO_FROM)
+set eco_to $build_dir/$::env(ECO_TO)
+read_db $eco_from.odb
 set ::clock_tree_built 1
-read_routed_modes $build_dir/eco_before
+read_routed_modes ${eco_to}_before
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -51,7 +56,7 @@ foreach net [$block getNets] {
 # new cells adds little, because each of them sits beside the pins it drives.
 global_route -start_incremental
 protect_scan_enable_tree
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -108,30 +113,30 @@ puts "eco: $changed_cells cells new, resized or moved, $rerouted nets to route a
 # The incremental router can leave a few gcell edges over capacity in the channels beside
 # the macros, where free tracks remain. The detailed router then finds its own way, so the
 # report is kept for the routed check and the stage goes on.
-set congestion_report $build_dir/eco_congestion.rpt
+set congestion_report ${eco_to}_congestion.rpt
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   puts "eco: global routing left overflow, see $congestion_report"
 }
-detailed_route -output_drc $build_dir/eco_drc.rpt \
+detailed_route -output_drc ${eco_to}_drc.rpt \
   -bottom_routing_layer $signal_min_layer \
   -top_routing_layer $signal_max_layer \
   -verbose 1
 
 # Check antennas and repair what the router left
-set antenna_violations [check_antennas -report_file $build_dir/eco_antenna.rpt]
+set antenna_violations [check_antennas -report_file ${eco_to}_antenna.rpt]
 puts "eco: $antenna_violations antenna violations"
 if {$antenna_violations > 0} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   global_connect
-  detailed_route -output_drc $build_dir/eco_drc.rpt \
+  detailed_route -output_drc ${eco_to}_drc.rpt \
     -bottom_routing_layer $signal_min_layer \
     -top_routing_layer $signal_max_layer \
     -verbose 1
-  set antenna_violations [check_antennas -report_file $build_dir/eco_antenna.rpt]
+  set antenna_violations [check_antennas -report_file ${eco_to}_antenna.rpt]
   puts "eco: $antenna_violations antenna violations after repair"
 }
 
-write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
+write_db $eco_to.odb
+write_def $eco_to.def

@@ -173,7 +173,11 @@ set antenna_margin 10
 # Timing repair on the routed design
 # The flow now times the routes as sign-off does, so the repair keeps only a small margin.
 set eco_setup_margin 0.05
-set eco_hold_margin 0.05
+set eco_hold_margin 0.1
+# The repair times new nets on estimates, and sign-off found pins up to 5% over the slew and
+# capacitance limits where the repair had left them within 10%, so it keeps 20% off both.
+set eco_slew_margin 20
+set eco_cap_margin 20
 
 # Fill
 # Decap cells break Metal1 spacing in this kit, so the rows get plain fill cells only.
@@ -224,7 +228,47 @@ proc read_modes {} {
 set extraction_rules $platform_dir/rcx_patterns.rules
 set extraction_scale {slow 1.12 fast 0.88}
 
+# Resistance and capacitance of every layer, as the kit's technology LEF gives them
+proc kit_layer_rc {} {
+  set source [open $::tech_lef]
+  set values [dict create]
+  set layer ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line - name]} {
+      set layer $name
+    } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)} $line - name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line - value]} {
+      dict set values $layer setResistance $value
+    } elseif {$layer ne "" && [regexp {^\s*CAPACITANCE\s+CPERSQDIST\s+([0-9.eE+-]+)\s*;} $line - value]} {
+      dict set values $layer setCapacitance $value
+    } elseif {$layer ne "" && [regexp {^\s*EDGECAPACITANCE\s+([0-9.eE+-]+)\s*;} $line - value]} {
+      dict set values $layer setEdgeCapacitance $value
+    }
+  }
+  close $source
+  if {[dict size $values] == 0} {
+    error "parasitics: no layer resistance or capacitance in $::tech_lef"
+  }
+  return $values
+}
+
 proc read_routed_modes {spef_prefix} {
+  # Give every layer the kit's resistance and capacitance before extraction
+  # The platform's wire model, which the estimates use, sets vias to a tenth of the kit's
+  # resistance, metals to several times it, and edge capacitance to zero. Extraction reads
+  # the layers' values and sign-off takes the kit's, so with the model's values the flow read
+  # clock-gate branches 0.17 ns early in hold on be4.
+  set tech [ord::get_db_tech]
+  dict for {name settings} [kit_layer_rc] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      continue
+    }
+    dict for {command value} $settings {
+      $layer $command $value
+    }
+  }
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef ${spef_prefix}_nominal.spef
   foreach {corner scale} $::extraction_scale {
