@@ -193,3 +193,43 @@ global-route settings that the routed runs share.
      - 0 (kit DRC, main rules)
      - 97,244
      - 6.988 die
+   * - `be4 <be4.rst>`_ (be4-eco1)
+     - fbf6240
+     - routed, ECO, slack and electrical by sign-off
+     - -0.562
+     - -12.23
+     - +0.013
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die
+   * - `be4 <be4.rst>`_ (be4-eco3)
+     - fbf6240 (working tree)
+     - routed, ECO, slack and electrical by sign-off
+     - -0.423
+     - -7.375
+     - +0.013
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die
+   * - `be4 <be4.rst>`_ (be4-eco5)
+     - 851fc6e
+     - routed, two ECO rounds, slack and electrical by sign-off
+     - -0.458
+     - -7.655
+     - +0.114
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die
+   * - `correlation-be4 <correlation-be4.rst>`_
+     - 851fc6e
+     - flow against sign-off timing on be4-eco3
+     -
+     -
+     -
+     -
+     -
+     -
+     -
