@@ -4,7 +4,7 @@ source [file dirname [info script]]/settings.tcl
 read_kit_corners
 read_db $build_dir/place.odb
 read_modes
-source $platform_dir/setRC.tcl
+set_kit_wire_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
 

@@ -10,7 +10,7 @@ set eco_to $build_dir/$::env(ECO_TO)
 read_db $eco_from.odb
 set ::clock_tree_built 1
 read_routed_modes ${eco_to}_before
-source $platform_dir/setRC.tcl
+set_kit_wire_rc
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

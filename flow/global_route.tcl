@@ -4,7 +4,7 @@ source [file dirname [info script]]/settings.tcl
 read_kit
 read_db $build_dir/place.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_kit_wire_rc
 
 # Route the placed design
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $signal_min_layer-$signal_max_layer

@@ -5,7 +5,7 @@ read_kit_corners
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_modes
-source $platform_dir/setRC.tcl
+set_kit_wire_rc
 set_dont_use $dont_use_cells
 
 # Set routing layers and their capacity

@@ -4,7 +4,7 @@ source [file dirname [info script]]/settings.tcl
 read_kit
 read_db $build_dir/pdn.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_kit_wire_rc
 set_dont_use $dont_use_cells
 
 # Set routing layers and their capacity

@@ -5,7 +5,7 @@ read_kit_corners
 read_db $build_dir/groute.odb
 set ::clock_tree_built 1
 read_modes
-source $platform_dir/setRC.tcl
+set_kit_wire_rc
 set_dont_use $dont_use_cells
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer

@@ -253,6 +253,49 @@ proc kit_layer_rc {} {
   return $values
 }
 
+# Wire model of the estimates, with the kit's resistance
+# The platform's model gives Metal1 and Metal2 five to ten times the kit's sheet resistance and
+# vias a tenth of it. Its capacitance is kept, and the resistance of each layer, each via and the
+# default wire is taken from the kit's LEF, which the routed extraction and sign-off use. With the
+# platform's values repair put a repeater every 90 um on long nets (rst_core_n took 30).
+proc set_kit_wire_rc {} {
+  source $::platform_dir/setRC.tcl
+  set source [open $::tech_lef]
+  set layer ""
+  set width ""
+  set sheet ""
+  set routing {}
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line - name]} {
+      set layer $name
+      set width ""
+      set sheet ""
+    } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)} $line - name] && $name eq $layer} {
+      if {$sheet ne "" && $width ne ""} {
+        dict set routing $layer [expr {$sheet / $width / 1000.0}]
+      }
+      set layer ""
+    } elseif {$layer ne "" && $width eq "" && [regexp {^\s*WIDTH\s+([0-9.]+)\s*;} $line - value]} {
+      set width $value
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)\s*;} $line - value]} {
+      set sheet $value
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line - value]} {
+      set_layer_rc -via $layer -resistance [expr {$value / 1000.0}]
+    }
+  }
+  close $source
+  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    if {![dict exists $routing $name]} {
+      error "wire model: no sheet resistance for $name in $::tech_lef"
+    }
+    set_layer_rc -layer $name -resistance [dict get $routing $name]
+  }
+  set signal [expr {([dict get $routing Metal2] + [dict get $routing Metal3] + [dict get $routing Metal4]) / 3.0}]
+  set clock [expr {([dict get $routing Metal4] + [dict get $routing Metal5]) / 2.0}]
+  set_wire_rc -signal -resistance $signal -capacitance 1.73072E-04
+  set_wire_rc -clock -resistance $clock -capacitance 1.44812E-04
+}
+
 proc read_routed_modes {spef_prefix} {
   # Give every layer the kit's resistance and capacitance before extraction
   # The platform's wire model, which the estimates use, sets vias to a tenth of the kit's

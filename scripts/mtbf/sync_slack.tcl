@@ -17,7 +17,7 @@ if {$spef_file ne ""} {
   read_spef $spef_file
   set spef_record "$spef_file [file mtime $spef_file]"
 } else {
-  source $platform_dir/setRC.tcl
+  set_kit_wire_rc
   estimate_parasitics -placement
   set spef_record "none 0"
 }
