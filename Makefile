@@ -383,7 +383,7 @@ signoff:
 	test $$failed -eq 0
 
 signoff-check:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(BUILD_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D layout=$(BUILD_DIR)
 
 # MTBF table on the closed layout
 # The slack files are removed first, so that they are taken again from this layout.

@@ -198,8 +198,10 @@ foreach port_name $clock_ports {
 
   # Start after an input buffer that placement put on the port
   set loads [$net getITerms]
+  # Give that buffer the trunk's drive, since it feeds the whole trunk
   while {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set input_buffer [[lindex $loads 0] getInst]
+    $input_buffer swapMaster $buffer_master
     $input_buffer setLocation $pin_x $pin_y
     $input_buffer setPlacementStatus PLACED
     set net [[output_of $input_buffer] getNet]
@@ -261,12 +263,35 @@ foreach port_name $clock_ports {
       lappend trunk_nets ${name}_clk
       set driver_net $output_net
     }
+    # Delay the scan clock ahead of a tree that it would otherwise reach early
+    set delays 0
+    if {$port_name eq $scan_clock_port} {
+      foreach iterm $members {
+        set member_name [[$iterm getInst] getName]
+        if {[dict exists $scan_branch_delays $member_name]} {
+          set delays [dict get $scan_branch_delays $member_name]
+        }
+      }
+    }
+    for {set stage 0} {$stage < $delays} {incr stage} {
+      set name trunk_${port_name}_${branch}_delay$stage
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_delay_cell] $name]
+      set output_net [odb::dbNet_create $block ${name}_clk]
+      $output_net setSigType CLOCK
+      [$buffer findITerm A] connect $driver_net
+      [output_of $buffer] connect $output_net
+      lassign [[[lindex $members 0] getInst] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend trunk_nets ${name}_clk
+      set driver_net $output_net
+    }
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $driver_net
     }
-    puts [format "cts: trunk of %s, branch %d: %d buffers over %.0f um to %d loads" \
-      $port_name $branch $count [expr {$length / $dbu}] [llength $members]]
+    puts [format "cts: trunk of %s, branch %d: %d buffers over %.0f um and %d delay cells to %d loads" \
+      $port_name $branch $count [expr {$length / $dbu}] $delays [llength $members]]
     incr branch
   }
 }

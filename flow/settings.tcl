@@ -138,6 +138,14 @@ set trunk_buffer sg13g2_buf_16
 set trunk_spacing 900.0
 # Loads of a trunk within this distance of each other share a branch
 set trunk_cluster 150.0
+# Delay cells on the scan clock's branch to the pixel test mux
+# Under clk_scan the pixel tree's pin is 0.9 mm from clk_scan's pin and the core tree's 2.9 mm,
+# so the pixel tree's sinks came 0.38 ns (slow) and 0.20 ns (fast) ahead of the core tree's
+# earliest. One sg13g2_dlygate4sd3_1 gives about 0.6 and 0.27 ns, which puts the pixel
+# tree inside the core tree's range at both corners and leaves the functional trees alone.
+set scan_clock_port clk_scan
+set scan_delay_cell sg13g2_dlygate4sd3_1
+set scan_branch_delays {u_clocks.u_test_pix.u_cell 1}
 set sram_clock_pins {A_CLK B_CLK}
 set forwarded_clock_port clk_cfg_out
 set forwarded_clock_delay sg13g2_dlygate4sd3_1
