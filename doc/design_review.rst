@@ -228,8 +228,8 @@ Changes after the review
 ========================
 
 Later work changed the plan in the ways below. Each change came from a trial
-synthesis or a layout run, and each is recorded in runs/. They have not yet had
-a review of their own.
+synthesis or a layout run, and each is recorded in runs/. They were reviewed by
+reading afterwards, with the cases in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -262,4 +262,79 @@ a review of their own.
      - the first COMMIT was lost in the mode-switch run, because the request
        and the divided clock's edge changed in one time step
      - mode-switch run
+
+Review of the changes after the review
+======================================
+
+A review of the changes above by reading found the five cases below. For each,
+a directed test or a timing check is to show the case on the design as it
+stands, and the design is fixed at the cause where the case fails. The status
+column says how far each case has got. Cases R1 to R4 are open: their fixes are
+decided, but neither the fix nor the directed test has run on the design yet, so
+whether each case occurs is not shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Status and coverage
+   * - R1
+     - A COMMIT with a new CTRL.RATE written within about two pixel cycles
+       before vsync reaches obv_frame after its decision but reaches the
+       predictor's frame control before the frame starts. The applied copies
+       then take the new rate and layers with no switch, rate_applied stays
+       unchanged, and every later frame ends in MISALIGN. The window is about
+       55 ns a frame in mode A and 95 ns in mode B.
+     - serious
+     - obv_frame decides once at vsync and sends an apply bit held beside the
+       frame tag. The cfg side loads the applied copies and clears COMMIT only
+       on that bit.
+     - Open. Test planned in +test=rate_switch: COMMIT and CTRL.RATE writes
+       swept over the last 200 ns before vsync in both modes.
+   * - R2
+     - rst_cfg_n alone withdraws a valid RVALID or BVALID without a handshake
+       while the master holds RREADY or BREADY low, answers the same access
+       again with SLVERR after the release, and can answer a write whose W
+       beat has not arrived, so that the beat pairs with the next address.
+     - serious
+     - A response that is already valid keeps its payload through the
+       configuration reset until its handshake. Only an access not yet
+       answered gets SLVERR, and a write only after its W beat.
+     - Open. Test planned in +test=reset_cfg: rst_cfg_n with RVALID held, with
+       BVALID held and between AW and W, under the bench's AXI4-Lite monitor.
+   * - R3
+     - After rst_cfg_n alone, the programmed copies hold reset values while the
+       applied copies keep checking. The driver's next ordinary COMMIT then
+       applies reset values everywhere (layers off, black background, false
+       faults), and in mode B starts a switch to A. This brings back S2.
+     - serious
+     - At a configuration reset alone the programmed copies reload from the
+       applied copies and CTRL.RATE from the applied rate.
+     - Open. Test planned in +test=reset_cfg: rst_cfg_n alone in modes A and B,
+       then one DST_POS write and COMMIT, with no false fault and no switch.
+   * - R4
+     - An abort raised at vsync for a short frame can reach the core one cycle
+       after the go of the next frame, through its own synchronizer, and
+       cancel that frame before its start entry. The tap then waits for a tag
+       that never comes, and the good frame after the error is not judged,
+       with no status bit.
+     - moderate
+     - The abort carries the tag of the frame it ends, held like the frame
+       tag, and the core ignores an abort for another frame.
+     - Open. Test planned in +test=underrun: a frame one line short in mode B
+       and one 1,024 pixels short in mode A, each followed by a good frame that
+       must be judged.
+   * - R5
+     - The specification's insertion budget left out the clock-gate level and
+       the routes as placed, and the core tree had 0.16 ns left in be3.
+     - minor
+     - The specification's insertion table is now the clock report of be6, with
+       the gates included. The core tree has 0.198 ns left; the cfg tree misses
+       3.0 ns by 0.089 ns (func_a) and 0.149 ns (func_b), and stands open.
+     - Closed for the core and pixel trees (clock report of be6); the cfg tree
+       is listed in signoff/pending.
 

@@ -1003,7 +1003,12 @@ one domain never stops, switches or shortens a clock.
      - The tap inputs are ignored. A pixel-space access ends at once with
        SLVERR.
      - The tap discards predictions until the next frame starts. No frame is
-       judged until you set CHECK_EN again.
+       judged until you set CHECK_EN again. A pixel-space access that starts
+       within one pixel cycle and two cfg cycles after the pixel domain leaves
+       reset can still end with SLVERR, because the register bridge learns of
+       the release through a two-flop synchronizer on clk_cfg. Either outcome
+       is allowed, in test mode as well, where the domain leaves reset as
+       rst_pix_n rises. Repeat an access that gets SLVERR there.
 
 Concurrent requests
 ===================

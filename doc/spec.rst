@@ -705,47 +705,68 @@ modes. Each mux sits at its tree's root near the centre of its domain, and the
 trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
-The budget below is a hand estimate at the slow corner, from library delays of
-about 0.3 ns for each clock gate, mux and buffer level and about 0.4 ns per
-millimetre of buffered trunk.
+The table below gives the insertion delay as built, from the clock report
+(scripts/clock_report.tcl) of the routed run be6 at commit 986a864, from each
+pin to the earliest and the latest register. Every figure includes the clock
+gates in the path: a gated register bank has its gate and one to three buffer
+levels below it, which the first estimate of this budget left out.
 
-.. list-table:: Insertion delay at the slow corner (ns, estimate)
+.. list-table:: Insertion delay as built, be6 (ns, earliest to latest sink)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 16 21 21 21 21
 
-   * - Part
+   * - Mode
+     - Corner
      - core
      - pixel
      - cfg
-   * - Trunk from the north pins (core about 1.1 mm through the gap, pixel
-       about 1.0 mm)
-     - 0.45
-     - 0.40
-     - 0.45
-   * - Clock gate, combiner and test mux
-     - 0.90
-     - 0.90
-     - 0.90
-   * - Divider flop and cfg test mux
-     -
-     -
-     - 0.75
-   * - Tree from the root to the sinks
-     - 1.20
-     - 1.45
-     - 0.60
-   * - Total
-     - 2.55
-     - 2.75
-     - 2.70
-   * - Left of 3.0 ns
-     - 0.45
-     - 0.25
-     - 0.30
+   * - func_a
+     - slow
+     - 2.338 to 2.802
+     - 2.304 to 2.484
+     - 2.981 to 3.089
+   * - func_a
+     - fast
+     - 1.026 to 1.335
+     - 1.017 to 1.171
+     - 1.355 to 1.431
+   * - func_b
+     - slow
+     - 2.398 to 2.861
+     - 2.346 to 2.526
+     - 3.041 to 3.149
+   * - func_b
+     - fast
+     - 1.061 to 1.370
+     - 1.035 to 1.189
+     - 1.390 to 1.466
+   * - scan
+     - slow
+     - 2.444 to 2.907
+     - 2.685 to 2.866
+     - 2.456 to 2.564
+   * - scan
+     - fast
+     - 1.123 to 1.431
+     - 1.185 to 1.339
+     - 1.190 to 1.265
 
-The cfg figure holds only with the registers next to the core root. With them
-in the south-east corner, next to their pins, the extra 2 mm branch would take
-clk_cfg to about 3.5 ns.
+The latest cfg register in func_a at the slow corner is reached in 3.085 ns
+(sign-off's timing report of be6): 0.34 ns through the trunk from clk_core_a,
+0.62 ns through the source gate, the combiner and the core test mux, 0.61 ns
+through the divider and the cfg test mux, 0.68 ns through the tree to the
+apply gate of the layer registers, 0.23 ns through that gate and 0.59 ns
+through the three levels below it.
+
+The core tree stays under 3.0 ns because its trunks are hand-built from
+strong buffers at a wide spacing, its root stands at the centre of its sinks,
+and the tree's repairs use the kit's wire resistance, which took the latest
+sink from 2.840 ns (be3) to 2.802 ns with 0.198 ns to spare. The cfg tree
+misses the budget by 0.089 ns in func_a and 0.149 ns in func_b. Its root stands
+at the core root, so that the divider is clocked early, 1.0 mm from the cfg
+registers, and the applied copies sit behind their gates. This stands as an
+open item. A cfg root beside the cfg registers, fed by its own trunk from the
+core root, is the next step.
 
 Scan
 ====
@@ -762,8 +783,9 @@ buffer tree of its own, and the scan ports have 40% of the scan period each way.
 What has been measured
 ======================
 
-Nothing in this document has been measured yet. The SRAM delays come from the
-kit's slow-corner Liberty models, and the setup time and cell delays from its
+The insertion delay table comes from the routed run be6. The rest of this
+document has not been measured. The SRAM delays come from the kit's slow-corner
+Liberty models, and the setup time and cell delays from its
 standard-cell library at 1.08 V and 125 C. The other figures marked as
 estimates rest on hand counts. The trial synthesis replaces the cell counts, and
 the floorplan, clock tree and IR runs replace the rest.
