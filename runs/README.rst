@@ -233,3 +233,23 @@ global-route settings that the routed runs share.
      -
      -
      -
+   * - `be5 <be5.rst>`_
+     - a27b193
+     - routed, two ECO rounds, slack and electrical by sign-off
+     - +0.201
+     - 0
+     - +0.087
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die
+   * - `be6 <be5.rst>`_
+     - 986a864
+     - routed, two ECO rounds, slack and electrical by sign-off
+     - +0.088
+     - 0
+     - +0.119
+     - 0
+     - 0 (router)
+     - 97,354
+     - 6.988 die
