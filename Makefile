@@ -302,15 +302,15 @@ VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/obv_$(corner).sp
 VIEW_LIBS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/obv_$(mode)_$(corner).lib))
 VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS_DIR)/sdc/obv_$(mode).sdc)
 MODEL_SDCS = $(foreach mode,$(MODES),$(VIEWS_WORK)/$(mode)_model.sdc)
-VIEW_FILES = $(VIEWS_DIR)/obv.gds $(VIEWS_DIR)/obv.lef $(VIEWS_DIR)/obv.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+VIEW_FILES = $(VIEWS_DIR)/obv.gds $(VIEWS_DIR)/obv.lef $(VIEWS_DIR)/obv.v $(VIEWS_DIR)/obv_pg.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
-# The kit's calibrated extraction rules hold a nominal model only. The slow and fast SPEFs
-# scale its capacitance through the unit line by the spread of the kit's max and min rule
-# sets, which measured +11.4% and -11.3% on this block.
-SPEF_SCALE_slow := 1.11
-SPEF_SCALE_fast := 0.89
+# The SPEFs are the flow's own routed extraction, with sign-off's capacitance scale of 1.12
+# at the slow corner and 0.88 at the fast one, and the nominal rules at the typical one
+VIEW_SPEF_SOURCE_slow := slow
+VIEW_SPEF_SOURCE_typical := nominal
+VIEW_SPEF_SOURCE_fast := fast
 
 .PHONY: views views-start
 
@@ -326,17 +326,13 @@ $(VIEWS_DIR)/obv.gds: $(BUILD_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/obv.lef $(VIEWS_DIR)/obv.v &: $(BUILD_DIR)/final.odb flow/views/layout.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/obv.lef $(VIEWS_DIR)/obv.v $(VIEWS_DIR)/obv_pg.v &: $(BUILD_DIR)/final.odb flow/views/layout.tcl $(FLOW_COMMON)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views/layout.tcl 2>&1 | tee $(VIEWS_WORK)/layout.log
 
-$(VIEWS_DIR)/spef/obv_typical.spef: $(BUILD_DIR)/final.odb flow/views/parasitics.tcl $(FLOW_COMMON)
-	mkdir -p $(@D) $(VIEWS_WORK)
-	SPEF_FILE=$@ $(PNR_RUN) flow/views/parasitics.tcl 2>&1 | tee $(VIEWS_WORK)/parasitics.log
-
-$(VIEWS_DIR)/spef/obv_slow.spef $(VIEWS_DIR)/spef/obv_fast.spef: $(VIEWS_DIR)/spef/obv_%.spef: $(VIEWS_DIR)/spef/obv_typical.spef
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< >$@
-	head -n 20 $@ | grep '^\*C_UNIT $(SPEF_SCALE_$*) PF$$'
+$(VIEW_SPEFS): $(VIEWS_DIR)/spef/obv_%.spef: $(BUILD_DIR)/final.odb
+	mkdir -p $(@D)
+	cp $(BUILD_DIR)/final_$(VIEW_SPEF_SOURCE_$*).spef $@
 
 $(VIEWS_WORK)/%_model.sdc: constraints/%.sdc
 	mkdir -p $(@D)

@@ -66,3 +66,4 @@ puts "views: keep-out open on every layer of the abstract"
 
 # Write the netlist without supplies or fill
 write_verilog -remove_cells $fill_cells $views_dir/obv.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $views_dir/obv_pg.v
