@@ -253,3 +253,13 @@ global-route settings that the routed runs share.
      - 0 (router)
      - 97,354
      - 6.988 die
+   * - `signoff-be6 <signoff-be6.rst>`_
+     - 35aaab9
+     - whole sign-off run with --record, make signoff from a clean checkout
+     - +0.088
+     - 0
+     - +0.119
+     - 0
+     - 0 (kit DRC, main rules)
+     - 97,244
+     - 6.988 die
