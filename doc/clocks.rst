@@ -320,10 +320,11 @@ uses the slow corner only.
 Results
 -------
 
-The tables below were written by ``make mtbf`` from the routed run at commit 80486a5, with
-its final.odb and final_slow.spef. Every synchronizer passes with two stages, so none needs
-a third. Each row gives the worst bit's settling time, the toggle rate of one bit, and the
-fit of the edge that fails most often. MTBF is in hours.
+The tables below were written by ``make mtbf`` under make signoff in run
+signoff-be6 (commit 35aaab9), from its final.odb and final_slow.spef. Every
+synchronizer passes with two stages, so none needs a third. Each row gives the
+worst bit's settling time, the toggle rate of one bit, and the fit of the edge
+that fails most often. MTBF is in hours.
 
 func_a
 ~~~~~~
@@ -331,33 +332,33 @@ func_a
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.787     303.0 MHz    release  112.5     39.5     2.8e16
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.769    303.0 MHz    release  112.5     39.5     7.7e35
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.817     186.0 MHz    rise     112.5     39.9     6.0e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.820    238.0 MHz    rise     112.5     39.9     1.6e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.358     303.0 MHz    release  112.5     39.5     3.8e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.167    303.0 MHz    release  112.5     39.5     1.7e45
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.317     65.0 MHz     rise     112.5     39.9     1.3e23
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.289    108.0 MHz    rise     112.5     39.9     1.5e46
-u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.721     303.0 MHz    release  105.0     51.1     8.8e17
-u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.212     303.0 MHz    release  105.0     51.1     1.6e24
-u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  12.486    303.0 MHz    release  105.0     51.1     1.2e42
-u_clocks.u_core_reset               clk_core_a  rst_core_n                        6.737     130.0 MHz    fall     105.9     63.7     1.1e18
-u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         8.237     108.0 MHz    fall     105.9     63.7     2.2e24
-u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.107    65.0 MHz     fall     105.9     63.7     6.9e48
-u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.138     130.0 MHz    fall     105.9     63.7     1.1e23
-u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         6.361     108.0 MHz    fall     105.6     65.2     3.1e16
-u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.709     108.0 MHz    fall     105.9     63.7     9.9e17
-u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.719     108.0 MHz    fall     105.9     63.7     3.6e17
-u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.731     108.0 MHz    fall     105.9     63.7     1.2e18
-u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           8.244     65.0 MHz     fall     105.9     63.7     3.9e24
-u_frame.u_sync_commit               clk_pix_a   clk_cfg                           8.177     65.0 MHz     fall     105.9     63.7     2.1e24
-u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        8.288     130.0 MHz    fall     105.9     63.7     2.9e24
-u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          8.199     108.0 MHz    fall     105.9     63.7     1.5e24
-u_regs.u_status_sync                clk_cfg     clk_pix_a                         14.105    108.0 MHz    fall     105.9     63.7     2.2e48
-u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.188    108.0 MHz    fall     105.9     63.7     9.0e48
-u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           8.262     65.0 MHz     fall     105.9     63.7     4.6e24
-u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.212    108.0 MHz    fall     105.9     63.7     1.1e49
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.833     303.0 MHz    release  112.5     39.5     4.2e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.806    303.0 MHz    release  112.5     39.5     1.1e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.812     186.0 MHz    rise     112.5     39.9     5.8e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.767    238.0 MHz    rise     112.5     39.9     1.0e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.337     303.0 MHz    release  112.5     39.5     3.2e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.302    303.0 MHz    release  112.5     39.5     5.5e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.245     65.0 MHz     rise     112.5     39.9     6.8e22
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.276    108.0 MHz    rise     112.5     39.9     1.3e46
+u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.760     303.0 MHz    release  105.0     51.1     1.3e18
+u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.184     303.0 MHz    release  105.0     51.1     1.2e24
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  13.989    303.0 MHz    release  105.0     51.1     2.1e48
+u_clocks.u_core_reset               clk_core_a  rst_core_n                        6.659     130.0 MHz    fall     105.9     63.7     5.1e17
+u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         7.659     108.0 MHz    fall     105.9     63.7     9.3e21
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.150    65.0 MHz     fall     105.9     63.7     1.0e49
+u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.181     130.0 MHz    fall     105.9     63.7     1.6e23
+u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         6.690     108.0 MHz    fall     105.9     63.7     1.1e17
+u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.708     108.0 MHz    fall     105.9     63.7     9.8e17
+u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.244     108.0 MHz    fall     105.9     63.7     1.2e16
+u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.736     108.0 MHz    fall     105.9     63.7     1.3e18
+u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           8.239     65.0 MHz     fall     105.9     63.7     3.7e24
+u_frame.u_sync_commit               clk_pix_a   clk_cfg                           7.942     65.0 MHz     fall     105.9     63.7     2.2e23
+u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        8.219     130.0 MHz    fall     105.9     63.7     1.5e24
+u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          8.149     108.0 MHz    fall     105.9     63.7     9.5e23
+u_regs.u_status_sync                clk_cfg     clk_pix_a                         14.056    108.0 MHz    fall     105.9     63.7     1.4e48
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.207    108.0 MHz    fall     105.9     63.7     1.1e49
+u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           8.260     65.0 MHz     fall     105.9     63.7     4.5e24
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.221    108.0 MHz    fall     105.9     63.7     1.2e49
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
 func_b
@@ -366,33 +367,33 @@ func_b
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.787     182.0 MHz    release  112.5     39.5     4.6e16
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.769    182.0 MHz    release  112.5     39.5     1.3e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.817     143.0 MHz    rise     112.5     39.9     7.8e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.820    195.0 MHz    rise     112.5     39.9     2.0e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.358     182.0 MHz    release  112.5     39.5     6.4e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.167    182.0 MHz    release  112.5     39.5     2.8e45
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.317     65.0 MHz     rise     112.5     39.9     1.3e23
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.289    108.0 MHz    rise     112.5     39.9     1.5e46
-u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.694    182.0 MHz    release  105.0     51.1     9.1e38
-u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.155    182.0 MHz    release  105.0     51.1     1.7e49
-u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  22.435    182.0 MHz    release  105.0     51.1     5.0e83
-u_clocks.u_core_reset               clk_core_b  rst_core_n                        11.710    78.0 MHz     fall     105.9     63.7     7.2e38
-u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         14.180    65.0 MHz     fall     105.9     63.7     1.4e49
-u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.056    39.0 MHz     fall     105.9     63.7     1.2e90
-u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.081    78.0 MHz     fall     105.9     63.7     7.2e47
-u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         11.334    65.0 MHz     fall     105.6     65.2     2.3e37
-u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.682    65.0 MHz     fall     105.9     63.7     6.6e38
-u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.692    65.0 MHz     fall     105.9     63.7     2.4e38
-u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.704    65.0 MHz     fall     105.9     63.7     8.2e38
-u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           14.187    39.0 MHz     fall     105.9     63.7     2.5e49
-u_frame.u_sync_commit               clk_pix_b   clk_cfg                           14.120    39.0 MHz     fall     105.9     63.7     1.3e49
-u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        14.231    78.0 MHz     fall     105.9     63.7     1.9e49
-u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          14.142    65.0 MHz     fall     105.9     63.7     9.6e48
-u_regs.u_status_sync                clk_cfg     clk_pix_b                         24.054    65.0 MHz     fall     105.9     63.7     3.7e89
-u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.137    65.0 MHz     fall     105.9     63.7     1.5e90
-u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           14.205    39.0 MHz     fall     105.9     63.7     2.9e49
-u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.161    65.0 MHz     fall     105.9     63.7     1.9e90
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.833     182.0 MHz    release  112.5     39.5     6.9e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.806    182.0 MHz    release  112.5     39.5     1.8e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.812     143.0 MHz    rise     112.5     39.9     7.5e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.767    195.0 MHz    rise     112.5     39.9     1.2e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.337     182.0 MHz    release  112.5     39.5     5.3e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.302    182.0 MHz    release  112.5     39.5     9.2e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.245     65.0 MHz     rise     112.5     39.9     6.8e22
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.276    108.0 MHz    rise     112.5     39.9     1.3e46
+u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.733    182.0 MHz    release  105.0     51.1     1.3e39
+u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.127    182.0 MHz    release  105.0     51.1     1.3e49
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  23.938    182.0 MHz    release  105.0     51.1     8.2e89
+u_clocks.u_core_reset               clk_core_b  rst_core_n                        11.632    78.0 MHz     fall     105.9     63.7     3.4e38
+u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         13.602    65.0 MHz     fall     105.9     63.7     5.9e46
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.099    39.0 MHz     fall     105.9     63.7     1.8e90
+u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.124    78.0 MHz     fall     105.9     63.7     9.9e47
+u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         11.663    65.0 MHz     fall     105.9     63.7     7.2e37
+u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.681    65.0 MHz     fall     105.9     63.7     6.6e38
+u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.217    65.0 MHz     fall     105.9     63.7     8.0e36
+u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.709    65.0 MHz     fall     105.9     63.7     8.6e38
+u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           14.182    39.0 MHz     fall     105.9     63.7     2.3e49
+u_frame.u_sync_commit               clk_pix_b   clk_cfg                           13.885    39.0 MHz     fall     105.9     63.7     1.4e48
+u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        14.162    78.0 MHz     fall     105.9     63.7     9.7e48
+u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          14.092    65.0 MHz     fall     105.9     63.7     6.0e48
+u_regs.u_status_sync                clk_cfg     clk_pix_b                         24.005    65.0 MHz     fall     105.9     63.7     2.3e89
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.156    65.0 MHz     fall     105.9     63.7     1.8e90
+u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           14.203    39.0 MHz     fall     105.9     63.7     2.9e49
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.170    65.0 MHz     fall     105.9     63.7     2.1e90
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
 scan
@@ -401,33 +402,33 @@ scan
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 Synchronizer                        Clock       Asynchronous sources                                    t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.787     75.0 MHz     release  112.5     39.5     1.1e17
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.769    75.0 MHz     release  112.5     39.5     3.1e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.817     178.0 MHz    rise     112.5     39.9     6.2e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.820    230.0 MHz    rise     112.5     39.9     1.7e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.358     75.0 MHz     release  112.5     39.5     1.6e23
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.167    75.0 MHz     release  112.5     39.5     6.7e45
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.317     165.0 MHz    rise     112.5     39.9     5.0e22
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.289    208.0 MHz    rise     112.5     39.9     7.4e45
-u_clocks.u_blk_core                 clk_scan    none                                                    38.059                                             timed on clk_scan
-u_clocks.u_blk_pix                  clk_scan    none                                                    38.033                                             timed on clk_scan
-u_clocks.u_blk_cfg                  clk_scan    none                                                    36.364                                             timed on clk_scan
-u_clocks.u_core_reset               clk_scan    none                                                    38.075                                             timed on clk_scan
-u_clocks.u_pix_reset                clk_scan    none                                                    38.057                                             timed on clk_scan
-u_clocks.u_cfg_reset                clk_scan    none                                                    37.985                                             timed on clk_scan
-u_fifo.u_write_sync                 clk_scan    none                                                    37.959                                             timed on clk_scan
-u_fifo.u_read_sync                  clk_scan    none                                                    37.699                                             timed on clk_scan
-u_pred.u_go_sync                    clk_scan    none                                                    38.047                                             timed on clk_scan
-u_pred.u_tag_sync                   clk_scan    none                                                    38.057                                             timed on clk_scan
-u_pred.u_abort_sync                 clk_scan    none                                                    38.069                                             timed on clk_scan
-u_frame.u_sync_rate_prog            clk_scan    none                                                    38.065                                             timed on clk_scan
-u_frame.u_sync_commit               clk_scan    none                                                    37.998                                             timed on clk_scan
-u_frame.u_sync_core_idle            clk_scan    none                                                    38.109                                             timed on clk_scan
-u_frame.u_sync_rate_ack             clk_scan    none                                                    38.019                                             timed on clk_scan
-u_regs.u_status_sync                clk_scan    none                                                    37.983                                             timed on clk_scan
-u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.066                                             timed on clk_scan
-u_regs.u_bridge.u_req_sync          clk_scan    none                                                    38.083                                             timed on clk_scan
-u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.090                                             timed on clk_scan
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.833     75.0 MHz     release  112.5     39.5     1.7e17
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.806    75.0 MHz     release  112.5     39.5     4.3e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.812     178.0 MHz    rise     112.5     39.9     6.0e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.767    230.0 MHz    rise     112.5     39.9     1.0e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.337     75.0 MHz     release  112.5     39.5     1.3e23
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.302    75.0 MHz     release  112.5     39.5     2.2e46
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.245     165.0 MHz    rise     112.5     39.9     2.6e22
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.276    208.0 MHz    rise     112.5     39.9     6.6e45
+u_clocks.u_blk_core                 clk_scan    none                                                    38.098                                             timed on clk_scan
+u_clocks.u_blk_pix                  clk_scan    none                                                    38.005                                             timed on clk_scan
+u_clocks.u_blk_cfg                  clk_scan    none                                                    37.867                                             timed on clk_scan
+u_clocks.u_core_reset               clk_scan    none                                                    37.997                                             timed on clk_scan
+u_clocks.u_pix_reset                clk_scan    none                                                    37.480                                             timed on clk_scan
+u_clocks.u_cfg_reset                clk_scan    none                                                    38.028                                             timed on clk_scan
+u_fifo.u_write_sync                 clk_scan    none                                                    38.002                                             timed on clk_scan
+u_fifo.u_read_sync                  clk_scan    none                                                    38.028                                             timed on clk_scan
+u_pred.u_go_sync                    clk_scan    none                                                    38.046                                             timed on clk_scan
+u_pred.u_tag_sync                   clk_scan    none                                                    37.582                                             timed on clk_scan
+u_pred.u_abort_sync                 clk_scan    none                                                    38.074                                             timed on clk_scan
+u_frame.u_sync_rate_prog            clk_scan    none                                                    38.060                                             timed on clk_scan
+u_frame.u_sync_commit               clk_scan    none                                                    37.763                                             timed on clk_scan
+u_frame.u_sync_core_idle            clk_scan    none                                                    38.040                                             timed on clk_scan
+u_frame.u_sync_rate_ack             clk_scan    none                                                    37.970                                             timed on clk_scan
+u_regs.u_status_sync                clk_scan    none                                                    37.934                                             timed on clk_scan
+u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.085                                             timed on clk_scan
+u_regs.u_bridge.u_req_sync          clk_scan    none                                                    38.081                                             timed on clk_scan
+u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.099                                             timed on clk_scan
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 
 Flop constants
@@ -442,21 +443,4 @@ sg13g2_dfrbpq_1   rise     112.5     39.9     269.2            7       1e-16 to 
 sg13g2_sdfrbpq_1  fall     105.9     63.7     314.8            7       3e-16 to 3e-13  0.92
 sg13g2_sdfrbpq_1  release  105.0     51.1     311.7            7       3e-16 to 3e-13  0.74
 sg13g2_sdfrbpq_1  rise     105.4     49.9     311.7            8       1e-16 to 3e-13  1.04
-sg13g2_sdfrbpq_2  fall     105.6     65.2     336.5            7       3e-16 to 3e-13  0.73
-sg13g2_sdfrbpq_2  rise     104.4     53.3     332.2            6       1e-15 to 3e-13  0.58
 ================  =======  ========  =======  ===============  ======  ==============  =================
-
-The lowest figures are those of u_clocks.u_clkmux_core.u_release_a (2.8e16 h in func_a,
-6.787 ns of settling time against three reset ports) and of u_fifo.u_read_sync (3.1e16 h in
-func_a, 6.361 ns at bit 0, whose first stage timing repair sized up to sg13g2_sdfrbpq_2).
-Either would miss the bar only with about 1.9 ns less settling time.
-
-In scan mode the test muxes take every tree off the clock muxes, so the clock muxes' own
-synchronizers are the only ones left with asynchronous sources. Their outputs reach no
-register in test mode, and they are kept in the table all the same. Every other synchronizer
-runs on clk_scan, whose sources the tester drives on clk_scan too, so its paths are timed.
-
-The formula assumes that data and clock are unrelated, as the discussion "Metastability
-resolution" points out. rate_ack and the port resets come from chip logic whose clock may be
-related to the receiving one. For them the bound above is kept, and the result is read as an
-estimate.
