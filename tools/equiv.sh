@@ -1,8 +1,10 @@
 #!/bin/bash
-# Equivalence of a netlist with the RTL
+# Equivalence of a netlist with the RTL or with an earlier netlist
 set -euo pipefail
 
 EQUIV_STAGES=${EQUIV_STAGES:-}
+EQUIV_REFERENCE=${EQUIV_REFERENCE:-}
+EQUIV_STAMP=${EQUIV_STAMP:-}
 EQUIV_CONSTANTS=${EQUIV_CONSTANTS:-}
 EQUIV_REMOVE_PORTS=${EQUIV_REMOVE_PORTS:-}
 
@@ -23,11 +25,12 @@ if [ -n "$EQUIV_STAGES" ]; then
   cp -r "$EQUIV_STAGES" "$input_dir/stages"
 fi
 
-# Take the removed outputs off the copy
+# Take the removed outputs off a netlist copy
 # They become plain wires, so the cells that drive them stay in the netlist.
+remove_ports() {
 for port in $EQUIV_REMOVE_PORTS; do
-  echo "equiv: removing output $port from the netlist copy"
-  python3 - "$input_dir/netlist.v" "$port" <<'PYTHON'
+  echo "equiv: removing output $port from $(basename "$1")"
+  python3 - "$1" "$port" <<'PYTHON'
 import re
 import sys
 
@@ -48,6 +51,8 @@ if count != 1:
 open(path, "w").write(header + body)
 PYTHON
 done
+}
+remove_ports "$input_dir/netlist.v"
 
 # Write the reference from the RTL
 echo "equiv: writing the reference from $(echo $RTL_FILES | wc -w) RTL files"
@@ -62,6 +67,14 @@ done
 gatesyn ref --top "$TOP" --threads "$EQUIV_THREADS" "${lib_args[@]}" "${port_args[@]}" \
   -o "$input_dir/ref.v" --findings "$input_dir/ref_findings.txt" $RTL_FILES \
   > "$work_dir/equiv.ref.log" 2>&1 || { tail -20 "$work_dir/equiv.ref.log"; exit 1; }
+
+# Take an earlier netlist as the reference
+# The RTL reference is still written for its list of macro boxes, which both netlists share.
+if [ -n "$EQUIV_REFERENCE" ]; then
+  echo "equiv: reference netlist $EQUIV_REFERENCE"
+  cp "$EQUIV_REFERENCE" "$input_dir/ref.v"
+  remove_ports "$input_dir/ref.v"
+fi
 
 # Show what the reference leaves open
 # An undriven net or x in the RTL is an x in the reference, which the netlist must match for
@@ -93,6 +106,7 @@ if [ -n "$constants" ]; then
 fi
 
 # Prove
+start_dir=$PWD
 echo "equiv: proving on $EQUIV_THREADS threads within $EQUIV_BUDGET_S s"
 cd "$work_dir"
 status=0
@@ -102,3 +116,11 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 echo "equiv: PASS"
+
+# Record what was proved
+# A later proof against this netlist checks the record, so that the two proofs chain.
+if [ -n "$EQUIV_STAMP" ]; then
+  cd "$start_dir"
+  sha256sum $RTL_FILES "$EQUIV_NETLIST" ${EQUIV_REFERENCE:+"$EQUIV_REFERENCE"} > "$EQUIV_STAMP"
+  echo "equiv: proof recorded in $EQUIV_STAMP"
+fi

@@ -13,12 +13,13 @@ SYNTH_RUN = TOP=obv OUT_DIR=$(BUILD_DIR) THREADS=$(THREADS) \
 # Run one layout stage
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
-# Prove a netlist against the RTL
+# Prove a netlist against the RTL, or against EQUIV_REFERENCE
 EQUIV_CLOCKS := clk_core_a clk_core_b clk_pix_a clk_pix_b clk_scan
 EQUIV_RUN = TOP=obv EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(EQUIV_NETLIST) \
   EQUIV_STAGES=$(EQUIV_STAGES) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_THREADS=$(EQUIV_THREADS) \
   EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" \
-  EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SYNTH_LIBS)" \
+  EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" EQUIV_REFERENCE="$(EQUIV_REFERENCE)" \
+  EQUIV_STAMP="$(EQUIV_STAMP)" RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SYNTH_LIBS)" \
   tools/equiv.sh
 
 # Check that the tools are installed
