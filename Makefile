@@ -226,11 +226,10 @@ SIGNOFF_JOBS := 4
 
 test: ci
 
-# The routed netlist is not proved here. Within 1,200 s on 4 threads the proof left the scalers'
-# interpolation registers open, so CI proves the synthesized netlist, and make equiv-routed
-# remains for a run by hand.
+# The routed netlist is proved in two steps: equiv proves synth.v against the RTL, and
+# equiv-routed the routed netlist against synth.v with scan held off.
 CI_STEPS := tools-check model-test function place check-floorplan early equiv cts route eco final route-check \
-  four-state mode-switch scan-shift
+  equiv-routed four-state mode-switch scan-shift
 
 ci:
 	rm -rf $(CI_DIR)
@@ -256,11 +255,13 @@ early: $(BUILD_DIR)/place.odb
 
 # Equivalence of the synthesized netlist, before scan
 EQUIV_DIR := build/equiv
+EQUIV_DIR_SYNTH := $(EQUIV_DIR)
 EQUIV_NETLIST = $(BUILD_DIR)/synth.v
 EQUIV_STAGES = $(BUILD_DIR)/stages
 EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 1200
 
+equiv: EQUIV_STAMP = $(EQUIV_DIR)/proved.sha256
 equiv: $(BUILD_DIR)/synth.v
 	$(EQUIV_RUN)
 
@@ -273,15 +274,28 @@ route-check: $(BUILD_DIR)/final.odb scripts/route_check.py
 	  | tee $(BUILD_DIR)/route_check.log
 
 # Equivalence of the routed netlist, with scan held off
-# The RTL ties scan_out to 0, so the chain outputs come off both sides of the proof.
+# The routed netlist is proved against the synthesized one, whose proof against the RTL by
+# make equiv must stand for the same RTL and netlist. Proved against the RTL directly, the
+# scalers' interpolation registers stayed open past the budget. synth.v ties scan_out to 0,
+# so the chain outputs come off both sides of the proof.
 $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb scripts/write_netlist.tcl $(FLOW_COMMON)
 	NETLIST_FILE=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(BUILD_DIR)/final_netlist.log
 
+# CASE=NAME proves the netlist that tests/cases/NAME.py makes from final.v, which must fail.
 equiv-routed: EQUIV_DIR = $(BUILD_DIR)/equiv-routed
-equiv-routed: EQUIV_NETLIST = $(BUILD_DIR)/final.v
+equiv-routed: EQUIV_NETLIST = $(if $(CASE),$(BUILD_DIR)/final_$(CASE).v,$(BUILD_DIR)/final.v)
+equiv-routed: EQUIV_REFERENCE = $(BUILD_DIR)/synth.v
+equiv-routed: EQUIV_STAGES =
 equiv-routed: EQUIV_CONSTANTS = scan_en=0
 equiv-routed: EQUIV_REMOVE_PORTS = scan_out
 equiv-routed: $(BUILD_DIR)/final.v
+	@echo "equiv-routed: checking that make equiv proved $(BUILD_DIR)/synth.v against this RTL"
+	@test -s $(EQUIV_DIR_SYNTH)/proved.sha256 || { echo "equiv-routed: FAIL, no proof of synth.v in $(EQUIV_DIR_SYNTH)"; exit 1; }
+	@grep -q " $(BUILD_DIR)/synth.v$$" $(EQUIV_DIR_SYNTH)/proved.sha256 \
+	  || { echo "equiv-routed: FAIL, the proof in $(EQUIV_DIR_SYNTH) is not of $(BUILD_DIR)/synth.v"; exit 1; }
+	sha256sum --check --quiet $(EQUIV_DIR_SYNTH)/proved.sha256 \
+	  || { echo "equiv-routed: FAIL, the RTL or synth.v changed since make equiv"; exit 1; }
+	$(if $(CASE),python3 tests/cases/$(CASE).py $(BUILD_DIR)/final.v $(EQUIV_NETLIST))
 	$(EQUIV_RUN)
 
 clean:
