@@ -345,6 +345,39 @@ clock_tree_synthesis -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew \
   -no_gate_clones
 
+# Move far sinks to a nearer leaf
+# The builder put a few registers on a leaf up to 270 um away, among the SRAMs, where the
+# leaf net routed round them over 1.7 mm and its far pin broke the clock slew limit.
+foreach {domain root} $clock_roots {
+  set root_net [[output_of [$block findInst [lindex $root 0]]] getNet]
+  set leaves [leaf_nets $root_net]
+  set moved 0
+  foreach net $leaves {
+    lassign [[[driver_of $net] getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [is_repeater $inst]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $leaf_reach * $dbu} {
+        continue
+      }
+      lassign [nearest_net [lsearch -all -inline -not $leaves $net] $x $y] best best_distance
+      if {$best eq "NULL" || $best_distance > $distance / 2} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "cts: %s/%s from %s (%.0f um) to %s (%.0f um)" [$inst getName] [[$iterm getMTerm] getName] \
+        [$net getName] [expr {double($distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+    }
+  }
+  puts "cts: $domain tree, $moved sinks moved to a nearer leaf"
+}
+
 # Clock the divider from the root of the core tree
 foreach entry $divider_clocks {
   lassign $entry iterm root

@@ -154,6 +154,8 @@ set cts_root_buffer sg13g2_buf_16
 # each keeps room for an SRAM clock pin.
 set cts_cluster_size 7
 set clock_fanout_limit 8
+# Farthest a register may stand from the buffer of its leaf after the tree is built
+set leaf_reach 150.0
 # Skew the builder may reach, half of the 0.6 ns target, so that routing and the fast corner have room
 set cts_max_skew 0.25
 
