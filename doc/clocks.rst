@@ -111,8 +111,9 @@ the MTBF script finds them.
    * - frame start and abort
      - frame_go_tgl and abort_tgl, pixel to core
      - clk_core
-     - frame_go_tag[3:0] is held and passes its own two-flop synchronizer, and the
-       predictor reads it only after the toggle has settled. Block reset.
+     - frame_go_tag[3:0] and the apply bit frame_go_apply are held and each
+       pass their own two-flop synchronizer, and the predictor reads them only
+       after the toggle has settled. Block reset.
    * - core state
      - core_idle, core to pixel
      - clk_pix

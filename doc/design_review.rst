@@ -267,11 +267,9 @@ Review of the changes after the review
 ======================================
 
 A review of the changes above by reading found the five cases below. For each,
-a directed test or a timing check is to show the case on the design as it
-stands, and the design is fixed at the cause where the case fails. The status
-column says how far each case has got. Cases R1 to R4 are open: their fixes are
-decided, but neither the fix nor the directed test has run on the design yet, so
-whether each case occurs is not shown.
+a directed test or a timing check was added and run on the design as it stood,
+and the design was fixed at the cause where the case failed. The tests are
+phases of the bench's existing tests, so the list of tests is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -283,51 +281,73 @@ whether each case occurs is not shown.
      - Fix or reason for none
      - Status and coverage
    * - R1
-     - A COMMIT with a new CTRL.RATE written within about two pixel cycles
-       before vsync reaches obv_frame after its decision but reaches the
-       predictor's frame control before the frame starts. The applied copies
-       then take the new rate and layers with no switch, rate_applied stays
-       unchanged, and every later frame ends in MISALIGN. The window is about
-       55 ns a frame in mode A and 95 ns in mode B.
+     - A COMMIT with a new CTRL.RATE written shortly before vsync reaches
+       obv_frame after its decision but reaches the predictor's frame control
+       before the frame starts. The applied copies then take the new rate's
+       ACTIVE and layers with no switch, rate_applied stays unchanged, and
+       every later frame ends in MISALIGN.
      - serious
-     - obv_frame decides once at vsync and sends an apply bit held beside the
-       frame tag. The cfg side loads the applied copies and clears COMMIT only
-       on that bit.
-     - Open. Test planned in +test=rate_switch: COMMIT and CTRL.RATE writes
-       swept over the last 200 ns before vsync in both modes.
+     - obv_frame decides once at vsync and sends an apply bit (frame_go_apply)
+       held beside the frame tag through its own synchronizer. The predictor
+       raises apply_req only for a frame whose bit is set, so the cfg side
+       loads the applied copies and clears COMMIT only then. A later commit
+       waits for the next boundary.
+     - Fixed. +test=rate_switch sweeps 36 commits from 2 to 195 ns before
+       vsync, A to B and B to A. Before the fix, six commits from 3.6 to 37.2
+       ns before vsync were applied without a switch, with false faults and
+       no switch at that frame or the next. After it, every point switches at
+       that vsync or the next one with no fault.
    * - R2
      - rst_cfg_n alone withdraws a valid RVALID or BVALID without a handshake
-       while the master holds RREADY or BREADY low, answers the same access
-       again with SLVERR after the release, and can answer a write whose W
-       beat has not arrived, so that the beat pairs with the next address.
+       while the master holds RREADY or BREADY low, and answers the same
+       access again with SLVERR after the release.
      - serious
      - A response that is already valid keeps its payload through the
        configuration reset until its handshake. Only an access not yet
        answered gets SLVERR, and a write only after its W beat.
-     - Open. Test planned in +test=reset_cfg: rst_cfg_n with RVALID held, with
-       BVALID held and between AW and W, under the bench's AXI4-Lite monitor.
+     - Fixed. +test=reset_cfg resets with RVALID held, with BVALID held and
+       between AW and W, under the bench's AXI4-Lite monitor, which now
+       requires a valid response to stay until its handshake across the reset
+       and BVALID to follow its W beat. Before the fix both held responses
+       were dropped. The case between AW and W already passed: the slave gave
+       SLVERR only after the W beat.
    * - R3
      - After rst_cfg_n alone, the programmed copies hold reset values while the
        applied copies keep checking. The driver's next ordinary COMMIT then
        applies reset values everywhere (layers off, black background, false
        faults), and in mode B starts a switch to A. This brings back S2.
      - serious
-     - At a configuration reset alone the programmed copies reload from the
-       applied copies and CTRL.RATE from the applied rate.
-     - Open. Test planned in +test=reset_cfg: rst_cfg_n alone in modes A and B,
-       then one DST_POS write and COMMIT, with no false fault and no switch.
+     - During a configuration reset alone the programmed copies reload from
+       the applied copies and CTRL.RATE from the applied rate. The words now
+       take their reset values on the block reset only.
+     - Fixed. +test=reset_cfg resets the configuration alone in modes A and
+       B, reads back CTRL, ACTIVE, BG and the 36 layer registers against the
+       applied setup, then writes one DST_POS and COMMIT. Before the fix 17 of
+       39 registers read reset values, mode B switched to A and frames ended
+       in MISALIGN with a false fault. After it the frame is judged with no
+       switch and no fault.
    * - R4
      - An abort raised at vsync for a short frame can reach the core one cycle
        after the go of the next frame, through its own synchronizer, and
-       cancel that frame before its start entry. The tap then waits for a tag
-       that never comes, and the good frame after the error is not judged,
-       with no status bit.
-     - moderate
-     - The abort carries the tag of the frame it ends, held like the frame
-       tag, and the core ignores an abort for another frame.
-     - Open. Test planned in +test=underrun: a frame one line short in mode B
-       and one 1,024 pixels short in mode A, each followed by a good frame that
-       must be judged.
+       cancel that frame before its start entry.
+     - none
+     - The case does not occur. obv_frame leaves out an underrun or
+       misalignment seen in the vsync cycle (the frame that ended is over, and
+       the tap realigns), and a skip at vsync sends no go. Every other abort
+       toggles at least one pixel cycle before a go, and the pixel period is
+       longer than the core period in both modes, so the abort reaches the
+       core no later than the go, while the core is still idle and ignores it.
+     - Wrong. +test=underrun sends a frame one line short in mode B and one
+       1,024 pixels short in mode A, each followed by a good frame, which is
+       judged with no fault on the design as it stands. A zero-delay run
+       cannot show the race itself, so it was run once with a copy of the
+       bench that forced the predictor's abort synchronizer one core cycle
+       late and asserted that no abort toggled before or with a go reaches
+       the predictor after it. The design passed, and a copy of obv_frame that
+       also aborts on an error in the vsync cycle failed that assertion twice
+       and left the good frames after both short frames unjudged. That copy
+       of the bench is not kept, because the bench may not reach inside the
+       design.
    * - R5
      - The specification's insertion budget left out the clock-gate level and
        the routes as placed, and the core tree had 0.16 ns left in be3.

@@ -574,7 +574,7 @@ which any write clears whatever its data and strobes. Unwritable bits read 0.
      - a configuration-space address that no register occupies (including
        gaps in the layer blocks), an address from 0x4000 up, a pixel-space
        access while the pixel domain is in reset, and an access that a
-       configuration reset interrupted
+       configuration reset interrupted before its response was valid
 
 In the pixel space (0x1000 to 0x3FFF) an address that no register occupies
 (gaps in the region blocks and regions from NUM_REGIONS up) reads 0 and ignores
@@ -806,14 +806,20 @@ rising edge of tap_vsync at which a frame starts (see `Frames`_), and clears
 COMMIT. A commit that changes the rate is applied at the end of the
 `Rate switch`_.
 
-Because the boundary is not visible to you, write COMMIT last. A register
-written while a commit is pending goes with it if the write lands before the
-boundary and with the next commit otherwise.
+Because the boundary is not visible to you, write COMMIT last, and write
+CTRL.RATE before COMMIT. A register written while a commit is pending goes with
+it if the write lands before the boundary and with the next commit otherwise.
+The block decides once, at the rising edge of tap_vsync, whether the frame that
+starts there takes the commit. A commit that reaches the pixel domain after that
+edge waits for the next boundary, even where the core has not yet started the
+frame, so that the applied copies and the applied rate always change together.
 
-A configuration reset clears COMMIT and every programmed copy. It never clears
-the applied copies or the applied rate, so the display keeps being checked
-with the last applied setup, and a switch already started still completes. A commit after a configuration reset applies the
-reset values of every register that you did not program again.
+A configuration reset alone clears COMMIT and reloads every programmed copy
+from its applied copy, and CTRL.RATE from the applied rate. The display keeps
+being checked with the last applied setup, a switch already started still
+completes, and the next commit changes only the registers that you write after
+the reset. A block reset sets every programmed and applied copy to its reset
+value.
 
 Frames
 ======
@@ -979,13 +985,15 @@ one domain never stops, switches or shortens a clock.
      - Ports during the reset
      - After the reset
    * - rst_cfg_n
-     - CTRL, ACTIVE, BG and layer registers (programmed copies), COMMIT.
-       Applied copies, rate_applied, PERF, the pixel space and the clocks are
-       kept.
-     - lite_awready, lite_wready and lite_arready are low, and no response is
-       given. clk_cfg_out keeps running.
-     - An access that the reset interrupted is answered with SLVERR. The next
-       access is accepted as usual.
+     - COMMIT. CTRL, ACTIVE, BG and the layer registers (programmed copies)
+       reload from the applied copies and the applied rate. Applied copies,
+       rate_applied, PERF, the pixel space and the clocks are kept.
+     - lite_awready, lite_wready and lite_arready are low. A response that
+       was already valid stays valid, with its payload, until its handshake,
+       and no other response is given. clk_cfg_out keeps running.
+     - An access that the reset interrupted before its response was valid is
+       answered with SLVERR, a write only after its W beat. The next access
+       is accepted as usual.
    * - rst_core_n
      - Fetch, scalers, predictor, PERF_LINE and PERF_FILL. The read-channel
        tracker, the FIFO and the applied copies are kept.
@@ -1047,8 +1055,10 @@ Concurrent requests
        already in the pixel domain when rst_pix_n falls ends with OKAY or
        SLVERR. Either way the register then holds its reset value.
    * - Access in flight when rst_cfg_n falls
-     - SLVERR after the release, with read data 0. Whether a write that was
-       already taken has reached its register is free, so read it back.
+     - A response that is already valid completes as given. Any other access
+       gets SLVERR after the release, with read data 0, and a write gets it
+       after its W beat. Whether a write that was already taken has reached
+       its register is free, so read it back.
    * - COMMIT written during a switch
      - It joins the pending commit, which stays pending through the switch.
        If CTRL.RATE then differs from the rate that the switch reaches, a

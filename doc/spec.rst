@@ -124,8 +124,10 @@ Frames
 ------
 
 A frame starts at the rising edge of tap_vsync. If the core is idle, obv_frame
-sends frame_go with the next 4-bit frame tag. The predictor loads the applied
-configuration when a commit is pending, starts the fetch, and writes the frame's
+sends frame_go with the next 4-bit frame tag and an apply bit, which is the
+pending commit as obv_frame sees it at that edge. Tag and apply bit are held for
+the frame and cross beside the toggle. The predictor loads the applied
+configuration only when the apply bit is set, starts the fetch, and writes the frame's
 first FIFO entry with the start-of-frame marker and the tag. The tap discards
 entries until it finds that marker with the expected tag and has seen vsync.
 From then on it pops one entry per active pixel and checks the start-of-line

@@ -100,6 +100,7 @@ module obv
   // Core frame control
   logic       frame_go_tgl;
   logic [3:0] frame_go_tag;
+  logic       frame_go_apply;
   logic       abort_tgl;
   logic       frame_start;
   logic       frame_abort;
@@ -340,6 +341,7 @@ module obv
     .blk_core_rst_n  (blk_core_rst_n),
     .frame_go_tgl    (frame_go_tgl),
     .frame_go_tag    (frame_go_tag),
+    .frame_go_apply  (frame_go_apply),
     .abort_tgl       (abort_tgl),
     .apply_req       (apply_req),
     .frame_start     (frame_start),
@@ -423,6 +425,7 @@ module obv
     .switching      (switching),
     .frame_go_tgl   (frame_go_tgl),
     .frame_go_tag   (frame_go_tag),
+    .frame_go_apply (frame_go_apply),
     .abort_tgl      (abort_tgl),
     .judge          (judge),
     .resync         (resync),

@@ -25,6 +25,7 @@ module obv_frame (
   output logic       switching,
   output logic       frame_go_tgl,
   output logic [3:0] frame_go_tag,
+  output logic       frame_go_apply,
   output logic       abort_tgl,
 
   // Tap and checker
@@ -134,6 +135,7 @@ module obv_frame (
       awaiting_ack <= 1'b0;
       frame_go_tgl <= 1'b0;
       frame_go_tag <= '0;
+      frame_go_apply <= 1'b0;
       abort_tgl <= 1'b0;
     end else begin
       if (drained)
@@ -145,9 +147,13 @@ module obv_frame (
       else if (rate_ack_sync == rate_applied)
         awaiting_ack <= 1'b0;
 
+      // Decide the commit with the go
+      // A commit that reaches this side after the vsync waits for the next frame, so that the
+      // applied copies never change without the rate decision made here.
       if (go) begin
         frame_go_tgl <= ~frame_go_tgl;
         frame_go_tag <= frame_go_tag + 4'd1;
+        frame_go_apply <= commit_sync;
       end
 
       if (abort)

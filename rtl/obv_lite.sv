@@ -88,7 +88,8 @@ module obv_lite (
 
   // Sequence the access
   // This state lives on the block reset, so that a handshake taken before a
-  // configuration reset is still answered, with SLVERR, after it ends.
+  // configuration reset is still answered after it. An access that the reset
+  // interrupts before its response gets SLVERR, a write only after its W beat.
   always_ff @(posedge clk_cfg or negedge blk_cfg_rst_n) begin
     if (!blk_cfg_rst_n) begin
       state_q  <= IDLE;
@@ -121,20 +122,14 @@ module obv_lite (
         end
 
         WRITE_RESP: begin
-          if (!cfg_up_q) begin
-            failed_q <= 1'b1;
-          end else if (lite_bready) begin
-            failed_q <= 1'b0;
-            state_q  <= IDLE;
+          if (lite_bready) begin
+            state_q <= IDLE;
           end
         end
 
         READ_RESP: begin
-          if (!cfg_up_q) begin
-            failed_q <= 1'b1;
-          end else if (lite_rready) begin
-            failed_q <= 1'b0;
-            state_q  <= IDLE;
+          if (lite_rready) begin
+            state_q <= IDLE;
           end
         end
 
@@ -217,13 +212,12 @@ module obv_lite (
   assign reg_wstrb = wstrb_q;
 
   // Drive the responses
-  // A response still owed when a configuration reset comes is withdrawn for the
-  // reset and given again after it as SLVERR with zero data, like any access that
-  // the reset interrupts.
-  assign lite_bvalid = cfg_up_q && state_q == WRITE_RESP;
-  assign lite_bresp  = failed_q ? RESP_SLVERR : resp_q;
-  assign lite_rvalid = cfg_up_q && state_q == READ_RESP;
-  assign lite_rdata  = failed_q ? '0 : rdata_q;
-  assign lite_rresp  = failed_q ? RESP_SLVERR : resp_q;
+  // A response that is already valid stays valid with its payload through a
+  // configuration reset until its handshake, because the master is not reset.
+  assign lite_bvalid = state_q == WRITE_RESP;
+  assign lite_bresp  = resp_q;
+  assign lite_rvalid = state_q == READ_RESP;
+  assign lite_rdata  = rdata_q;
+  assign lite_rresp  = resp_q;
 
 endmodule

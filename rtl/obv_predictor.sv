@@ -7,6 +7,7 @@ module obv_predictor (
 
   input  logic         frame_go_tgl,
   input  logic [3:0]   frame_go_tag,
+  input  logic         frame_go_apply,
   input  logic         abort_tgl,
   output logic         apply_req,
   output logic         frame_start,
@@ -59,6 +60,7 @@ module obv_predictor (
   logic        go_seen;
   logic        go_event;
   logic [3:0]  tag_sync;
+  logic        apply_sync;
   logic        abort_sync;
   logic        abort_seen;
   logic        abort_event;
@@ -86,8 +88,8 @@ module obv_predictor (
   logic [15:0] line_total;
 
   // Synchronize frame control
-  // The tag is held by the pixel side and sampled only at the end of the
-  // apply cycles, after its own synchronizer has settled.
+  // The tag and the apply bit are held by the pixel side and sampled only
+  // from the cycle after the go, once their own synchronizers have settled.
   obv_sync #(.WIDTH(1), .STAGES(2)) u_go_sync (
     .clk   (clk_core),
     .rst_n (blk_core_rst_n),
@@ -100,6 +102,13 @@ module obv_predictor (
     .rst_n (blk_core_rst_n),
     .d     (frame_go_tag),
     .q     (tag_sync)
+  );
+
+  obv_sync #(.WIDTH(1), .STAGES(2)) u_apply_sync (
+    .clk   (clk_core),
+    .rst_n (blk_core_rst_n),
+    .d     (frame_go_apply),
+    .q     (apply_sync)
   );
 
   obv_sync #(.WIDTH(1), .STAGES(2)) u_abort_sync (
@@ -195,7 +204,7 @@ module obv_predictor (
       state <= state_next;
       abort_held <= (state inside {APPLY_FIRST, APPLY_SECOND, SETTLE}) && (abort_held || abort_event);
       settle_count <= (state == SETTLE) ? settle_count + 2'd1 : 2'd0;
-      apply_req <= (state_next == APPLY_FIRST) || (state_next == APPLY_SECOND);
+      apply_req <= ((state_next == APPLY_FIRST) || (state_next == APPLY_SECOND)) && apply_sync;
       frame_start <= start;
       frame_abort <= flush;
       core_idle <= (state == IDLE) && fetch_idle;

@@ -195,24 +195,33 @@ module obv_regs
     .q     ({switching_cfg, rate_applied_cfg})
   );
 
-  // Write CTRL, COMMIT and the perf clear
+  // Write CTRL
+  // Like the other programmed registers, CTRL.RATE outlasts a configuration
+  // reset alone and takes the applied rate during it, so that the next commit
+  // starts no switch.
+  always_ff @(posedge clk_cfg or negedge blk_cfg_rst_n) begin
+    if (!blk_cfg_rst_n) begin
+      rate_q <= 1'b0;
+    end else if (!cfg_rst_n) begin
+      rate_q <= rate_applied_cfg;
+    end else if (write_local && local_offset == ADDR_CTRL && reg_wstrb[0]) begin
+      rate_q <= reg_wdata[0];
+    end
+  end
+
+  // Write COMMIT and the perf clear
   // The apply request from clk_core is taken into a flop before the commit and
   // the applied copies' clock gate use it. clk_cfg is divided by a register on
   // clk_core, so in a zero-delay simulation the request and the cfg edge change
   // in one time step, and a latch-based gate could read the other value.
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
-      rate_q       <= 1'b0;
       commit_q     <= 1'b0;
       perf_clear_q <= 1'b0;
       apply_seen_q <= 1'b0;
     end else begin
       apply_seen_q <= apply_req;
       perf_clear_q <= write_local && local_offset inside {ADDR_PERF_LINE, ADDR_PERF_FILL};
-
-      if (write_local && local_offset == ADDR_CTRL && reg_wstrb[0]) begin
-        rate_q <= reg_wdata[0];
-      end
 
       // Clear the commit as the frame takes the programmed values
       // A COMMIT write in the same cycle wins, so that values written since
@@ -230,26 +239,30 @@ module obv_regs
     .MASK  (32'h07FF_07FF),
     .RESET ({5'b0, FRAME_RESET.height, 5'b0, FRAME_RESET.width})
   ) u_active (
-    .clk     (clk_cfg),
-    .rst_n   (cfg_rst_n),
-    .test_en (test_en),
-    .write   (write_local && local_offset == ADDR_ACTIVE),
-    .wdata   (reg_wdata),
-    .wstrb   (reg_wstrb),
-    .value   (active_value)
+    .clk       (clk_cfg),
+    .rst_n     (cfg_rst_n),
+    .blk_rst_n (blk_cfg_rst_n),
+    .test_en   (test_en),
+    .write     (write_local && local_offset == ADDR_ACTIVE),
+    .reload    ({5'b0, frame_applied_q.height, 5'b0, frame_applied_q.width}),
+    .wdata     (reg_wdata),
+    .wstrb     (reg_wstrb),
+    .value     (active_value)
   );
 
   obv_regs_word #(
     .MASK  (32'h00FF_FFFF),
     .RESET (32'h0000_0000)
   ) u_bg (
-    .clk     (clk_cfg),
-    .rst_n   (cfg_rst_n),
-    .test_en (test_en),
-    .write   (write_local && local_offset == ADDR_BG),
-    .wdata   (reg_wdata),
-    .wstrb   (reg_wstrb),
-    .value   (bg_value)
+    .clk       (clk_cfg),
+    .rst_n     (cfg_rst_n),
+    .blk_rst_n (blk_cfg_rst_n),
+    .test_en   (test_en),
+    .write     (write_local && local_offset == ADDR_BG),
+    .reload    ({8'b0, frame_applied_q.bg}),
+    .wdata     (reg_wdata),
+    .wstrb     (reg_wstrb),
+    .value     (bg_value)
   );
 
   assign frame_q.width  = active_value[10:0];
@@ -283,20 +296,35 @@ module obv_regs
   for (genvar k = 0; k < NUM_LAYERS; k++) begin : g_layer
     logic        apply_clk;
     layer_regs_t applied_q;
+    logic [LAYER_WORDS-1:0][31:0] applied_value;
+
+    // Pack the applied values as register words
+    assign applied_value[LAYER_CTRL]       = {31'b0, applied_q.enable};
+    assign applied_value[LAYER_COLOR_BASE] = {applied_q.color_base, 7'b0};
+    assign applied_value[LAYER_ALPHA_BASE] = {applied_q.alpha_base, 7'b0};
+    assign applied_value[LAYER_STRIDE]     = {applied_q.alpha_stride, 7'b0, applied_q.color_stride, 7'b0};
+    assign applied_value[LAYER_SRC_SIZE]   = {5'b0, applied_q.src_h, 5'b0, applied_q.src_w};
+    assign applied_value[LAYER_DST_POS]    = {5'b0, applied_q.dst_y, 5'b0, applied_q.dst_x};
+    assign applied_value[LAYER_DST_SIZE]   = {5'b0, applied_q.dst_h, 5'b0, applied_q.dst_w};
+    assign applied_value[LAYER_STEP_X]     = {15'b0, applied_q.step_x};
+    assign applied_value[LAYER_STEP_Y]     = {15'b0, applied_q.step_y};
 
     // Write the programmed layer words
+    // A configuration reset alone reloads them from the applied copies.
     for (genvar w = 0; w < LAYER_WORDS; w++) begin : g_word
       obv_regs_word #(
         .MASK  (LAYER_MASK[w]),
         .RESET (LAYER_RESET_WORD[w])
       ) u_word (
-        .clk     (clk_cfg),
-        .rst_n   (cfg_rst_n),
-        .test_en (test_en),
-        .write   (write && layer_hit && layer_index == k && layer_word == w),
-        .wdata   (reg_wdata),
-        .wstrb   (reg_wstrb),
-        .value   (layer_value[k][w])
+        .clk       (clk_cfg),
+        .rst_n     (cfg_rst_n),
+        .blk_rst_n (blk_cfg_rst_n),
+        .test_en   (test_en),
+        .write     (write && layer_hit && layer_index == k && layer_word == w),
+        .reload    (applied_value[w]),
+        .wdata     (reg_wdata),
+        .wstrb     (reg_wstrb),
+        .value     (layer_value[k][w])
       );
     end
 

@@ -6,8 +6,10 @@ module obv_regs_word #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        blk_rst_n,
   input  logic        test_en,
   input  logic        write,
+  input  logic [31:0] reload,
   input  logic [31:0] wdata,
   input  logic [3:0]  wstrb,
   output logic [31:0] value
@@ -37,7 +39,7 @@ module obv_regs_word #(
   // Ignore the inputs of bits that are not stored
   logic unused_inputs;
 
-  assign unused_inputs = ^{wdata & ~MASK, wstrb, test_en};
+  assign unused_inputs = ^{wdata & ~MASK, reload & ~MASK, wstrb, test_en};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     localparam int LOW   = lowest(MASK[8*lane +: 8]);
@@ -52,6 +54,7 @@ module obv_regs_word #(
       // A gate costs less than the enable multiplexers from two bits up. The
       // clock also runs during reset, because a simulator that starts with the
       // reset already low sees no reset edge and would keep the start value.
+      // A configuration reset alone loads the reload value on each edge.
       assign enable = (write && wstrb[lane]) || !rst_n;
 
       obv_clock_gate u_gate (
@@ -61,9 +64,11 @@ module obv_regs_word #(
         .gclk    (lane_clk)
       );
 
-      always_ff @(posedge lane_clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge lane_clk or negedge blk_rst_n) begin
+        if (!blk_rst_n) begin
           lane_q <= RESET[8*lane+LOW +: WIDTH];
+        end else if (!rst_n) begin
+          lane_q <= reload[8*lane+LOW +: WIDTH];
         end else begin
           lane_q <= wdata[8*lane+LOW +: WIDTH];
         end
@@ -76,9 +81,11 @@ module obv_regs_word #(
 
       assign enable = write && wstrb[lane];
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge clk or negedge blk_rst_n) begin
+        if (!blk_rst_n) begin
           lane_q <= RESET[8*lane+LOW];
+        end else if (!rst_n) begin
+          lane_q <= reload[8*lane+LOW];
         end else if (enable) begin
           lane_q <= wdata[8*lane+LOW];
         end

@@ -186,6 +186,7 @@ module obv_tb;
     .lite_rresp   (lite_rresp)
   );
 
+
   // Chip clocks that follow the applied rate, switched without glitches
   logic rate_b;
   logic core_en_a = 1;
@@ -329,6 +330,7 @@ module obv_tb;
   bit          latched_known [NUM_REGIONS];
   int          closed_frame = -1;
   int          switch_frame = -1;
+  int          switch_count = 0;
   int          commit_due = 1 << 30;
 
   initial
@@ -462,6 +464,7 @@ module obv_tb;
       if (u_scan.phase != u_scan.VBLANK)
         fail($sformatf("rate_applied changed outside vertical blanking (scanout phase %0d)", u_scan.phase));
       switch_frame = u_scan.frame;
+      switch_count++;
       disturb(1, $sformatf("rate switch to %s", rate_b ? "B" : "A"));
       mark_not_judged(switch_frame);
     end
@@ -545,26 +548,40 @@ module obv_tb;
     model.tol = value;
   endtask
 
-  function automatic void queue_layer(int k, layer_cfg_t l);
-    logic [15:0] base;
-    base = LAYER + 16'(k * 64);
-    queue_write(base + 16'h00, {31'b0, l.enable});
-    queue_write(base + 16'h04, l.color_base);
-    queue_write(base + 16'h08, l.alpha_base);
-    queue_write(base + 16'h0C, {l.alpha_stride, l.color_stride});
-    queue_write(base + 16'h10, {5'b0, l.src_h, 5'b0, l.src_w});
-    queue_write(base + 16'h14, {5'b0, l.dst_y, 5'b0, l.dst_x});
-    queue_write(base + 16'h18, {5'b0, l.dst_h, 5'b0, l.dst_w});
-    queue_write(base + 16'h1C, {15'b0, l.step_x});
-    queue_write(base + 16'h20, {15'b0, l.step_y});
+  // Register n of a layer block and the bits it holds
+  function automatic logic [31:0] layer_word(layer_cfg_t l, int n);
+    case (n)
+      0: return {31'b0, l.enable};
+      1: return l.color_base;
+      2: return l.alpha_base;
+      3: return {l.alpha_stride, l.color_stride};
+      4: return {5'b0, l.src_h, 5'b0, l.src_w};
+      5: return {5'b0, l.dst_y, 5'b0, l.dst_x};
+      6: return {5'b0, l.dst_h, 5'b0, l.dst_w};
+      7: return {15'b0, l.step_x};
+      default: return {15'b0, l.step_y};
+    endcase
   endfunction
 
-  // Program a scene, commit it and let the monitor know its planes
-  task automatic apply_scene(scene_t s, bit rate);
-    build_images(s);
+  function automatic logic [31:0] layer_mask(int n);
+    case (n)
+      0: return 32'h0000_0001;
+      1, 2: return 32'hFFFF_FF80;
+      3: return 32'hFF80_FF80;
+      4, 5, 6: return 32'h07FF_07FF;
+      default: return 32'h0001_FFFF;
+    endcase
+  endfunction
+
+  function automatic void queue_layer(int k, layer_cfg_t l);
+    for (int n = 0; n < 9; n++)
+      queue_write(LAYER + 16'(k * 64 + 4 * n), layer_word(l, n));
+  endfunction
+
+  // Queue the programmed registers of a scene and let the monitor know its planes
+  function automatic void queue_scene(scene_t s);
     queue_write(ACTIVE, {5'b0, 11'(s.height), 5'b0, 11'(s.width)});
     queue_write(BG, {8'b0, s.bg});
-    queue_write(CTRL, {31'b0, rate});
     for (int k = 0; k < NUM_LAYERS; k++) begin
       layer_cfg_t l;
       l = s.layer[k];
@@ -576,6 +593,13 @@ module obv_tb;
                                   l.alpha_base + (l.src_h - 1) * l.alpha_stride + ((l.src_w + 127) / 128) * 128 - 1);
       end
     end
+  endfunction
+
+  // Program a scene, commit it and let the monitor know its planes
+  task automatic apply_scene(scene_t s, bit rate);
+    build_images(s);
+    queue_write(CTRL, {31'b0, rate});
+    queue_scene(s);
     queue_write(COMMIT, 32'h1);
     send_writes();
     u_lite.read_check(COMMIT, 32'h1, 32'h1, "COMMIT pending");
@@ -1089,6 +1113,63 @@ module obv_tb;
     run_frames(0);
     check_regions(0, 7);
     check_pstatus(4'b0000, 4'b0011, "after a clean frame");
+
+    // Mode A: a frame 1,024 pixels short, its last line carrying 256 of 1,280
+    s = make_scene(1280, 2, 24'h28_50_78);
+    for (int k = 0; k < NUM_LAYERS; k++)
+      s.layer[k] = make_layer(k, 1024, 4, 64 * k, 0, 1024, 2);
+    apply_scene(s, 0);
+    strict_regions(8);
+    program_regions(0, 7);
+    run_frames(1);
+    short_then_judged(2, 256, "1,024 pixels short in mode A");
+
+    // Mode B: a frame one line short
+    s = make_scene(1024, 3, 24'h60_48_30);
+    for (int k = 0; k < NUM_LAYERS; k++)
+      s.layer[k] = make_layer(k, 1024, 4, 0, 0, 1024, 3);
+    start_sources();
+    apply_scene(s, 1);
+    strict_regions(8);
+    program_regions(0, 7);
+    queue_frames(2);
+    for (int n = 0; n < 200000 && !(rate_b && rate_ack === 1'b1); n++)
+      @(posedge tb_pix_clk);
+    settle_sources();
+    run_frames(0);
+    if (rate_applied !== 1'b1)
+      fail("underrun: no switch to B");
+    short_then_judged(2, -1, "one line short in mode B");
+  endtask
+
+  // A frame that ends with predictions left, which the next vsync aborts, then a frame that must be judged
+  task automatic short_then_judged(int lines, int last_width, string what);
+    int f;
+    int value_before;
+    int value_short;
+    int value_after;
+    f = u_scan.frame + 1;
+    forced_class[f] = MAYBE;
+    u_scan.short_frame = f;
+    u_scan.short_vblank = u_scan.vblank;
+    u_scan.short_height = lines;
+    u_scan.short_last_width = last_width;
+    note($sformatf("underrun: frame %0d %s, frame %0d must be judged", f, what, f + 1));
+    queue_frames(3);
+    read_frames_in_blanking(f, value_before);
+    read_frames_in_blanking(f + 1, value_short);
+    check_frames_window(f, f, value_before, value_short);
+    check_pstatus(4'b0010, 4'b1011, $sformatf("after the frame %s", what));
+    u_lite.write(PSTATUS, 32'hF);
+    read_frames_in_blanking(f + 2, value_after);
+    if (((value_after - value_short) & 16'hFFFF) != 1)
+      fail($sformatf("underrun: frame %0d after the frame %s was not judged (FRAMES %0d, then %0d)", f + 1, what,
+                     value_short, value_after));
+    run_frames(0);
+    u_scan.short_frame = -1;
+    u_scan.short_last_width = -1;
+    check_regions(0, 7);
+    check_pstatus(4'b0000, 4'b1111, $sformatf("after the frame that followed the frame %s", what));
   endtask
 
   task automatic test_reset_core();
@@ -1258,6 +1339,7 @@ module obv_tb;
   endtask
 
   logic [31:0] owed_data;
+  bit          owed_valid;
 
   task automatic test_reset_cfg();
     scene_t s;
@@ -1276,18 +1358,20 @@ module obv_tb;
     settle_sources();
 
     // Owed read response when the reset comes
+    // A response already valid must complete as given, one not yet valid ends with SLVERR.
     wait_pixel(1, 0, 20);
     u_lite.hold_response = 1;
     fork
-      u_lite.read(BG, owed_data, SLVERR);
+      u_lite.read(BG, owed_data, ANY);
     join_none
     while (u_lite_monitor.address_reads == u_lite_monitor.read_responses)
       @(posedge clk_cfg_out);
     repeat (2)
       @(posedge clk_cfg_out);
     #1;
+    owed_valid = lite_rvalid === 1'b1;
     rst_cfg_n = 0;
-    note("reset_cfg: configuration reset with a read response owed");
+    note($sformatf("reset_cfg: configuration reset with a read response owed, RVALID %b", owed_valid));
     repeat (20)
       @(posedge clk_cfg_out);
     #1;
@@ -1297,8 +1381,7 @@ module obv_tb;
     u_lite.hold_response = 0;
     while (u_lite.busy)
       @(posedge clk_cfg_out);
-    if (owed_data !== 32'h0)
-      fail($sformatf("reset_cfg: the interrupted read returned %h", owed_data));
+    check_owed_read({8'b0, s.bg}, "read of BG owed at the reset");
 
     // Read in the first cycle after release
     @(posedge clk_cfg_out);
@@ -1313,10 +1396,9 @@ module obv_tb;
     u_lite.start_now = 1;
     u_lite.read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after the configuration reset");
 
-    // Programmed registers cleared, applied rate kept
-    u_lite.read_check(CTRL, 32'h0, 32'h1, "CTRL after the configuration reset");
+    // Programmed copies reloaded from the applied ones, applied rate kept
     u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the configuration reset");
-    u_lite.read_check(ACTIVE, {5'b0, 11'd1024, 5'b0, 11'd1280}, 32'h07FF_07FF, "ACTIVE after the configuration reset");
+    check_programmed(s, 1, "after the configuration reset");
     u_lite.read_check(STATUS, 32'h1, 32'h1, "STATUS.RATE_APPLIED after the configuration reset");
     u_lite.read_check(TOL, {8'b0, model.tol}, 32'h00FF_FFFF, "TOL kept");
     if (rate_applied !== 1'b1)
@@ -1324,6 +1406,213 @@ module obv_tb;
     walk_layer_registers();
     run_frames(0);
     check_regions(0, 5);
+
+    // Responses and a write cut by the reset
+    reset_with_read_valid();
+    reset_with_write_response_valid();
+    reset_between_address_and_data();
+
+    // An ordinary commit after the reset, in mode B and then in mode A
+    s = make_scene(256, 2, 24'h31_62_93);
+    s.layer[0] = make_layer(0, 256, 2, 0, 0, 256, 2);
+    s.layer[1] = make_layer(1, 64, 2, 100, 0, 128, 2);
+    s.layer[1].step_x = 17'h08000;
+    s.layer[2] = make_layer(2, 48, 2, 20, 0, 48, 2);
+    commit_after_reset(s, 1);
+    s = make_scene(320, 2, 24'h70_58_40);
+    s.layer[0] = make_layer(0, 96, 2, 200, 0, 96, 2);
+    s.layer[1] = make_layer(1, 320, 2, 0, 0, 320, 2);
+    s.layer[3] = make_layer(3, 80, 1, 10, 1, 160, 1);
+    s.layer[3].step_x = 17'h08000;
+    commit_after_reset(s, 0);
+  endtask
+
+  // Outcome of a read that a configuration reset met
+  task automatic check_owed_read(logic [31:0] expected, string what);
+    note($sformatf("reset_cfg: %s answered %0d with %h", what, u_lite.last_resp, owed_data));
+    if (u_lite.last_resp == OKAY) begin
+      if (owed_data !== expected)
+        fail($sformatf("reset_cfg: %s read %h with OKAY, expected %h", what, owed_data, expected));
+    end else if (u_lite.last_resp == SLVERR) begin
+      if (owed_valid)
+        fail($sformatf("reset_cfg: %s was valid at the reset but ended with SLVERR", what));
+      if (owed_data !== 32'h0)
+        fail($sformatf("reset_cfg: %s read %h with SLVERR, expected 0", what, owed_data));
+    end else begin
+      fail($sformatf("reset_cfg: %s answered %0d", what, u_lite.last_resp));
+    end
+  endtask
+
+  task automatic cfg_reset_pulse(int cycles, string why);
+    @(posedge clk_cfg_out);
+    #1;
+    rst_cfg_n = 0;
+    note($sformatf("reset_cfg: configuration reset %s", why));
+    repeat (cycles)
+      @(posedge clk_cfg_out);
+    #1;
+    rst_cfg_n = 1;
+  endtask
+
+  // Read programmed copies back against a scene and a rate, reporting the first few that differ
+  task automatic check_programmed(scene_t s, bit rate, string when);
+    logic [15:0] address [$];
+    logic [31:0] expected [$];
+    logic [31:0] mask [$];
+    string wrong;
+    int mismatches;
+    address = '{CTRL, ACTIVE, BG};
+    expected = '{{31'b0, rate}, {5'b0, 11'(s.height), 5'b0, 11'(s.width)}, {8'b0, s.bg}};
+    mask = '{32'h1, 32'h07FF_07FF, 32'h00FF_FFFF};
+    for (int k = 0; k < NUM_LAYERS; k++)
+      for (int n = 0; n < 9; n++) begin
+        address.push_back(LAYER + 16'(k * 64 + 4 * n));
+        expected.push_back(layer_word(s.layer[k], n));
+        mask.push_back(layer_mask(n));
+      end
+    wrong = "";
+    mismatches = 0;
+    foreach (address[m]) begin
+      logic [31:0] data;
+      u_lite.read(address[m], data);
+      if (((data ^ expected[m]) & mask[m]) != 0) begin
+        mismatches++;
+        if (mismatches <= 4)
+          wrong = {wrong, $sformatf(" %h read %h expected %h;", address[m], data & mask[m], expected[m] & mask[m])};
+      end
+    end
+    if (mismatches > 0)
+      fail($sformatf("%s: %0d of %0d programmed registers differ from the applied setup %s:%s", test, mismatches,
+                     address.size(), when, wrong));
+    else
+      note($sformatf("%s: programmed copies read back %s", test, when));
+  endtask
+
+  // Read response valid and held by the master when the reset comes
+  task automatic reset_with_read_valid();
+    int n;
+    u_lite.write(BG, 32'h0013_5700);
+    u_lite.hold_response = 1;
+    fork
+      u_lite.read(BG, owed_data, ANY);
+    join_none
+    for (n = 0; n < 200 && lite_rvalid !== 1'b1; n++)
+      @(posedge clk_cfg_out);
+    if (lite_rvalid !== 1'b1)
+      fail("reset_cfg: no read response before the reset");
+    repeat (2)
+      @(posedge clk_cfg_out);
+    owed_valid = 1;
+    cfg_reset_pulse(20, "with RVALID high and RREADY low");
+    repeat (4)
+      @(posedge clk_cfg_out);
+    u_lite.hold_response = 0;
+    while (u_lite.busy)
+      @(posedge clk_cfg_out);
+    check_owed_read(32'h0013_5700, "read of BG held over the reset");
+  endtask
+
+  // Write response valid and held by the master when the reset comes
+  task automatic reset_with_write_response_valid();
+    int n;
+    u_lite.hold_response = 1;
+    fork
+      u_lite.write(BG, 32'h0024_6800, OKAY);
+    join_none
+    for (n = 0; n < 200 && lite_bvalid !== 1'b1; n++)
+      @(posedge clk_cfg_out);
+    if (lite_bvalid !== 1'b1)
+      fail("reset_cfg: no write response before the reset");
+    repeat (2)
+      @(posedge clk_cfg_out);
+    cfg_reset_pulse(20, "with BVALID high and BREADY low");
+    repeat (4)
+      @(posedge clk_cfg_out);
+    u_lite.hold_response = 0;
+    while (u_lite.busy)
+      @(posedge clk_cfg_out);
+    note($sformatf("reset_cfg: write held over the reset answered %0d", u_lite.last_resp));
+  endtask
+
+  // Reset after the write address and before its data
+  task automatic reset_between_address_and_data();
+    int n;
+    int writes;
+    writes = u_lite_monitor.address_writes;
+    u_lite.hold_data = 1;
+    fork
+      u_lite.write(BG, 32'h0035_7900, SLVERR);
+    join_none
+    for (n = 0; n < 200 && u_lite_monitor.address_writes == writes; n++)
+      @(posedge clk_cfg_out);
+    if (u_lite_monitor.address_writes == writes)
+      fail("reset_cfg: the write address was not taken");
+    repeat (2)
+      @(posedge clk_cfg_out);
+    cfg_reset_pulse(20, "between a write address and its data");
+    repeat (4)
+      @(posedge clk_cfg_out);
+    if (lite_bvalid === 1'b1)
+      fail("reset_cfg: write response given before the W beat");
+    u_lite.hold_data = 0;
+    while (u_lite.busy)
+      @(posedge clk_cfg_out);
+    note($sformatf("reset_cfg: write cut between address and data answered %0d", u_lite.last_resp));
+    u_lite.read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the cut write");
+  endtask
+
+  // Configure, reset the configuration alone, then move one layer and commit as a driver does
+  task automatic commit_after_reset(scene_t s, bit rate);
+    int first;
+    int switches;
+    int value_before;
+    int value_after;
+    apply_scene(s, rate);
+    strict_regions(6);
+    program_regions(0, 5);
+    if (rate != rate_b) begin
+      start_sources();
+      queue_frames(2);
+      for (int n = 0; n < 200000 && !(rate_b == rate && rate_ack === rate); n++)
+        @(posedge tb_pix_clk);
+      settle_sources();
+      run_frames(0);
+    end else begin
+      run_frames(1);
+    end
+    if (rate_applied !== rate)
+      fail($sformatf("reset_cfg: not in mode %s before the reset", rate ? "B" : "A"));
+
+    // Reset the configuration alone between frames
+    // Every source runs from here, so that a wrong switch cannot stop the chip clocks.
+    start_sources();
+    switches = switch_count;
+    cfg_reset_pulse(20, $sformatf("alone in mode %s", rate ? "B" : "A"));
+    u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the configuration reset");
+    check_programmed(s, rate, $sformatf("after the configuration reset in mode %s", rate ? "B" : "A"));
+
+    // Move layer 1 by 16 pixels and commit only that
+    s.layer[1].dst_x = s.layer[1].dst_x + 11'd16;
+    build_images(s);
+    strict_regions(6);
+    program_regions(0, 5);
+    u_lite.write(LAYER + 16'(64 + 16'h14), layer_word(s.layer[1], 5));
+    u_lite.write(COMMIT, 32'h1);
+    first = u_scan.frame + 1;
+    commit_due = first;
+    queue_frames(2);
+    read_frames_in_blanking(first, value_before);
+    read_frames_in_blanking(first + 1, value_after);
+    check_frames_window(first, first, value_before, value_after);
+    run_frames(0);
+    if (switch_count != switches || rate_applied !== rate)
+      fail($sformatf("reset_cfg: the commit after the configuration reset switched the rate to %s",
+                     rate_b ? "B" : "A"));
+    u_lite.read_check(STATUS, {30'b0, 1'b0, rate}, 32'h3, "STATUS after the commit that followed the reset");
+    check_programmed(s, rate, "after the commit that followed the reset");
+    check_regions(0, 5);
+    check_pstatus(4'b0000, 4'b1111, $sformatf("after the commit that followed the reset in mode %s", rate ? "B" : "A"));
+    settle_sources();
   endtask
 
   // Write every layer register with its own value, write another register, and read them all back
@@ -1412,6 +1701,241 @@ module obv_tb;
     check_regions(0, 5);
     note($sformatf("rate_switch: %0d traffic rounds, shortest clk_cfg_out phase %0.3f ns", traffic_count,
                    u_clock_monitor.shortest));
+    rate_sweep();
+  endtask
+
+  // Rate switch committed shortly before vsync
+  // The two scenes differ in width, so a commit applied without its switch misaligns every line.
+  localparam int SWEEP_PAIRS = 18;
+
+  realtime vsync_time = 0;
+  bit      prev_tap_vsync = 0;
+  int      sweep_from = -1;
+  int      sweep_frames = 0;
+  int      sweep_deferred = 0;
+
+  // Time the tap samples the rising edge of vsync
+  always @(posedge tb_pix_clk) begin
+    if (tap_vsync === 1'b1 && !prev_tap_vsync)
+      vsync_time = $realtime;
+    prev_tap_vsync = tap_vsync === 1'b1;
+  end
+
+  function automatic scene_t sweep_scene(bit rate);
+    scene_t s;
+    if (rate) begin
+      s = make_scene(192, 1, 24'h50_20_70);
+      s.layer[0] = make_layer(0, 192, 2, 0, 0, 192, 1);
+      s.layer[2] = make_layer(2, 64, 2, 40, 0, 128, 1);
+      s.layer[2].step_x = 17'h08000;
+    end else begin
+      s = make_scene(256, 1, 24'h10_60_30);
+      s.layer[1] = make_layer(1, 256, 2, 0, 0, 256, 1);
+      s.layer[3] = make_layer(3, 96, 2, 100, 0, 96, 1);
+    end
+    return s;
+  endfunction
+
+  // Region on line 0 of both scenes, limited to the larger miss count and without a CRC reference
+  function automatic region_t sweep_region(obv_tb_model first, obv_tb_model second, int x0, int x1);
+    region_t g;
+    verdict_t a;
+    verdict_t b;
+    g = '{default: 0};
+    g.enable = 1;
+    g.x0 = x0;
+    g.x1 = x1;
+    a = first.verdict(-1, g);
+    b = second.verdict(-1, g);
+    g.limit = a.count > b.count ? a.count : b.count;
+    return g;
+  endfunction
+
+  // Find the clk_cfg_out edge that completes the COMMIT write, one cycle before it comes
+  task automatic commit_edge_ahead(output realtime commit_time);
+    bit address_done;
+    bit data_done;
+    realtime last;
+    realtime period;
+    address_done = 0;
+    data_done = 0;
+    @(posedge clk_cfg_out);
+    last = $realtime;
+    forever begin
+      @(posedge clk_cfg_out);
+      period = $realtime - last;
+      last = $realtime;
+      #2;
+      if (lite_awaddr == COMMIT) begin
+        bit address_next;
+        bit data_next;
+        address_next = address_done || (lite_awvalid && lite_awready === 1'b1);
+        data_next = data_done || (lite_wvalid && lite_wready === 1'b1);
+        if (address_next && data_next) begin
+          commit_time = last + period;
+          return;
+        end
+        address_done = address_next;
+        data_done = data_next;
+      end
+    end
+  endtask
+
+  task automatic finish_frames();
+    while (u_scan.frames_done < u_scan.frames_requested)
+      @(posedge tb_pix_clk);
+  endtask
+
+  // Commit a switch a chosen time before vsync and follow it to the first judged frame after it
+  task automatic sweep_point(bit rate, real target, output bit usable);
+    scene_t s;
+    int first;
+    real pix_period;
+    realtime commit_ahead;
+    realtime commit_time;
+    realtime offset;
+    logic [31:0] status;
+    logic [31:0] commit;
+    logic [31:0] frames;
+    bit switched;
+    string where;
+    usable = 1;
+    s = sweep_scene(rate);
+    start_sources();
+    queue_scene(s);
+    send_writes();
+
+    // Hold the next frame until the edge that completes COMMIT is known
+    pix_period = rate_b ? 15.384 : 9.259;
+    first = u_scan.frame + 1;
+    forced_class[first] = MAYBE;
+    u_scan.start_at = 1.0e15;
+    u_scan.switch_maybe = 1;
+    queue_frames(1);
+    fork
+      begin
+        u_lite.write(CTRL, {31'b0, rate});
+        u_lite.write(COMMIT, 32'h1);
+      end
+    join_none
+    commit_edge_ahead(commit_ahead);
+    u_scan.start_at = commit_ahead + target - 2.0 * pix_period;
+    @(posedge clk_cfg_out);
+    commit_time = $realtime;
+    wait_frame(first, 1);
+    u_scan.start_at = 0;
+    #1;
+    offset = vsync_time - commit_time;
+    where = $sformatf("rate_switch: %s to %s committed %0.1f ns before vsync", rate ? "A" : "B", rate ? "B" : "A",
+                      offset);
+
+    // Block's view in the blanking of the first frame: the commit still pending, and FRAMES
+    wait_frame(first, 200);
+    u_lite.read(STATUS, status);
+    u_lite.read(COMMIT, commit);
+    u_lite.read(FRAMES, frames);
+    if (sweep_from >= 0)
+      check_frames_window(sweep_from, first - 1, sweep_frames, int'(frames[15:0]));
+    sweep_from = first;
+    sweep_frames = int'(frames[15:0]);
+    if (commit[0] !== 1'b1)
+      fail($sformatf("%s: COMMIT reads 0 in the blanking of frame %0d, before any switch", where, first));
+    finish_frames();
+    switched = rate_b == rate;
+    if (switched && status[1] !== 1'b1)
+      fail($sformatf("%s: switched at frame %0d, but STATUS.SWITCHING read 0 in its blanking", where, first));
+    if (!switched && status[1] === 1'b1)
+      fail($sformatf("%s: STATUS.SWITCHING read 1 in frame %0d, but the rate did not change", where, first));
+
+    // Take the switch at the next vsync when the commit came too late for this one
+    if (!switched) begin
+      sweep_deferred++;
+      note($sformatf("%s: no switch at frame %0d, waiting for the next vsync", where, first));
+      forced_class[first + 1] = MAYBE;
+      u_scan.switch_next = 1;
+      u_scan.switch_limit = 4000;
+      queue_frames(1);
+      finish_frames();
+      u_scan.switch_limit = 20000;
+      if (rate_b != rate) begin
+        fail($sformatf("%s: no switch at frame %0d or %0d", where, first, first + 1));
+
+        // Commit again, well before the next vsync, to go on with the sweep
+        u_lite.write(PSTATUS, 32'hF);
+        u_lite.write(CTRL, {31'b0, rate});
+        u_lite.write(COMMIT, 32'h1);
+        forced_class[u_scan.frame + 1] = MAYBE;
+        u_scan.switch_next = 1;
+        u_scan.switch_limit = 4000;
+        queue_frames(1);
+        finish_frames();
+        u_scan.switch_limit = 20000;
+        if (rate_b != rate) begin
+          usable = 0;
+          return;
+        end
+        u_lite.write(PSTATUS, 32'hF);
+        note($sformatf("%s: switched only after a second commit, at frame %0d", where, switch_frame));
+      end
+    end
+    if (rate_ack !== rate)
+      fail($sformatf("%s: rate_ack has not followed rate_applied", where));
+    settle_sources();
+
+    // First frame after the switch, in the new mode and with the new setup
+    build_images(s);
+    queue_frames(1);
+    finish_frames();
+    u_lite.read_check(STATUS, {30'b0, 1'b0, rate}, 32'h3, $sformatf("STATUS after the switch (%s)", where));
+    u_lite.read_check(COMMIT, 32'h0, 32'h1, $sformatf("COMMIT after the switch (%s)", where));
+    u_lite.read(PSTATUS, status);
+    if (status[3:0] != 4'b0000) begin
+      fail($sformatf("%s: PSTATUS %b after the frame that followed the switch", where, status[3:0]));
+      u_lite.write(PSTATUS, 32'hF);
+    end
+    note($sformatf("%s: switched at frame %0d, frame %0d judged in %s", where, switch_frame, u_scan.frame,
+                   rate ? "B" : "A"));
+  endtask
+
+  task automatic rate_sweep();
+    obv_tb_model scene_a;
+    obv_tb_model scene_b;
+    bit usable;
+    logic [31:0] frames;
+
+    // Regions valid in both scenes
+    scene_a = new();
+    scene_b = new();
+    scene_a.build(sweep_scene(0));
+    scene_b.build(sweep_scene(1));
+    region[0] = sweep_region(scene_a, scene_b, 0, 191);
+    region[1] = sweep_region(scene_a, scene_b, 0, 63);
+    region[2] = sweep_region(scene_a, scene_b, 100, 191);
+    region[3] = sweep_region(scene_a, scene_b, 40, 167);
+    region[4] = sweep_region(scene_a, scene_b, 150, 150);
+    region[5] = sweep_region(scene_a, scene_b, 191, 191);
+    program_regions(0, 5);
+    apply_scene(sweep_scene(0), 0);
+    run_frames(1);
+
+    // Alternate the direction and move the commit by 5.5 ns a point over 200 ns before vsync
+    for (int n = 0; n < 2 * SWEEP_PAIRS; n++) begin
+      sweep_point(n % 2 == 0, 2.0 + 5.5 * real'(n), usable);
+      if (!usable) begin
+        fail("rate_switch: the sweep stops because the block no longer switches");
+        break;
+      end
+    end
+
+    // Close the last point with one more frame
+    queue_frames(1);
+    wait_frame(u_scan.frame + 1, 200);
+    u_lite.read(FRAMES, frames);
+    check_frames_window(sweep_from, u_scan.frame - 1, sweep_frames, int'(frames[15:0]));
+    finish_frames();
+    check_regions(0, 5);
+    note($sformatf("rate_switch: %0d switches committed just before vsync, %0d taken one frame later",
+                   2 * SWEEP_PAIRS, sweep_deferred));
   endtask
 
   // Stop the sources of the rate not applied, and start them again before a switch
@@ -1534,9 +2058,12 @@ module obv_tb;
     finish_run();
   end
 
+  // Give the rate switch sweep two more milliseconds
   initial begin
     #3ms;
-    fail($sformatf("watchdog: %s still running at 3 ms", test));
+    if (test == "rate_switch")
+      #2ms;
+    fail($sformatf("watchdog: %s still running at %0.1f ms", test, $realtime / 1.0e6));
     finish_run();
   end
 

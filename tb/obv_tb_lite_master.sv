@@ -33,6 +33,7 @@ module obv_tb_lite_master (
   int next_ticket = 0;
   int serving = 0;
   bit hold_response = 0;
+  bit hold_data = 0;
   bit start_now = 0;
   int writes_done = 0;
   int reads_done = 0;
@@ -158,20 +159,24 @@ module obv_tb_lite_master (
   task automatic finish_write(bit address_done, bit data_done);
     int cycles;
     awvalid = !address_done;
-    wvalid = !data_done;
+    wvalid = !data_done && !hold_data;
     cycles = 0;
 
-    // Address and data, in either order
+    // Address and data, in either order, the data held back while hold_data is set
     while (!(address_done && data_done) && cycles < TIMEOUT) begin
       @(negedge clk);
       if (awvalid && awready === 1'b1)
         address_done = 1;
       if (wvalid && wready === 1'b1)
         data_done = 1;
+
+      // Take a response that comes before the data, which the protocol monitor reports
+      if (bvalid === 1'b1 && !(address_done && data_done))
+        break;
       @(posedge clk);
       #1;
       awvalid = !address_done;
-      wvalid = !data_done;
+      wvalid = !data_done && !hold_data;
       cycles++;
     end
 

@@ -23,11 +23,19 @@ module obv_tb_scanout (
   int vsync_width = 96;
   bit switch_next = 0;
   bit switch_frame = 0;
+  int switch_limit = 20000;
+
+  // A frame that becomes a switch frame if the rate changes in its blanking
+  bit switch_maybe = 0;
+
+  // Earliest time at which the next frame may start
+  realtime start_at = 0;
 
   // A frame whose first pixel comes before its prediction can be ready
   int short_frame = -1;
   int short_vblank = 20;
   int short_height = 2;
+  int short_last_width = -1;
   int lead = 0;
   int hsync_start = 8;
   int hsync_width = 24;
@@ -68,15 +76,24 @@ module obv_tb_scanout (
     total = width + hblank;
     start_rate = rate;
     switch_frame = 1;
-    for (int t = 0; t < 20000 && (t < 200 || rate == start_rate || rate_ack != rate); t++) begin
+    step();
+    frame++;
+    phase = VBLANK;
+    vsync = 1;
+    blank(0, total);
+    finish_switch_frame(start_rate, 0);
+  endtask
+
+  task automatic finish_switch_frame(bit start_rate, int first);
+    int total;
+    total = width + hblank;
+    switch_frame = 1;
+    for (int t = first + 1; t < switch_limit && (t < 200 || rate == start_rate || rate_ack != rate); t++) begin
       step();
-      if (t == 0) begin
-        frame++;
-        phase = VBLANK;
-      end
       vsync = t < vsync_width;
       blank(t, total);
     end
+    vsync = 0;
     phase = PORCH;
     for (int t = 0; t < front_porch; t++) begin
       step();
@@ -89,9 +106,14 @@ module obv_tb_scanout (
     int total;
     int blanking;
     int lines;
+    bit maybe;
+    bit start_rate;
     total = width + hblank;
     blanking = frame + 1 == short_frame ? short_vblank : vblank;
     lines = frame + 1 == short_frame ? short_height : height;
+    maybe = switch_maybe;
+    switch_maybe = 0;
+    start_rate = rate;
 
     // Vertical blanking from the rising edge of vsync
     for (int t = 0; t < blanking; t++) begin
@@ -102,17 +124,25 @@ module obv_tb_scanout (
       end
       vsync = t < vsync_width;
       blank(t, total);
+
+      // Turn into a switch frame when the block switches at this vsync
+      if (maybe && rate != start_rate) begin
+        finish_switch_frame(start_rate, t);
+        return;
+      end
     end
     vsync = 0;
 
     // Active lines
     phase = ACTIVE;
     for (int y = 0; y < lines; y++) begin
+      int pixels;
+      pixels = frame == short_frame && y == lines - 1 && short_last_width >= 0 ? short_last_width : width;
       line = y;
       for (int t = 0; t < total; t++) begin
         step();
         column = t;
-        if (t < width) begin
+        if (t < pixels) begin
           de = 1;
           hsync = 0;
           rgb = model.pixel(frame, t, y);
@@ -139,6 +169,8 @@ module obv_tb_scanout (
     forever begin
       step();
       if (frames_requested > frames_done) begin
+        while ($realtime < start_at)
+          step();
         repeat (lead)
           step();
         if (switch_next) begin
