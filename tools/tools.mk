@@ -13,6 +13,9 @@ SYNTH_RUN = TOP=obv OUT_DIR=$(BUILD_DIR) THREADS=$(THREADS) \
 # Run one layout stage
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
+# Hook that counts the router's opens, for the chip-top check
+PNR_WIRING_CHECK := tools/wiring_check.tcl
+
 # Prove a netlist against the RTL, or against EQUIV_REFERENCE
 EQUIV_CLOCKS := clk_core_a clk_core_b clk_pix_a clk_pix_b clk_scan
 EQUIV_RUN = TOP=obv EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(EQUIV_NETLIST) \
