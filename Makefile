@@ -366,6 +366,50 @@ $(VIEWS_DIR)/sdc/obv_%.sdc: constraints/%.sdc $(BUILD_DIR)/final.odb flow/views/
 	  $(PNR_RUN) flow/views/constraints.tcl 2>&1 | tee $(VIEWS_WORK)/constraints_$*.log
 	test -s $@
 
+# Chip-top integration
+# Two blocks in a chip top, read from the hand-off views as they stand. The views are
+# compared with each other, the layout step places, feeds and routes the top, and each mode
+# is timed at the slow and fast corners. The views are not rebuilt here. CASE=NAME edits a
+# copy of the top netlist with the sed script tests/cases/NAME.sed, a bad input that must
+# make the check fail.
+INTEGRATION_DIR = $(BUILD_DIR)/integration$(if $(CASE),-$(CASE))
+INTEGRATION_NETLIST = $(if $(CASE),$(INTEGRATION_DIR)/chip_top.v,flow/integration/chip_top.v)
+INTEGRATION_CORNERS := slow fast
+INTEGRATION_VIEW_CHECK = klayout -b -r flow/integration/views.py -rd views_dir=$(VIEWS_DIR)
+INTEGRATION_ENV = VIEWS_DIR=$(VIEWS_DIR) INTEGRATION_DIR=$(INTEGRATION_DIR) TOP_NETLIST=$(INTEGRATION_NETLIST) \
+  WIRING_CHECK=$(PNR_WIRING_CHECK)
+
+.PHONY: integration
+
+integration:
+	@mkdir -p $(INTEGRATION_DIR)
+	@if [ -n "$(CASE)" ]; then \
+	  test -s tests/cases/$(CASE).sed || { echo "integration: tests/cases/$(CASE).sed is missing"; exit 1; }; \
+	  sed -f tests/cases/$(CASE).sed flow/integration/chip_top.v >$(INTEGRATION_NETLIST); \
+	  echo "integration: top netlist edited by tests/cases/$(CASE).sed"; \
+	fi
+	@failed=""; \
+	echo "integration: views"; \
+	$(INTEGRATION_VIEW_CHECK) 2>&1 | tee $(INTEGRATION_DIR)/views.log \
+	  | grep --line-buffered -e '^integration:' -e 'Error' || failed="$$failed views"; \
+	echo "integration: layout"; \
+	$(INTEGRATION_ENV) $(PNR_RUN) flow/integration/layout.tcl 2>&1 | tee $(INTEGRATION_DIR)/layout.log \
+	  | grep --line-buffered -e '^integration:' -e '^Error' || failed="$$failed layout"; \
+	for mode in $(MODES); do \
+	  for corner in $(INTEGRATION_CORNERS); do \
+	    echo "integration: timing $$mode $$corner"; \
+	    $(INTEGRATION_ENV) MODE=$$mode CORNER=$$corner $(PNR_RUN) flow/integration/timing.tcl 2>&1 \
+	      | tee $(INTEGRATION_DIR)/timing_$${mode}_$$corner.log \
+	      | grep --line-buffered -e '^integration:' -e '^Error' || failed="$$failed $${mode}_$$corner"; \
+	  done; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	  echo "integration: PASS on $(VIEWS_DIR)"; \
+	else \
+	  echo "integration: FAIL on $(VIEWS_DIR) in$$failed"; \
+	  exit 1; \
+	fi
+
 # Whole sign-off
 # The layout is rebuilt first, as far as make finds it out of date. Later steps hold its
 # databases with -o, so that a failed stage is not run again by every check behind it. Every

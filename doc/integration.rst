@@ -211,6 +211,79 @@ if any pin or obstruction of the LEF enters the keep-out.
 
 The clock and synchronizer notes belong to the hand-off too.
 
+Integration check
+=================
+
+``make integration`` reads the hand-off views unchanged into a chip top with
+two instances of ``obv``, one per head, and fails when the chip could not use
+them as they stand. It takes the views from ``VIEWS_DIR`` (by default
+``build/obv/views``), does not rebuild them, and runs in under a minute on four
+threads outside CI::
+
+   make integration VIEWS_DIR=build/obv/views
+
+The top (``flow/integration/chip_top.v``) wires every block pin to a chip pin.
+Both heads share the five clock pins, and every other pin has a chip pin of its
+own, named with the prefix ``head0_`` or ``head1_``. The blocks stand side by
+side in R0, 302.4 um apart, in a die with a margin of 100.8 um for the chip
+pins. The chip's TopMetal2 straps run east to west over both blocks, one VDD
+and one VSS strap every 100 um, and the router may use Metal2 to TopMetal2, of
+which the abstract leaves only TopMetal2 free over the blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Step
+     - Fails when
+   * - views
+     - a view is missing or unreadable, the netlists, Liberty views or SDC
+       views name other pins than the abstract, or the GDS has another top
+       cell or extent
+   * - layout
+     - a block pin has no net to a chip pin, a TopMetal1 supply pin shape of a
+       block gets no via from a strap, a supply net is split, or global or
+       detailed routing leaves overflow, an unrouted net, an open, a router
+       violation or an antenna violation
+   * - timing
+     - a ``get_ports``, ``get_clocks``, ``get_pins``, ``get_nets`` or
+       ``get_cells`` in the chip constraints matches nothing, a port budget
+       differs from the block's SDC view, a block pin that the Liberty view
+       times has no constraint, a clock that the budgets count from has no arc
+       in the view, or any setup or hold slack is negative
+
+The timing step runs one session for each mode (func_a, func_b, scan) at the
+slow and the fast corner, with the block's Liberty view of that mode and corner.
+The chip constraints (``flow/integration/chip_MODE.sdc``) create the source
+clocks at the chip pins with the block's periods and uncertainties, and put the
+block's port budgets on virtual clocks that stand for the chip's registers. The
+timing script places each virtual clock at the block's latest register
+insertion from the Liberty view (``max_clock_tree_path`` at a sharp edge), as if
+the chip's tree were balanced to it. The source clocks are propagated and reach
+the block pins over no wire, because the clock pins at the die edge stand in
+for the chip's trees. Data nets carry the parasitics extracted from the routed
+top, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast corner. An input is checked at the block pin and an output at the chip
+pin. The AXI4-Lite paths get two core periods, because the view relates the
+``lite_`` pins to the core clock while the registers behind them load on every
+second edge.
+
+Each step prints its progress, and the target ends with a line such as
+``integration: PASS on build/obv/views``. The logs, the routed top
+(``chip_top.def``, ``chip_top.spef``) and one slack table per mode and corner
+(``timing_MODE_CORNER.rpt``) are written to ``build/obv/integration``.
+``CASE=NAME`` edits a copy of the top netlist with ``tests/cases/NAME.sed``, a
+bad input that must make the check fail. ``integration_open_pin`` leaves
+rate_ack of the second head unconnected, and ``integration_missing_clock``
+renames the chip pin of the scan clock.
+
+The check does not build the chip's clock trees, size the straps for IR drop,
+place the monitor in the keep-out or read the block's SPEFs and GDS into a
+timing or DRC run. Balancing to the latest register makes input setup and
+output hold pessimistic, and input hold and output setup optimistic, by the
+spread between that register and the one near the mean clock arrival that the
+block's budgets refer to.
+
 Not yet delivered
 =================
 

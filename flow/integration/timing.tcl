@@ -1,0 +1,239 @@
+# Chip-top timing of one mode and corner
+
+source [file dirname [info script]]/../settings.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set views_dir $::env(VIEWS_DIR)
+set work_dir $::env(INTEGRATION_DIR)
+set faults {}
+
+# Stop on any query that finds nothing
+# The timer only warns when a name in the constraints matches nothing, which would hide a
+# clock or a port that the chip top lacks.
+foreach command {get_ports get_clocks get_pins get_nets get_cells} {
+  rename ::$command ::any_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set found [any_COMMAND {*}$args]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      error "integration: COMMAND $args matches nothing"
+    }
+    return $found
+  }]
+}
+
+# Read the kit's cells and the block's timing view at this corner
+set cell_lib [lindex [dict get [list slow $slow_libs fast $fast_libs] $corner] 0]
+read_liberty $cell_lib
+set block_lib $views_dir/lib/obv_${mode}_${corner}.lib
+read_liberty $block_lib
+read_verilog $::env(TOP_NETLIST)
+link_design chip_top
+
+# Copy the routed top's wires for this corner, without the clock nets
+# The clock pins sit at the die edge, and their wires of several millimetres stand in for
+# the chip's trees, which this check does not build. The clocks therefore reach the block
+# pins over no wire. The capacitance is scaled as the block's flow scales it.
+set clock_ports {clk_core_a clk_core_b clk_pix_a clk_pix_b clk_scan}
+set source [open $work_dir/chip_top.spef]
+set target [open $work_dir/chip_top_${mode}_$corner.spef w]
+set names [dict create]
+set skip 0
+set dropped 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+    set line "*C_UNIT [dict get $extraction_scale $corner] PF"
+  } elseif {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+    dict set names $index $name
+  } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
+    set net [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
+    set skip [expr {$net in $clock_ports}]
+    incr dropped $skip
+  }
+  if {!$skip} {
+    puts $target $line
+  }
+  if {$skip && [string match {\*END*} $line]} {
+    set skip 0
+  }
+}
+close $source
+close $target
+puts "integration: $dropped clock nets left out of the parasitics"
+read_spef $work_dir/chip_top_${mode}_$corner.spef
+report_parasitic_annotation
+
+# Constrain the chip
+read_sdc [file dirname [info script]]/chip_$mode.sdc
+
+# Read the pin groups of the block's timing view
+set channel [open $block_lib]
+set lib_text [read $channel]
+close $channel
+proc lib_pin {pin} {
+  set start [string first "pin(\"$pin\") \{" $::lib_text]
+  if {$start < 0} {
+    error "integration: no pin $pin in $::block_lib"
+  }
+  set end [string first "pin(" $::lib_text [expr {$start + 1}]]
+  return [string range $::lib_text $start [expr {$end < 0 ? "end" : $end}]]
+}
+
+# Insertion delay of a block clock pin to its latest register, at a sharp edge
+proc block_insertion {pin} {
+  if {![regexp {timing_type : max_clock_tree_path;.*?values\("([0-9.eE+-]+)[,"]} [lib_pin $pin] -> value]} {
+    return ""
+  }
+  return $value
+}
+
+# Whether the view has any arc at a pin
+proc view_times {pin} {
+  return [expr {[string match "*timing()*" [lib_pin $pin]] || [string first "related_pin : \"$pin\"" $::lib_text] >= 0}]
+}
+
+# Propagate the source clocks to the block pins
+# With ideal clocks the timer takes the block's insertion off its arcs, the earliest one,
+# which is the clock muxes' own flops, at capture and the latest at launch.
+set_propagated_clock [get_clocks clk_*]
+
+# Balance the chip's register clocks to the blocks' latest registers
+# The view's earliest insertion is the clock muxes' own flops, so the latest register is the
+# only point of the registers' window that it gives.
+set balance [dict get {
+  func_a {chip_core clk_core_a chip_pix clk_pix_a chip_cfg clk_core_a}
+  func_b {chip_core clk_core_b chip_pix clk_pix_b chip_cfg clk_core_b}
+  scan {chip_scan clk_scan}
+} $mode]
+dict for {clock pin} $balance {
+  set latency [block_insertion $pin]
+  if {$latency eq ""} {
+    lappend faults "$block_lib gives no insertion delay for $pin"
+    continue
+  }
+  set_clock_latency $latency [get_clocks $clock]
+  puts [format "integration: %s %s %s at %.3f ns, the latest register of %s" $mode $corner $clock $latency $pin]
+}
+
+# Check that the forwarded clock has an arc in the view
+# The AXI4-Lite budgets count from clk_cfg_out at its pin. Without an arc to that pin its
+# delay is unknown, and chip_cfg stands at the core pin's insertion instead.
+if {$mode ne "scan" && ![view_times clk_cfg_out]} {
+  lappend faults "clk_cfg_out has no timing arc in $block_lib, so the lite_ ports are timed against an estimate"
+}
+
+# Check the chip's port budgets against the block's constraints view
+# Both files are read back in one form, and each budget of the view must stand on the
+# matching port of both heads with the same value.
+proc port_budgets {sdc_file prefix} {
+  set budgets [dict create]
+  set channel [open $sdc_file]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^set_(input|output)_delay (\S+) .*\[get_ports \{([^\}]+)\}\]\s*$} $line -> direction value port]} {
+      continue
+    }
+    if {![regsub "^$prefix" $port {} port]} {
+      continue
+    }
+    set bounds [expr {[string match "* -max *" $line] ? "max" : [string match "* -min *" $line] ? "min" : "max min"}]
+    foreach bound $bounds {
+      dict lappend budgets "$direction $bound $port" [format %.3f $value]
+    }
+  }
+  close $channel
+  return $budgets
+}
+write_sdc -no_timestamp $work_dir/chip_${mode}_$corner.sdc
+set view_budgets [port_budgets $views_dir/sdc/obv_$mode.sdc ""]
+set chip_budgets [port_budgets $work_dir/chip_${mode}_$corner.sdc {head[0-9]+_}]
+set mismatches {}
+dict for {key values} $view_budgets {
+  set chip {}
+  if {[dict exists $chip_budgets $key]} {
+    set chip [dict get $chip_budgets $key]
+  }
+  if {[llength $chip] != 2 || [lsort -unique $chip] ne [lsort -unique $values]} {
+    lappend mismatches "$key view [lsort -unique $values] chip [lsort -unique $chip]"
+  }
+}
+puts "integration: [dict size $view_budgets] port budgets in the view, [llength $mismatches] differ at the chip"
+foreach mismatch [lrange $mismatches 0 9] {
+  puts "integration: budget $mismatch"
+}
+if {[llength $mismatches]} {
+  lappend faults "[llength $mismatches] port budgets differ from obv_$mode.sdc"
+}
+
+# Collect the slack at each block pin, by head and interface
+# An input is checked at the block pin, an output at the chip port behind it.
+set rows [dict create]
+set unconstrained {}
+foreach inst [get_cells -filter "ref_name == obv" *] {
+  set head [get_full_name $inst]
+  foreach pin [get_pins -of_objects $inst] {
+    set name [get_property $pin lib_pin_name]
+    if {[string match clk_* $name] && $name ne "clk_cfg_out"} {
+      continue
+    }
+    if {![regexp {^(axi|tap|flt|lite|scan|rst|rate|test|clk)_} $name -> interface]} {
+      set interface other
+    }
+    set direction [get_property $pin direction]
+    set endpoint $pin
+    if {$direction eq "output"} {
+      set endpoint [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
+    }
+    set key [list $head $interface $direction]
+    foreach {property field} {slack_max setup slack_min hold} {
+      set slack [get_property $endpoint $property]
+      if {$slack eq "INF" || $slack eq "" || abs($slack) > 1e20} {
+        if {$field eq "setup"} {
+          lappend unconstrained "$head/$name"
+          if {[view_times $name]} {
+            lappend faults "$head/$name has arcs in the view but no constraint at the chip"
+          }
+        }
+        continue
+      }
+      if {![dict exists $rows $key $field] || $slack < [dict get $rows $key $field]} {
+        dict set rows $key $field $slack
+      }
+    }
+    dict incr rows_count $key
+  }
+}
+
+# Write the table and stop on negative slack
+set report [open $work_dir/timing_${mode}_$corner.rpt w]
+puts $report [format "%-8s %-6s %-8s %-6s %-6s %6s %9s %9s" head mode corner group dir pins setup hold]
+dict for {key fields} $rows {
+  lassign $key head interface direction
+  set setup [expr {[dict exists $fields setup] ? [format %.3f [dict get $fields setup]] : "-"}]
+  set hold [expr {[dict exists $fields hold] ? [format %.3f [dict get $fields hold]] : "-"}]
+  set line [format "%-8s %-6s %-8s %-6s %-6s %6d %9s %9s" $head $mode $corner $interface \
+    [string range $direction 0 2] [dict get $rows_count $key] $setup $hold]
+  puts $report $line
+  puts "integration: $line"
+  foreach field {setup hold} value [list $setup $hold] {
+    if {$value ne "-" && $value < 0} {
+      lappend faults "$head $interface $direction $field slack $value ns in $mode $corner"
+    }
+  }
+}
+puts $report "unconstrained: [lsort $unconstrained]"
+close $report
+puts "integration: [llength $unconstrained] block pins unconstrained: [lsort $unconstrained]"
+
+# Show the worst paths
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+
+# Report and stop on faults
+foreach fault $faults {
+  puts "integration: FAULT $fault"
+}
+if {[llength $faults]} {
+  error "integration: timing check of $mode $corner failed with [llength $faults] faults"
+}
+puts "integration: timing check of $mode $corner passed"
