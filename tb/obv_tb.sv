@@ -410,6 +410,7 @@ module obv_tb;
       u_flags.must_fault[r] = watched && v.fault && !suppressed && cls == SURE;
       current[r] = v;
       decided[r] = watched && !suppressed && cls == SURE;
+      u_flags.decides[r] = decided[r];
       may_decide[r] = watched && !suppressed && cls != NOT_JUDGED;
       if (u_flags.can_fault[r])
         faults++;
@@ -446,6 +447,7 @@ module obv_tb;
       frame_class[f] = MAYBE;
     for (int r = 0; r < NUM_REGIONS; r++) begin
       u_flags.must_fault[r] = 0;
+      u_flags.decides[r] = 0;
       decided[r] = 0;
     end
     u_axi_monitor.frame_checked = 0;
@@ -479,6 +481,7 @@ module obv_tb;
       suppress_a[r] = f;
       u_flags.can_fault[r] = 0;
       u_flags.must_fault[r] = 0;
+      u_flags.decides[r] = 0;
       decided[r] = 0;
       may_decide[r] = 0;
     end
@@ -808,6 +811,106 @@ module obv_tb;
     end
   endtask
 
+  // Regions of the workload
+  function automatic bit planned_fault(int r);
+    return r % 2 == 1;
+  endfunction
+
+  function automatic bit region_covers(region_t g, int x, int y);
+    return x >= g.x0 && x <= g.x1 && y >= g.y0 && y <= g.y1;
+  endfunction
+
+  // Place every region, odd ones set to fault by CRC (r % 4 == 1) or by COUNT (r % 4 == 3)
+  task automatic workload_regions(int f);
+    int w;
+    int h;
+    int slot;
+    int planned;
+    w = model.scene.width;
+    h = model.scene.height;
+    // Keep the last 80 columns for the regions placed below
+    slot = (w - 80) / NUM_REGIONS;
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      int x0;
+      x0 = slot * r;
+      case (r % 3)
+        0: region[r] = strict_region(x0, 0, x0 + slot - 1, h - 1);
+        1: region[r] = strict_region(x0, 0, x0 + slot + slot / 2, 0);
+        default: region[r] = strict_region(x0 + slot / 2 - 1, 0, x0 + slot / 2 + 1, h - 1);
+      endcase
+    end
+
+    // End four regions of two groups at the last pixel of the frame and one at the end of line 0
+    region[3] = strict_region(0, 0, w - 1, h - 1);
+    region[4] = strict_region(w - 80, 0, w - 1, h - 1);
+    region[5] = strict_region(0, 0, w - 1, h - 1);
+    region[NUM_REGIONS - 2] = strict_region(w - 80, 0, w - 1, 0);
+    region[NUM_REGIONS - 1] = strict_region(w / 2, 0, w - 1, h - 1);
+
+    // Set the causes
+    for (int r = 0; r < NUM_REGIONS; r++)
+      if (r % 4 == 1) begin
+        region[r].crc_ref ^= 32'h0000_0100;
+        region[r].limit = 32'h001F_FFFF;
+      end else if (r % 4 == 3) begin
+        region[r].crc_check = 0;
+      end
+
+    // Corrupt, for each COUNT region, its last pixel that no passing region contains
+    for (int r = 3; r < NUM_REGIONS; r += 4) begin
+      bit placed;
+      placed = 0;
+      for (int y = region[r].y1; y >= region[r].y0 && !placed; y--)
+        for (int x = region[r].x1; x >= region[r].x0 && !placed; x--) begin
+          bit shared;
+          shared = 0;
+          for (int q = 0; q < NUM_REGIONS; q += 2)
+            shared |= region_covers(region[q], x, y);
+          if (!shared) begin
+            model.inject(f, x, y, model.scan_image[y * w + x] ^ 24'h80_00_00);
+            placed = 1;
+          end
+        end
+      if (!placed)
+        fail($sformatf("workload: no pixel of region %0d lies outside the passing regions", r));
+    end
+
+    // Hold the plan against the model before the design sees it
+    planned = 0;
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      verdict_t v;
+      region_t g;
+      g = region[r];
+      v = model.verdict(f, g);
+      if ((v.count > g.limit) != (r % 4 == 3) || (g.crc_check && v.crc != g.crc_ref) != (r % 4 == 1))
+        fail($sformatf("workload: region %0d does not meet its planned cause (COUNT %0d, LIMIT %0d)", r, v.count,
+                       g.limit));
+      if (planned_fault(r))
+        planned++;
+    end
+    note($sformatf("workload: %0d regions, %0d set to fault in frame %0d", NUM_REGIONS, planned, f));
+  endtask
+
+  // Every region decided, every required fault seen rising at its due cycle
+  task automatic check_decisions(string when);
+    int faulting;
+    faulting = 0;
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      if (u_flags.decisions[r] == 0)
+        fail($sformatf("workload: region %0d was never decided (%s)", r, when));
+      if (u_flags.on_time[r] != u_flags.required[r])
+        fail($sformatf("workload: region %0d rose on time for %0d of %0d required faults (%s)", r, u_flags.on_time[r],
+                       u_flags.required[r], when));
+      if (u_flags.required[r] > 0)
+        faulting++;
+    end
+    if (u_flags.regions_on_time != faulting)
+      fail($sformatf("workload: %0d regions faulted on time, %0d were required to (%s)", u_flags.regions_on_time,
+                     faulting, when));
+    note($sformatf("workload: %0d regions decided, %0d faulted on time after their last pixel (%s)", NUM_REGIONS,
+                   u_flags.regions_on_time, when));
+  endtask
+
   // Tests
   task automatic test_workload();
     scene_t s;
@@ -818,15 +921,30 @@ module obv_tb;
     for (int k = 0; k < NUM_LAYERS; k++)
       s.layer[k] = make_layer(k, 1024, 4, 64 * k, 0, 1024, 2);
     apply_scene(s, 0);
-    strict_regions(5);
-    region[5] = strict_region(1024, 0, 1279, 1);
-    region[6] = strict_region(640, 1, 640, 1);
-    program_regions(0, 6);
     set_pctrl(1, 1);
+    workload_regions(u_scan.frame + 1);
+    program_regions(0, NUM_REGIONS - 1);
     note("workload: four 1024-pixel layers at 1:1");
     run_frames(1);
-    check_regions(0, 6);
+    check_regions(0, NUM_REGIONS - 1);
     check_pstatus(4'b0000, 4'b0011, "after 1:1 frames");
+
+    // Compare the flags with the plan
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      if ((flt_region[r] === 1'b1) != planned_fault(r))
+        fail($sformatf("workload: flag of region %0d is %b after the first frame", r, flt_region[r]));
+      if (planned_fault(r) && u_flags.on_time[r] == 0)
+        fail($sformatf("workload: region %0d did not fault on time in the first frame", r));
+    end
+    check_decisions("first frame");
+
+    // Clear the flags so that the next frame raises them again
+    for (int r = 0; r < NUM_REGIONS; r++)
+      if (flt_region[r] === 1'b1)
+        clear_fault(r);
+    #500;
+    if (flt_region !== '0)
+      fail($sformatf("workload: flags still set after clearing: %h", flt_region));
 
     // Upscale layer 0 to the full line against the same references
     s.layer[0] = make_layer(0, 1024, 2, 0, 0, 1280, 2);
@@ -835,7 +953,8 @@ module obv_tb;
     apply_scene(s, 0);
     note("workload: layer 0 upscaled from 1024 to 1280");
     run_frames(1);
-    check_regions(0, 6);
+    check_regions(0, NUM_REGIONS - 1);
+    check_decisions("both frames");
     read_value(FRAMES, frames);
     if (frames[15:0] != 1)
       fail($sformatf("FRAMES is %0d after two frames, expected 1", frames[15:0]));

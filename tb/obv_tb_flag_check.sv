@@ -24,6 +24,7 @@ module obv_tb_flag_check #(
   bit watched [REGIONS];
   bit can_fault [REGIONS];
   bit must_fault [REGIONS];
+  bit decides [REGIONS];
 
   // Windows in which a flag or the interrupt may change for other reasons
   bit clearing [REGIONS];
@@ -33,6 +34,12 @@ module obv_tb_flag_check #(
   // Status for the tests
   int rises [REGIONS];
   int total_rises = 0;
+
+  // Due cycles checked in judged frames, and required faults that rose exactly then
+  int decisions [REGIONS];
+  int required [REGIONS];
+  int on_time [REGIONS];
+  int regions_on_time = 0;
 
   longint cycle = 0;
   longint due [REGIONS];
@@ -54,8 +61,12 @@ module obv_tb_flag_check #(
       watched[r] = 0;
       can_fault[r] = 0;
       must_fault[r] = 0;
+      decides[r] = 0;
       clearing[r] = 0;
       rises[r] = 0;
+      decisions[r] = 0;
+      required[r] = 0;
+      on_time[r] = 0;
     end
 
   // Follow the raster as the tap registers sample it
@@ -100,6 +111,15 @@ module obv_tb_flag_check #(
             fail($sformatf("flags: false fault on region %0d (x %0d, y %0d)", r, last_x[r], last_y[r]));
           if (flt_region[r] !== 1'b1 && must_fault[r])
             fail($sformatf("flags: region %0d did not fault %0d cycles after its last pixel", r, LATENCY));
+          if (decides[r])
+            decisions[r]++;
+          if (must_fault[r])
+            required[r]++;
+          if (must_fault[r] && rise) begin
+            if (on_time[r] == 0)
+              regions_on_time++;
+            on_time[r]++;
+          end
           due[r] = -1;
         end else if (rise) begin
           fail($sformatf("flags: region %0d rose %0d cycles after its last pixel, expected %0d or never", r,
