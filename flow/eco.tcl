@@ -55,6 +55,69 @@ foreach net [$block getNets] {
 # Only misses are repaired here, so the margins are small. Detailed routing of the
 # new cells adds little, because each of them sits beside the pins it drives.
 global_route -start_incremental
+
+# Thin the repeater strings on late reset paths
+# Repair times no recovery check, so the scan-mode reset paths into the clock muxes'
+# flops keep the strings that slew repair leaves, a repeater about every 150 um. On be7
+# rst_cfg_n reached u_clkmux_core.select_b_q through 16 cells and missed recovery by
+# 0.20 ns at sign-off. Every second repeater of a string is taken out, where the one
+# before it is a repeater too, and the small repeaters left on the path are sized up.
+# The paths are chosen on the extracted wires, before repair puts estimates on the nets
+# that it changes, since the estimates miss the detours round the SRAMs.
+proc is_repeater_name {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set master_name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master_name] && [llength [[[$inst findITerm X] getNet] getITerms]] == 2}]
+}
+
+set thinned {}
+set sized {}
+foreach path [find_timing_paths -path_delay max -scenes scan_slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin] {
+  set pin_names [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+  if {![string match */RESET_B [lindex $pin_names end]]} {
+    continue
+  }
+  set previous_repeater 0
+  set path_cells {}
+  foreach pin_name $pin_names {
+    set cell_name [file dirname $pin_name]
+    if {$cell_name eq "." || [lindex $path_cells end] eq $cell_name} {
+      continue
+    }
+    lappend path_cells $cell_name
+  }
+  foreach cell_name $path_cells {
+    if {![is_repeater_name $cell_name]} {
+      set previous_repeater 0
+      continue
+    }
+    if {$previous_repeater && $cell_name ni $thinned && $cell_name ni $sized} {
+      lappend thinned $cell_name
+      set previous_repeater 0
+    } else {
+      if {$cell_name ni $sized && $cell_name ni $thinned} {
+        lappend sized $cell_name
+      }
+      set previous_repeater 1
+    }
+  }
+}
+if {[llength $thinned]} {
+  remove_buffers {*}$thinned
+}
+set strong_master [[ord::get_db] findMaster $reset_string_buffer]
+foreach cell_name $sized {
+  set inst [$block findInst $cell_name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    $inst swapMaster $strong_master
+  }
+}
+puts "eco: [llength $thinned] repeaters taken off late reset paths, [llength $sized] left on them"
+
 protect_scan_enable_tree
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -188,6 +188,8 @@ set eco_hold_margin 0.1
 # capacitance limits where the repair had left them within 10%, so it keeps 20% off both.
 set eco_slew_margin 20
 set eco_cap_margin 20
+# Size of the repeaters left on a thinned reset string
+set reset_string_buffer sg13g2_buf_8
 
 # Fill
 # Decap cells break Metal1 spacing in this kit, so the rows get plain fill cells only.
