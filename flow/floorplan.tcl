@@ -33,6 +33,12 @@ set core_rows [expr {int(ceil(($die_height - 2.0 * $my) / $row_height))}]
 set die_height [expr {$core_rows * $row_height + 2.0 * $my}]
 set die_width [expr {round($die_aspect * $die_height * 100.0) / 100.0}]
 set core_sites [expr {int(floor(($die_width - 2.0 * $mx) / $site_width))}]
+puts [format "floorplan: the utilization target asks for a die of %.2f x %.2f um" $die_width $die_height]
+
+# Keep the frozen die
+lassign $frozen_die die_width die_height
+set core_rows [expr {int(round(($die_height - 2.0 * $my) / $row_height))}]
+set core_sites [expr {int(floor(($die_width - 2.0 * $mx) / $site_width))}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $mx $my [expr {$mx + $core_sites * $site_width}] [expr {$die_height - $my}]]

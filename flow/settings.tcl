@@ -38,6 +38,10 @@ set row_height 3.78
 set site_width 0.48
 set target_utilization 0.62
 set die_aspect 1.5
+# Die frozen with the RTL, width and height in um
+# The utilization target sized it on the frozen netlist. Later netlists keep it, so that the
+# outline that the chip plans with does not move.
+set frozen_die {3237.57 2158.38}
 # Die to core margins, whole sites in x and whole rows in y, so that the tracks stay in step.
 set core_margin_x 10.08
 set core_margin_y 11.34
