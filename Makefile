@@ -100,10 +100,13 @@ $(BUILD_DIR)/route.png: $(BUILD_DIR)/route.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD_DIR)/route.def IMAGE_FILE=$@ $(VIEWER) flow/image.tcl 2>&1 | tee $(BUILD_DIR)/route_image.log
 
 $(BUILD_DIR)/eco1.odb: $(BUILD_DIR)/route.odb flow/eco.tcl $(MODE_SDCS) $(FLOW_COMMON)
-	ECO_FROM=route ECO_TO=eco1 $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco1.log
+	ECO_FROM=route ECO_TO=eco1 ECO_REPAIR=1 $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco1.log
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco1.odb flow/eco.tcl $(MODE_SDCS) $(FLOW_COMMON)
-	ECO_FROM=eco1 ECO_TO=eco $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco1.odb flow/eco.tcl $(MODE_SDCS) $(FLOW_COMMON)
+	ECO_FROM=eco1 ECO_TO=eco2 ECO_REPAIR=1 $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco2.log
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco2.odb flow/eco.tcl $(MODE_SDCS) $(FLOW_COMMON)
+	ECO_FROM=eco2 ECO_TO=eco ECO_REPAIR=0 $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb flow/final.tcl $(MODE_SDCS) $(FLOW_COMMON)
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/final.log
@@ -414,7 +417,7 @@ integration:
 # The layout is rebuilt first, as far as make finds it out of date. Later steps hold its
 # databases with -o, so that a failed stage is not run again by every check behind it. Every
 # step runs even after a failure, and a verdict of SIGNOFF OPEN passes.
-SIGNOFF_LAYOUT := synth.v scan.odb floorplan.odb pdn.odb place.odb cts.odb groute.odb route.odb eco1.odb eco.odb final.odb final.gds
+SIGNOFF_LAYOUT := synth.v scan.odb floorplan.odb pdn.odb place.odb cts.odb groute.odb route.odb eco1.odb eco2.odb eco.odb final.odb final.gds
 SIGNOFF_HELD = $(foreach file,$(SIGNOFF_LAYOUT),-o $(BUILD_DIR)/$(file))
 SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch scan-shift signoff-mtbf check-floorplan
 

@@ -4,7 +4,8 @@ source [file dirname [info script]]/settings.tcl
 read_kit_corners
 # Each round starts from the last routed database
 # The repair sizes and buffers on estimated wires for the nets it changes, and a resized
-# driver can lose hold slack that only the routed extraction shows, so make runs two rounds.
+# driver can lose hold slack that only the routed extraction shows, so make runs two rounds
+# of repair and a last round that only mends what the second left.
 set eco_from $build_dir/$::env(ECO_FROM)
 set eco_to $build_dir/$::env(ECO_TO)
 read_db $eco_from.odb
@@ -61,7 +62,7 @@ global_route -start_incremental
 # flops keep the strings that slew repair leaves, a repeater about every 150 um. On be7
 # rst_cfg_n reached u_clkmux_core.select_b_q through 16 cells and missed recovery by
 # 0.20 ns at sign-off. Every second repeater of a string is taken out, where the one
-# before it is a repeater too, and the small repeaters left on the path are sized up.
+# before it is a repeater too, and every small repeater left on the path is sized up.
 # The paths are chosen on the extracted wires, before repair puts estimates on the nets
 # that it changes, since the estimates miss the detours round the SRAMs.
 proc is_repeater_name {name} {
@@ -91,17 +92,20 @@ foreach path [find_timing_paths -path_delay max -scenes scan_slow -group_path_co
     lappend path_cells $cell_name
   }
   foreach cell_name $path_cells {
+    set inst [$block findInst $cell_name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+        && $cell_name ni $sized} {
+      lappend sized $cell_name
+    }
     if {![is_repeater_name $cell_name]} {
       set previous_repeater 0
       continue
     }
-    if {$previous_repeater && $cell_name ni $thinned && $cell_name ni $sized} {
+    if {$previous_repeater && $cell_name ni $thinned} {
       lappend thinned $cell_name
+      set sized [lsearch -all -inline -not -exact $sized $cell_name]
       set previous_repeater 0
     } else {
-      if {$cell_name ni $sized && $cell_name ni $thinned} {
-        lappend sized $cell_name
-      }
       set previous_repeater 1
     }
   }
@@ -116,12 +120,42 @@ foreach cell_name $sized {
     $inst swapMaster $strong_master
   }
 }
-puts "eco: [llength $thinned] repeaters taken off late reset paths, [llength $sized] left on them"
+puts "eco: [llength $thinned] repeaters taken off late reset paths, [llength $sized] sized up"
 
-protect_scan_enable_tree
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+# Mend the hold misses that repair leaves
+# Hold repair can leave a few ends unmended (RSZ-0064): on the release build one SRAM data
+# pin kept -0.050 ns at the fast corner, because the repair's estimate of the wire it
+# changed read that end as mended. Each register or macro pin under zero on the extracted
+# wires gets a delay cell of its own ahead of it, where its setup slack has room.
+set all_scenes [concat {*}[lmap mode $timing_modes {list ${mode}_slow ${mode}_fast}]]
+set mended {}
+foreach path [find_timing_paths -path_delay min -scenes $all_scenes -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0] {
+  set pin_name [get_full_name [get_property [lindex [get_property $path points] end] pin]]
+  set pins [get_pins -quiet $pin_name]
+  if {![llength $pins] || $pin_name in $mended} {
+    continue
+  }
+  set setup_slack [get_property $pins slack_max]
+  if {$setup_slack eq "" || $setup_slack < $hold_mend_setup_room} {
+    puts "eco: hold miss at $pin_name left, setup slack $setup_slack"
+    continue
+  }
+  insert_buffer -buffer_cell $hold_mend_cell -load_pins $pin_name -buffer_name hold_mend -net_name hold_mend
+  lappend mended $pin_name
+  puts [format "eco: hold miss at %s (%.3f ns) mended with %s" $pin_name [get_property $path slack] $hold_mend_cell]
+}
+
+# Repair, except in the last round
+# The last round only thins reset strings and mends hold misses on the extracted wires of
+# the round before, because each repair round changes wires that only the next extraction
+# judges.
+if {$::env(ECO_REPAIR)} {
+  protect_scan_enable_tree
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Legalize the new and resized cells around the others, which stay where they are
 set held {}

@@ -194,6 +194,9 @@ set eco_slew_margin 20
 set eco_cap_margin 20
 # Size of the repeaters left on a thinned reset string
 set reset_string_buffer sg13g2_buf_8
+# Delay cell for a hold miss that repair leaves, and the setup slack that its pin must have
+set hold_mend_cell sg13g2_dlygate4sd1_1
+set hold_mend_setup_room 0.5
 
 # Fill
 # Decap cells break Metal1 spacing in this kit, so the rows get plain fill cells only.

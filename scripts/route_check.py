@@ -132,7 +132,7 @@ def main():
 
     # Router violations, before and after fill
     violation_lines = ("srcs:", "comment:", "bbox =")
-    for key, name in (("drc", "route_drc.rpt"), ("drc_eco1", "eco1_drc.rpt"), ("drc_eco", "eco_drc.rpt"), ("drc_final", "final_drc.rpt")):
+    for key, name in (("drc", "route_drc.rpt"), ("drc_eco1", "eco1_drc.rpt"), ("drc_eco2", "eco2_drc.rpt"), ("drc_eco", "eco_drc.rpt"), ("drc_final", "final_drc.rpt")):
         path = build / name
         print(f"route-check: reading {path}")
         try:
