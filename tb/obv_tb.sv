@@ -1003,6 +1003,7 @@ module obv_tb;
 
   task automatic test_scale();
     scene_t s;
+    int held;
     s = make_scene(1280, 2, 24'h00_00_00);
     s.layer[0] = make_layer(0, 1024, 2, 0, 0, 1280, 2);
     s.layer[0].step_x = 17'h0CCCC;
@@ -1025,7 +1026,18 @@ module obv_tb;
       fail("scale: the model itself misses at the right edge");
     program_regions(0, 5);
     set_pctrl(1, 1);
+
+    // Deliver beats slower than the SRAM writes, with each burst right behind the last
+    // The staging then never fills, so no beat may wait for RREADY. Layer 0 has most of the
+    // bursts, which therefore often follow one of the same layer.
+    u_slave.beat_gap = 2;
+    held = u_axi_monitor.held_cycles;
     run_frames(1);
+    u_slave.beat_gap = 0;
+    held = u_axi_monitor.held_cycles - held;
+    note($sformatf("scale: beats paced at one in three cycles waited %0d cycles for RREADY", held));
+    if (held != 0)
+      fail($sformatf("scale: RREADY low in %0d cycles with a beat offered below the SRAM write rate", held));
     check_regions(0, 5);
   endtask
 
@@ -1820,7 +1832,69 @@ module obv_tb;
     check_regions(0, 5);
     note($sformatf("rate_switch: %0d traffic rounds, shortest clk_cfg_out phase %0.3f ns", traffic_count,
                    u_clock_monitor.shortest));
+    vsync_during_drain();
     rate_sweep();
+  endtask
+
+  // A vsync while the block drains before a switch starts nothing
+  // Read data is withheld from the start of the frame before the switch, so the core stays busy
+  // through the next vsync. CTRL.RATE points back at the applied rate over that vsync only, so
+  // that a vsync taken for a frame boundary would skip a frame there.
+  task automatic vsync_during_drain();
+    int f;
+    start_sources();
+    f = u_scan.frame + 1;
+    mark_not_judged(f);
+    mark_not_judged(f + 1);
+    mark_not_judged(f + 2);
+    queue_frames(1);
+    wait_frame(f);
+    u_slave.hold_r = 1;
+    u_lite.write(CTRL, 32'h1);
+    u_lite.write(COMMIT, 32'h1);
+    u_scan.switch_next = 1;
+    u_scan.switch_limit = 2000;
+    queue_frames(1);
+    note($sformatf("rate_switch: read data withheld from frame %0d, switch to B committed", f));
+
+    // Move CTRL.RATE back to A for the vsync of frame f + 2
+    wait_frame(f + 1, 300);
+    u_lite.read_check(STATUS, 32'h2, 32'h3, "STATUS while draining for B");
+    u_lite.write(CTRL, 32'h0);
+    u_scan.switch_maybe = 1;
+    queue_frames(1);
+    wait_frame(f + 2, 40);
+    u_scan.switch_limit = 20000;
+    check_pstatus(4'b0000, 4'b1000, "after a vsync during the drain");
+    u_lite.read_check(COMMIT, 32'h1, 32'h1, "COMMIT after a vsync during the drain");
+    u_lite.read_check(STATUS, 32'h2, 32'h3, "STATUS after a vsync during the drain");
+
+    // Let the drain finish into B and judge the first frame there
+    u_lite.write(CTRL, 32'h1);
+    u_slave.hold_r = 0;
+    for (int n = 0; n < 200000 && !(rate_b && rate_ack === 1'b1); n++)
+      @(posedge tb_pix_clk);
+    if (!rate_b || switch_frame != f + 2)
+      fail($sformatf("rate_switch: the drained switch did not reach B in frame %0d", f + 2));
+    finish_frames();
+    run_frames(1);
+    u_lite.read_check(STATUS, 32'h1, 32'h3, "STATUS after the drained switch");
+    u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the drained switch");
+    check_pstatus(4'b0000, 4'b1011, "after the frame that followed the drained switch");
+    check_regions(0, 5);
+
+    // Return to A
+    u_lite.write(CTRL, 32'h0);
+    u_lite.write(COMMIT, 32'h1);
+    u_scan.switch_next = 1;
+    queue_frames(2);
+    for (int n = 0; n < 200000 && !(!rate_b && rate_ack === 1'b0); n++)
+      @(posedge tb_pix_clk);
+    settle_sources();
+    run_frames(0);
+    if (rate_applied !== 1'b0)
+      fail("rate_switch: no switch back to A after the drained switch");
+    check_pstatus(4'b0000, 4'b1011, "back in A after the drained switch");
   endtask
 
   // Rate switch committed shortly before vsync

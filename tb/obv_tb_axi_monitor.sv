@@ -21,6 +21,7 @@ module obv_tb_axi_monitor (
   int bursts = 0;
   int beats = 0;
   int stuck_cycles = 0;
+  int held_cycles = 0;
   int reset_cycles = 0;
   bit draining = 0;
   bit waiting = 0;
@@ -145,6 +146,8 @@ module obv_tb_axi_monitor (
         draining = 0;
 
       // Take beats in finite time
+      if (rvalid && rready !== 1'b1)
+        held_cycles++;
       stuck_cycles = (rvalid && rready !== 1'b1) ? stuck_cycles + 1 : 0;
       if (stuck_cycles == 20000)
         fail("AXI: RVALID held 20000 cycles without RREADY");

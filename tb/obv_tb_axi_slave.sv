@@ -22,6 +22,7 @@ module obv_tb_axi_slave (
   int r_stall_pct = 0;
   bit hold_ar = 0;
   bit hold_r = 0;
+  int beat_gap = 0;
   int error_bursts [$];
 
   // Status for the tests
@@ -35,6 +36,7 @@ module obv_tb_axi_slave (
   int          beat = 0;
   bit          presenting = 0;
   bit          woke = 0;
+  int          gap_left = 0;
 
   function automatic bit chosen_for_error(int index);
     foreach (error_bursts[n])
@@ -72,8 +74,12 @@ module obv_tb_axi_slave (
       arready = !hold_ar && (ar_stall_pct == 0 || rand_range(0, 99) >= ar_stall_pct);
 
       // Read data channel, holding a beat until it is taken
-      if (!presenting && queue_address.size() > 0 && cycle >= queue_due[0] && !hold_r
-          && (r_stall_pct == 0 || rand_range(0, 99) >= r_stall_pct))
+      // beat_gap idles the channel after every beat but the last of a burst, so the next burst
+      // can follow at once.
+      if (gap_left > 0)
+        gap_left--;
+      else if (!presenting && queue_address.size() > 0 && cycle >= queue_due[0] && !hold_r
+               && (r_stall_pct == 0 || rand_range(0, 99) >= r_stall_pct))
         presenting = 1;
       rvalid = presenting;
       if (presenting) begin
@@ -107,6 +113,7 @@ module obv_tb_axi_slave (
           void'(queue_error.pop_front());
         end else begin
           beat++;
+          gap_left = beat_gap;
         end
       end
     end
