@@ -358,3 +358,43 @@ phases of the bench's existing tests, so the list of tests is unchanged.
      - Closed for the core and pixel trees (clock report of be6); the cfg tree
        is listed in signoff/pending.
 
+
+Surviving mutants
+=================
+
+Sign-off's mutation check passes, and on the RTL of the review fixes it left
+four mutants alive. Two got checks at the ports that kill them (a vsync during
+the drain before a rate switch in ``+test=rate_switch``, and read beats paced
+below the line buffers' write rate in ``+test=scale``). The other two change
+nothing that the ports show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no port shows it
+   * - obv_linebuf, ``lb_rbuf0[k] == b`` stuck at 1: every read also reads the
+       buffer outside the line pair
+     - The extra read leaves the memories unchanged, since the SRAM model
+       writes through a coincident read, and only that buffer's captured word
+       differs. The line-pair selectors that would pick it change only with no
+       read in flight. The workload and scale runs pass on it. The RTL's own
+       assertion on the SRAM wrapper fires on it in the simulator, but the
+       sign-off bench does not count RTL assertions.
+   * - obv_regs_bridge, ``pix_up_q`` stuck at 1 in the read strobe
+     - The extra strobe only loads read data into a register that the pixel
+       reset holds cleared, because the synchronized reset falls just after a
+       clock edge and stays low through the next. Only a pixel reset shorter
+       than one cycle in test mode could show it, and the interface
+       specification requires two cycles.
+
+Open from reading
+=================
+
+rate_applied takes CTRL.RATE as it stands at the end of the drain, and a
+configuration reset alone reloads CTRL.RATE from the applied rate. A
+configuration reset or a CTRL.RATE write during a long drain can therefore
+end the switch at another rate than the one committed, where the interface
+specification says that a switch already started still completes. No test
+runs this case yet.
