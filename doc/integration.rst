@@ -196,9 +196,9 @@ would otherwise count the block's assumed driver into every arc. Time the pins
 with your own drivers and loads.
 
 The kit's calibrated extraction rules give a nominal model only, which is the
-typical SPEF. The slow and fast SPEFs scale its capacitance by 1.11 and 0.89
-through the ``*C_UNIT`` line. These factors are the spread of the kit's max and
-min rule sets against their nominal set on this layout. Read them with a SPEF
+typical SPEF. The slow and fast SPEFs scale its capacitance by 1.12 and 0.88
+through the ``*C_UNIT`` line, the scale that sign-off applies at those
+corners. Read them with a SPEF
 reader that honours the unit line.
 
 The SDC views are written from the routed database, so each port budget refers
