@@ -284,11 +284,18 @@ output hold pessimistic, and input hold and output setup optimistic, by the
 spread between that register and the one near the mean clock arrival that the
 block's budgets refer to.
 
-Not yet delivered
-=================
+Open items
+==========
 
-The block is not routed and not signed off yet, so none of these views exists.
-The outline and the keep-out position quoted here are estimates from the
-specification. The feed pitch above is not yet confirmed by an IR run. The
-MTBF table in the clock and synchronizer notes rests on placed, not routed,
-settling slack.
+The README gives the verdict of the last whole sign-off run and the items that
+stand open. These concern the chip:
+
+* The func_a and func_b Liberty views carry no arc to clk_cfg_out. The SDC
+  defines the forwarded clock as a generated clock on the port, and clk_cfg is
+  defined at the cfg test mux, so no data path reaches the port and the timing
+  model has nothing to write. ``make integration`` fails on it and times the
+  ``lite_`` ports against an estimate until the views carry that latency.
+* The feed pitch of 100 um is the one that sign-off's IR analysis used. The
+  chip-top check connects the straps but runs no IR analysis of the chip grid.
+* The integration check places no monitor in the keep-out, and its straps
+  cross the keep-out.
