@@ -28,6 +28,7 @@ skew across trees in scan    0.851 ns       1.304 ns
 The feed to the divider costs what the tree saves at the slow corner, and
 under clk_scan the cfg tree now comes 0.4 ns ahead of the others, which breaks
 the 0.6 ns skew across the trees in scan. The change was not taken. This is the
-third attempt on the cfg insertion, after the divider's move to the core root
-(be3 to be4) and the kit's wire resistance in the estimates (be5), and the miss
-stays in signoff/pending with its cause.
+third attempt on the cfg insertion, after the roots' move to their domains'
+centres with the divider clocked from the core root (be-cts-trees) and the
+kit's wire resistance in the estimates (be5, 3.645 ns on be3 to 3.089 ns on
+be6), and the miss stays in signoff/pending with its cause.
