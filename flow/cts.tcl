@@ -378,6 +378,27 @@ foreach {domain root} $clock_roots {
   puts "cts: $domain tree, $moved sinks moved to a nearer leaf"
 }
 
+# Size up the weakest buffers of the trees
+# The builder left some sg13g2_buf_1 driving a leaf of up to five registers. On the release
+# build one such leaf, 130 um of wire, reached 159 ps at the typical corner, over the
+# 150 ps clock slew limit.
+set weak_master [[ord::get_db] findMaster $weak_clock_buffer]
+set sized_clock_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne $weak_clock_buffer_from} {
+    continue
+  }
+  set output [output_of $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[llength [[$output getNet] getITerms]] - 1 >= $weak_clock_buffer_loads} {
+    $inst swapMaster $weak_master
+    incr sized_clock_buffers
+  }
+}
+puts "cts: $sized_clock_buffers tree buffers sized up from $weak_clock_buffer_from"
+
 # Clock the divider from the root of the core tree
 foreach entry $divider_clocks {
   lassign $entry iterm root

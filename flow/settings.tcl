@@ -160,6 +160,10 @@ set cts_cluster_size 7
 set clock_fanout_limit 8
 # Farthest a register may stand from the buffer of its leaf after the tree is built
 set leaf_reach 150.0
+# Tree buffers of this size that drive this many loads or more get the next size
+set weak_clock_buffer_from sg13g2_buf_1
+set weak_clock_buffer sg13g2_buf_2
+set weak_clock_buffer_loads 3
 # Skew the builder may reach, half of the 0.6 ns target, so that routing and the fast corner have room
 set cts_max_skew 0.25
 
