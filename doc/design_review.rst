@@ -352,11 +352,15 @@ phases of the bench's existing tests, so the list of tests is unchanged.
      - The specification's insertion budget left out the clock-gate level and
        the routes as placed, and the core tree had 0.16 ns left in be3.
      - minor
-     - The specification's insertion table is now the clock report of be6, with
-       the gates included. The core tree has 0.198 ns left; the cfg tree misses
-       3.0 ns by 0.089 ns (func_a) and 0.149 ns (func_b), and stands open.
-     - Closed for the core and pixel trees (clock report of be6); the cfg tree
-       is listed in signoff/pending.
+     - The specification's insertion table is now the clock report as built
+       (be10), with the gates included. The pixel tree meets the budget. The
+       cfg tree misses 3.0 ns by 0.112 ns (func_a) and 0.179 ns (func_b)
+       after three attempts, and the core tree, which met it on be6 with
+       0.139 ns to spare, misses it on be10 by 0.039 ns (func_b) and
+       0.122 ns (scan), with a skew of 0.633 ns, through one late branch in
+       the south strip.
+     - Open for the core and cfg trees, both listed in signoff/pending (clock
+       report of be10); closed for the pixel tree.
 
 
 Surviving mutants

@@ -708,12 +708,12 @@ trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
 The table below gives the insertion delay as built, from the clock report
-(scripts/clock_report.tcl) of the routed run be6 at commit 986a864, from each
+(scripts/clock_report.tcl) of the routed run be10 at commit f2670e8, from each
 pin to the earliest and the latest register. Every figure includes the clock
 gates in the path: a gated register bank has its gate and one to three buffer
 levels below it, which the first estimate of this budget left out.
 
-.. list-table:: Insertion delay as built, be6 (ns, earliest to latest sink)
+.. list-table:: Insertion delay as built, be10 (ns, earliest to latest sink)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -724,37 +724,39 @@ levels below it, which the first estimate of this budget left out.
      - cfg
    * - func_a
      - slow
-     - 2.338 to 2.802
-     - 2.304 to 2.484
-     - 2.981 to 3.089
+     - 2.339 to 2.972
+     - 2.356 to 2.578
+     - 2.929 to 3.112
    * - func_a
      - fast
-     - 1.026 to 1.335
-     - 1.017 to 1.171
-     - 1.355 to 1.431
+     - 1.070 to 1.486
+     - 1.046 to 1.188
+     - 1.333 to 1.488
    * - func_b
      - slow
-     - 2.398 to 2.861
-     - 2.346 to 2.526
-     - 3.041 to 3.149
+     - 2.406 to 3.039
+     - 2.429 to 2.652
+     - 2.996 to 3.179
    * - func_b
      - fast
-     - 1.061 to 1.370
-     - 1.035 to 1.189
-     - 1.390 to 1.466
+     - 1.100 to 1.517
+     - 1.080 to 1.223
+     - 1.364 to 1.518
    * - scan
      - slow
-     - 2.444 to 2.907
-     - 2.685 to 2.866
-     - 2.456 to 2.564
+     - 2.490 to 3.122
+     - 2.720 to 2.943
+     - 2.465 to 2.648
    * - scan
      - fast
-     - 1.123 to 1.431
-     - 1.185 to 1.339
-     - 1.190 to 1.265
+     - 1.187 to 1.603
+     - 1.208 to 1.350
+     - 1.193 to 1.348
 
-The latest cfg register in func_a at the slow corner is reached in 3.085 ns
-(sign-off's timing report of be6): 0.34 ns through the trunk from clk_core_a,
+The core tree misses the budget on be10 in func_b and scan at the slow corner,
+through one late branch in the south strip, which be6 met. The latest cfg
+register in func_a at the slow corner was reached in 3.085 ns on be6
+(sign-off's timing report): 0.34 ns through the trunk from clk_core_a,
 0.62 ns through the source gate, the combiner and the core test mux, 0.61 ns
 through the divider and the cfg test mux, 0.68 ns through the tree to the
 apply gate of the layer registers, 0.23 ns through that gate and 0.59 ns

@@ -263,3 +263,93 @@ global-route settings that the routed runs share.
      - 0 (kit DRC, main rules)
      - 97,244
      - 6.988 die
+   * - `exp <be7.rst>`_
+     - ac85fcd
+     - final, tree to final on be6's placement (flow)
+     - -0.089
+     - -0.521
+     - +0.119
+     - 0
+     - 0
+     - 97,244
+     - 6.988 die
+   * - `be7 <be7.rst>`_
+     - 975c248
+     - final (flow)
+     - +0.008
+     - 0
+     - +0.089
+     - 0
+     - 24 (Off Grid, grown die)
+     - 98,272
+     - 7.012 die
+   * - `ecot <be7.rst>`_
+     - 5046504
+     - final, ECO on be7's routed database (sign-off slack +0.147)
+     - +0.004
+     - 0
+     - +0.089
+     - 0
+     - 24 (Off Grid, grown die)
+     - 98,272
+     - 7.012 die
+   * - `be8 <be7.rst>`_
+     - 0ef3269
+     - final (flow), sign-off stopped
+     - +0.025
+     - 0
+     - -0.050
+     - 0
+     - 0
+     - 98,258
+     - 6.988 die
+   * - `ecot2 <be7.rst>`_
+     - 64e89cb
+     - final, ECO on be8's routed database (flow)
+     - +0.024
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 98,258
+     - 6.988 die
+   * - `cfg-root <cfg-root.rst>`_
+     - 64e89cb (worktree)
+     - clock tree, not taken
+     -
+     -
+     -
+     -
+     -
+     - 98,258
+     - 6.988 die
+   * - `signoff-be9 <signoff-be9.rst>`_
+     - 64e89cb
+     - whole sign-off run, make signoff from a clean checkout
+     - +0.286
+     - 0
+     - +0.050
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,258
+     - 6.988 die
+   * - `signoff-be10 <signoff-be10.rst>`_
+     - f2670e8
+     - whole sign-off run with --record, and the release run
+     - +0.041
+     - 0
+     - +0.061
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,258
+     - 6.988 die
+   * - `integration-exp <integration-exp.rst>`_
+     - 8084976
+     - chip-top integration on the views of exp
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     -
