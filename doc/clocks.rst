@@ -322,10 +322,11 @@ Results
 -------
 
 The tables below were written by ``make mtbf`` under make signoff in run
-signoff-be6 (commit 35aaab9), from its final.odb and final_slow.spef. Every
+signoff-be10 (commit f2670e8), from its final.odb and final_slow.spef. Every
 synchronizer passes with two stages, so none needs a third. Each row gives the
 worst bit's settling time, the toggle rate of one bit, and the fit of the edge
-that fails most often. MTBF is in hours.
+that fails most often. MTBF is in hours. The tables are generated; rerun make
+mtbf to write them again.
 
 func_a
 ~~~~~~
@@ -333,33 +334,34 @@ func_a
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.833     303.0 MHz    release  112.5     39.5     4.2e16
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.806    303.0 MHz    release  112.5     39.5     1.1e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.812     186.0 MHz    rise     112.5     39.9     5.8e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.767    238.0 MHz    rise     112.5     39.9     1.0e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.337     303.0 MHz    release  112.5     39.5     3.2e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.302    303.0 MHz    release  112.5     39.5     5.5e45
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.245     65.0 MHz     rise     112.5     39.9     6.8e22
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.276    108.0 MHz    rise     112.5     39.9     1.3e46
-u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.760     303.0 MHz    release  105.0     51.1     1.3e18
-u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.184     303.0 MHz    release  105.0     51.1     1.2e24
-u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  13.989    303.0 MHz    release  105.0     51.1     2.1e48
-u_clocks.u_core_reset               clk_core_a  rst_core_n                        6.659     130.0 MHz    fall     105.9     63.7     5.1e17
-u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         7.659     108.0 MHz    fall     105.9     63.7     9.3e21
-u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.150    65.0 MHz     fall     105.9     63.7     1.0e49
-u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.181     130.0 MHz    fall     105.9     63.7     1.6e23
-u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         6.690     108.0 MHz    fall     105.9     63.7     1.1e17
-u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.708     108.0 MHz    fall     105.9     63.7     9.8e17
-u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.244     108.0 MHz    fall     105.9     63.7     1.2e16
-u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.736     108.0 MHz    fall     105.9     63.7     1.3e18
-u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           8.239     65.0 MHz     fall     105.9     63.7     3.7e24
-u_frame.u_sync_commit               clk_pix_a   clk_cfg                           7.942     65.0 MHz     fall     105.9     63.7     2.2e23
-u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        8.219     130.0 MHz    fall     105.9     63.7     1.5e24
-u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          8.149     108.0 MHz    fall     105.9     63.7     9.5e23
-u_regs.u_status_sync                clk_cfg     clk_pix_a                         14.056    108.0 MHz    fall     105.9     63.7     1.4e48
-u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.207    108.0 MHz    fall     105.9     63.7     1.1e49
-u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           8.260     65.0 MHz     fall     105.9     63.7     4.5e24
-u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.221    108.0 MHz    fall     105.9     63.7     1.2e49
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.809     303.0 MHz    release  112.5     39.5     3.4e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.813    303.0 MHz    release  112.5     39.5     1.1e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.870     186.0 MHz    rise     112.5     39.9     9.6e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.787    238.0 MHz    rise     112.5     39.9     1.2e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.302     303.0 MHz    release  112.5     39.5     2.3e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.245    303.0 MHz    release  112.5     39.5     3.3e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.299     65.0 MHz     rise     112.5     39.9     1.1e23
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.298    108.0 MHz    rise     112.5     39.9     1.6e46
+u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.758     303.0 MHz    release  105.0     51.1     1.3e18
+u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.276     303.0 MHz    release  105.0     51.1     2.9e24
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  14.220    303.0 MHz    release  105.0     51.1     1.9e49
+u_clocks.u_core_reset               clk_core_a  rst_core_n                        6.761     130.0 MHz    fall     105.9     63.7     1.3e18
+u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         8.095     108.0 MHz    fall     105.9     63.7     5.7e23
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.162    65.0 MHz     fall     105.9     63.7     1.2e49
+u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.132     130.0 MHz    fall     105.9     63.7     1.2e23
+u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         5.963     108.0 MHz    fall     105.9     63.7     3.4e14
+u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.230     108.0 MHz    fall     105.9     63.7     1.1e16
+u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.171     108.0 MHz    fall     105.9     63.7     6.0e15
+u_pred.u_apply_sync                 clk_core_a  clk_pix_a                         6.753     108.0 MHz    fall     105.9     63.7     1.5e18
+u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.754     108.0 MHz    fall     105.9     63.7     1.5e18
+u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           7.799     65.0 MHz     fall     105.9     63.7     5.8e22
+u_frame.u_sync_commit               clk_pix_a   clk_cfg                           8.248     65.0 MHz     fall     105.9     63.7     4.0e24
+u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        8.185     130.0 MHz    fall     105.9     63.7     1.1e24
+u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          8.203     108.0 MHz    fall     105.9     63.7     1.6e24
+u_regs.u_status_sync                clk_cfg     clk_pix_a                         13.616    108.0 MHz    fall     105.9     63.7     4.0e46
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.185    108.0 MHz    fall     105.9     63.7     8.7e48
+u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           8.255     65.0 MHz     fall     105.9     63.7     4.3e24
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.197    108.0 MHz    fall     105.9     63.7     9.8e48
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
 func_b
@@ -368,33 +370,34 @@ func_b
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.833     182.0 MHz    release  112.5     39.5     6.9e16
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.806    182.0 MHz    release  112.5     39.5     1.8e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.812     143.0 MHz    rise     112.5     39.9     7.5e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.767    195.0 MHz    rise     112.5     39.9     1.2e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.337     182.0 MHz    release  112.5     39.5     5.3e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.302    182.0 MHz    release  112.5     39.5     9.2e45
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.245     65.0 MHz     rise     112.5     39.9     6.8e22
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.276    108.0 MHz    rise     112.5     39.9     1.3e46
-u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.733    182.0 MHz    release  105.0     51.1     1.3e39
-u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.127    182.0 MHz    release  105.0     51.1     1.3e49
-u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  23.938    182.0 MHz    release  105.0     51.1     8.2e89
-u_clocks.u_core_reset               clk_core_b  rst_core_n                        11.632    78.0 MHz     fall     105.9     63.7     3.4e38
-u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         13.602    65.0 MHz     fall     105.9     63.7     5.9e46
-u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.099    39.0 MHz     fall     105.9     63.7     1.8e90
-u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.124    78.0 MHz     fall     105.9     63.7     9.9e47
-u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         11.663    65.0 MHz     fall     105.9     63.7     7.2e37
-u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.681    65.0 MHz     fall     105.9     63.7     6.6e38
-u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.217    65.0 MHz     fall     105.9     63.7     8.0e36
-u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.709    65.0 MHz     fall     105.9     63.7     8.6e38
-u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           14.182    39.0 MHz     fall     105.9     63.7     2.3e49
-u_frame.u_sync_commit               clk_pix_b   clk_cfg                           13.885    39.0 MHz     fall     105.9     63.7     1.4e48
-u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        14.162    78.0 MHz     fall     105.9     63.7     9.7e48
-u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          14.092    65.0 MHz     fall     105.9     63.7     6.0e48
-u_regs.u_status_sync                clk_cfg     clk_pix_b                         24.005    65.0 MHz     fall     105.9     63.7     2.3e89
-u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.156    65.0 MHz     fall     105.9     63.7     1.8e90
-u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           14.203    39.0 MHz     fall     105.9     63.7     2.9e49
-u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.170    65.0 MHz     fall     105.9     63.7     2.1e90
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.809     182.0 MHz    release  112.5     39.5     5.6e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.813    182.0 MHz    release  112.5     39.5     1.9e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.870     143.0 MHz    rise     112.5     39.9     1.3e17
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.787    195.0 MHz    rise     112.5     39.9     1.5e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.302     182.0 MHz    release  112.5     39.5     3.9e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.245    182.0 MHz    release  112.5     39.5     5.5e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.299     65.0 MHz     rise     112.5     39.9     1.1e23
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.298    108.0 MHz    rise     112.5     39.9     1.6e46
+u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.731    182.0 MHz    release  105.0     51.1     1.3e39
+u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.219    182.0 MHz    release  105.0     51.1     3.1e49
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  24.169    182.0 MHz    release  105.0     51.1     7.4e90
+u_clocks.u_core_reset               clk_core_b  rst_core_n                        11.734    78.0 MHz     fall     105.9     63.7     9.0e38
+u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         14.038    65.0 MHz     fall     105.9     63.7     3.6e48
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.111    39.0 MHz     fall     105.9     63.7     2.0e90
+u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.075    78.0 MHz     fall     105.9     63.7     7.8e47
+u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         10.936    65.0 MHz     fall     105.9     63.7     2.3e35
+u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.203    65.0 MHz     fall     105.9     63.7     7.2e36
+u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.144    65.0 MHz     fall     105.9     63.7     4.1e36
+u_pred.u_apply_sync                 clk_core_b  clk_pix_b                         11.726    65.0 MHz     fall     105.9     63.7     1.0e39
+u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.727    65.0 MHz     fall     105.9     63.7     1.0e39
+u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           13.742    39.0 MHz     fall     105.9     63.7     3.7e47
+u_frame.u_sync_commit               clk_pix_b   clk_cfg                           14.191    39.0 MHz     fall     105.9     63.7     2.6e49
+u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        14.128    78.0 MHz     fall     105.9     63.7     7.0e48
+u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          14.146    65.0 MHz     fall     105.9     63.7     1.0e49
+u_regs.u_status_sync                clk_cfg     clk_pix_b                         23.565    65.0 MHz     fall     105.9     63.7     6.8e87
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.134    65.0 MHz     fall     105.9     63.7     1.5e90
+u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           14.198    39.0 MHz     fall     105.9     63.7     2.7e49
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.146    65.0 MHz     fall     105.9     63.7     1.6e90
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
 scan
@@ -403,33 +406,34 @@ scan
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 Synchronizer                        Clock       Asynchronous sources                                    t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.833     75.0 MHz     release  112.5     39.5     1.7e17
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.806    75.0 MHz     release  112.5     39.5     4.3e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.812     178.0 MHz    rise     112.5     39.9     6.0e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.767    230.0 MHz    rise     112.5     39.9     1.0e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.337     75.0 MHz     release  112.5     39.5     1.3e23
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.302    75.0 MHz     release  112.5     39.5     2.2e46
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.245     165.0 MHz    rise     112.5     39.9     2.6e22
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.276    208.0 MHz    rise     112.5     39.9     6.6e45
-u_clocks.u_blk_core                 clk_scan    none                                                    38.098                                             timed on clk_scan
-u_clocks.u_blk_pix                  clk_scan    none                                                    38.005                                             timed on clk_scan
-u_clocks.u_blk_cfg                  clk_scan    none                                                    37.867                                             timed on clk_scan
-u_clocks.u_core_reset               clk_scan    none                                                    37.997                                             timed on clk_scan
-u_clocks.u_pix_reset                clk_scan    none                                                    37.480                                             timed on clk_scan
-u_clocks.u_cfg_reset                clk_scan    none                                                    38.028                                             timed on clk_scan
-u_fifo.u_write_sync                 clk_scan    none                                                    38.002                                             timed on clk_scan
-u_fifo.u_read_sync                  clk_scan    none                                                    38.028                                             timed on clk_scan
-u_pred.u_go_sync                    clk_scan    none                                                    38.046                                             timed on clk_scan
-u_pred.u_tag_sync                   clk_scan    none                                                    37.582                                             timed on clk_scan
-u_pred.u_abort_sync                 clk_scan    none                                                    38.074                                             timed on clk_scan
-u_frame.u_sync_rate_prog            clk_scan    none                                                    38.060                                             timed on clk_scan
-u_frame.u_sync_commit               clk_scan    none                                                    37.763                                             timed on clk_scan
-u_frame.u_sync_core_idle            clk_scan    none                                                    38.040                                             timed on clk_scan
-u_frame.u_sync_rate_ack             clk_scan    none                                                    37.970                                             timed on clk_scan
-u_regs.u_status_sync                clk_scan    none                                                    37.934                                             timed on clk_scan
-u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.085                                             timed on clk_scan
-u_regs.u_bridge.u_req_sync          clk_scan    none                                                    38.081                                             timed on clk_scan
-u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.099                                             timed on clk_scan
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.809     75.0 MHz     release  112.5     39.5     1.4e17
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.813    75.0 MHz     release  112.5     39.5     4.6e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.870     178.0 MHz    rise     112.5     39.9     10.0e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.787    230.0 MHz    rise     112.5     39.9     1.2e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.302     75.0 MHz     release  112.5     39.5     9.4e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.245    75.0 MHz     release  112.5     39.5     1.3e46
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.299     165.0 MHz    rise     112.5     39.9     4.2e22
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.298    208.0 MHz    rise     112.5     39.9     8.1e45
+u_clocks.u_blk_core                 clk_scan    none                                                    38.096                                             timed on clk_scan
+u_clocks.u_blk_pix                  clk_scan    none                                                    38.097                                             timed on clk_scan
+u_clocks.u_blk_cfg                  clk_scan    none                                                    38.098                                             timed on clk_scan
+u_clocks.u_core_reset               clk_scan    none                                                    38.099                                             timed on clk_scan
+u_clocks.u_pix_reset                clk_scan    none                                                    37.916                                             timed on clk_scan
+u_clocks.u_cfg_reset                clk_scan    none                                                    38.040                                             timed on clk_scan
+u_fifo.u_write_sync                 clk_scan    none                                                    37.953                                             timed on clk_scan
+u_fifo.u_read_sync                  clk_scan    none                                                    37.301                                             timed on clk_scan
+u_pred.u_go_sync                    clk_scan    none                                                    37.568                                             timed on clk_scan
+u_pred.u_tag_sync                   clk_scan    none                                                    37.509                                             timed on clk_scan
+u_pred.u_apply_sync                 clk_scan    none                                                    38.091                                             timed on clk_scan
+u_pred.u_abort_sync                 clk_scan    none                                                    38.092                                             timed on clk_scan
+u_frame.u_sync_rate_prog            clk_scan    none                                                    37.620                                             timed on clk_scan
+u_frame.u_sync_commit               clk_scan    none                                                    38.069                                             timed on clk_scan
+u_frame.u_sync_core_idle            clk_scan    none                                                    38.006                                             timed on clk_scan
+u_frame.u_sync_rate_ack             clk_scan    none                                                    38.024                                             timed on clk_scan
+u_regs.u_status_sync                clk_scan    none                                                    37.494                                             timed on clk_scan
+u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.063                                             timed on clk_scan
+u_regs.u_bridge.u_req_sync          clk_scan    none                                                    38.076                                             timed on clk_scan
+u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.075                                             timed on clk_scan
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 
 Flop constants
