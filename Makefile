@@ -311,7 +311,9 @@ power-sources: $(BUILD_DIR)/final.def scripts/power_sources.py
 # Hand-off views from the routed database
 # Each timing model is written in a session with one corner loaded, from a copy of the
 # mode's constraints without set_driving_cell. The model would otherwise count the driving
-# cell into every arc, and the chip times the pins with its own drivers.
+# cell into every arc, and the chip times the pins with its own drivers. Where the mode
+# forwards clk_cfg, the session also writes a model with the divider's output as data, and
+# its arc to clk_cfg_out is merged into the view.
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_WORK = $(BUILD_DIR)/views_work
 VIEW_CORNERS := slow typical fast
@@ -356,12 +358,15 @@ $(VIEWS_WORK)/%_model.sdc: constraints/%.sdc
 	grep -v '^[[:space:]]*set_driving_cell' $< >$@
 	@echo "views: $$(grep -c '^[[:space:]]*set_driving_cell' $<) set_driving_cell lines left out of $<"
 
-$(VIEWS_DIR)/lib/obv_%.lib: $(BUILD_DIR)/final.odb flow/views/timing.tcl $(MODEL_SDCS) $(VIEW_SPEFS) $(FLOW_COMMON)
+$(VIEWS_DIR)/lib/obv_%.lib: $(BUILD_DIR)/final.odb flow/views/timing.tcl scripts/merge_pin_arcs.py $(MODEL_SDCS) $(VIEW_SPEFS) $(FLOW_COMMON)
 	mkdir -p $(@D)
 	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SDC_FILE=$(VIEWS_WORK)/$(call view_mode,$*)_model.sdc \
-	  SPEF_FILE=$(VIEWS_DIR)/spef/obv_$(call view_corner,$*).spef LIB_FILE=$@ \
+	  SPEF_FILE=$(VIEWS_DIR)/spef/obv_$(call view_corner,$*).spef LIB_FILE=$@ ARC_FILE=$(VIEWS_WORK)/$*_forwarded.lib \
 	  $(PNR_RUN) flow/views/timing.tcl 2>&1 | tee $(VIEWS_WORK)/timing_$*.log
 	test -s $@
+	if [ -e $(VIEWS_WORK)/$*_forwarded.lib ]; then \
+	  python3 scripts/merge_pin_arcs.py $@ $(VIEWS_WORK)/$*_forwarded.lib clk_cfg_out; \
+	fi
 
 $(VIEWS_DIR)/sdc/obv_%.sdc: constraints/%.sdc $(BUILD_DIR)/final.odb flow/views/constraints.tcl $(VIEWS_DIR)/spef/obv_slow.spef $(FLOW_COMMON)
 	mkdir -p $(@D)

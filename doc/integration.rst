@@ -83,6 +83,15 @@ clk_cfg_out carries clk_scan. Clock the chip's AXI4-Lite master for this
 instance from clk_cfg_out, so that both sides stop and restart together across
 a rate switch. The ``lite_`` budgets count from clk_cfg_out at its pin.
 
+Each Liberty view has an arc to clk_cfg_out from the clock pin that drives it:
+clk_core_a in func_a, clk_core_b in func_b (a ``rising_edge`` arc through the
+divider) and clk_scan in scan (a combinational arc through the cfg test mux).
+Put a generated clock on the instance's clk_cfg_out pin, with the
+instance's clock pin of the arc as its source, divided by two in the
+functional modes and by one in scan, and propagate it. Its latency then follows the arc at every corner, and the
+``lite_`` budgets go on that clock. In scan mode too, clk_cfg_out is a clock
+for your master and not an output for the tester to sample.
+
 Cross from the chip's own bus clock into clk_cfg_out with an asynchronous
 bridge. A fixed-ratio bridge will fail, because clk_cfg_out changes frequency
 at every switch and stops for a few source periods while the muxes change over.
@@ -154,7 +163,7 @@ Hand-off views
 ``make views`` builds every view from the routed database of the block
 (``final.odb`` and ``final.gds`` of the final stage) into ``build/obv/views``.
 It prints its run time and the files with their sizes when it ends. On the
-current layout the views take about two minutes on four threads.
+current layout the views take about two and a half minutes on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +187,8 @@ current layout the views take about two minutes on four threads.
      - parasitics of the routed block
      - slow, typical, fast
    * - ``lib/obv_MODE_CORNER.lib``
-     - timing at the block's pins, clock insertion delays included
+     - timing at the block's pins, clock insertion delays and the arc to
+       clk_cfg_out included
      - func_a, func_b and scan at each corner
    * - ``sdc/obv_MODE.sdc``
      - the block's constraints as signed off
@@ -194,6 +204,16 @@ clock-to-output and hide hold misses at the chip. The views are written from a
 copy of the mode's constraints without ``set_driving_cell``, because the model
 would otherwise count the block's assumed driver into every arc. Time the pins
 with your own drivers and loads.
+
+In func_a and func_b the timing model alone has no arc to clk_cfg_out, because
+the constraints make the divider's output a clock from the cfg test mux on, and
+no data path reaches the port. The same session therefore deletes clk_cfg and
+clk_cfg_out, puts an output delay on clk_cfg_out against the core source, and
+writes a second model. In it the divider flop launches data through the test
+mux and the cfg tree to the port. ``scripts/merge_pin_arcs.py`` copies that
+model's arcs at clk_cfg_out, with their table templates, into the view. The
+second model is kept in ``build/obv/views_work`` as ``MODE_CORNER_forwarded.lib``,
+and its log shows the path.
 
 The kit's calibrated extraction rules give a nominal model only, which is the
 typical SPEF. The slow and fast SPEFs scale its capacitance by 1.12 and 0.88
@@ -225,10 +245,14 @@ threads outside CI::
 The top (``flow/integration/chip_top.v``) wires every block pin to a chip pin.
 Both heads share the five clock pins, and every other pin has a chip pin of its
 own, named with the prefix ``head0_`` or ``head1_``. The blocks stand side by
-side in R0, 302.4 um apart, in a die with a margin of 100.8 um for the chip
-pins. The chip's TopMetal2 straps run east to west over both blocks, one VDD
-and one VSS strap every 100 um, and the router may use Metal2 to TopMetal2, of
-which the abstract leaves only TopMetal2 free over the blocks.
+side in R0, 302.4 um apart, in a die with a margin of 100.8 um. A chip pin of
+one block pin stands for the chip's register or driver on that net, so it is
+placed 20 um outside the block edge on the block pin's layer and track, as
+the section Ports and scanout asks of a real chip. The five shared clock pins
+are placed at the die edge. The chip's TopMetal2 straps run east to west over
+both blocks, one VDD and one VSS strap every 100 um, and the router may use
+Metal2 to TopMetal2, of which the abstract leaves only TopMetal2 free over the
+blocks.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +273,8 @@ which the abstract leaves only TopMetal2 free over the blocks.
      - a ``get_ports``, ``get_clocks``, ``get_pins``, ``get_nets`` or
        ``get_cells`` in the chip constraints matches nothing, a port budget
        differs from the block's SDC view, a block pin that the Liberty view
-       times has no constraint, a clock that the budgets count from has no arc
-       in the view, or any setup or hold slack is negative
+       times has no constraint, a forwarded clock's pin has no arc in the view
+       or gets no arrival, or any setup or hold slack is negative
 
 The timing step runs one session for each mode (func_a, func_b, scan) at the
 slow and the fast corner, with the block's Liberty view of that mode and corner.
@@ -264,9 +288,17 @@ the block pins over no wire, because the clock pins at the die edge stand in
 for the chip's trees. Data nets carry the parasitics extracted from the routed
 top, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
 fast corner. An input is checked at the block pin and an output at the chip
-pin. The AXI4-Lite paths get two core periods, because the view relates the
-``lite_`` pins to the core clock while the registers behind them load on every
-second edge.
+pin.
+
+The ``lite_`` budgets of each head go on a generated clock at its
+clk_cfg_out pin (``head0_clk_cfg``, ``head1_clk_cfg``), as the section
+AXI4-Lite and clk_cfg_out describes, in scan mode as well. The script prints
+its latency at each pin. The AXI4-Lite paths of the functional modes get two
+core periods, because the view relates the ``lite_`` pins to the core clock
+while the registers behind them load on every second edge. The scan SDC view
+also gives clk_cfg_out an output budget against the tester. The chip clocks its
+master from that pin and does not sample it, so the script leaves those two
+budgets out and says so.
 
 Each step prints its progress, and the target ends with a line such as
 ``integration: PASS on build/obv/views``. The logs, the routed top
@@ -282,7 +314,9 @@ place the monitor in the keep-out or read the block's SPEFs and GDS into a
 timing or DRC run. Balancing to the latest register makes input setup and
 output hold pessimistic, and input hold and output setup optimistic, by the
 spread between that register and the one near the mean clock arrival that the
-block's budgets refer to.
+block's budgets refer to. On be10 that spread is about 0.61 ns for the core
+clocks and 0.15 ns for the pixel clocks at the slow corner, 0.30 ns and
+0.08 ns at the fast corner, and 0.47 ns (slow) and 0.29 ns (fast) for clk_scan.
 
 Open items
 ==========
@@ -290,11 +324,17 @@ Open items
 The README gives the verdict of the last whole sign-off run and the items that
 stand open. These concern the chip:
 
-* The func_a and func_b Liberty views carry no arc to clk_cfg_out. The SDC
-  defines the forwarded clock as a generated clock on the port, and clk_cfg is
-  defined at the cfg test mux, so no data path reaches the port and the timing
-  model has nothing to write. ``make integration`` fails on it and times the
-  ``lite_`` ports against an estimate until the views carry that latency.
+* The views give the latest register insertion of each clock but not the mean
+  arrival that the port budgets count from, so the check balances the chip's
+  registers to the latest register (see Integration check). With the mean
+  arrival of be10 in place of the latest register, no slack of the check
+  would turn negative. The smallest input hold would be about 0.18 ns
+  (func_b, fast).
+* The scan constraints of the block time clk_cfg_out as an output for the
+  tester and the ``lite_`` ports against the mean arrival of clk_scan. The
+  interface specification counts the ``lite_`` budgets from clk_cfg_out in
+  every mode. The chip check follows the specification, but the block's own
+  scan sign-off still times the port as data.
 * The feed pitch of 100 um is the one that sign-off's IR analysis used. The
   chip-top check connects the straps but runs no IR analysis of the chip grid.
 * The integration check places no monitor in the keep-out, and its straps

@@ -353,3 +353,14 @@ global-route settings that the routed runs share.
      - 0 (router)
      -
      -
+   * - `integration-be10b <integration-be10b.rst>`_
+     - 377c4e3 (working tree)
+     - chip-top integration on the views of be10 with the forwarded clock's
+       arc, slack at the block ports
+     - +0.203
+     -
+     - +0.044
+     - 0
+     - 0 (router)
+     -
+     -

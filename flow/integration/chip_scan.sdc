@@ -12,8 +12,16 @@ create_clock -name clk_pix_b -period 15.384 [get_ports clk_pix_b]
 # to the blocks' registers.
 create_clock -name chip_scan -period 40.0
 
+# Scan clock forwarded by each block to its AXI4-Lite master
+# In test mode the block's cfg test mux puts clk_scan on clk_cfg_out, and the chip's
+# AXI4-Lite master stays on that clock. Its latency follows the arc from clk_scan to
+# clk_cfg_out in the block's timing view.
+create_generated_clock -name head0_clk_cfg -source [get_pins u_head0/clk_scan] -master_clock clk_scan -divide_by 1 [get_pins u_head0/clk_cfg_out]
+create_generated_clock -name head1_clk_cfg -source [get_pins u_head1/clk_scan] -master_clock clk_scan -divide_by 1 [get_pins u_head1/clk_cfg_out]
+set_propagated_clock [get_clocks {head0_clk_cfg head1_clk_cfg}]
+
 # Uncertainty
-set_clock_uncertainty -setup 1.200 [get_clocks {clk_scan chip_scan}]
+set_clock_uncertainty -setup 1.200 [get_clocks {clk_scan chip_scan head0_clk_cfg head1_clk_cfg}]
 set_clock_uncertainty -setup 0.230 [get_clocks clk_core_a]
 set_clock_uncertainty -setup 0.385 [get_clocks clk_core_b]
 set_clock_uncertainty -setup 0.280 [get_clocks clk_pix_a]
@@ -38,12 +46,25 @@ set_output_delay -clock chip_scan -max 16.0 [get_ports head*_scan_out*]
 set_output_delay -clock chip_scan -min 0.0 [get_ports head*_scan_out*]
 
 # Functional ports, driven and observed by the tester
-set tester_inputs [get_ports {head*_axi_arready head*_axi_rvalid head*_axi_rdata* head*_axi_rresp* head*_axi_rlast head*_tap_* head*_lite_awvalid head*_lite_awaddr* head*_lite_wvalid head*_lite_wdata* head*_lite_wstrb* head*_lite_bready head*_lite_arvalid head*_lite_araddr* head*_lite_rready head*_rate_ack}]
-set tester_outputs [get_ports {head*_axi_arvalid head*_axi_araddr* head*_axi_rready head*_flt_* head*_lite_awready head*_lite_wready head*_lite_bvalid head*_lite_bresp* head*_lite_arready head*_lite_rvalid head*_lite_rdata* head*_lite_rresp* head*_rate_applied head*_clk_cfg_out}]
+set tester_inputs [get_ports {head*_axi_arready head*_axi_rvalid head*_axi_rdata* head*_axi_rresp* head*_axi_rlast head*_tap_* head*_rate_ack}]
+set tester_outputs [get_ports {head*_axi_arvalid head*_axi_araddr* head*_axi_rready head*_flt_* head*_rate_applied}]
 set_input_delay -clock chip_scan -max 16.0 $tester_inputs
 set_input_delay -clock chip_scan -min 0.0 $tester_inputs
 set_output_delay -clock chip_scan -max 16.0 $tester_outputs
 set_output_delay -clock chip_scan -min 0.0 $tester_outputs
+
+# AXI4-Lite slave of each head, timed from its forwarded clock at the block pin
+# clk_cfg_out itself gets no data budget. The chip clocks its master from the pin and does
+# not sample it, and a hold check there would only compare the forwarded edge with the
+# tester's edge at the registers.
+foreach head {head0 head1} {
+  set lite_inputs [get_ports "${head}_lite_awvalid ${head}_lite_awaddr* ${head}_lite_wvalid ${head}_lite_wdata* ${head}_lite_wstrb* ${head}_lite_bready ${head}_lite_arvalid ${head}_lite_araddr* ${head}_lite_rready"]
+  set lite_outputs [get_ports "${head}_lite_awready ${head}_lite_wready ${head}_lite_bvalid ${head}_lite_bresp* ${head}_lite_arready ${head}_lite_rvalid ${head}_lite_rdata* ${head}_lite_rresp*"]
+  set_input_delay -clock ${head}_clk_cfg -max 16.0 $lite_inputs
+  set_input_delay -clock ${head}_clk_cfg -min 0.0 $lite_inputs
+  set_output_delay -clock ${head}_clk_cfg -max 16.0 $lite_outputs
+  set_output_delay -clock ${head}_clk_cfg -min 0.0 $lite_outputs
+}
 
 # Port resets, changed at the start of a scan cycle
 set_input_delay -clock chip_scan -max 2.0 [get_ports {head*_rst_cfg_n head*_rst_core_n head*_rst_pix_n}]

@@ -31,9 +31,8 @@ if {[llength $heads] != 2} {
 }
 
 # Size the die for both blocks side by side
-# The margin holds the chip's pins and the wires from the block pins to them. The gap
-# between the blocks carries the east pins of the west block and the west pins of the
-# east block to the north and south edges.
+# The margin holds the shared clock pins, and the margin and the gap between the blocks
+# hold the chip pins that stand beside the block pins.
 set block_width [expr {double([$master getWidth]) / $dbu}]
 set block_height [expr {double([$master getHeight]) / $dbu}]
 set chip_margin 100.8
@@ -88,7 +87,47 @@ foreach head $heads {
 }
 puts "integration: $pin_count block signal pins, [llength $faults] unconnected"
 
-# Place the chip's pins
+# Place each chip pin of one block pin beside it
+# Such a pin stands for the chip's register or driver on that net, which the integration
+# notes ask the chip to place near the block pin. It takes the block pin's layer and track,
+# outside the block edge. At the die edge the pins of the two edges that face the gap got
+# wires of 1.1 to 1.3 mm, far more than the block's port budgets allow for.
+set pin_offset 20.0
+set beside 0
+foreach head $heads {
+  set inst [$block findInst $head]
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box xMin] <= [$outline xMin]} {
+      set location [list [expr {[$outline xMin] / double($dbu) - $pin_offset}] $y]
+      set layer $pin_hor_layer
+    } elseif {[$box xMax] >= [$outline xMax]} {
+      set location [list [expr {[$outline xMax] / double($dbu) + $pin_offset}] $y]
+      set layer $pin_hor_layer
+    } elseif {[$box yMin] <= [$outline yMin]} {
+      set location [list $x [expr {[$outline yMin] / double($dbu) - $pin_offset}]]
+      set layer $pin_ver_layer
+    } else {
+      set location [list $x [expr {[$outline yMax] / double($dbu) + $pin_offset}]]
+      set layer $pin_ver_layer
+    }
+    place_pin -pin_name [[lindex [$net getBTerms] 0] getName] -layer $layer -location $location
+    incr beside
+  }
+}
+puts "integration: $beside chip pins placed $pin_offset um beside their block pins"
+
+# Place the shared pins at the die edge
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 50
 puts "integration: [llength [$block getBTerms]] chip pins placed"
 

@@ -100,8 +100,8 @@ set_propagated_clock [get_clocks clk_*]
 # The view's earliest insertion is the clock muxes' own flops, so the latest register is the
 # only point of the registers' window that it gives.
 set balance [dict get {
-  func_a {chip_core clk_core_a chip_pix clk_pix_a chip_cfg clk_core_a}
-  func_b {chip_core clk_core_b chip_pix clk_pix_b chip_cfg clk_core_b}
+  func_a {chip_core clk_core_a chip_pix clk_pix_a}
+  func_b {chip_core clk_core_b chip_pix clk_pix_b}
   scan {chip_scan clk_scan}
 } $mode]
 dict for {clock pin} $balance {
@@ -114,11 +114,30 @@ dict for {clock pin} $balance {
   puts [format "integration: %s %s %s at %.3f ns, the latest register of %s" $mode $corner $clock $latency $pin]
 }
 
-# Check that the forwarded clock has an arc in the view
-# The AXI4-Lite budgets count from clk_cfg_out at its pin. Without an arc to that pin its
-# delay is unknown, and chip_cfg stands at the core pin's insertion instead.
-if {$mode ne "scan" && ![view_times clk_cfg_out]} {
-  lappend faults "clk_cfg_out has no timing arc in $block_lib, so the lite_ ports are timed against an estimate"
+# Check that each forwarded clock has an arc in the view
+# The AXI4-Lite budgets count from clk_cfg_out at its pin, where the chip constraints put a
+# generated clock. Without an arc to that pin the clock has no latency.
+set forwarded {}
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] {
+    if {[get_property $pin is_port] || [get_property [get_property $pin instance] ref_name] ne "obv"} {
+      continue
+    }
+    set name [get_property $pin lib_pin_name]
+    if {$name ni $forwarded} {
+      lappend forwarded $name
+      if {![view_times $name]} {
+        lappend faults "$name has no timing arc in $block_lib, so its forwarded clock has no latency"
+      }
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      lappend faults "[get_full_name $pin] gets no arrival of [get_name $clock]"
+      continue
+    }
+    puts [format "integration: %s %s %s forwarded at %s at %.3f ns, late rise" \
+      $mode $corner [get_full_name $pin] [get_name $clock] $arrival]
+  }
 }
 
 # Check the chip's port budgets against the block's constraints view
@@ -146,7 +165,15 @@ write_sdc -no_timestamp $work_dir/chip_${mode}_$corner.sdc
 set view_budgets [port_budgets $views_dir/sdc/obv_$mode.sdc ""]
 set chip_budgets [port_budgets $work_dir/chip_${mode}_$corner.sdc {head[0-9]+_}]
 set mismatches {}
+set clock_budgets 0
 dict for {key values} $view_budgets {
+  # Leave out a budget on a pin that carries a forwarded clock at the chip
+  # The scan view puts a tester budget on clk_cfg_out, which the chip clocks its AXI4-Lite
+  # master from and does not sample.
+  if {[lindex $key 2] in $forwarded} {
+    incr clock_budgets
+    continue
+  }
   set chip {}
   if {[dict exists $chip_budgets $key]} {
     set chip [dict get $chip_budgets $key]
@@ -156,6 +183,9 @@ dict for {key values} $view_budgets {
   }
 }
 puts "integration: [dict size $view_budgets] port budgets in the view, [llength $mismatches] differ at the chip"
+if {$clock_budgets} {
+  puts "integration: $clock_budgets budgets of obv_$mode.sdc left out on the forwarded clock pins $forwarded"
+}
 foreach mismatch [lrange $mismatches 0 9] {
   puts "integration: budget $mismatch"
 }
@@ -171,7 +201,7 @@ foreach inst [get_cells -filter "ref_name == obv" *] {
   set head [get_full_name $inst]
   foreach pin [get_pins -of_objects $inst] {
     set name [get_property $pin lib_pin_name]
-    if {[string match clk_* $name] && $name ne "clk_cfg_out"} {
+    if {[string match clk_* $name] && $name ne "clk_cfg_out" || $name in $forwarded} {
       continue
     }
     if {![regexp {^(axi|tap|flt|lite|scan|rst|rate|test|clk)_} $name -> interface]} {

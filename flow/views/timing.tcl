@@ -35,3 +35,17 @@ report_parasitic_annotation
 
 # Write the model
 write_timing_model -library_name obv_${mode}_$corner -cell_name obv $::env(LIB_FILE)
+
+# Time the forwarded clock as data from its source
+# The model above has no arc to clk_cfg_out, because the divider's output is a clock from the
+# cfg test mux on and no data path reaches the port. With both generated clocks deleted, the
+# divider flop launches data on the core source through the mux and the cfg tree to the
+# port. The arc of that model is merged into the view after this session.
+file delete -force $::env(ARC_FILE)
+if {[llength [get_clocks -quiet clk_cfg_out]]} {
+  set source_clock [dict get {func_a clk_core_a func_b clk_core_b} $mode]
+  delete_generated_clock [get_clocks {clk_cfg clk_cfg_out}]
+  set_output_delay -clock $source_clock 0.0 [get_ports clk_cfg_out]
+  report_checks -path_delay min_max -to [get_ports clk_cfg_out] -digits 3
+  write_timing_model -library_name obv_${mode}_${corner}_forwarded -cell_name obv $::env(ARC_FILE)
+}
