@@ -418,6 +418,63 @@ integration:
 	  exit 1; \
 	fi
 
+# Liberty views against the block
+# Each mode is timed at the slow and fast corners in two sessions with the same port
+# constraints: the routed block with its SPEF, and the mode's Liberty view alone in a wrapper.
+# The check fails where a view is more than VIEWS_CHECK_TOLERANCE ns optimistic at a port, or
+# where only one of the two times a port. The views are not rebuilt here. CASE=NAME runs
+# tests/cases/NAME.py, which writes a bad copy of one or more views, and checks those alone.
+VIEWS_CHECK_DIR = $(BUILD_DIR)/views-check$(if $(CASE),-$(CASE))
+VIEWS_CHECK_LIBS = $(if $(CASE),$(VIEWS_CHECK_DIR)/lib,$(VIEWS_DIR)/lib)
+VIEWS_CHECK_CORNERS := slow fast
+VIEWS_CHECK_TOLERANCE := 0.010
+VIEWS_CHECK_ENV = BUILD_DIR=$(BUILD_DIR) CHECK_DIR=$(VIEWS_CHECK_DIR) SDC_FILE=constraints/$$mode.sdc \
+  MODE=$$mode CORNER=$$corner
+
+.PHONY: views-check
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@if [ -n "$(CASE)" ]; then \
+	  test -s tests/cases/$(CASE).py || { echo "views-check: tests/cases/$(CASE).py is missing"; exit 1; }; \
+	  mkdir -p $(VIEWS_CHECK_LIBS); \
+	  python3 tests/cases/$(CASE).py $(VIEWS_DIR)/lib $(VIEWS_CHECK_LIBS) || exit 1; \
+	fi
+	@start=$$(date +%s); failed=""; checked=0; \
+	for mode in $(MODES); do \
+	  for corner in $(VIEWS_CHECK_CORNERS); do \
+	    lib=$(VIEWS_CHECK_LIBS)/obv_$${mode}_$$corner.lib; \
+	    if [ -n "$(CASE)" ] && [ ! -e $$lib ]; then continue; fi; \
+	    echo "views-check: $$mode $$corner, block"; \
+	    $(VIEWS_CHECK_ENV) SPEF_FILE=$(VIEWS_DIR)/spef/obv_$$corner.spef \
+	      $(PNR_RUN) flow/views/check_block.tcl >$(VIEWS_CHECK_DIR)/block_$${mode}_$$corner.log 2>&1 \
+	      || { echo "views-check: block session failed, see $(VIEWS_CHECK_DIR)/block_$${mode}_$$corner.log"; \
+	           failed="$$failed $${mode}_$$corner"; continue; }; \
+	    grep '^views-check:' $(VIEWS_CHECK_DIR)/block_$${mode}_$$corner.log; \
+	    echo "views-check: $$mode $$corner, view $$lib"; \
+	    $(VIEWS_CHECK_ENV) VIEW_LIB=$$lib VIEW_NETLIST=$(VIEWS_DIR)/obv.v \
+	      $(PNR_RUN) flow/views/check_model.tcl >$(VIEWS_CHECK_DIR)/model_$${mode}_$$corner.log 2>&1 \
+	      || { echo "views-check: view session failed, see $(VIEWS_CHECK_DIR)/model_$${mode}_$$corner.log"; \
+	           failed="$$failed $${mode}_$$corner"; continue; }; \
+	    grep '^views-check:' $(VIEWS_CHECK_DIR)/model_$${mode}_$$corner.log; \
+	    python3 flow/views/compare_ports.py --run "$$mode $$corner" --tolerance $(VIEWS_CHECK_TOLERANCE) \
+	      --report $(VIEWS_CHECK_DIR)/ports_$${mode}_$$corner.rpt \
+	      $(VIEWS_CHECK_DIR)/block_$${mode}_$$corner.ports $(VIEWS_CHECK_DIR)/model_$${mode}_$$corner.ports \
+	      || failed="$$failed $${mode}_$$corner"; \
+	    checked=$$((checked + 1)); \
+	  done; \
+	done; \
+	echo "views-check: $$checked runs in $$(( $$(date +%s) - start )) s"; \
+	if [ $$checked -eq 0 ]; then \
+	  echo "views-check: FAIL, no view was checked"; \
+	  exit 1; \
+	elif [ -z "$$failed" ]; then \
+	  echo "views-check: PASS on $(VIEWS_CHECK_LIBS)"; \
+	else \
+	  echo "views-check: FAIL on $(VIEWS_CHECK_LIBS) in$$failed"; \
+	  exit 1; \
+	fi
+
 # Whole sign-off
 # The layout is rebuilt first, as far as make finds it out of date. Later steps hold its
 # databases with -o, so that a failed stage is not run again by every check behind it. Every

@@ -318,6 +318,155 @@ block's budgets refer to. On be10 that spread is about 0.61 ns for the core
 clocks and 0.15 ns for the pixel clocks at the slow corner, 0.30 ns and
 0.08 ns at the fast corner, and 0.47 ns (slow) and 0.29 ns (fast) for clk_scan.
 
+Liberty views against the block
+===============================
+
+Each Liberty view stands for the routed block at the block's pins. Its checks
+and clock-to-output arcs fold in the block's clock tree, and the timing model
+leaves out every exception with ``-through`` or ``-to``. ``make views-check``
+therefore times every port twice with the same port constraints and compares
+the slacks. It reads the views in ``VIEWS_DIR`` and the routed database, does
+not rebuild them, and takes about 40 s on two threads::
+
+   make views-check THREADS=2 VIEWS_DIR=build/obv/views
+
+For each mode at the slow and the fast corner it runs two sessions, each with
+only that corner's libraries:
+
+* the block: ``final.odb`` with the SPEF view of the corner and the mode's SDC
+  as signed off, exceptions included;
+* the view: the Liberty view alone, instantiated once in a wrapper with the
+  block's ports, under a copy of the same SDC.
+
+The copy differs from the block's SDC in three ways, because the wrapper has no
+pins inside the block:
+
+* Lines on pins inside the block are left out. These are the glitch-free mux
+  selects and the line-buffer multicycle, whose effect the view holds already.
+* clk_cfg and clk_cfg_out are both placed on the clk_cfg_out port, divided by
+  two from the core clock pin. They get no latency, because the func views
+  have no arc to that port.
+* Each port budget that counts from a register near the mean clock arrival is
+  moved by that register's arrival in the block session (late for input setup
+  and output hold, early for input hold and output setup), so that the
+  external times at the ports are equal in both sessions.
+
+Drivers, loads, uncertainty, derates and every exception on ports or clocks
+are kept. The derates matter, because the view's delay arcs and clock tree
+paths are nominal. Its setup and hold checks carry the derates already, and a
+derate on cell delays leaves the checks alone.
+
+A port fails when the view's slack is better than the block's by more than
+10 ps in setup or hold, or when only one of the two times it. A check that
+neither times is listed as untimed, never as passed. ``CASE=NAME`` runs
+``tests/cases/NAME.py`` on a copy of the views and checks only the views that
+it wrote. ``views_check_fast_arc`` scales the clock-to-output delays of
+axi_arvalid in the slow scan view to 80%. The slack tables
+(``ports_MODE_CORNER.rpt``, every port and every bus) and the session logs are
+written to ``build/obv/views-check``. In the tables, the column ``view-block``
+is positive where the view is optimistic.
+
+Results on be10
+---------------
+
+The run views-check-be10 fails in every mode and corner. The axi\_ and tap\_
+inputs agree within 7 ps in every mode, and the other inputs into registers in
+scan within 0.15 ns on the pessimistic side. The other ports differ as follows
+(view slack minus block slack, in ns, worst port of each group).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 11 11 44
+
+   * - Ports
+     - Modes
+     - Slow
+     - Fast
+     - Cause
+   * - clk_cfg_out
+     - func_a, func_b
+     - no arc
+     - no arc
+     - The view has no arc to the forwarded clock. Its insertion in the block
+       is 3.49 to 4.00 ns at the slow corner and 1.50 to 1.74 ns at the fast
+       one.
+   * - lite\_ outputs, hold
+     - func_a, func_b
+     - +3.72
+     - +1.60
+     - Optimistic, because the budgets count from clk_cfg_out, whose latency
+       the view cannot give.
+   * - lite_arready, lite_wready, hold
+     - func_a, func_b
+     - +0.45
+     - +0.21
+     - Optimistic by the spread of the clk_cfg_out latency on the path from
+       lite_awvalid, which the wrapper cannot have. lite_awvalid setup is also
+       0.10 ns optimistic in func_a at the slow corner.
+   * - rst_cfg_n, rst_core_n, rst_pix_n, setup
+     - all
+     - +0.30
+     - +0.14
+     - Optimistic. The bound with ``-ignore_clock_latency`` (from the ports in
+       func, and from clk_scan into the clock-mux flops in scan) drops the
+       capture clock latency, but the view has folded the insertion of those
+       flops into its setup arc, so the bound cannot take it out.
+   * - rate_ack, scan_in, setup
+     - func_a, func_b
+     - +2.29
+     - +0.97
+     - Optimistic, for the same reason, with the insertion of registers deep in
+       the trees.
+   * - scan_en, hold
+     - scan
+     - +0.44
+     - +0.17
+     - Optimistic. The view gives scan_en its whole net as a pin capacitance of
+       0.74 pF. A driver into that lumped load is slower (0.66 ns at the slow
+       corner) than into the routed net, whose resistance shields it (0.22 ns).
+   * - rate_applied, scan_out, setup
+     - func_a, func_b
+     - -3.20
+     - -1.42
+     - Pessimistic. The view leaves out the ``-to`` bound with
+       ``-ignore_clock_latency``, so its arc counts the launch clock tree too.
+   * - lite\_ inputs and outputs, setup
+     - func_a, func_b
+     - -16.76
+     - -14.54
+     - Pessimistic. The view relates the lite\_ pins to the core clock, so
+       they get one core period where the clk_cfg registers have two, and
+       clk_cfg_out gets no latency. The integration check gives these paths
+       two core periods, which takes one core period off these figures.
+   * - lite\_ inputs, hold
+     - func_a, func_b
+     - -3.93
+     - -1.71
+     - Pessimistic, because clk_cfg_out gets no latency.
+   * - axi\_ outputs
+     - all
+     - -0.18
+     - -0.08
+     - Pessimistic. The block credits the clock reconvergence pessimism
+       between the launching register and the register that the budget counts
+       from. The view cannot.
+   * - flt\_ outputs, rate_applied and scan_out in scan
+     - all
+     - -0.22
+     - -0.12
+     - Pessimistic, for the same reason.
+
+The scan views pass on every port except the resets and scan_en above. The clock tree paths of every view are the nominal insertion,
+about 5% below the block's derated latest insertion (2.97 against 3.12 ns for
+clk_core_a in func_a at the slow corner). They are reported, not checked.
+
+Untimed in both sessions are lite_araddr[1:0], lite_awaddr[1:0], tap_hsync and
+test_mode in every mode, and in func_a and func_b also clk_scan and scan_en,
+which case analysis holds. The hold checks of the ports with a
+``set_false_path -hold`` are untimed in both as well. The typical views are not
+checked. The wrapper has no wires, so the check does not cover the chip's
+routing to the pins.
+
 Open items
 ==========
 
@@ -335,6 +484,10 @@ stand open. These concern the chip:
   interface specification counts the ``lite_`` budgets from clk_cfg_out in
   every mode. The chip check follows the specification, but the block's own
   scan sign-off still times the port as data.
+* The views are optimistic where a bound with ``-ignore_clock_latency`` meets
+  a clock tree folded into an arc, on the resets, rate_ack and scan_in, and on
+  scan_en hold in scan (section Liberty views against the block). Time those
+  ports with the margins given there until the views are mended.
 * The feed pitch of 100 um is the one that sign-off's IR analysis used. The
   chip-top check connects the straps but runs no IR analysis of the chip grid.
 * The integration check places no monitor in the keep-out, and its straps

@@ -364,3 +364,13 @@ global-route settings that the routed runs share.
      - 0 (router)
      -
      -
+   * - `views-check-be10 <views-check-be10.rst>`_
+     - 377c4e3 (working tree)
+     - Liberty views of be10 against the routed block
+     -
+     -
+     -
+     -
+     -
+     -
+     -
