@@ -15,3 +15,21 @@ SIM_OPTIONS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -DFUNCTIO
 
 # Run a testbench in four states: $(call SIM_RUN,top,cell models,sources,plusargs)
 SIM_RUN = $(SIM_TOOL) sim $(SIM_OPTIONS) $(2) $(SIM_SRAM_MODELS) $(3) --top $(1) $(4)
+
+# Routed netlist with the delays of one corner
+# The SRAMs take their timed form here and the kit's specify blocks stay on, so that the SDF
+# reaches every cell and macro. Negative limits act, since the kit's checks carry delayed
+# clock and data. Notifiers rest, so a violation leaves no X and is only written to the
+# report, which SIM_GATE_CHECK then judges. The slow corner takes the SDF's late values and
+# the fast corner its early ones.
+SIM_GATE_OPTIONS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+  -neg_tchk +no_notifier -sdf_port_wires -DOBV_NETLIST
+SIM_GATE_MTM_slow := max
+SIM_GATE_MTM_fast := min
+
+# $(call SIM_GATE_RUN,top,sources,netlist scope,sdf,corner,violation report,plusargs)
+SIM_GATE_RUN = $(SIM_TOOL) sim $(SIM_GATE_OPTIONS) -sdf_mtm $(SIM_GATE_MTM_$(5)) -sdf $(3)=$(4) \
+  -tchk_report $(6) $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(2) --top $(1) $(7)
+
+# Annotation summary and violations of a netlist run
+SIM_GATE_CHECK = python3 tools/sim_gate_check.py
