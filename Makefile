@@ -159,6 +159,49 @@ mode-switch: | $(VERIF_DIR)
 	$(call SIM_RUN,obv_modeswitch_tb,$(SIM_CELL_MODELS),$(RTL_FILES) $(TEST_COMMON) \
 	  tests/modeswitch/obv_modeswitch_tb.sv,$(CASE_ARGS)) 2>&1 | tee $(RUN_LOG)
 
+# Mode-switch run on the routed netlist, with the delays of CORNER (slow or fast)
+# The SDF is written from final.odb and its parasitics at that corner. The memory and the
+# scanout launch behind the trees' arrival, the midpoint of the earliest and latest sink in
+# mode A from make clock-report. Timing checks are judged after the run: a violation
+# counts unless it is at a synchronizer's first stage, whose input is asynchronous by design.
+CORNER ?= slow
+GATE_DIR = $(BUILD_DIR)/gate
+GATE_SDF = $(GATE_DIR)/final_$(CORNER).sdf
+GATE_FIRST_STAGES = $(GATE_DIR)/sync_first_stages.txt
+GATE_CLOCK_TABLE = $(CLOCK_DIR)/clock_func_a_$(CORNER).txt
+GATE_LOG = $(VERIF_DIR)/mode-switch-gate-$(CORNER)$(if $(CASE),-$(CASE)).log
+GATE_VIOLATIONS = $(GATE_LOG:.log=.violations.tsv)
+gate_arrival = $$(awk '$$3 == "$(1)" {printf "%.3f", ($$6 + $$7) / 2}' $(GATE_CLOCK_TABLE))
+
+.PHONY: mode-switch-gate
+
+$(GATE_DIR)/final_%.sdf: THREADS := $(SIM_THREADS)
+$(GATE_DIR)/final_%.sdf: $(BUILD_DIR)/final.odb tests/modeswitch/write_sdf.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	CORNER=$* SDF_FILE=$@ $(PNR_RUN) tests/modeswitch/write_sdf.tcl 2>&1 | tee $(GATE_DIR)/sdf_$*.log
+
+$(GATE_FIRST_STAGES): $(BUILD_DIR)/final.v tests/modeswitch/sync_first_stages.py
+	mkdir -p $(@D)
+	python3 tests/modeswitch/sync_first_stages.py $< --output $@
+
+mode-switch-gate: $(BUILD_DIR)/final.v $(GATE_SDF) $(GATE_FIRST_STAGES) | $(VERIF_DIR)
+	@test -s $(GATE_CLOCK_TABLE) || { echo "mode-switch-gate: FAIL, no $(GATE_CLOCK_TABLE), run make clock-report"; exit 1; }
+	@echo "mode-switch-gate: $(CORNER) corner, started $$(date -u +%H:%M:%S)"
+	start=$$(date +%s); \
+	$(call SIM_GATE_RUN,obv_modeswitch_tb,rtl/obv_pkg.sv $(BUILD_DIR)/final.v $(TEST_COMMON) \
+	  tests/modeswitch/obv_modeswitch_tb.sv,obv_modeswitch_tb.dut,$(GATE_SDF),$(CORNER),$(GATE_VIOLATIONS), \
+	  +core_arrival_ns=$(call gate_arrival,core) +pix_arrival_ns=$(call gate_arrival,pixel) $(CASE_ARGS)) \
+	  2>&1 | tee $(GATE_LOG); \
+	bench=$$?; \
+	echo "mode-switch-gate: simulation took $$(( $$(date +%s) - start )) s" | tee -a $(GATE_LOG); \
+	$(SIM_GATE_CHECK) --log $(GATE_LOG) --violations $(GATE_VIOLATIONS) --scope obv_modeswitch_tb.dut \
+	  --allowed $(GATE_FIRST_STAGES) --from-note "resets released" 2>&1 | tee -a $(GATE_LOG); \
+	checks=$$?; \
+	verdict() { [ $$1 -eq 0 ] && echo passed || echo failed; }; \
+	echo "mode-switch-gate: $(CORNER): testbench $$(verdict $$bench), timing checks $$(verdict $$checks)" \
+	  | tee -a $(GATE_LOG); \
+	test $$bench -eq 0 -a $$checks -eq 0
+
 # Scan shift on the placed netlist, with the chains traced from it
 # Q of every flop model gets 0.1 ns, because a zero-delay clock tree would otherwise let a flop
 # behind a clock gate take its neighbour's new value.

@@ -374,3 +374,13 @@ global-route settings that the routed runs share.
      -
      -
      -
+   * - `modeswitch-gate-be10 <modeswitch-gate-be10.rst>`_
+     - 377c4e3 (working tree)
+     - mode switch on the routed netlist of be10 with SDF at the slow and fast corners
+     -
+     -
+     -
+     -
+     -
+     -
+     -

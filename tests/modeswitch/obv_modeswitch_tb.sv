@@ -67,6 +67,8 @@ module obv_modeswitch_tb;
 
   logic chip_core_clk;
   logic chip_pix_clk;
+  logic memory_clk;
+  logic scanout_clk;
 
   obv_test_sources u_sources (
     .clk_core_a (clk_core_a),
@@ -158,7 +160,7 @@ module obv_modeswitch_tb;
   );
 
   obv_test_axi_slave u_memory (
-    .clk     (chip_core_clk),
+    .clk     (memory_clk),
     .arvalid (axi_arvalid),
     .arready (axi_arready),
     .araddr  (axi_araddr),
@@ -170,19 +172,77 @@ module obv_modeswitch_tb;
   );
 
   obv_test_scanout u_scanout (
-    .clk   (chip_pix_clk),
+    .clk   (scanout_clk),
     .rgb   (tap_rgb),
     .de    (tap_de),
     .hsync (tap_hsync),
     .vsync (tap_vsync)
   );
 
+  // Clocks of the memory and the scanout
+  // The interface budgets count from the clock edge at the block's registers. The routed
+  // trees reach them 1 to 3 ns behind the pins, so on the netlist the memory and the scanout
+  // run on the chip clocks delayed by the trees' arrival (+core_arrival_ns, +pix_arrival_ns).
+  // Driven from the pin edge instead, the tap changed inside the setup and hold window of its
+  // registers.
+  real core_arrival_ns = 0.0;
+  real pix_arrival_ns = 0.0;
+
+`ifdef OBV_NETLIST
+  initial begin
+    if (!$value$plusargs("core_arrival_ns=%f", core_arrival_ns) ||
+        !$value$plusargs("pix_arrival_ns=%f", pix_arrival_ns))
+      fail("netlist run without +core_arrival_ns and +pix_arrival_ns");
+    note($sformatf("netlist: memory clock %0.3f ns and scanout clock %0.3f ns behind the chip clocks",
+                   core_arrival_ns, pix_arrival_ns));
+  end
+
+  always @(chip_core_clk)
+    memory_clk <= #(core_arrival_ns) chip_core_clk;
+
+  always @(chip_pix_clk)
+    scanout_clk <= #(pix_arrival_ns) chip_pix_clk;
+`else
+  assign memory_clk = chip_core_clk;
+  assign scanout_clk = chip_pix_clk;
+`endif
+
+  // Outputs of the test clock muxes
+  // The routed netlist is flat, so OBV_NETLIST probes the output pin of each mux cell, which
+  // keeps its RTL instance name there.
+  wire clk_core_mux;
+  wire clk_pix_mux;
+  wire clk_cfg_mux;
+
+`ifdef OBV_NETLIST
+  assign clk_core_mux = dut.\u_clocks.u_test_core.u_cell .X;
+  assign clk_pix_mux = dut.\u_clocks.u_test_pix.u_cell .X;
+  assign clk_cfg_mux = dut.\u_clocks.u_test_cfg.u_cell .X;
+`else
+  assign clk_core_mux = dut.u_clocks.clk_core;
+  assign clk_pix_mux = dut.u_clocks.clk_pix;
+  assign clk_cfg_mux = dut.u_clocks.clk_cfg;
+`endif
+
+`ifdef OBV_NETLIST
+  // Check that the delays reached the core mux output
+  initial begin
+    realtime source_edge;
+    wait (rst_core_n === 1'b1);
+    @(posedge clk_core_a);
+    source_edge = $realtime;
+    @(posedge clk_core_mux);
+    check($realtime > source_edge, $sformatf("netlist: clk_core rises %0.3f ns behind clk_core_a",
+                                             $realtime - source_edge));
+  end
+`endif
+
   // Pulse monitors on the mux outputs and the forwarded clock
   logic monitoring = 0;
 
-  obv_test_pulse_monitor #(.NAME("clk_core")) u_pulse_core (.clk(dut.u_clocks.clk_core), .enable(monitoring));
-  obv_test_pulse_monitor #(.NAME("clk_pix")) u_pulse_pix (.clk(dut.u_clocks.clk_pix), .enable(monitoring));
-  obv_test_pulse_monitor #(.NAME("clk_cfg")) u_pulse_cfg (.clk(dut.u_clocks.clk_cfg), .enable(monitoring));
+  obv_test_pulse_monitor #(.NAME("clk_core")) u_pulse_core (.clk(clk_core_mux), .enable(monitoring));
+  obv_test_pulse_monitor #(.NAME("clk_pix")) u_pulse_pix (.clk(clk_pix_mux), .enable(monitoring));
+  obv_test_pulse_monitor #(.NAME("clk_cfg")) u_pulse_cfg (.clk(clk_cfg_mux), .enable(monitoring));
   obv_test_pulse_monitor #(.NAME("clk_cfg_out")) u_pulse_cfg_out (.clk(clk_cfg_out), .enable(monitoring));
 
   // Fault outputs must stay low throughout
@@ -378,6 +438,7 @@ module obv_modeswitch_tb;
     rst_cfg_n = 1;
     rst_core_n = 1;
     rst_pix_n = 1;
+    note("resets released");
     repeat (8)
       @(posedge clk_cfg_out);
     monitoring = 1;
@@ -389,12 +450,19 @@ module obv_modeswitch_tb;
 
     // Bad input: the combining mux of the core clock steered to B for 1 ns
     if (bad == "select_glitch") begin
-      @(posedge dut.u_clocks.clk_core);
+      @(posedge clk_core_mux);
       #1;
       note("forcing the core combiner select to B for 1 ns");
+      // The netlist keeps the select register's output net under the register's name.
+`ifdef OBV_NETLIST
+      force dut.\u_clocks.u_clkmux_core.select_b_q  = 1'b1;
+      #1;
+      release dut.\u_clocks.u_clkmux_core.select_b_q ;
+`else
       force dut.u_clocks.u_clkmux_core.select_b_q = 1'b1;
       #1;
       release dut.u_clocks.u_clkmux_core.select_b_q;
+`endif
     end
 
     switch_rate(1'b1, "B");
