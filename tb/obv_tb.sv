@@ -1834,6 +1834,7 @@ module obv_tb;
                    u_clock_monitor.shortest));
     vsync_during_drain();
     rate_sweep();
+    drain_cases();
   endtask
 
   // A vsync while the block drains before a switch starts nothing
@@ -1895,6 +1896,166 @@ module obv_tb;
     if (rate_applied !== 1'b0)
       fail("rate_switch: no switch back to A after the drained switch");
     check_pstatus(4'b0000, 4'b1011, "back in A after the drained switch");
+  endtask
+
+  // Rate switch disturbed during its drain
+  // Read data is withheld from the frame before the switch, so the drain lasts until the bench
+  // lets it go. While the block drains, CTRL.RATE is moved back to the applied rate, by a write
+  // without COMMIT or by a configuration reset alone. The switch already started must still
+  // reach the committed rate.
+  bit undisturbed = 0;
+  bit expect_start_rate = 0;
+
+  function automatic string rate_name(bit rate);
+    return rate ? "B" : "A";
+  endfunction
+
+  // Switch without disturbance and let the first frame in the new rate pass
+  task automatic reach_rate(bit rate);
+    if (rate_b == rate)
+      return;
+    start_sources();
+    u_lite.write(CTRL, {31'b0, rate});
+    u_lite.write(COMMIT, 32'h1);
+    u_scan.switch_next = 1;
+    queue_frames(2);
+    finish_frames();
+    if (rate_b != rate)
+      fail($sformatf("%s: no switch to %s before the drain case", test, rate_name(rate)));
+    u_lite.write(PSTATUS, 32'hF);
+    settle_sources();
+  endtask
+
+  task automatic drain_case(bit rate, bit by_reset);
+    string what;
+    bit start;
+    bit expected;
+    int f;
+    int frames_before;
+    int frames_after;
+    logic [31:0] value;
+    undisturbed = $test$plusargs("undisturbed");
+    expect_start_rate = $test$plusargs("expect_start_rate");
+    start = !rate;
+    expected = expect_start_rate ? start : rate;
+    what = $sformatf("%s: %s to %s with %s", test, rate_name(start), rate_name(rate),
+                     undisturbed ? "an undisturbed drain" : (by_reset ? "a configuration reset during the drain"
+                     : "CTRL.RATE written back during the drain"));
+    reach_rate(start);
+    start_sources();
+
+    // Commit the switch in a frame whose read data is withheld
+    f = u_scan.frame + 1;
+    mark_not_judged(f);
+    mark_not_judged(f + 1);
+    queue_frames(1);
+    wait_frame(f);
+    u_slave.hold_r = 1;
+    u_lite.write(CTRL, {31'b0, rate});
+    u_lite.write(COMMIT, 32'h1);
+    u_scan.switch_next = 1;
+    u_scan.switch_limit = 4000;
+    queue_frames(1);
+    note($sformatf("%s, read data withheld from frame %0d", what, f));
+
+    // Disturb the drain
+    wait_frame(f + 1, 300);
+    u_lite.read_check(STATUS, {30'b0, 1'b1, start}, 32'h3, "STATUS while draining");
+    if (rate_applied !== start)
+      fail($sformatf("%s: rate_applied is %b before the drain was disturbed", what, rate_applied));
+    if (!undisturbed && !by_reset) begin
+      u_lite.write(CTRL, {31'b0, start});
+      u_lite.read_check(CTRL, {31'b0, start}, 32'h1, "CTRL written back during the drain");
+      u_lite.read_check(COMMIT, 32'h1, 32'h1, "COMMIT after CTRL.RATE was written back");
+    end
+    if (!undisturbed && by_reset) begin
+      @(posedge clk_cfg_out);
+      #1;
+      rst_cfg_n = 0;
+      repeat (4)
+        @(posedge clk_cfg_out);
+      #1;
+      rst_cfg_n = 1;
+      u_lite.start_now = 1;
+      u_lite.read_check(CTRL, {31'b0, start}, 32'h1, "CTRL in the first cycle after the configuration reset");
+      u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the configuration reset");
+    end
+    u_lite.read_check(STATUS, {30'b0, 1'b1, start}, 32'h3, "STATUS after the drain was disturbed");
+    if (rate_applied !== start)
+      fail($sformatf("%s: the drain ended before it was disturbed", what));
+    note($sformatf("%s: disturbed with rate_applied still %s, read data released", what, rate_name(start)));
+    u_slave.hold_r = 0;
+
+    // End of the switch, ahead of the first frame in the new rate
+    finish_frames();
+    u_scan.switch_limit = 20000;
+    if (rate_applied !== expected) begin
+      fail($sformatf("%s: the switch ended with rate_applied %b and rate_ack %b, expected %s", what,
+                     rate_applied, rate_ack, rate_name(expected)));
+      read_value(STATUS, value);
+      note($sformatf("%s: STATUS %b at the end of the switch frame", what, value[1:0]));
+      read_value(COMMIT, value);
+      note($sformatf("%s: COMMIT %b at the end of the switch frame", what, value[0]));
+      read_value(CTRL, value);
+      note($sformatf("%s: CTRL.RATE %b at the end of the switch frame", what, value[0]));
+    end else begin
+      if (rate_ack !== expected)
+        fail($sformatf("%s: rate_ack has not followed rate_applied", what));
+      u_lite.read_check(STATUS, {30'b0, 1'b1, expected}, 32'h3, "STATUS before the first frame in the new rate");
+      u_lite.read_check(COMMIT, by_reset && !undisturbed ? 32'h0 : 32'h1, 32'h1,
+                        "COMMIT before the first frame in the new rate");
+
+      // Take the restored CTRL.RATE back out of the pending commit, so that no second switch follows
+      if (!undisturbed && !by_reset)
+        u_lite.write(CTRL, {31'b0, expected});
+    end
+    u_lite.write(PSTATUS, 32'hF);
+    settle_sources();
+
+    // Judge the frames that follow
+    read_value(FRAMES, value);
+    frames_before = int'(value[15:0]);
+    run_frames(2);
+    read_value(FRAMES, value);
+    frames_after = int'(value[15:0]);
+    check_frames_window(f + 2, f + 2, frames_before, frames_after);
+    if (rate_applied !== expected)
+      fail($sformatf("%s: rate_applied is %b after the frames that followed the switch", what, rate_applied));
+    u_lite.read_check(STATUS, {31'b0, expected}, 32'h3, "STATUS after the frames that followed the switch");
+    u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the frames that followed the switch");
+    // Report CTRL.RATE after a configuration reset without judging it. It reloads from the applied
+    // rate during the reset, and the specification leaves open whether it follows the switch after it.
+    read_value(CTRL, value);
+    note($sformatf("%s: CTRL.RATE %b after the frames that followed the switch", what, value[0]));
+    if (!(by_reset && !undisturbed) && value[0] !== expected)
+      fail($sformatf("%s: CTRL.RATE reads %b, expected %b", what, value[0], expected));
+    check_pstatus(4'b0000, 4'b1111, "after the frames that followed the switch");
+    check_regions(0, 5);
+    if (flt_region !== '0 || flt_irq !== 1'b0)
+      fail($sformatf("%s: flags %h, flt_irq %b after the frames that followed the switch", what, flt_region,
+                     flt_irq));
+    note($sformatf("%s: frames %0d to %0d judged in %s, FRAMES %0d to %0d", what, f + 2, u_scan.frame,
+                   rate_name(rate_b), frames_before, frames_after));
+  endtask
+
+  // Program a scene that both rates show, with regions over it
+  task automatic drain_setup();
+    scene_t s;
+    s = make_scene(256, 2, 24'h44_22_88);
+    s.layer[0] = make_layer(0, 256, 2, 0, 0, 256, 2);
+    s.layer[2] = make_layer(2, 96, 2, 80, 0, 96, 2);
+    apply_scene(s, 0);
+    strict_regions(6);
+    program_regions(0, 5);
+    set_pctrl(1, 1);
+    run_frames(1);
+  endtask
+
+  task automatic drain_cases();
+    drain_case(1, 0);
+    drain_case(0, 0);
+    drain_case(1, 1);
+    drain_case(0, 1);
   endtask
 
   // Rate switch committed shortly before vsync
@@ -2244,6 +2405,26 @@ module obv_tb;
       "faults": test_faults();
       "scale": test_scale();
       "rate_switch": test_rate_switch();
+      "drain_write_ab": begin
+        drain_setup();
+        drain_case(1, 0);
+      end
+      "drain_write_ba": begin
+        drain_setup();
+        drain_case(0, 0);
+      end
+      "drain_reset_ab": begin
+        drain_setup();
+        drain_case(1, 1);
+      end
+      "drain_reset_ba": begin
+        drain_setup();
+        drain_case(0, 1);
+      end
+      "rate_drain": begin
+        drain_setup();
+        drain_cases();
+      end
       "underrun": test_underrun();
       "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test));
@@ -2251,11 +2432,11 @@ module obv_tb;
     finish_run();
   end
 
-  // Give the rate switch sweep two more milliseconds
+  // Give the rate switch sweep and the drain cases four more milliseconds
   initial begin
     #3ms;
     if (test == "rate_switch")
-      #2ms;
+      #4ms;
     fail($sformatf("watchdog: %s still running at %0.1f ms", test, $realtime / 1.0e6));
     finish_run();
   end
