@@ -356,7 +356,8 @@ power-sources: $(BUILD_DIR)/final.def scripts/power_sources.py
 # mode's constraints without set_driving_cell. The model would otherwise count the driving
 # cell into every arc, and the chip times the pins with its own drivers. Where the mode
 # forwards clk_cfg, the session also writes a model with the divider's output as data, and
-# its arc to clk_cfg_out is merged into the view.
+# its arc to clk_cfg_out is merged into the view. A third model with ideal clocks gives the
+# setup arcs of the ports whose bound ignores clock latency.
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_WORK = $(BUILD_DIR)/views_work
 VIEW_CORNERS := slow typical fast
@@ -373,6 +374,14 @@ view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 VIEW_SPEF_SOURCE_slow := slow
 VIEW_SPEF_SOURCE_typical := nominal
 VIEW_SPEF_SOURCE_fast := fast
+
+# Ports bounded with set_max_delay -ignore_clock_latency, and the clocks captured under it
+# In func the bound is from the ports. In scan it is from clk_scan to the functional clocks,
+# which only the resets reach, at the clock-mux flops.
+VIEW_IDEAL_PINS_func_a := rst_cfg_n rst_core_n rst_pix_n rate_ack $(foreach bit,0 1 2 3 4 5 6 7,'scan_in[$(bit)]')
+VIEW_IDEAL_PINS_func_b := $(VIEW_IDEAL_PINS_func_a)
+VIEW_IDEAL_PINS_scan := rst_cfg_n rst_core_n rst_pix_n
+VIEW_IDEAL_RELATED_scan := clk_core_a,clk_core_b,clk_pix_a,clk_pix_b
 
 .PHONY: views views-start
 
@@ -405,11 +414,14 @@ $(VIEWS_DIR)/lib/obv_%.lib: $(BUILD_DIR)/final.odb flow/views/timing.tcl scripts
 	mkdir -p $(@D)
 	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SDC_FILE=$(VIEWS_WORK)/$(call view_mode,$*)_model.sdc \
 	  SPEF_FILE=$(VIEWS_DIR)/spef/obv_$(call view_corner,$*).spef LIB_FILE=$@ ARC_FILE=$(VIEWS_WORK)/$*_forwarded.lib \
-	  $(PNR_RUN) flow/views/timing.tcl 2>&1 | tee $(VIEWS_WORK)/timing_$*.log
-	test -s $@
+	  IDEAL_FILE=$(VIEWS_WORK)/$*_ideal.lib $(PNR_RUN) flow/views/timing.tcl 2>&1 | tee $(VIEWS_WORK)/timing_$*.log
+	test -s $@ && test -s $(VIEWS_WORK)/$*_ideal.lib
 	if [ -e $(VIEWS_WORK)/$*_forwarded.lib ]; then \
-	  python3 scripts/merge_pin_arcs.py $@ $(VIEWS_WORK)/$*_forwarded.lib clk_cfg_out; \
+	  python3 scripts/merge_pin_arcs.py $@ $(VIEWS_WORK)/$*_forwarded.lib clk_cfg_out || { rm -f $@; exit 1; }; \
 	fi
+	python3 scripts/merge_pin_arcs.py --types setup_rising,setup_falling --prefix ideal \
+	  --related "$(VIEW_IDEAL_RELATED_$(call view_mode,$*))" $@ $(VIEWS_WORK)/$*_ideal.lib \
+	  $(VIEW_IDEAL_PINS_$(call view_mode,$*)) || { rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/sdc/obv_%.sdc: constraints/%.sdc $(BUILD_DIR)/final.odb flow/views/constraints.tcl $(VIEWS_DIR)/spef/obv_slow.spef $(FLOW_COMMON)
 	mkdir -p $(@D)

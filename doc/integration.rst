@@ -129,6 +129,59 @@ ports to the core source.
 The scan ports (test_mode, scan_en, scan_in, scan_out) are on the north edge and
 are timed against clk_scan.
 
+Asynchronous inputs
+===================
+
+The resets and rate_ack enter two-flop synchronizers, and scan_in carries no
+data outside scan. The block bounds these inputs with ``set_max_delay
+-ignore_clock_latency`` and cuts their hold, and you must constrain them at the
+chip in the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 30 24 12
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Bound
+     - Block slack, slow (ns)
+   * - rst_cfg_n, rst_core_n, rst_pix_n, rate_ack, scan_in
+     - func_a
+     - 0.0 ns on the chip clock of the port (core for rst_cfg_n, rst_core_n
+       and scan_in, pixel for rst_pix_n and rate_ack)
+     - 7.692 ns from the ports
+     - 5.149
+   * - the same
+     - func_b
+     - the same
+     - 12.820 ns from the ports
+     - 10.277
+   * - rst_cfg_n, rst_core_n, rst_pix_n
+     - scan
+     - 2.0 ns after clk_scan reaches the block's registers (see below), 0.0 ns
+       minimum
+     - 7.692 ns from the scan clock to the four functional clocks
+     - 0.204
+
+Cut hold on the same paths with ``set_false_path -hold`` (from the ports in
+func_a and func_b, from the scan clock to the functional clocks in scan). The
+SDC views hold the same lines. The bound leaves out the clock trees at both
+ends, so it limits the wire from the chip's register to the block's
+synchronizer. The Liberty views give these ports setup arcs without the
+block's clock insertion (see Hand-off views), so the bound at the chip gives
+the block's own figure. Timed as ordinary synchronous inputs, the ports read
+pessimistic by the insertion of the capturing register.
+
+In scan the resets also reach the clock-mux flops, which keep their functional
+sources. Their budget counts 2.0 ns from the arrival of clk_scan at a register
+near the mean arrival (the ``-reference_pin`` of the scan SDC view), and the
+bound drops the latency of the clock that the budget counts from. Give the
+budget as a time after the clk_scan edge at the block pin, that is 2.0 ns plus
+that arrival: 4.823 ns at the slow corner and 3.239 ns at the fast one on be10.
+Written as 2.0 ns against a clock with latency, the bound reads the resets
+optimistic by that arrival.
+
 Power and layers
 ================
 
@@ -163,7 +216,8 @@ Hand-off views
 ``make views`` builds every view from the routed database of the block
 (``final.odb`` and ``final.gds`` of the final stage) into ``build/obv/views``.
 It prints its run time and the files with their sizes when it ends. On the
-current layout the views take about two and a half minutes on four threads.
+current layout the views take about three and a half minutes on four threads,
+most of it in the Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +242,8 @@ current layout the views take about two and a half minutes on four threads.
      - slow, typical, fast
    * - ``lib/obv_MODE_CORNER.lib``
      - timing at the block's pins, clock insertion delays and the arc to
-       clk_cfg_out included
+       clk_cfg_out included, asynchronous inputs without insertion in their
+       setup arcs
      - func_a, func_b and scan at each corner
    * - ``sdc/obv_MODE.sdc``
      - the block's constraints as signed off
@@ -214,6 +269,24 @@ mux and the cfg tree to the port. ``scripts/merge_pin_arcs.py`` copies that
 model's arcs at clk_cfg_out, with their table templates, into the view. The
 second model is kept in ``build/obv/views_work`` as ``MODE_CORNER_forwarded.lib``,
 and its log shows the path.
+
+The timing model folds the insertion of each capturing register into its setup
+arcs. The bounds with ``-ignore_clock_latency`` on the asynchronous inputs
+leave that insertion out, and at the chip they could no longer take it out of
+the arc. The session therefore also writes a model with ideal clocks, before it
+deletes the cfg clocks for the second model. Its setup arcs hold only the data
+path and the setup time. ``scripts/merge_pin_arcs.py`` puts its setup arcs of
+those ports in place of the view's: every setup arc of rst_cfg_n, rst_core_n, rst_pix_n, rate_ack and
+scan_in in func_a and func_b, and the setup arcs of the resets to the four
+functional clocks in scan. Their arcs to clk_scan stay as they were. The model
+with ideal clocks is kept in ``build/obv/views_work`` as ``MODE_CORNER_ideal.lib``.
+
+The hold arcs of these ports are left as the first model wrote them. In func_a
+and func_b the block cuts hold from the ports, so the views have no hold arcs
+there. In scan the hold arcs of the resets to the functional clocks keep the
+insertion, and you cut them as the block does (section Asynchronous inputs).
+The resets' hold to clk_scan registers is an ordinary check and stays in the
+view.
 
 The kit's calibrated extraction rules give a nominal model only, which is the
 typical SPEF. The slow and fast SPEFs scale its capacitance by 1.12 and 0.88
@@ -322,8 +395,9 @@ Liberty views against the block
 ===============================
 
 Each Liberty view stands for the routed block at the block's pins. Its checks
-and clock-to-output arcs fold in the block's clock tree, and the timing model
-leaves out every exception with ``-through`` or ``-to``. ``make views-check``
+and clock-to-output arcs fold in the block's clock tree (except the setup arcs
+of the asynchronous inputs), and the timing model leaves out every exception
+with ``-through`` or ``-to``. ``make views-check``
 therefore times every port twice with the same port constraints and compares
 the slacks. It reads the views in ``VIEWS_DIR`` and the routed database, does
 not rebuild them, and takes about 40 s on two threads::
@@ -344,8 +418,8 @@ pins inside the block:
 * Lines on pins inside the block are left out. These are the glitch-free mux
   selects and the line-buffer multicycle, whose effect the view holds already.
 * clk_cfg and clk_cfg_out are both placed on the clk_cfg_out port, divided by
-  two from the core clock pin. They get no latency, because the func views
-  have no arc to that port.
+  two from the core clock pin. Their latency comes from the view's arc to that
+  port.
 * Each port budget that counts from a register near the mean clock arrival is
   moved by that register's arrival in the block session (late for input setup
   and output hold, early for input hold and output setup), so that the
@@ -369,9 +443,13 @@ is positive where the view is optimistic.
 Results on be10
 ---------------
 
-The run views-check-be10 fails in every mode and corner. The axi\_ and tap\_
-inputs agree within 7 ps in every mode, and the other inputs into registers in
-scan within 0.15 ns on the pessimistic side. The other ports differ as follows
+The run views-check-be10b, on the views of be10 with the forwarded clock's arc
+and the setup arcs of the asynchronous inputs from the model with ideal clocks,
+passes in func_a and func_b and fails in scan on scan_en hold alone. The axi\_
+and tap\_ inputs agree within 7 ps in every mode, and the other inputs into
+registers in scan, scan_en aside, within 0.15 ns on the pessimistic side. The
+resets, rate_ack and scan_in agree within 18 ps, on the pessimistic side, and
+the insertion of clk_cfg_out within 8 ps. The other ports differ as follows
 (view slack minus block slack, in ns, worst port of each group).
 
 .. list-table::
@@ -383,40 +461,6 @@ scan within 0.15 ns on the pessimistic side. The other ports differ as follows
      - Slow
      - Fast
      - Cause
-   * - clk_cfg_out
-     - func_a, func_b
-     - no arc
-     - no arc
-     - The view has no arc to the forwarded clock. Its insertion in the block
-       is 3.49 to 4.00 ns at the slow corner and 1.50 to 1.74 ns at the fast
-       one.
-   * - lite\_ outputs, hold
-     - func_a, func_b
-     - +3.72
-     - +1.60
-     - Optimistic, because the budgets count from clk_cfg_out, whose latency
-       the view cannot give.
-   * - lite_arready, lite_wready, hold
-     - func_a, func_b
-     - +0.45
-     - +0.21
-     - Optimistic by the spread of the clk_cfg_out latency on the path from
-       lite_awvalid, which the wrapper cannot have. lite_awvalid setup is also
-       0.10 ns optimistic in func_a at the slow corner.
-   * - rst_cfg_n, rst_core_n, rst_pix_n, setup
-     - all
-     - +0.30
-     - +0.14
-     - Optimistic. The bound with ``-ignore_clock_latency`` (from the ports in
-       func, and from clk_scan into the clock-mux flops in scan) drops the
-       capture clock latency, but the view has folded the insertion of those
-       flops into its setup arc, so the bound cannot take it out.
-   * - rate_ack, scan_in, setup
-     - func_a, func_b
-     - +2.29
-     - +0.97
-     - Optimistic, for the same reason, with the insertion of registers deep in
-       the trees.
    * - scan_en, hold
      - scan
      - +0.44
@@ -424,6 +468,7 @@ scan within 0.15 ns on the pessimistic side. The other ports differ as follows
      - Optimistic. The view gives scan_en its whole net as a pin capacitance of
        0.74 pF. A driver into that lumped load is slower (0.66 ns at the slow
        corner) than into the routed net, whose resistance shields it (0.22 ns).
+       The same load makes scan_en setup 0.33 ns pessimistic.
    * - rate_applied, scan_out, setup
      - func_a, func_b
      - -3.20
@@ -432,17 +477,19 @@ scan within 0.15 ns on the pessimistic side. The other ports differ as follows
        ``-ignore_clock_latency``, so its arc counts the launch clock tree too.
    * - lite\_ inputs and outputs, setup
      - func_a, func_b
-     - -16.76
-     - -14.54
+     - -13.21
+     - -13.01
      - Pessimistic. The view relates the lite\_ pins to the core clock, so
-       they get one core period where the clk_cfg registers have two, and
-       clk_cfg_out gets no latency. The integration check gives these paths
-       two core periods, which takes one core period off these figures.
-   * - lite\_ inputs, hold
+       they get one core period where the clk_cfg registers have two. The
+       integration check gives these paths two core periods.
+   * - lite\_ inputs and outputs, hold
      - func_a, func_b
-     - -3.93
-     - -1.71
-     - Pessimistic, because clk_cfg_out gets no latency.
+     - -0.45
+     - -0.21
+     - Pessimistic. The block credits the clock reconvergence pessimism
+       between clk_cfg_out and the cfg registers, which share the cfg tree
+       (0.28 ns on lite_rdata[0] in func_a at the slow corner). The view
+       cannot.
    * - axi\_ outputs
      - all
      - -0.18
@@ -456,9 +503,9 @@ scan within 0.15 ns on the pessimistic side. The other ports differ as follows
      - -0.12
      - Pessimistic, for the same reason.
 
-The scan views pass on every port except the resets and scan_en above. The clock tree paths of every view are the nominal insertion,
-about 5% below the block's derated latest insertion (2.97 against 3.12 ns for
-clk_core_a in func_a at the slow corner). They are reported, not checked.
+The clock tree paths of every view are the nominal insertion, about 5% below
+the block's derated latest insertion (2.97 against 3.12 ns for clk_core_a in
+func_a at the slow corner). They are reported, not checked.
 
 Untimed in both sessions are lite_araddr[1:0], lite_awaddr[1:0], tap_hsync and
 test_mode in every mode, and in func_a and func_b also clk_scan and scan_en,
@@ -484,10 +531,17 @@ stand open. These concern the chip:
   interface specification counts the ``lite_`` budgets from clk_cfg_out in
   every mode. The chip check follows the specification, but the block's own
   scan sign-off still times the port as data.
-* The views are optimistic where a bound with ``-ignore_clock_latency`` meets
-  a clock tree folded into an arc, on the resets, rate_ack and scan_in, and on
-  scan_en hold in scan (section Liberty views against the block). Time those
-  ports with the margins given there until the views are mended.
+* The scan views are optimistic on scan_en hold (section Liberty views
+  against the block). Time scan_en hold in scan with the margin given there
+  until the view is mended.
+* The chip check writes the resets' budget in scan as 2.0 ns against
+  chip_scan, the figure of the SDC view, and the bound drops the latency of
+  chip_scan. It therefore reads the resets in scan optimistic by the clk_scan
+  arrival (3.01 ns where the block has 0.20 ns at the slow corner) and does
+  not check the budget after the clk_scan edge that section Asynchronous
+  inputs asks for. Given as that section asks, the budget leaves 0.19 ns at
+  the chip. With the latest register of the view in place of the arrival, which
+  is all that the views give, it would leave -0.06 ns.
 * The feed pitch of 100 um is the one that sign-off's IR analysis used. The
   chip-top check connects the straps but runs no IR analysis of the chip grid.
 * The integration check places no monitor in the keep-out, and its straps

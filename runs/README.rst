@@ -384,3 +384,14 @@ global-route settings that the routed runs share.
      -
      -
      -
+   * - `views-check-be10b <views-check-be10b.rst>`_
+     - 8fa9375 (working tree)
+     - Liberty views of be10 with the forwarded clock's arc and latency-free
+       setup arcs on the asynchronous inputs, against the routed block
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -42,7 +42,7 @@ puts "views-check: wrapper with [llength $ports] ports around [file tail $::env(
 # The derates stay, because the view's delay arcs are nominal while its checks carry them
 # already, and a derate on cell delays leaves the checks alone. A generated clock inside
 # the block is placed on the port that forwards it, divided from the pin of its source
-# clock. It gets no latency, since the view has no arc to that port.
+# clock. Its latency comes from the view's arc to that port.
 set channel [open $::env(SDC_FILE)]
 set sdc_lines [split [read $channel] \n]
 close $channel

@@ -36,8 +36,18 @@ report_parasitic_annotation
 # Write the model
 write_timing_model -library_name obv_${mode}_$corner -cell_name obv $::env(LIB_FILE)
 
+# Write a model with ideal clocks for the bounds that ignore clock latency
+# The resets, rate_ack and scan_in are bounded with set_max_delay -ignore_clock_latency,
+# which leaves out the capture flop's insertion. The model above folds that insertion into
+# each setup arc, where the chip's bound can no longer take it out. With ideal clocks the
+# setup arcs hold the data path and the setup time alone, and those of the bounded ports
+# are merged into the view after this session.
+unset_propagated_clock [all_clocks]
+write_timing_model -library_name obv_${mode}_${corner}_ideal -cell_name obv $::env(IDEAL_FILE)
+set_propagated_clock [all_clocks]
+
 # Time the forwarded clock as data from its source
-# The model above has no arc to clk_cfg_out, because the divider's output is a clock from the
+# The first model has no arc to clk_cfg_out, because the divider's output is a clock from the
 # cfg test mux on and no data path reaches the port. With both generated clocks deleted, the
 # divider flop launches data on the core source through the mux and the cfg tree to the
 # port. The arc of that model is merged into the view after this session.
