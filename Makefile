@@ -536,7 +536,8 @@ views-check:
 # step runs even after a failure, and a verdict of SIGNOFF OPEN passes.
 SIGNOFF_LAYOUT := synth.v scan.odb floorplan.odb pdn.odb place.odb cts.odb groute.odb route.odb eco1.odb eco2.odb eco.odb final.odb final.gds
 SIGNOFF_HELD = $(foreach file,$(SIGNOFF_LAYOUT),-o $(BUILD_DIR)/$(file))
-SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch scan-shift signoff-mtbf check-floorplan
+SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch scan-shift signoff-mtbf check-floorplan \
+  mode-switch-gate-slow mode-switch-gate-fast views views-check integration
 
 .PHONY: signoff signoff-check signoff-mtbf
 
@@ -555,6 +556,11 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The gate-level mode switch at each corner, with the layout held
+.PHONY: mode-switch-gate-slow mode-switch-gate-fast
+mode-switch-gate-slow mode-switch-gate-fast:
+	$(MAKE) $(SIGNOFF_HELD) mode-switch-gate CORNER=$(lastword $(subst -, ,$@))
 
 signoff-check:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D layout=$(BUILD_DIR)
