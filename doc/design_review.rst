@@ -393,12 +393,41 @@ nothing that the ports show:
        than one cycle in test mode could show it, and the interface
        specification requires two cycles.
 
-Open from reading
-=================
+Switch disturbed during its drain
+=================================
 
-rate_applied takes CTRL.RATE as it stands at the end of the drain, and a
-configuration reset alone reloads CTRL.RATE from the applied rate. A
-configuration reset or a CTRL.RATE write during a long drain can therefore
-end the switch at another rate than the one committed, where the interface
-specification says that a switch already started still completes. No test
-runs this case yet.
+Reading the fixes above found one more case. rate_applied took CTRL.RATE as it
+stood at the end of the drain, and a configuration reset alone reloads
+CTRL.RATE from the applied rate. A configuration reset or a CTRL.RATE write
+during a long drain therefore ended the switch at the rate it started from,
+where the interface specification says that a switch already started still
+completes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Status and coverage
+   * - R6
+     - A committed switch whose drain is still running when CTRL.RATE is
+       written back without COMMIT, or when rst_cfg_n is asserted alone, ends
+       with rate_applied at the old rate. After the write, the pending commit
+       is then applied as an ordinary one; after the reset, the switch is
+       lost.
+     - serious
+     - obv_frame keeps the committed rate from the edge that starts the
+       switch (rate_target) and applies it at the end of the drain. Outside a
+       drain rate_target follows rate_applied. A configuration reset reloads
+       CTRL.RATE from rate_target, which reaches the cfg domain through the
+       status synchronizer, because a reload from the old applied rate would
+       let the next ordinary commit start a switch back, as in S2 and R3. The
+       interface specification states this.
+     - Fixed. +test=rate_switch ends with the four cases (drain_write_ab,
+       drain_write_ba, drain_reset_ab, drain_reset_ba, also run alone): each
+       failed on the design before the fix, with the switch ended at the
+       start rate, and passes after it. With +expect_start_rate the cases
+       fail on the fixed design.

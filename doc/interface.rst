@@ -815,10 +815,11 @@ edge waits for the next boundary, even where the core has not yet started the
 frame, so that the applied copies and the applied rate always change together.
 
 A configuration reset alone clears COMMIT and reloads every programmed copy
-from its applied copy, and CTRL.RATE from the applied rate. The display keeps
-being checked with the last applied setup, a switch already started still
-completes, and the next commit changes only the registers that you write after
-the reset. A block reset sets every programmed and applied copy to its reset
+from its applied copy, and CTRL.RATE from the applied rate, or from the rate
+that a switch in progress reaches. The display keeps being checked with the
+last applied setup, a switch already started still completes at the rate that
+was committed for it, and the next commit changes only the registers that you
+write after the reset. A block reset sets every programmed and applied copy to its reset
 value.
 
 Frames

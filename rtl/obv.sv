@@ -92,6 +92,7 @@ module obv
   logic                        rate_prog;
   logic                        commit_pending;
   logic                        switching;
+  logic                        rate_target;
   logic                        apply_req;
   logic                        perf_clear;
   logic [15:0]                 line_cycles_max;
@@ -239,6 +240,7 @@ module obv
     .rate_prog       (rate_prog),
     .commit_pending  (commit_pending),
     .rate_applied    (rate_applied),
+    .rate_target     (rate_target),
     .switching       (switching),
     .line_cycles_max (line_cycles_max),
     .fill_cycles_max (fill_cycles_max),
@@ -422,6 +424,7 @@ module obv
     .unaligned_pixel (unaligned_pixel),
     .check_en       (check_en),
     .rate_applied   (rate_applied),
+    .rate_target    (rate_target),
     .switching      (switching),
     .frame_go_tgl   (frame_go_tgl),
     .frame_go_tag   (frame_go_tag),

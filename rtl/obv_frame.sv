@@ -22,6 +22,7 @@ module obv_frame (
 
   // Core frame control
   output logic       rate_applied,
+  output logic       rate_target,
   output logic       switching,
   output logic       frame_go_tgl,
   output logic [3:0] frame_go_tag,
@@ -132,14 +133,23 @@ module obv_frame (
   always_ff @(posedge clk_pix or negedge blk_pix_rst_n) begin
     if (!blk_pix_rst_n) begin
       rate_applied <= 1'b0;
+      rate_target <= 1'b0;
       awaiting_ack <= 1'b0;
       frame_go_tgl <= 1'b0;
       frame_go_tag <= '0;
       frame_go_apply <= 1'b0;
       abort_tgl <= 1'b0;
     end else begin
+      // Keep the rate that the switch was started for
+      // CTRL.RATE can be written, or reloaded by a configuration reset, while the drain goes
+      // on, and the switch must still end at the committed rate. Outside a drain the target
+      // follows the applied rate, also after a pixel reset ends one.
+      if (switch_start)
+        rate_target <= rate_prog_sync;
+      else if (!draining)
+        rate_target <= rate_applied;
       if (drained)
-        rate_applied <= rate_prog_sync;
+        rate_applied <= rate_target;
 
       // Wait for the chip's clocks to follow, and ignore the acknowledge otherwise
       if (drained)

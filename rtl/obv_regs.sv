@@ -25,6 +25,7 @@ module obv_regs
   output logic                  rate_prog,
   output logic                  commit_pending,
   input  logic                  rate_applied,
+  input  logic                  rate_target,
   input  logic                  switching,
   input  logic [15:0]           line_cycles_max,
   input  logic [15:0]           fill_cycles_max,
@@ -143,6 +144,7 @@ module obv_regs
   logic [31:0]       active_value;
   logic [31:0]       bg_value;
   logic              rate_applied_cfg;
+  logic              rate_target_cfg;
   logic              switching_cfg;
 
   logic              local_hit;
@@ -188,22 +190,22 @@ module obv_regs
   assign apply_gate  = apply || !blk_cfg_rst_n;
 
   // Synchronize the pixel-domain status
-  obv_sync #(.WIDTH(2)) u_status_sync (
+  obv_sync #(.WIDTH(3)) u_status_sync (
     .clk   (clk_cfg),
     .rst_n (blk_cfg_rst_n),
-    .d     ({switching, rate_applied}),
-    .q     ({switching_cfg, rate_applied_cfg})
+    .d     ({switching, rate_target, rate_applied}),
+    .q     ({switching_cfg, rate_target_cfg, rate_applied_cfg})
   );
 
   // Write CTRL
   // Like the other programmed registers, CTRL.RATE outlasts a configuration
-  // reset alone and takes the applied rate during it, so that the next commit
-  // starts no switch.
+  // reset alone and takes the applied rate during it, or the rate that a switch
+  // in progress reaches, so that the next commit starts no switch.
   always_ff @(posedge clk_cfg or negedge blk_cfg_rst_n) begin
     if (!blk_cfg_rst_n) begin
       rate_q <= 1'b0;
     end else if (!cfg_rst_n) begin
-      rate_q <= rate_applied_cfg;
+      rate_q <= rate_target_cfg;
     end else if (write_local && local_offset == ADDR_CTRL && reg_wstrb[0]) begin
       rate_q <= reg_wdata[0];
     end

@@ -109,8 +109,8 @@ reason = "the chip's confirmation of the rate switch, a level from chip logic on
 # Levels, toggles and Gray pointers between the core, pixel and cfg domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.read_gray", "u_fifo.write_gray", "u_frame.abort_tgl", "u_frame.frame_go_apply", "u_frame.frame_go_tag", "u_frame.frame_go_tgl", "u_frame.switching", "u_pred.core_idle", "u_regs.commit_q", "u_regs.rate_q", "u_regs.u_bridge.ack_tgl_q", "u_regs.u_bridge.req_tgl_q"]
-reason = "FIFO Gray pointers; frame start and abort toggles with the frame tag and apply bit held while the toggle settles; the core's idle level; the programmed rate, the pending commit and the switch status as levels; the register bridge's request and acknowledge toggles"
+from = ["u_fifo.read_gray", "u_fifo.write_gray", "u_frame.abort_tgl", "u_frame.frame_go_apply", "u_frame.frame_go_tag", "u_frame.frame_go_tgl", "u_frame.rate_target", "u_frame.switching", "u_pred.core_idle", "u_regs.commit_q", "u_regs.rate_q", "u_regs.u_bridge.ack_tgl_q", "u_regs.u_bridge.req_tgl_q"]
+reason = "FIFO Gray pointers; frame start and abort toggles with the frame tag and apply bit held while the toggle settles; the core's idle level; the programmed rate, the pending commit, the switch status and the rate that a switch reaches as levels; the register bridge's request and acknowledge toggles"
 
 # Payload held while its toggle crosses
 [[crossing]]

@@ -1977,7 +1977,7 @@ module obv_tb;
       #1;
       rst_cfg_n = 1;
       u_lite.start_now = 1;
-      u_lite.read_check(CTRL, {31'b0, start}, 32'h1, "CTRL in the first cycle after the configuration reset");
+      u_lite.read_check(CTRL, {31'b0, expected}, 32'h1, "CTRL in the first cycle after the configuration reset");
       u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the configuration reset");
     end
     u_lite.read_check(STATUS, {30'b0, 1'b1, start}, 32'h3, "STATUS after the drain was disturbed");
@@ -2023,11 +2023,10 @@ module obv_tb;
       fail($sformatf("%s: rate_applied is %b after the frames that followed the switch", what, rate_applied));
     u_lite.read_check(STATUS, {31'b0, expected}, 32'h3, "STATUS after the frames that followed the switch");
     u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the frames that followed the switch");
-    // Report CTRL.RATE after a configuration reset without judging it. It reloads from the applied
-    // rate during the reset, and the specification leaves open whether it follows the switch after it.
+    // Check CTRL.RATE, which a configuration reset during the drain reloads from the rate the switch reaches
     read_value(CTRL, value);
     note($sformatf("%s: CTRL.RATE %b after the frames that followed the switch", what, value[0]));
-    if (!(by_reset && !undisturbed) && value[0] !== expected)
+    if (value[0] !== expected)
       fail($sformatf("%s: CTRL.RATE reads %b, expected %b", what, value[0], expected));
     check_pstatus(4'b0000, 4'b1111, "after the frames that followed the switch");
     check_regions(0, 5);
