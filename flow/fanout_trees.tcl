@@ -170,14 +170,26 @@ dict for {root_name count} $root_loads {
   }
   set tree_nets {}
 
-  # Drive the tree of a cell's output through a strong buffer beside that cell
-  # A port's tree, such as scan_en, keeps its input buffer and stays open to repair here.
+  # Drive the tree through a strong buffer beside the cell or input pin that feeds it
+  # The port buffering that follows skips scan_en, which case analysis holds, and left the
+  # chip's driver with 5.2 mm of wire and 0.74 pF on that pin.
   set driver NULL
+  set driver_x 0
+  set driver_y 0
   if {[llength [$root getBTerms]] == 0} {
     foreach iterm [$root getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+        lassign [$driver getLocation] driver_x driver_y
       }
+    }
+  } else {
+    set port [lindex [$root getBTerms] 0]
+    if {[$port getIoType] eq "INPUT"} {
+      set driver $port
+      set pin_box [$port getBBox]
+      set driver_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set driver_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     }
   }
   set tree_net $root
@@ -186,7 +198,8 @@ dict for {root_name count} $root_loads {
     set root_buffer [odb::dbInst_create $block $root_buffer_master "fanout_tree_root_$tree_count"]
     set tree_net [odb::dbNet_create $block "fanout_tree_net_$tree_count"]
     lappend tree_nets $tree_net
-    lassign [$driver getLocation] x y
+    set x $driver_x
+    set y $driver_y
     $root_buffer setLocation $x $y
     $root_buffer setPlacementStatus PLACED
     [$root_buffer findITerm A] connect $root
@@ -217,8 +230,9 @@ dict for {root_name count} $root_loads {
   # Keep later repairs off the nets of a cell-driven tree
   # Repair strung up to 60 buffers on the block resets behind their bypass muxes, 7 ns of
   # recovery path. It may still size the tree's buffers.
+  # A port's tree, such as scan_en, stays open to repair.
   set kept 0
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && [llength [$root getBTerms]] == 0} {
     foreach net $tree_nets {
       $net setDoNotTouch 1
       incr kept
