@@ -12,32 +12,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Netlist helpers
-proc is_repeater {inst} {
-  set master_name [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]}]
-}
-
 proc is_register {inst} {
   set master_name [[$inst getMaster] getName]
   return [expr {[string match sg13g2_*df* $master_name] || [string match sg13g2_dl* $master_name]}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # Collect the clock pins behind a net, through clock gates and repeaters
@@ -63,33 +40,6 @@ proc clock_sinks {net} {
     }
   }
   return $sinks
-}
-
-# Find the leaf nets of a tree that are neither gated nor inverted
-proc leaf_nets {root} {
-  set leaves {}
-  set nets [list [list $root 0]]
-  while {[llength $nets]} {
-    lassign [lindex $nets end] net inverted
-    set nets [lrange $nets 0 end-1]
-    set drives_sink 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
-        set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
-        lappend nets [list [[output_of $inst] getNet] [expr {$inverted ^ $flip}]]
-      } elseif {![string match $::clock_gate_cells [[$inst getMaster] getName]]} {
-        set drives_sink 1
-      }
-    }
-    if {$drives_sink && !$inverted && $net ne $root} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
 }
 
 # Find the nearest net of a tree with room for one more load

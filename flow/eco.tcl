@@ -57,6 +57,83 @@ foreach net [$block getNets] {
 # new cells adds little, because each of them sits beside the pins it drives.
 global_route -start_incremental
 
+# Speed up the latest branches of the core tree
+# The tree builder balances on straight wires, but the branch nets that cross the south
+# SRAM rows route round them at 2.2 to 2.6 times their span, and on be10 the leaves behind
+# them came 0.63 ns after the earliest. On the extracted wires, every buffer above the
+# leaves in the late band that drives no earlier leaf takes the next size, in each round
+# with repair.
+proc clock_arrival {pin clock_name} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> clock mark] || $clock ne $clock_name} {
+        continue
+      }
+      set time [expr {[$path arrival] * 1e9}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+if {$::env(ECO_REPAIR)} {
+  set core_root [[output_of [$block findInst [lindex [dict get $clock_roots core] 0]]] getNet]
+  set leaf_arrivals [dict create]
+  foreach net [leaf_nets $core_root] {
+    dict set leaf_arrivals [$net getName] ""
+  }
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net_name [[$iterm getNet] getName]
+    if {![dict exists $leaf_arrivals $net_name]} {
+      continue
+    }
+    set time [clock_arrival $pin $late_branch_clock]
+    set known [dict get $leaf_arrivals $net_name]
+    if {$time ne "" && ($known eq "" || $time > $known)} {
+      dict set leaf_arrivals $net_name $time
+    }
+  }
+  set times [lsort -real [lsearch -all -inline -not [dict values $leaf_arrivals] {}]]
+  set latest [lindex $times end]
+  set late [dict create]
+  set early [dict create]
+  dict for {net_name time} $leaf_arrivals {
+    if {$time eq ""} {
+      continue
+    }
+    set inst [[driver_of [$block findNet $net_name]] getInst]
+    set band [expr {$time >= $latest - $late_branch_band ? "late" : "early"}]
+    while {$inst ne "NULL" && [is_repeater $inst]} {
+      dict set $band [$inst getName] $inst
+      set upper [driver_of [[$inst findITerm A] getNet]]
+      set inst [expr {$upper eq "NULL" ? "NULL" : [$upper getInst]}]
+    }
+  }
+  set late_masters [dict create]
+  foreach {from to} $late_branch_sizes {
+    dict set late_masters $from [[ord::get_db] findMaster $to]
+  }
+  set sized 0
+  dict for {name inst} $late {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $early $name] && [string match clkbuf_* $name] && [dict exists $late_masters $master_name]} {
+      $inst swapMaster [dict get $late_masters $master_name]
+      incr sized
+    }
+  }
+  puts [format "eco: core leaves from %.3f to %.3f ns, %d late-branch buffers sized up" [lindex $times 0] $latest $sized]
+}
+
 # Thin the repeater strings on late reset paths
 # Repair times no recovery check, so the scan-mode reset paths into the clock muxes'
 # flops keep the strings that slew repair leaves, a repeater about every 150 um. On be7

@@ -3,12 +3,6 @@
 set block [ord::get_db_block]
 set tree_count 0
 
-# Buffers and inverters that repair put on these nets are taken out and built again
-proc is_repeater {inst} {
-  set master_name [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]}]
-}
-
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

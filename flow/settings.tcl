@@ -164,6 +164,12 @@ set leaf_reach 150.0
 set weak_clock_buffer_from sg13g2_buf_1
 set weak_clock_buffer sg13g2_buf_2
 set weak_clock_buffer_loads 3
+# Late branches of the core tree, sized up on the extracted wires of each repair round
+# Leaves within the band of the latest one, and every tree buffer above them that drives no
+# earlier leaf, take the next size.
+set late_branch_clock clk_core_a
+set late_branch_band 0.10
+set late_branch_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 # Skew the builder may reach, half of the 0.6 ns target, so that routing and the fast corner have room
 set cts_max_skew 0.25
 
@@ -361,6 +367,57 @@ proc read_routed_modes {spef_prefix} {
     define_scene ${mode}_fast -mode $mode -liberty $::fast_libs -spef fast
   }
   read_constraints
+}
+
+# Clock tree helpers
+proc is_repeater {inst} {
+  set master_name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Find the leaf nets of a tree that are neither gated nor inverted
+proc leaf_nets {root} {
+  set leaves {}
+  set nets [list [list $root 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets end] net inverted
+    set nets [lrange $nets 0 end-1]
+    set drives_sink 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        lappend nets [list [[output_of $inst] getNet] [expr {$inverted ^ $flip}]]
+      } elseif {![string match $::clock_gate_cells [[$inst getMaster] getName]]} {
+        set drives_sink 1
+      }
+    }
+    if {$drives_sink && !$inverted && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
 }
 
 # Keep the scan-enable tree as placement built it
