@@ -45,6 +45,63 @@ the clock that drives each of them. None of them is a scan flop. clk_cfg_out
 branches from the cfg clock after its test mux, and the ``lite_`` port budgets
 count from its pin.
 
+Skew and insertion as built
+---------------------------
+
+The clock report (make clock-report) of the routed run be11 at commit
+7aa21bc measures every register and SRAM clock pin of each tree from the
+block pin, in each mode at the slow and fast corners. The targets are 0.6 ns
+of skew and 3.0 ns of insertion. The cfg tree misses the insertion target in
+func_a and func_b, and the core tree in func_b and scan, at the slow corner;
+in scan the three trees together spread over 0.613 ns. The specification
+gives the earliest sinks too.
+
+.. list-table:: Latest sink and skew per tree, be11 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - core
+     - pixel
+     - cfg
+     - across the trees
+   * - func_a
+     - slow
+     - 2.982, skew 0.485
+     - 2.447, skew 0.231
+     - 3.177, skew 0.189
+     -
+   * - func_a
+     - fast
+     - 1.496, skew 0.366
+     - 1.126, skew 0.117
+     - 1.485, skew 0.111
+     -
+   * - func_b
+     - slow
+     - 3.038, skew 0.485
+     - 2.493, skew 0.231
+     - 3.233, skew 0.189
+     -
+   * - func_b
+     - fast
+     - 1.522, skew 0.366
+     - 1.146, skew 0.117
+     - 1.511, skew 0.111
+     -
+   * - scan
+     - slow
+     - 3.126, skew 0.485
+     - 2.834, skew 0.231
+     - 2.702, skew 0.189
+     - 0.613
+   * - scan
+     - fast
+     - 1.612, skew 0.366
+     - 1.296, skew 0.117
+     - 1.344, skew 0.111
+     - 0.432
+
 Switching
 ---------
 
@@ -322,7 +379,7 @@ Results
 -------
 
 The tables below were written by ``make mtbf`` under make signoff in run
-signoff-be10 (commit f2670e8), from its final.odb and final_slow.spef. Every
+signoff-be11 (commit 7aa21bc), from its final.odb and final_slow.spef. Every
 synchronizer passes with two stages, so none needs a third. Each row gives the
 worst bit's settling time, the toggle rate of one bit, and the fit of the edge
 that fails most often. MTBF is in hours. The tables are generated; rerun make
@@ -334,34 +391,34 @@ func_a
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.809     303.0 MHz    release  112.5     39.5     3.4e16
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.813    303.0 MHz    release  112.5     39.5     1.1e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.870     186.0 MHz    rise     112.5     39.9     9.6e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.787    238.0 MHz    rise     112.5     39.9     1.2e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.302     303.0 MHz    release  112.5     39.5     2.3e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.245    303.0 MHz    release  112.5     39.5     3.3e45
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.299     65.0 MHz     rise     112.5     39.9     1.1e23
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.298    108.0 MHz    rise     112.5     39.9     1.6e46
-u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.758     303.0 MHz    release  105.0     51.1     1.3e18
-u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.276     303.0 MHz    release  105.0     51.1     2.9e24
-u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  14.220    303.0 MHz    release  105.0     51.1     1.9e49
-u_clocks.u_core_reset               clk_core_a  rst_core_n                        6.761     130.0 MHz    fall     105.9     63.7     1.3e18
-u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         8.095     108.0 MHz    fall     105.9     63.7     5.7e23
-u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.162    65.0 MHz     fall     105.9     63.7     1.2e49
-u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.132     130.0 MHz    fall     105.9     63.7     1.2e23
-u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         5.963     108.0 MHz    fall     105.9     63.7     3.4e14
-u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.230     108.0 MHz    fall     105.9     63.7     1.1e16
-u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.171     108.0 MHz    fall     105.9     63.7     6.0e15
-u_pred.u_apply_sync                 clk_core_a  clk_pix_a                         6.753     108.0 MHz    fall     105.9     63.7     1.5e18
-u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.754     108.0 MHz    fall     105.9     63.7     1.5e18
-u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           7.799     65.0 MHz     fall     105.9     63.7     5.8e22
-u_frame.u_sync_commit               clk_pix_a   clk_cfg                           8.248     65.0 MHz     fall     105.9     63.7     4.0e24
-u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        8.185     130.0 MHz    fall     105.9     63.7     1.1e24
-u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          8.203     108.0 MHz    fall     105.9     63.7     1.6e24
-u_regs.u_status_sync                clk_cfg     clk_pix_a                         13.616    108.0 MHz    fall     105.9     63.7     4.0e46
-u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.185    108.0 MHz    fall     105.9     63.7     8.7e48
-u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           8.255     65.0 MHz     fall     105.9     63.7     4.3e24
-u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.197    108.0 MHz    fall     105.9     63.7     9.8e48
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.847     303.0 MHz    release  112.5     39.5     4.7e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.764    303.0 MHz    release  112.5     39.5     7.4e35
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.835     186.0 MHz    rise     112.5     39.9     7.1e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.777    238.0 MHz    rise     112.5     39.9     1.1e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.378     303.0 MHz    release  112.5     39.5     4.6e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.323    303.0 MHz    release  112.5     39.5     6.7e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.337     65.0 MHz     rise     112.5     39.9     1.5e23
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.297    108.0 MHz    rise     112.5     39.9     1.6e46
+u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.635     303.0 MHz    release  105.0     51.1     3.9e17
+u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.273     303.0 MHz    release  105.0     51.1     2.8e24
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  14.059    303.0 MHz    release  105.0     51.1     4.0e48
+u_clocks.u_core_reset               clk_core_a  rst_core_n                        5.907     130.0 MHz    fall     105.9     63.7     4.2e14
+u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         7.699     108.0 MHz    fall     105.9     63.7     1.4e22
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.226    65.0 MHz     fall     105.9     63.7     2.1e49
+u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.158     130.0 MHz    fall     105.9     63.7     1.3e23
+u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         6.076     108.0 MHz    fall     105.9     63.7     1.7e15
+u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.744     108.0 MHz    fall     105.9     63.7     1.4e18
+u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.694     108.0 MHz    fall     105.9     63.7     3.1e17
+u_pred.u_apply_sync                 clk_core_a  clk_pix_a                         6.700     108.0 MHz    fall     105.9     63.7     9.1e17
+u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.433     108.0 MHz    fall     105.9     63.7     7.3e16
+u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           7.818     65.0 MHz     fall     105.9     63.7     6.9e22
+u_frame.u_sync_commit               clk_pix_a   clk_cfg                           7.866     65.0 MHz     fall     105.9     63.7     1.1e23
+u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        7.889     130.0 MHz    fall     105.9     63.7     6.8e22
+u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          8.230     108.0 MHz    fall     105.9     63.7     2.0e24
+u_regs.u_status_sync                clk_cfg     clk_pix_a                         14.096    108.0 MHz    fall     105.9     63.7     2.1e48
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.204    108.0 MHz    fall     105.9     63.7     1.0e49
+u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           8.183     65.0 MHz     fall     105.9     63.7     2.2e24
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.193    108.0 MHz    fall     105.9     63.7     9.4e48
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
 func_b
@@ -370,34 +427,34 @@ func_b
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.809     182.0 MHz    release  112.5     39.5     5.6e16
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.813    182.0 MHz    release  112.5     39.5     1.9e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.870     143.0 MHz    rise     112.5     39.9     1.3e17
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.787    195.0 MHz    rise     112.5     39.9     1.5e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.302     182.0 MHz    release  112.5     39.5     3.9e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.245    182.0 MHz    release  112.5     39.5     5.5e45
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.299     65.0 MHz     rise     112.5     39.9     1.1e23
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.298    108.0 MHz    rise     112.5     39.9     1.6e46
-u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.731    182.0 MHz    release  105.0     51.1     1.3e39
-u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.219    182.0 MHz    release  105.0     51.1     3.1e49
-u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  24.169    182.0 MHz    release  105.0     51.1     7.4e90
-u_clocks.u_core_reset               clk_core_b  rst_core_n                        11.734    78.0 MHz     fall     105.9     63.7     9.0e38
-u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         14.038    65.0 MHz     fall     105.9     63.7     3.6e48
-u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.111    39.0 MHz     fall     105.9     63.7     2.0e90
-u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.075    78.0 MHz     fall     105.9     63.7     7.8e47
-u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         10.936    65.0 MHz     fall     105.9     63.7     2.3e35
-u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.203    65.0 MHz     fall     105.9     63.7     7.2e36
-u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.144    65.0 MHz     fall     105.9     63.7     4.1e36
-u_pred.u_apply_sync                 clk_core_b  clk_pix_b                         11.726    65.0 MHz     fall     105.9     63.7     1.0e39
-u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.727    65.0 MHz     fall     105.9     63.7     1.0e39
-u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           13.742    39.0 MHz     fall     105.9     63.7     3.7e47
-u_frame.u_sync_commit               clk_pix_b   clk_cfg                           14.191    39.0 MHz     fall     105.9     63.7     2.6e49
-u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        14.128    78.0 MHz     fall     105.9     63.7     7.0e48
-u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          14.146    65.0 MHz     fall     105.9     63.7     1.0e49
-u_regs.u_status_sync                clk_cfg     clk_pix_b                         23.565    65.0 MHz     fall     105.9     63.7     6.8e87
-u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.134    65.0 MHz     fall     105.9     63.7     1.5e90
-u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           14.198    39.0 MHz     fall     105.9     63.7     2.7e49
-u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.146    65.0 MHz     fall     105.9     63.7     1.6e90
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.847     182.0 MHz    release  112.5     39.5     7.8e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.764    182.0 MHz    release  112.5     39.5     1.2e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.835     143.0 MHz    rise     112.5     39.9     9.2e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.777    195.0 MHz    rise     112.5     39.9     1.4e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.378     182.0 MHz    release  112.5     39.5     7.6e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.323    182.0 MHz    release  112.5     39.5     1.1e46
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.337     65.0 MHz     rise     112.5     39.9     1.5e23
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.297    108.0 MHz    rise     112.5     39.9     1.6e46
+u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.608    182.0 MHz    release  105.0     51.1     4.0e38
+u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.216    182.0 MHz    release  105.0     51.1     3.0e49
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  24.008    182.0 MHz    release  105.0     51.1     1.6e90
+u_clocks.u_core_reset               clk_core_b  rst_core_n                        10.880    78.0 MHz     fall     105.9     63.7     2.8e35
+u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         13.642    65.0 MHz     fall     105.9     63.7     8.6e46
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.175    39.0 MHz     fall     105.9     63.7     3.6e90
+u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.101    78.0 MHz     fall     105.9     63.7     8.3e47
+u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         11.049    65.0 MHz     fall     105.9     63.7     1.2e36
+u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.717    65.0 MHz     fall     105.9     63.7     9.2e38
+u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.667    65.0 MHz     fall     105.9     63.7     2.1e38
+u_pred.u_apply_sync                 clk_core_b  clk_pix_b                         11.673    65.0 MHz     fall     105.9     63.7     6.1e38
+u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.406    65.0 MHz     fall     105.9     63.7     4.9e37
+u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           13.761    39.0 MHz     fall     105.9     63.7     4.4e47
+u_frame.u_sync_commit               clk_pix_b   clk_cfg                           13.809    39.0 MHz     fall     105.9     63.7     6.9e47
+u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        13.832    78.0 MHz     fall     105.9     63.7     4.3e47
+u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          14.173    65.0 MHz     fall     105.9     63.7     1.3e49
+u_regs.u_status_sync                clk_cfg     clk_pix_b                         24.045    65.0 MHz     fall     105.9     63.7     3.6e89
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.153    65.0 MHz     fall     105.9     63.7     1.8e90
+u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           14.126    39.0 MHz     fall     105.9     63.7     1.4e49
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.142    65.0 MHz     fall     105.9     63.7     1.6e90
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
 scan
@@ -406,34 +463,34 @@ scan
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 Synchronizer                        Clock       Asynchronous sources                                    t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.809     75.0 MHz     release  112.5     39.5     1.4e17
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.813    75.0 MHz     release  112.5     39.5     4.6e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.870     178.0 MHz    rise     112.5     39.9     10.0e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.787    230.0 MHz    rise     112.5     39.9     1.2e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.302     75.0 MHz     release  112.5     39.5     9.4e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.245    75.0 MHz     release  112.5     39.5     1.3e46
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.299     165.0 MHz    rise     112.5     39.9     4.2e22
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.298    208.0 MHz    rise     112.5     39.9     8.1e45
-u_clocks.u_blk_core                 clk_scan    none                                                    38.096                                             timed on clk_scan
-u_clocks.u_blk_pix                  clk_scan    none                                                    38.097                                             timed on clk_scan
-u_clocks.u_blk_cfg                  clk_scan    none                                                    38.098                                             timed on clk_scan
-u_clocks.u_core_reset               clk_scan    none                                                    38.099                                             timed on clk_scan
-u_clocks.u_pix_reset                clk_scan    none                                                    37.916                                             timed on clk_scan
-u_clocks.u_cfg_reset                clk_scan    none                                                    38.040                                             timed on clk_scan
-u_fifo.u_write_sync                 clk_scan    none                                                    37.953                                             timed on clk_scan
-u_fifo.u_read_sync                  clk_scan    none                                                    37.301                                             timed on clk_scan
-u_pred.u_go_sync                    clk_scan    none                                                    37.568                                             timed on clk_scan
-u_pred.u_tag_sync                   clk_scan    none                                                    37.509                                             timed on clk_scan
-u_pred.u_apply_sync                 clk_scan    none                                                    38.091                                             timed on clk_scan
-u_pred.u_abort_sync                 clk_scan    none                                                    38.092                                             timed on clk_scan
-u_frame.u_sync_rate_prog            clk_scan    none                                                    37.620                                             timed on clk_scan
-u_frame.u_sync_commit               clk_scan    none                                                    38.069                                             timed on clk_scan
-u_frame.u_sync_core_idle            clk_scan    none                                                    38.006                                             timed on clk_scan
-u_frame.u_sync_rate_ack             clk_scan    none                                                    38.024                                             timed on clk_scan
-u_regs.u_status_sync                clk_scan    none                                                    37.494                                             timed on clk_scan
-u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.063                                             timed on clk_scan
-u_regs.u_bridge.u_req_sync          clk_scan    none                                                    38.076                                             timed on clk_scan
-u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.075                                             timed on clk_scan
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.847     75.0 MHz     release  112.5     39.5     1.9e17
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.764    75.0 MHz     release  112.5     39.5     3.0e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.835     178.0 MHz    rise     112.5     39.9     7.3e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.777    230.0 MHz    rise     112.5     39.9     1.1e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.378     75.0 MHz     release  112.5     39.5     1.9e23
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.323    75.0 MHz     release  112.5     39.5     2.7e46
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.337     165.0 MHz    rise     112.5     39.9     5.9e22
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.297    208.0 MHz    rise     112.5     39.9     8.0e45
+u_clocks.u_blk_core                 clk_scan    none                                                    37.973                                             timed on clk_scan
+u_clocks.u_blk_pix                  clk_scan    none                                                    38.094                                             timed on clk_scan
+u_clocks.u_blk_cfg                  clk_scan    none                                                    37.937                                             timed on clk_scan
+u_clocks.u_core_reset               clk_scan    none                                                    37.245                                             timed on clk_scan
+u_clocks.u_pix_reset                clk_scan    none                                                    37.519                                             timed on clk_scan
+u_clocks.u_cfg_reset                clk_scan    none                                                    38.104                                             timed on clk_scan
+u_fifo.u_write_sync                 clk_scan    none                                                    37.979                                             timed on clk_scan
+u_fifo.u_read_sync                  clk_scan    none                                                    37.414                                             timed on clk_scan
+u_pred.u_go_sync                    clk_scan    none                                                    38.082                                             timed on clk_scan
+u_pred.u_tag_sync                   clk_scan    none                                                    38.032                                             timed on clk_scan
+u_pred.u_apply_sync                 clk_scan    none                                                    38.038                                             timed on clk_scan
+u_pred.u_abort_sync                 clk_scan    none                                                    37.771                                             timed on clk_scan
+u_frame.u_sync_rate_prog            clk_scan    none                                                    37.639                                             timed on clk_scan
+u_frame.u_sync_commit               clk_scan    none                                                    37.687                                             timed on clk_scan
+u_frame.u_sync_core_idle            clk_scan    none                                                    37.710                                             timed on clk_scan
+u_frame.u_sync_rate_ack             clk_scan    none                                                    38.051                                             timed on clk_scan
+u_regs.u_status_sync                clk_scan    none                                                    37.974                                             timed on clk_scan
+u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.081                                             timed on clk_scan
+u_regs.u_bridge.u_req_sync          clk_scan    none                                                    38.004                                             timed on clk_scan
+u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.071                                             timed on clk_scan
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 
 Flop constants

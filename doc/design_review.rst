@@ -353,14 +353,17 @@ phases of the bench's existing tests, so the list of tests is unchanged.
        the routes as placed, and the core tree had 0.16 ns left in be3.
      - minor
      - The specification's insertion table is now the clock report as built
-       (be10), with the gates included. The pixel tree meets the budget. The
-       cfg tree misses 3.0 ns by 0.112 ns (func_a) and 0.179 ns (func_b)
-       after three attempts, and the core tree, which met it on be6 with
-       0.139 ns to spare, misses it on be10 by 0.039 ns (func_b) and
-       0.122 ns (scan), with a skew of 0.633 ns, through one late branch in
-       the south strip.
-     - Open for the core and cfg trees, both listed in signoff/pending (clock
-       report of be10); closed for the pixel tree.
+       (be11), with the gates included. The pixel tree meets the budget. The
+       cfg tree misses 3.0 ns by 0.177 ns (func_a) and 0.233 ns (func_b)
+       after three attempts. The core tree's skew, 0.633 ns on be10, is
+       0.485 ns on be11 since the ECO stage sizes up its late branches on the
+       extracted wires, and its insertion misses 3.0 ns by 0.038 ns (func_b)
+       and 0.126 ns (scan) after seven runs (runs/core-tree.rst). A second
+       clock gap through the south SRAM stack, which the review suggested,
+       was not tried, because it moves the frozen macro rows.
+     - Open for the core and cfg trees' insertion, both listed in
+       signoff/pending (clock report of be11); closed for the pixel tree and
+       for the core tree's skew.
 
 
 Surviving mutants

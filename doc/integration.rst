@@ -440,8 +440,12 @@ axi_arvalid in the slow scan view to 80%. The slack tables
 written to ``build/obv/views-check``. In the tables, the column ``view-block``
 is positive where the view is optimistic.
 
-Results on be10
----------------
+Results
+-------
+
+On be11, whose scan_en pin meets an input buffer, the check passes in every
+mode at both corners (signoff-be11): the views are
+optimistic nowhere by more than 10 ps. The figures below are those of be10.
 
 The run views-check-be10b, on the views of be10 with the forwarded clock's arc
 and the setup arcs of the asynchronous inputs from the model with ideal clocks,
@@ -531,9 +535,11 @@ stand open. These concern the chip:
   interface specification counts the ``lite_`` budgets from clk_cfg_out in
   every mode. The chip check follows the specification, but the block's own
   scan sign-off still times the port as data.
-* The scan views are optimistic on scan_en hold (section Liberty views
-  against the block). Time scan_en hold in scan with the margin given there
-  until the view is mended.
+* On be11 the check fails in scan at the fast corner on flt\_ and scan_out
+  output hold, -0.036 and -0.024 ns at the chip, where the block's own
+  sign-off passes them. The chip's registers are clocked there at the block's
+  latest clk_scan register (1.432 ns), which is pessimistic for output hold by
+  the spread to the register that the budgets count from.
 * The chip check writes the resets' budget in scan as 2.0 ns against
   chip_scan, the figure of the SDC view, and the bound drops the latency of
   chip_scan. It therefore reads the resets in scan optimistic by the clk_scan

@@ -708,12 +708,12 @@ trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
 The table below gives the insertion delay as built, from the clock report
-(scripts/clock_report.tcl) of the routed run be10 at commit f2670e8, from each
+(scripts/clock_report.tcl) of the routed run be11 at commit 7aa21bc, from each
 pin to the earliest and the latest register. Every figure includes the clock
 gates in the path: a gated register bank has its gate and one to three buffer
 levels below it, which the first estimate of this budget left out.
 
-.. list-table:: Insertion delay as built, be10 (ns, earliest to latest sink)
+.. list-table:: Insertion delay as built, be11 (ns, earliest to latest sink)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -724,37 +724,40 @@ levels below it, which the first estimate of this budget left out.
      - cfg
    * - func_a
      - slow
-     - 2.339 to 2.972
-     - 2.356 to 2.578
-     - 2.929 to 3.112
+     - 2.497 to 2.982
+     - 2.215 to 2.447
+     - 2.988 to 3.177
    * - func_a
      - fast
-     - 1.070 to 1.486
-     - 1.046 to 1.188
-     - 1.333 to 1.488
+     - 1.130 to 1.496
+     - 1.010 to 1.126
+     - 1.374 to 1.485
    * - func_b
      - slow
-     - 2.406 to 3.039
-     - 2.429 to 2.652
-     - 2.996 to 3.179
+     - 2.553 to 3.038
+     - 2.262 to 2.493
+     - 3.044 to 3.233
    * - func_b
      - fast
-     - 1.100 to 1.517
-     - 1.080 to 1.223
-     - 1.364 to 1.518
+     - 1.156 to 1.522
+     - 1.029 to 1.146
+     - 1.400 to 1.511
    * - scan
      - slow
-     - 2.490 to 3.122
-     - 2.720 to 2.943
-     - 2.465 to 2.648
+     - 2.641 to 3.126
+     - 2.602 to 2.834
+     - 2.513 to 2.702
    * - scan
      - fast
-     - 1.187 to 1.603
-     - 1.208 to 1.350
-     - 1.193 to 1.348
+     - 1.246 to 1.612
+     - 1.180 to 1.296
+     - 1.233 to 1.344
 
-The core tree misses the budget on be10 in func_b and scan at the slow corner,
-through one late branch in the south strip, which be6 met. The latest cfg
+The core tree misses the budget on be11 in func_b (3.038 ns) and scan
+(3.126 ns) at the slow corner. Its latest sinks sit behind the clock gate of
+the third layer's scaler, behind branch nets that route round the south SRAM
+rows; the ECO stage sizes up the buffers of such late branches on the
+extracted wires, which brought the tree's skew to 0.485 ns. The latest cfg
 register in func_a at the slow corner was reached in 3.085 ns on be6
 (sign-off's timing report): 0.34 ns through the trunk from clk_core_a,
 0.62 ns through the source gate, the combiner and the core test mux, 0.61 ns
@@ -762,15 +765,14 @@ through the divider and the cfg test mux, 0.68 ns through the tree to the
 apply gate of the layer registers, 0.23 ns through that gate and 0.59 ns
 through the three levels below it.
 
-The core tree stays under 3.0 ns because its trunks are hand-built from
-strong buffers at a wide spacing, its root stands at the centre of its sinks,
-and the tree's repairs use the kit's wire resistance, which took the latest
-sink from 2.840 ns (be3) to 2.802 ns with 0.198 ns to spare. The cfg tree
-misses the budget by 0.089 ns in func_a and 0.149 ns in func_b. Its root stands
-at the core root, so that the divider is clocked early, 1.0 mm from the cfg
-registers, and the applied copies sit behind their gates. This stands as an
-open item. A cfg root beside the cfg registers, fed by its own trunk from the
-core root, is the next step.
+The trunks from the pins to the roots are hand-built from strong buffers at a
+wide spacing, each root stands at the centre of its sinks, and the tree's
+repairs use the kit's wire resistance. The cfg tree misses the budget by
+0.177 ns in func_a and 0.233 ns in func_b on be11. Its root stands at the core
+root, so that the divider is clocked early, 1.0 mm from the cfg registers, and
+the applied copies sit behind their gates. A cfg root beside the cfg
+registers, fed by its own trunk from the core root, cost at the divider what it
+saved in the tree (runs/cfg-root.rst). Both misses stand as open items.
 
 Scan
 ====

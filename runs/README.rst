@@ -395,3 +395,24 @@ global-route settings that the routed runs share.
      -
      -
      -
+   * - `core-tree <core-tree.rst>`_
+     - 7aa21bc (n1; the other runs in working trees)
+     - seven routed runs on the core tree's skew and insertion
+     - +0.060 (n1, flow)
+     - 0
+     - +0.079
+     - 0
+     - 0 (router)
+     - 98,214
+     - 6.988 die
+   * - `signoff-be11 <signoff-be11.rst>`_
+     - 7aa21bc
+     - whole sign-off run with --record, the project's scripts, the views,
+       their check and the chip-top integration, and the release run
+     - +0.197
+     - 0
+     - +0.116
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,214
+     - 6.988 die
