@@ -76,7 +76,13 @@ The check clocks the chip's registers at the block's latest clk_scan register
 that the block's budgets count from; the block's own sign-off passes these
 ports.
 
-RELEASE_BLOCK
+The release run, ``signoff run signoff/obv.toml -j 6 --release -D
+layout=build/obv`` on the same layout, gave::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS obv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures; the DRC again ran the kit's main rules only.
 
 So the block is not signed off: the sign-off command passes, but the clock
 report misses the insertion targets of the core and cfg trees and the skew
