@@ -364,8 +364,9 @@ VIEW_CORNERS := slow typical fast
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/obv_$(corner).spef)
 VIEW_LIBS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/obv_$(mode)_$(corner).lib))
 VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS_DIR)/sdc/obv_$(mode).sdc)
+VIEW_ARRIVALS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/clock/obv_$(mode)_$(corner).txt))
 MODEL_SDCS = $(foreach mode,$(MODES),$(VIEWS_WORK)/$(mode)_model.sdc)
-VIEW_FILES = $(VIEWS_DIR)/obv.gds $(VIEWS_DIR)/obv.lef $(VIEWS_DIR)/obv.v $(VIEWS_DIR)/obv_pg.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+VIEW_FILES = $(VIEWS_DIR)/obv.gds $(VIEWS_DIR)/obv.lef $(VIEWS_DIR)/obv.v $(VIEWS_DIR)/obv_pg.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_ARRIVALS) $(VIEW_SDCS)
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
@@ -410,18 +411,19 @@ $(VIEWS_WORK)/%_model.sdc: constraints/%.sdc
 	grep -v '^[[:space:]]*set_driving_cell' $< >$@
 	@echo "views: $$(grep -c '^[[:space:]]*set_driving_cell' $<) set_driving_cell lines left out of $<"
 
-$(VIEWS_DIR)/lib/obv_%.lib: $(BUILD_DIR)/final.odb flow/views/timing.tcl scripts/merge_pin_arcs.py $(MODEL_SDCS) $(VIEW_SPEFS) $(FLOW_COMMON)
-	mkdir -p $(@D)
+$(VIEWS_DIR)/lib/obv_%.lib $(VIEWS_DIR)/clock/obv_%.txt: $(BUILD_DIR)/final.odb flow/views/timing.tcl flow/views/port_table.tcl scripts/merge_pin_arcs.py $(MODEL_SDCS) $(VIEW_SPEFS) $(FLOW_COMMON)
+	mkdir -p $(VIEWS_DIR)/lib $(VIEWS_DIR)/clock
 	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SDC_FILE=$(VIEWS_WORK)/$(call view_mode,$*)_model.sdc \
-	  SPEF_FILE=$(VIEWS_DIR)/spef/obv_$(call view_corner,$*).spef LIB_FILE=$@ ARC_FILE=$(VIEWS_WORK)/$*_forwarded.lib \
+	  SPEF_FILE=$(VIEWS_DIR)/spef/obv_$(call view_corner,$*).spef LIB_FILE=$(VIEWS_DIR)/lib/obv_$*.lib \
+	  ARRIVAL_FILE=$(VIEWS_DIR)/clock/obv_$*.txt ARC_FILE=$(VIEWS_WORK)/$*_forwarded.lib \
 	  IDEAL_FILE=$(VIEWS_WORK)/$*_ideal.lib $(PNR_RUN) flow/views/timing.tcl 2>&1 | tee $(VIEWS_WORK)/timing_$*.log
-	test -s $@ && test -s $(VIEWS_WORK)/$*_ideal.lib
+	test -s $(VIEWS_DIR)/lib/obv_$*.lib && test -s $(VIEWS_WORK)/$*_ideal.lib && test -s $(VIEWS_DIR)/clock/obv_$*.txt
 	if [ -e $(VIEWS_WORK)/$*_forwarded.lib ]; then \
-	  python3 scripts/merge_pin_arcs.py $@ $(VIEWS_WORK)/$*_forwarded.lib clk_cfg_out || { rm -f $@; exit 1; }; \
+	  python3 scripts/merge_pin_arcs.py $(VIEWS_DIR)/lib/obv_$*.lib $(VIEWS_WORK)/$*_forwarded.lib clk_cfg_out || { rm -f $(VIEWS_DIR)/lib/obv_$*.lib; exit 1; }; \
 	fi
 	python3 scripts/merge_pin_arcs.py --types setup_rising,setup_falling --prefix ideal \
-	  --related "$(VIEW_IDEAL_RELATED_$(call view_mode,$*))" $@ $(VIEWS_WORK)/$*_ideal.lib \
-	  $(VIEW_IDEAL_PINS_$(call view_mode,$*)) || { rm -f $@; exit 1; }
+	  --related "$(VIEW_IDEAL_RELATED_$(call view_mode,$*))" $(VIEWS_DIR)/lib/obv_$*.lib $(VIEWS_WORK)/$*_ideal.lib \
+	  $(VIEW_IDEAL_PINS_$(call view_mode,$*)) || { rm -f $(VIEWS_DIR)/lib/obv_$*.lib; exit 1; }
 
 $(VIEWS_DIR)/sdc/obv_%.sdc: constraints/%.sdc $(BUILD_DIR)/final.odb flow/views/constraints.tcl $(VIEWS_DIR)/spef/obv_slow.spef $(FLOW_COMMON)
 	mkdir -p $(@D)
@@ -481,7 +483,7 @@ integration:
 # tests/cases/NAME.py, which writes a bad copy of one or more views, and checks those alone.
 VIEWS_CHECK_DIR = $(BUILD_DIR)/views-check$(if $(CASE),-$(CASE))
 VIEWS_CHECK_LIBS = $(if $(CASE),$(VIEWS_CHECK_DIR)/lib,$(VIEWS_DIR)/lib)
-VIEWS_CHECK_CORNERS := slow fast
+VIEWS_CHECK_CORNERS := slow typical fast
 VIEWS_CHECK_TOLERANCE := 0.010
 VIEWS_CHECK_ENV = BUILD_DIR=$(BUILD_DIR) CHECK_DIR=$(VIEWS_CHECK_DIR) SDC_FILE=constraints/$$mode.sdc \
   MODE=$$mode CORNER=$$corner

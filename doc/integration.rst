@@ -46,8 +46,13 @@ All five pins are on the north edge, the core pins above the gap in the north
 SRAM stack and the others farther east. The selected pair must run whenever
 the block is out of reset, and all four sources while a switch is in progress.
 The pixel sources are asynchronous to the core sources. The block's Liberty
-views give the insertion delay of each clock pin per mode and corner, so that
-you can balance the chip's trees to the pins.
+views give the earliest and latest insertion delay of each clock pin per mode
+and corner. The port budgets count from neither. They count from a register
+near the mean clock arrival, which the clock arrival views name per mode and
+corner with its early and late arrival from the pin
+(``clock/obv_MODE_CORNER.txt``, section Hand-off views). Balance the chip's
+registers that face the block to that arrival behind the clock's arrival at
+the block pin.
 
 Rate switch
 ===========
@@ -245,6 +250,11 @@ most of it in the Liberty views.
        clk_cfg_out included, asynchronous inputs without insertion in their
        setup arcs
      - func_a, func_b and scan at each corner
+   * - ``clock/obv_MODE_CORNER.txt``
+     - for each clock whose port budgets count from a register near the mean
+       arrival: the clock, its pin, the early and late arrival in ns from a
+       sharp edge at the pin, and the register pin
+     - func_a, func_b and scan at each corner
    * - ``sdc/obv_MODE.sdc``
      - the block's constraints as signed off
      - func_a, func_b and scan
@@ -297,6 +307,10 @@ reader that honours the unit line.
 The SDC views are written from the routed database, so each port budget refers
 to a register clock pin near the mean clock arrival. They serve as a record of
 how the block was timed. You time the block at the chip with its Liberty views.
+The same session as each Liberty view writes the clock arrival view of its mode
+and corner. It chooses the register as the mode's constraints do, and takes the
+early and late arrival with the 5% derates of the block's sign-off. The
+register can differ between corners.
 
 The floorplan obstructs the monitor keep-out on every layer to keep the router
 out. These obstructions are left out of the abstract, and ``make views`` fails
@@ -347,16 +361,18 @@ blocks.
        ``get_cells`` in the chip constraints matches nothing, a port budget
        differs from the block's SDC view, a block pin that the Liberty view
        times has no constraint, a forwarded clock's pin has no arc in the view
-       or gets no arrival, or any setup or hold slack is negative
+       or gets no arrival, the clock arrival view is missing, unreadable or
+       gives no arrival for a clock, or any setup or hold slack is negative
 
 The timing step runs one session for each mode (func_a, func_b, scan) at the
 slow and the fast corner, with the block's Liberty view of that mode and corner.
 The chip constraints (``flow/integration/chip_MODE.sdc``) create the source
 clocks at the chip pins with the block's periods and uncertainties, and put the
 block's port budgets on virtual clocks that stand for the chip's registers. The
-timing script places each virtual clock at the block's latest register
-insertion from the Liberty view (``max_clock_tree_path`` at a sharp edge), as if
-the chip's tree were balanced to it. The source clocks are propagated and reach
+timing script places each virtual clock at the register that the block's
+budgets count from, as a chip tree balanced to it would. Its early and late
+latency is the source clock's arrival at the block pin plus the early and late
+arrival of the clock arrival view. The source clocks are propagated and reach
 the block pins over no wire, because the clock pins at the die edge stand in
 for the chip's trees. Data nets carry the parasitics extracted from the routed
 top, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
@@ -384,12 +400,7 @@ renames the chip pin of the scan clock.
 
 The check does not build the chip's clock trees, size the straps for IR drop,
 place the monitor in the keep-out or read the block's SPEFs and GDS into a
-timing or DRC run. Balancing to the latest register makes input setup and
-output hold pessimistic, and input hold and output setup optimistic, by the
-spread between that register and the one near the mean clock arrival that the
-block's budgets refer to. On be10 that spread is about 0.61 ns for the core
-clocks and 0.15 ns for the pixel clocks at the slow corner, 0.30 ns and
-0.08 ns at the fast corner, and 0.47 ns (slow) and 0.29 ns (fast) for clk_scan.
+timing or DRC run.
 
 Liberty views against the block
 ===============================
@@ -404,8 +415,8 @@ not rebuild them, and takes about 40 s on two threads::
 
    make views-check THREADS=2 VIEWS_DIR=build/obv/views
 
-For each mode at the slow and the fast corner it runs two sessions, each with
-only that corner's libraries:
+For each mode at the slow, typical and fast corners it runs two sessions, each
+with only that corner's libraries:
 
 * the block: ``final.odb`` with the SPEF view of the corner and the mode's SDC
   as signed off, exceptions included;
@@ -514,8 +525,7 @@ func_a at the slow corner). They are reported, not checked.
 Untimed in both sessions are lite_araddr[1:0], lite_awaddr[1:0], tap_hsync and
 test_mode in every mode, and in func_a and func_b also clk_scan and scan_en,
 which case analysis holds. The hold checks of the ports with a
-``set_false_path -hold`` are untimed in both as well. The typical views are not
-checked. The wrapper has no wires, so the check does not cover the chip's
+``set_false_path -hold`` are untimed in both as well. The wrapper has no wires, so the check does not cover the chip's
 routing to the pins.
 
 Open items
@@ -524,22 +534,11 @@ Open items
 The README gives the verdict of the last whole sign-off run and the items that
 stand open. These concern the chip:
 
-* The views give the latest register insertion of each clock but not the mean
-  arrival that the port budgets count from, so the check balances the chip's
-  registers to the latest register (see Integration check). With the mean
-  arrival of be10 in place of the latest register, no slack of the check
-  would turn negative. The smallest input hold would be about 0.18 ns
-  (func_b, fast).
 * The scan constraints of the block time clk_cfg_out as an output for the
   tester and the ``lite_`` ports against the mean arrival of clk_scan. The
   interface specification counts the ``lite_`` budgets from clk_cfg_out in
   every mode. The chip check follows the specification, but the block's own
   scan sign-off still times the port as data.
-* On be11 the check fails in scan at the fast corner on flt\_ and scan_out
-  output hold, -0.036 and -0.024 ns at the chip, where the block's own
-  sign-off passes them. The chip's registers are clocked there at the block's
-  latest clk_scan register (1.432 ns), which is pessimistic for output hold by
-  the spread to the register that the budgets count from.
 * The chip check writes the resets' budget in scan as 2.0 ns against
   chip_scan, the figure of the SDC view, and the bound drops the latency of
   chip_scan. It therefore reads the resets in scan optimistic by the clk_scan

@@ -180,6 +180,11 @@ set fast_libs [list \
   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_1p}_fast_1p32V_m55C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_2p}_fast_1p32V_m55C.lib]
+set typical_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_1p}_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_2p}_typ_1p20V_25C.lib]
+set corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
 # Hold slack kept in hand after the tree. Hold into the SRAMs needs 0.1 ns at sign-off.
 set hold_margin 0.10
 

@@ -22,7 +22,7 @@ foreach command {get_ports get_clocks get_pins get_nets get_cells} {
 }
 
 # Read the kit's cells and the block's timing view at this corner
-set cell_lib [lindex [dict get [list slow $slow_libs fast $fast_libs] $corner] 0]
+set cell_lib [lindex [dict get $corner_libs $corner] 0]
 read_liberty $cell_lib
 set block_lib $views_dir/lib/obv_${mode}_${corner}.lib
 read_liberty $block_lib
@@ -78,14 +78,6 @@ proc lib_pin {pin} {
   return [string range $::lib_text $start [expr {$end < 0 ? "end" : $end}]]
 }
 
-# Insertion delay of a block clock pin to its latest register, at a sharp edge
-proc block_insertion {pin} {
-  if {![regexp {timing_type : max_clock_tree_path;.*?values\("([0-9.eE+-]+)[,"]} [lib_pin $pin] -> value]} {
-    return ""
-  }
-  return $value
-}
-
 # Whether the view has any arc at a pin
 proc view_times {pin} {
   return [expr {[string match "*timing()*" [lib_pin $pin]] || [string first "related_pin : \"$pin\"" $::lib_text] >= 0}]
@@ -96,22 +88,51 @@ proc view_times {pin} {
 # which is the clock muxes' own flops, at capture and the latest at launch.
 set_propagated_clock [get_clocks clk_*]
 
-# Balance the chip's register clocks to the blocks' latest registers
-# The view's earliest insertion is the clock muxes' own flops, so the latest register is the
-# only point of the registers' window that it gives.
+# Balance the chip's register clocks to the registers that the block's budgets count from
+# The views give the arrival of each clock pin at that register, from a sharp edge at the
+# pin. The chip's registers get that arrival behind the source clock's arrival at the
+# block pin, early for the early latency and late for the late one.
+set arrival_file $views_dir/clock/obv_${mode}_$corner.txt
+if {[catch {open $arrival_file} channel]} {
+  error "integration: no clock arrival view $arrival_file"
+}
+set references [dict create]
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 5 || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 3]]} {
+    error "integration: unreadable line in $arrival_file: $line"
+  }
+  lassign $line clock pin early late register
+  dict set references $pin [list $early $late $register]
+}
+close $channel
 set balance [dict get {
   func_a {chip_core clk_core_a chip_pix clk_pix_a}
   func_b {chip_core clk_core_b chip_pix clk_pix_b}
   scan {chip_scan clk_scan}
 } $mode]
 dict for {clock pin} $balance {
-  set latency [block_insertion $pin]
-  if {$latency eq ""} {
-    lappend faults "$block_lib gives no insertion delay for $pin"
+  if {![dict exists $references $pin]} {
+    lappend faults "$arrival_file gives no arrival for $pin"
     continue
   }
-  set_clock_latency $latency [get_clocks $clock]
-  puts [format "integration: %s %s %s at %.3f ns, the latest register of %s" $mode $corner $clock $latency $pin]
+  lassign [dict get $references $pin] early late register
+  set pin_early 1e30
+  set pin_late -1e30
+  foreach block_pin [get_pins -of_objects [get_cells -filter "ref_name == obv" *] -filter "lib_pin_name == $pin"] {
+    set pin_early [expr {min($pin_early, [get_property $block_pin arrival_min_rise])}]
+    set pin_late [expr {max($pin_late, [get_property $block_pin arrival_max_rise])}]
+  }
+  if {abs($pin_early) > 1e20 || abs($pin_late) > 1e20} {
+    lappend faults "$pin of the blocks gets no clock arrival"
+    continue
+  }
+  set_clock_latency -min [expr {$pin_early + $early}] [get_clocks $clock]
+  set_clock_latency -max [expr {$pin_late + $late}] [get_clocks $clock]
+  puts [format "integration: %s %s %s at %.3f to %.3f ns, %s of %s" $mode $corner $clock \
+    [expr {$pin_early + $early}] [expr {$pin_late + $late}] $register $pin]
 }
 
 # Check that each forwarded clock has an arc in the view

@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 set work_dir $::env(CHECK_DIR)
 
 # Read the cells for the drivers and the block's view at this corner
-read_liberty [lindex [dict get [list slow $slow_libs fast $fast_libs] $corner] 0]
+read_liberty [lindex [dict get $corner_libs $corner] 0]
 read_liberty $::env(VIEW_LIB)
 
 # Write a wrapper with the block's ports and one instance of the view
@@ -104,7 +104,10 @@ puts "views-check: [llength $sdc_lines] lines of $::env(SDC_FILE), $dropped left
 set reference [dict create]
 set channel [open $work_dir/block_${mode}_$corner.references]
 while {[gets $channel line] >= 0} {
-  lassign $line clock early late
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line clock port early late
   dict set reference $clock [dict create early $early late $late]
 }
 close $channel

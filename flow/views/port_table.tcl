@@ -73,3 +73,35 @@ proc with_output_to_variable_text {args} {
   with_output_to_variable text $args
   return $text
 }
+
+# Write the register that each port budget counts from, with its early and late arrival
+# The mode's constraints put a budget on the register clock pin near the mean arrival of
+# each source clock. Each line gives the clock, its port, the arrival from that port in ns
+# and the register pin.
+proc write_references {file_name sdc_file label} {
+  set channel [open $sdc_file]
+  set sdc_text [read $channel]
+  close $channel
+  set clocks [lsort -unique [lmap call [regexp -all -inline {at_mean_arrival \S+\]} $sdc_text] {
+    string range [lindex $call 1] 0 end-1
+  }]]
+  set references [open $file_name w]
+  puts $references "# clock port early_ns late_ns register_pin"
+  foreach clock $clocks {
+    set reference [dict get [at_mean_arrival $clock] -reference_pin]
+    set text [with_output_to_variable_text report_arrival -digits 6 $reference]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "$label: no arrival of $clock at [get_full_name $reference]"
+    }
+    set ports [lmap source [get_property [get_clocks $clock] sources] { get_full_name $source }]
+    if {[llength $ports] != 1} {
+      error "$label: $clock has the sources $ports, not one port"
+    }
+    puts $references [format "%s %s %.6f %.6f %s" $clock [lindex $ports 0] $early $late [get_full_name $reference]]
+    puts [format "$label: %s budgets count from %s, early %.3f late %.3f ns" $clock [get_full_name $reference] $early $late]
+  }
+  close $references
+  if {![llength $clocks]} {
+    error "$label: $sdc_file puts no budget on a register near the mean arrival"
+  }
+}

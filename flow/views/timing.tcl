@@ -1,19 +1,13 @@
 # Timing model of one mode and corner
 
 source [file dirname [info script]]/../settings.tcl
+source [file dirname [info script]]/port_table.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
 # Read the kit at this corner alone
 # With several corners loaded, the fast model would take the slow clock-to-output and
 # hide hold misses at the chip.
-set corner_libs [dict create \
-  slow $slow_libs \
-  typical [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_1p}_typ_1p20V_25C.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_2p}_typ_1p20V_25C.lib] \
-  fast $fast_libs]
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
@@ -32,6 +26,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_parasitic_annotation
+
+# Record the registers that the port budgets count from
+# The chip balances its registers that face the block to these arrivals. The model gives
+# only the earliest and the latest register of each clock, and the clock-mux flops are the
+# earliest.
+write_references $::env(ARRIVAL_FILE) $::env(SDC_FILE) views
 
 # Write the model
 write_timing_model -library_name obv_${mode}_$corner -cell_name obv $::env(LIB_FILE)
