@@ -92,8 +92,10 @@ set row_orient(1) MX
 set row_orient(2) R0
 set row_orient(3) MX
 
-# Choose the column boundary for the clock gap
+# Choose the column boundary for the clock gaps
 # The core domain spans the west half of the die, so its root is about a quarter of the core width in.
+# The gap passes the north stack and the south stack's inner row, so that the core tree reaches
+# both strips from its root without going round a stack.
 set column_pitch [snap [expr {$sram_width + $sram_nwell_space}] $site_width]
 puts [format "floorplan: SRAM column pitch %.2f um, %.2f um between neighbours" $column_pitch [expr {$column_pitch - $sram_width}]]
 set stack_x0 [expr {$core_x0 + [snap $west_channel $site_width]}]
@@ -108,6 +110,7 @@ for {set column 0} {$column < 2} {incr column} {
   }
 }
 set gap [snap $clock_gap $site_width]
+set gap_rows {0 1 2}
 
 # Place the line-buffer SRAMs
 foreach inst $line_buffers {
@@ -115,7 +118,7 @@ foreach inst $line_buffers {
     error "floorplan: line-buffer SRAM [$inst getName] has no layer and buffer in its name"
   }
   set x [expr {$stack_x0 + $column * $column_pitch}]
-  if {$layer <= 1 && $column > $gap_after} {
+  if {$layer in $gap_rows && $column > $gap_after} {
     set x [expr {$x + $gap}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $row_y($layer)] -orientation $row_orient($layer) -exact
@@ -165,11 +168,12 @@ foreach inst [concat $line_buffers $fifo_banks] {
 # the east end of a stack, because no vertical layer crosses a macro. Cells there would take
 # those tracks for their own wiring.
 foreach inst $line_buffers {
+  regexp {u_l([0-3])_b} [$inst getName] -> layer
   set box [$inst getBBox]
   set y0 [expr {double([$box yMin]) / $dbu}]
   set y1 [expr {double([$box yMax]) / $dbu}]
   create_blockage -region [list $core_x0 $y0 $stack_x0 $y1]
-  if {$y0 > $band_y1 - 1.0} {
+  if {$layer in $gap_rows} {
     create_blockage -region [list $gap_x0 $y0 $gap_x1 $y1]
   }
 }

@@ -52,7 +52,8 @@ set macro_halo_pin 40.0
 set macro_halo_other 10.0
 # Gap in the north stack over the core clock root; the clock and core reset pins enter through it.
 # Besides the clock, the band's nets into the north strip cross here. Global routing was short
-# of vertical tracks there at 60 and at 80 um.
+# of vertical tracks there at 60 and at 80 um. The south stack's inner row has the same gap, so
+# that the core tree enters the south strip there rather than round the west channel.
 set clock_gap 100.0
 # Shared strip between the two rows of a stack. Each strip holds two scalers and two layers'
 # SRAM wrappers and read-capture registers, about 15,800 cells and 0.29 mm2 with scan flops.
