@@ -482,7 +482,7 @@ The backs of the inner rows face the middle band. The sketch is not to scale.
   AXI| fetch   registers   predictor,   |   regions    | tap, flt
      |         core root   FIFO         |  [keep-out]  |
      |----------------------------------+              |
-     | layer 2, R0  [b0] [b1] [b2]      |              |
+     | layer 2, R0  [b0] gap [b1] [b2]  |              |
      | south strip: wrappers, scalers 2 and 3          |
      | layer 3, MX  [b0] [b1] [b2]      |              |
      +----------------------------------------|--------+
@@ -501,7 +501,9 @@ east half of the band.
 
 Halos are at least 40 um on pin sides. The north stack has a vertical gap of at
 least 40 um through both rows above the core clock root, and the core clock pins
-and rst_core_n enter through it. The 300 x 300 um keep-out for the chip's
+and rst_core_n enter through it. The inner row of the south stack has the same
+gap below the core root, so that the core tree reaches the south strip without
+going round the stack. The 300 x 300 um keep-out for the chip's
 process and temperature monitor is centred 550 um west of the east core edge and
 at 45% of the core height. For a core of 3.22 x 2.14 mm that is x from 2,517 to
 2,817 um and y from 811 to 1,111 um from the core's south-west corner, inside
@@ -583,13 +585,16 @@ which leaves a band of about 820 um in a 2.14 mm core (estimate).
 Floorplan as placed
 -------------------
 
-The layout runs changed three parts of this plan. The runs table records each
+The layout runs changed four parts of this plan. The runs table records each
 change with its figures.
 
 * No vertical layer crosses an SRAM row, so every net between the band and a
-  strip passes the west channel, the gap above the core clock root or the east
-  end of a stack. The west channel is 120 um and the gap 100 um, and placement
-  blockages keep cells out of both where they pass the rows (run pd-passages).
+  strip passes the west channel, a clock gap or the east end of a stack. The
+  west channel is 120 um and each gap 100 um, and placement blockages keep
+  cells out of them where they pass the rows (run pd-passages).
+* The inner south row has a clock gap too. Without it the core tree's branches
+  into the south strip routed round the row at up to 2.6 times their span, and
+  the core tree missed its insertion budget (run core-gap).
 * The strip is 255 um between the rows, derived from the synthesized scaler
   and wrapper area. The scalers are not confined to the strips: fenced in, a
   scaler stretched along 2.35 mm of strip that has too few vertical tracks,

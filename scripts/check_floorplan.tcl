@@ -325,6 +325,31 @@ report clock_gap [expr {$widest_gap >= 40.0 && [llength $outside] == 0 && [lleng
     $widest_gap $gap_x0 $gap_x1 [expr {[llength $outside] ? $outside : "none"}] \
     [expr {[llength $pixel_west] ? $pixel_west : "none"}]]
 
+# Check the clock gap in the south stack's inner row, under the north one
+set south_boxes {}
+foreach inst $line_buffers {
+  regexp {u_l([0-3])_b} [$inst getName] -> layer
+  if {$layer == 2} {
+    lappend south_boxes [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]]
+  }
+}
+set south_boxes [lsort -real -index 0 $south_boxes]
+set south_gap 0.0
+set south_x0 0.0
+set south_x1 0.0
+for {set index 1} {$index < [llength $south_boxes]} {incr index} {
+  set gap [expr {[lindex $south_boxes $index 0] - [lindex $south_boxes [expr {$index - 1}] 1]}]
+  if {$gap > $south_gap} {
+    set south_gap $gap
+    set south_x0 [lindex $south_boxes [expr {$index - 1}] 1]
+    set south_x1 [lindex $south_boxes $index 0]
+  }
+}
+set shared [expr {max(0.0, min($gap_x1, $south_x1) - max($gap_x0, $south_x0))}]
+report south_clock_gap [expr {$south_gap >= 40.0 && $shared >= 40.0}] \
+  [format "south inner row gap %.1f um at x %.1f to %.1f, %.1f um of it under the north gap" \
+    $south_gap $south_x0 $south_x1 $shared]
+
 # Check routing layers
 # Signal wires are read from the DEF's routed segments.
 set allowed_layers {}
