@@ -263,7 +263,9 @@ $(MTBF_DIR):
 	mkdir -p $@
 
 # Continuous integration
-# Every step runs from an empty folder, and the first failure ends the run.
+# Every step runs from an empty folder, and the first failure ends the steps. The function
+# check reads no layout, so it runs beside the layout steps from the end of tools-check on,
+# and the run waits for it before the verdict.
 CI_DIR := build/ci
 CI_BUILD_DIR := $(CI_DIR)/obv
 SIGNOFF_CONFIG := signoff/obv.toml
@@ -274,18 +276,33 @@ test: ci
 
 # The routed netlist is proved in two steps: equiv proves synth.v against the RTL, and
 # equiv-routed the routed netlist against synth.v with scan held off.
-CI_STEPS := tools-check model-test function place check-floorplan early equiv cts route eco final route-check \
+CI_FIRST := tools-check
+CI_BESIDE := function
+CI_STEPS := model-test place check-floorplan early equiv cts route eco final route-check \
   equiv-routed four-state mode-switch scan-shift
 
 ci:
 	rm -rf $(CI_DIR)
-	@passed=0; \
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	echo "ci: $(CI_FIRST)"; \
+	$(MAKE) BUILD_DIR=$(CI_BUILD_DIR) $(CI_FIRST) || { echo "ci: 0 passed, 1 failed"; exit 1; }; \
+	echo "ci: $(CI_BESIDE) beside the other steps, log in $(CI_DIR)/$(CI_BESIDE).log"; \
+	$(MAKE) BUILD_DIR=$(CI_BUILD_DIR) $(CI_BESIDE) >$(CI_DIR)/$(CI_BESIDE).log 2>&1 & beside=$$!; \
+	passed=1; failed=""; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  $(MAKE) BUILD_DIR=$(CI_BUILD_DIR) $$step || { echo "ci: $$passed passed, 1 failed"; exit 1; }; \
+	  echo "ci: $$step ($$(( $$(date +%s) - start )) s)"; \
+	  if ! $(MAKE) BUILD_DIR=$(CI_BUILD_DIR) $$step; then failed=" $$step"; break; fi; \
 	  passed=$$((passed + 1)); \
 	done; \
-	echo "ci: $$passed passed, 0 failed"
+	echo "ci: waiting for $(CI_BESIDE) ($$(( $$(date +%s) - start )) s)"; \
+	if wait $$beside; then passed=$$((passed + 1)); else failed="$$failed $(CI_BESIDE)"; fi; \
+	cat $(CI_DIR)/$(CI_BESIDE).log; \
+	if [ -n "$$failed" ]; then \
+	  echo "ci: $$passed passed, failed:$$failed ($$(( $$(date +%s) - start )) s)"; \
+	  exit 1; \
+	fi; \
+	echo "ci: $$passed passed, 0 failed ($$(( $$(date +%s) - start )) s)"
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
