@@ -48,15 +48,15 @@ count from its pin.
 Skew and insertion as built
 ---------------------------
 
-The clock report (make clock-report) of the routed run be11 at commit
-7aa21bc measures every register and SRAM clock pin of each tree from the
+The clock report (make clock-report) of the routed run be12 at commit
+81e2cca measures every register and SRAM clock pin of each tree from the
 block pin, in each mode at the slow and fast corners. The targets are 0.6 ns
-of skew and 3.0 ns of insertion. The cfg tree misses the insertion target in
-func_a and func_b, and the core tree in func_b and scan, at the slow corner;
-in scan the three trees together spread over 0.613 ns. The specification
-gives the earliest sinks too.
+of skew and 3.0 ns of insertion. Only the cfg tree misses a target, its
+insertion in func_a and func_b at the slow corner. The figures include the 5%
+late derate of the block's sign-off. The specification gives the earliest
+sinks too.
 
-.. list-table:: Latest sink and skew per tree, be11 (ns)
+.. list-table:: Latest sink and skew per tree, be12 (ns)
    :header-rows: 1
 
    * - Mode
@@ -67,40 +67,40 @@ gives the earliest sinks too.
      - across the trees
    * - func_a
      - slow
-     - 2.982, skew 0.485
-     - 2.447, skew 0.231
-     - 3.177, skew 0.189
+     - 2.649, skew 0.350
+     - 2.512, skew 0.231
+     - 3.268, skew 0.195
      -
    * - func_a
      - fast
-     - 1.496, skew 0.366
-     - 1.126, skew 0.117
-     - 1.485, skew 0.111
+     - 1.283, skew 0.277
+     - 1.151, skew 0.121
+     - 1.578, skew 0.159
      -
    * - func_b
      - slow
-     - 3.038, skew 0.485
-     - 2.493, skew 0.231
-     - 3.233, skew 0.189
+     - 2.693, skew 0.350
+     - 2.538, skew 0.231
+     - 3.312, skew 0.195
      -
    * - func_b
      - fast
-     - 1.522, skew 0.366
-     - 1.146, skew 0.117
-     - 1.511, skew 0.111
+     - 1.301, skew 0.277
+     - 1.161, skew 0.121
+     - 1.597, skew 0.159
      -
    * - scan
      - slow
-     - 3.126, skew 0.485
-     - 2.834, skew 0.231
-     - 2.702, skew 0.189
-     - 0.613
+     - 2.803, skew 0.350
+     - 2.893, skew 0.231
+     - 2.754, skew 0.195
+     - 0.440
    * - scan
      - fast
-     - 1.612, skew 0.366
-     - 1.296, skew 0.117
-     - 1.344, skew 0.111
-     - 0.432
+     - 1.400, skew 0.277
+     - 1.314, skew 0.121
+     - 1.418, skew 0.159
+     - 0.296
 
 Switching
 ---------
@@ -379,7 +379,7 @@ Results
 -------
 
 The tables below were written by ``make mtbf`` under make signoff in run
-signoff-be11 (commit 7aa21bc), from its final.odb and final_slow.spef. Every
+signoff-be12 (commit 81e2cca), from its final.odb and final_slow.spef. Every
 synchronizer passes with two stages, so none needs a third. Each row gives the
 worst bit's settling time, the toggle rate of one bit, and the fit of the edge
 that fails most often. MTBF is in hours. The tables are generated; rerun make
@@ -391,34 +391,34 @@ func_a
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.847     303.0 MHz    release  112.5     39.5     4.7e16
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.764    303.0 MHz    release  112.5     39.5     7.4e35
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.835     186.0 MHz    rise     112.5     39.9     7.1e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.777    238.0 MHz    rise     112.5     39.9     1.1e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.378     303.0 MHz    release  112.5     39.5     4.6e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.323    303.0 MHz    release  112.5     39.5     6.7e45
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.337     65.0 MHz     rise     112.5     39.9     1.5e23
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.297    108.0 MHz    rise     112.5     39.9     1.6e46
-u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.635     303.0 MHz    release  105.0     51.1     3.9e17
-u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.273     303.0 MHz    release  105.0     51.1     2.8e24
-u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  14.059    303.0 MHz    release  105.0     51.1     4.0e48
-u_clocks.u_core_reset               clk_core_a  rst_core_n                        5.907     130.0 MHz    fall     105.9     63.7     4.2e14
-u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         7.699     108.0 MHz    fall     105.9     63.7     1.4e22
-u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.226    65.0 MHz     fall     105.9     63.7     2.1e49
-u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.158     130.0 MHz    fall     105.9     63.7     1.3e23
-u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         6.076     108.0 MHz    fall     105.9     63.7     1.7e15
-u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.744     108.0 MHz    fall     105.9     63.7     1.4e18
-u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.694     108.0 MHz    fall     105.9     63.7     3.1e17
-u_pred.u_apply_sync                 clk_core_a  clk_pix_a                         6.700     108.0 MHz    fall     105.9     63.7     9.1e17
-u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.433     108.0 MHz    fall     105.9     63.7     7.3e16
-u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           7.818     65.0 MHz     fall     105.9     63.7     6.9e22
-u_frame.u_sync_commit               clk_pix_a   clk_cfg                           7.866     65.0 MHz     fall     105.9     63.7     1.1e23
-u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        7.889     130.0 MHz    fall     105.9     63.7     6.8e22
-u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          8.230     108.0 MHz    fall     105.9     63.7     2.0e24
-u_regs.u_status_sync                clk_cfg     clk_pix_a                         14.096    108.0 MHz    fall     105.9     63.7     2.1e48
-u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.204    108.0 MHz    fall     105.9     63.7     1.0e49
-u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           8.183     65.0 MHz     fall     105.9     63.7     2.2e24
-u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.193    108.0 MHz    fall     105.9     63.7     9.4e48
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.857     303.0 MHz    release  112.5     39.5     5.1e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.797    303.0 MHz    release  112.5     39.5     9.9e35
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.850     186.0 MHz    rise     112.5     39.9     8.1e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.790    238.0 MHz    rise     112.5     39.9     1.2e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.336     303.0 MHz    release  112.5     39.5     3.2e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.285    303.0 MHz    release  112.5     39.5     4.8e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.369     65.0 MHz     rise     112.5     39.9     2.0e23
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.318    108.0 MHz    rise     112.5     39.9     1.9e46
+u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.768     303.0 MHz    release  105.0     51.1     1.4e18
+u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.262     303.0 MHz    release  105.0     51.1     2.5e24
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  14.112    303.0 MHz    release  105.0     51.1     6.6e48
+u_clocks.u_core_reset               clk_core_a  rst_core_n                        5.588     130.0 MHz    fall     105.9     63.7     2.1e13
+u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         8.235     108.0 MHz    fall     105.9     63.7     2.1e24
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.133    65.0 MHz     fall     105.9     63.7     8.9e48
+u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.159     130.0 MHz    fall     105.9     63.7     1.2e23
+u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         6.436     108.0 MHz    fall     105.9     63.7     3.6e16
+u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.755     108.0 MHz    fall     105.9     63.7     1.5e18
+u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.675     108.0 MHz    fall     105.9     63.7     2.7e17
+u_pred.u_apply_sync                 clk_core_a  clk_pix_a                         6.739     108.0 MHz    fall     105.9     63.7     1.3e18
+u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.762     108.0 MHz    fall     105.9     63.7     1.6e18
+u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           7.852     65.0 MHz     fall     105.9     63.7     9.6e22
+u_frame.u_sync_commit               clk_pix_a   clk_cfg                           8.221     65.0 MHz     fall     105.9     63.7     3.1e24
+u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        8.285     130.0 MHz    fall     105.9     63.7     2.8e24
+u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          7.315     108.0 MHz    fall     105.9     63.7     3.6e20
+u_regs.u_status_sync                clk_cfg     clk_pix_a                         14.129    108.0 MHz    fall     105.9     63.7     2.3e48
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.179    108.0 MHz    fall     105.9     63.7     8.2e48
+u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           8.231     65.0 MHz     fall     105.9     63.7     3.4e24
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.196    108.0 MHz    fall     105.9     63.7     9.7e48
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
 func_b
@@ -427,34 +427,34 @@ func_b
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.847     182.0 MHz    release  112.5     39.5     7.8e16
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.764    182.0 MHz    release  112.5     39.5     1.2e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.835     143.0 MHz    rise     112.5     39.9     9.2e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.777    195.0 MHz    rise     112.5     39.9     1.4e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.378     182.0 MHz    release  112.5     39.5     7.6e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.323    182.0 MHz    release  112.5     39.5     1.1e46
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.337     65.0 MHz     rise     112.5     39.9     1.5e23
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.297    108.0 MHz    rise     112.5     39.9     1.6e46
-u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.608    182.0 MHz    release  105.0     51.1     4.0e38
-u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.216    182.0 MHz    release  105.0     51.1     3.0e49
-u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  24.008    182.0 MHz    release  105.0     51.1     1.6e90
-u_clocks.u_core_reset               clk_core_b  rst_core_n                        10.880    78.0 MHz     fall     105.9     63.7     2.8e35
-u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         13.642    65.0 MHz     fall     105.9     63.7     8.6e46
-u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.175    39.0 MHz     fall     105.9     63.7     3.6e90
-u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.101    78.0 MHz     fall     105.9     63.7     8.3e47
-u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         11.049    65.0 MHz     fall     105.9     63.7     1.2e36
-u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.717    65.0 MHz     fall     105.9     63.7     9.2e38
-u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.667    65.0 MHz     fall     105.9     63.7     2.1e38
-u_pred.u_apply_sync                 clk_core_b  clk_pix_b                         11.673    65.0 MHz     fall     105.9     63.7     6.1e38
-u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.406    65.0 MHz     fall     105.9     63.7     4.9e37
-u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           13.761    39.0 MHz     fall     105.9     63.7     4.4e47
-u_frame.u_sync_commit               clk_pix_b   clk_cfg                           13.809    39.0 MHz     fall     105.9     63.7     6.9e47
-u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        13.832    78.0 MHz     fall     105.9     63.7     4.3e47
-u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          14.173    65.0 MHz     fall     105.9     63.7     1.3e49
-u_regs.u_status_sync                clk_cfg     clk_pix_b                         24.045    65.0 MHz     fall     105.9     63.7     3.6e89
-u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.153    65.0 MHz     fall     105.9     63.7     1.8e90
-u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           14.126    39.0 MHz     fall     105.9     63.7     1.4e49
-u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.142    65.0 MHz     fall     105.9     63.7     1.6e90
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.857     182.0 MHz    release  112.5     39.5     8.6e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.797    182.0 MHz    release  112.5     39.5     1.7e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.850     143.0 MHz    rise     112.5     39.9     1.0e17
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.790    195.0 MHz    rise     112.5     39.9     1.5e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.336     182.0 MHz    release  112.5     39.5     5.3e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.285    182.0 MHz    release  112.5     39.5     7.9e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.369     65.0 MHz     rise     112.5     39.9     2.0e23
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.318    108.0 MHz    rise     112.5     39.9     1.9e46
+u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.741    182.0 MHz    release  105.0     51.1     1.4e39
+u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.205    182.0 MHz    release  105.0     51.1     2.7e49
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  24.061    182.0 MHz    release  105.0     51.1     2.6e90
+u_clocks.u_core_reset               clk_core_b  rst_core_n                        10.561    78.0 MHz     fall     105.9     63.7     1.4e34
+u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         14.178    65.0 MHz     fall     105.9     63.7     1.4e49
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.082    39.0 MHz     fall     105.9     63.7     1.5e90
+u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.102    78.0 MHz     fall     105.9     63.7     7.5e47
+u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         11.409    65.0 MHz     fall     105.9     63.7     2.4e37
+u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.728    65.0 MHz     fall     105.9     63.7     1.0e39
+u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.648    65.0 MHz     fall     105.9     63.7     1.8e38
+u_pred.u_apply_sync                 clk_core_b  clk_pix_b                         11.712    65.0 MHz     fall     105.9     63.7     8.8e38
+u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.735    65.0 MHz     fall     105.9     63.7     1.1e39
+u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           13.795    39.0 MHz     fall     105.9     63.7     6.1e47
+u_frame.u_sync_commit               clk_pix_b   clk_cfg                           14.164    39.0 MHz     fall     105.9     63.7     2.0e49
+u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        14.228    78.0 MHz     fall     105.9     63.7     1.8e49
+u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          13.258    65.0 MHz     fall     105.9     63.7     2.3e45
+u_regs.u_status_sync                clk_cfg     clk_pix_b                         24.078    65.0 MHz     fall     105.9     63.7     3.9e89
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.128    65.0 MHz     fall     105.9     63.7     1.4e90
+u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           14.174    39.0 MHz     fall     105.9     63.7     2.2e49
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.145    65.0 MHz     fall     105.9     63.7     1.6e90
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
 scan
@@ -463,34 +463,34 @@ scan
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 Synchronizer                        Clock       Asynchronous sources                                    t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.847     75.0 MHz     release  112.5     39.5     1.9e17
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.764    75.0 MHz     release  112.5     39.5     3.0e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.835     178.0 MHz    rise     112.5     39.9     7.3e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.777    230.0 MHz    rise     112.5     39.9     1.1e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.378     75.0 MHz     release  112.5     39.5     1.9e23
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.323    75.0 MHz     release  112.5     39.5     2.7e46
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.337     165.0 MHz    rise     112.5     39.9     5.9e22
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.297    208.0 MHz    rise     112.5     39.9     8.0e45
-u_clocks.u_blk_core                 clk_scan    none                                                    37.973                                             timed on clk_scan
-u_clocks.u_blk_pix                  clk_scan    none                                                    38.094                                             timed on clk_scan
-u_clocks.u_blk_cfg                  clk_scan    none                                                    37.937                                             timed on clk_scan
-u_clocks.u_core_reset               clk_scan    none                                                    37.245                                             timed on clk_scan
-u_clocks.u_pix_reset                clk_scan    none                                                    37.519                                             timed on clk_scan
-u_clocks.u_cfg_reset                clk_scan    none                                                    38.104                                             timed on clk_scan
-u_fifo.u_write_sync                 clk_scan    none                                                    37.979                                             timed on clk_scan
-u_fifo.u_read_sync                  clk_scan    none                                                    37.414                                             timed on clk_scan
-u_pred.u_go_sync                    clk_scan    none                                                    38.082                                             timed on clk_scan
-u_pred.u_tag_sync                   clk_scan    none                                                    38.032                                             timed on clk_scan
-u_pred.u_apply_sync                 clk_scan    none                                                    38.038                                             timed on clk_scan
-u_pred.u_abort_sync                 clk_scan    none                                                    37.771                                             timed on clk_scan
-u_frame.u_sync_rate_prog            clk_scan    none                                                    37.639                                             timed on clk_scan
-u_frame.u_sync_commit               clk_scan    none                                                    37.687                                             timed on clk_scan
-u_frame.u_sync_core_idle            clk_scan    none                                                    37.710                                             timed on clk_scan
-u_frame.u_sync_rate_ack             clk_scan    none                                                    38.051                                             timed on clk_scan
-u_regs.u_status_sync                clk_scan    none                                                    37.974                                             timed on clk_scan
-u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.081                                             timed on clk_scan
-u_regs.u_bridge.u_req_sync          clk_scan    none                                                    38.004                                             timed on clk_scan
-u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.071                                             timed on clk_scan
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.857     75.0 MHz     release  112.5     39.5     2.1e17
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.797    75.0 MHz     release  112.5     39.5     4.0e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.850     178.0 MHz    rise     112.5     39.9     8.3e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.790    230.0 MHz    rise     112.5     39.9     1.3e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.336     75.0 MHz     release  112.5     39.5     1.3e23
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.285    75.0 MHz     release  112.5     39.5     1.9e46
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.369     165.0 MHz    rise     112.5     39.9     7.9e22
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.318    208.0 MHz    rise     112.5     39.9     9.6e45
+u_clocks.u_blk_core                 clk_scan    none                                                    38.106                                             timed on clk_scan
+u_clocks.u_blk_pix                  clk_scan    none                                                    38.083                                             timed on clk_scan
+u_clocks.u_blk_cfg                  clk_scan    none                                                    37.990                                             timed on clk_scan
+u_clocks.u_core_reset               clk_scan    none                                                    36.926                                             timed on clk_scan
+u_clocks.u_pix_reset                clk_scan    none                                                    38.056                                             timed on clk_scan
+u_clocks.u_cfg_reset                clk_scan    none                                                    38.011                                             timed on clk_scan
+u_fifo.u_write_sync                 clk_scan    none                                                    37.980                                             timed on clk_scan
+u_fifo.u_read_sync                  clk_scan    none                                                    37.774                                             timed on clk_scan
+u_pred.u_go_sync                    clk_scan    none                                                    38.093                                             timed on clk_scan
+u_pred.u_tag_sync                   clk_scan    none                                                    38.013                                             timed on clk_scan
+u_pred.u_apply_sync                 clk_scan    none                                                    38.077                                             timed on clk_scan
+u_pred.u_abort_sync                 clk_scan    none                                                    38.100                                             timed on clk_scan
+u_frame.u_sync_rate_prog            clk_scan    none                                                    37.673                                             timed on clk_scan
+u_frame.u_sync_commit               clk_scan    none                                                    38.042                                             timed on clk_scan
+u_frame.u_sync_core_idle            clk_scan    none                                                    38.106                                             timed on clk_scan
+u_frame.u_sync_rate_ack             clk_scan    none                                                    37.136                                             timed on clk_scan
+u_regs.u_status_sync                clk_scan    none                                                    38.007                                             timed on clk_scan
+u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.057                                             timed on clk_scan
+u_regs.u_bridge.u_req_sync          clk_scan    none                                                    38.052                                             timed on clk_scan
+u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.074                                             timed on clk_scan
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 
 Flop constants

@@ -262,6 +262,17 @@ reading afterwards, with the cases in the next section.
      - the first COMMIT was lost in the mode-switch run, because the request
        and the divided clock's edge changed in one time step
      - mode-switch run
+   * - A second clock gap of 100 um through the south stack's inner row,
+       under the north one; that row's second and third SRAMs sit 100 um
+       further east
+     - the core tree's branches into the south strip routed round the row,
+       and the tree missed its insertion budget in func_b and scan (case R5
+       below)
+     - core-gap, signoff-be12
+
+The south clock gap came after the review of these changes and has had no
+review of its own. Its effect on routing, timing and the clock trees is in the
+runs named.
 
 Review of the changes after the review
 ======================================
@@ -353,17 +364,17 @@ phases of the bench's existing tests, so the list of tests is unchanged.
        the routes as placed, and the core tree had 0.16 ns left in be3.
      - minor
      - The specification's insertion table is now the clock report as built
-       (be11), with the gates included. The pixel tree meets the budget. The
-       cfg tree misses 3.0 ns by 0.177 ns (func_a) and 0.233 ns (func_b)
-       after three attempts. The core tree's skew, 0.633 ns on be10, is
-       0.485 ns on be11 since the ECO stage sizes up its late branches on the
-       extracted wires, and its insertion misses 3.0 ns by 0.038 ns (func_b)
-       and 0.126 ns (scan) after seven runs (runs/core-tree.rst). A second
-       clock gap through the south SRAM stack, which the review suggested,
-       was not tried, because it moves the frozen macro rows.
-     - Open for the core and cfg trees' insertion, both listed in
-       signoff/pending (clock report of be11); closed for the pixel tree and
-       for the core tree's skew.
+       (be12), with the gates included. The inner row of the south stack now
+       has a clock gap under the core root, as the review suggested, since the
+       core tree reached 3.038 ns (func_b) and 3.126 ns (scan) on be11 through
+       branches round that row. On be12 the core tree reaches 2.693 ns at
+       most outside scan and 2.803 ns in scan, with 0.350 ns of skew, and the
+       three trees spread over 0.440 ns in scan. The cfg tree misses 3.0 ns
+       by 0.268 ns (func_a) and 0.312 ns (func_b) after five attempts
+       (runs/cfg-root.rst, runs/core-gap.rst).
+     - Fixed for the core and pixel trees (clock report of signoff-be12, and
+       the floorplan check's south_clock_gap). Open for the cfg tree's
+       insertion, listed in signoff/pending.
 
 
 Surviving mutants

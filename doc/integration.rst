@@ -183,7 +183,8 @@ sources. Their budget counts 2.0 ns from the arrival of clk_scan at a register
 near the mean arrival (the ``-reference_pin`` of the scan SDC view), and the
 bound drops the latency of the clock that the budget counts from. Give the
 budget as a time after the clk_scan edge at the block pin, that is 2.0 ns plus
-that arrival: 4.823 ns at the slow corner and 3.239 ns at the fast one on be10.
+the late arrival that the clock arrival view of scan gives: 4.698 ns at the slow
+corner and 3.179 ns at the fast one on be12.
 Written as 2.0 ns against a clock with latency, the bound reads the resets
 optimistic by that arrival.
 
@@ -398,6 +399,15 @@ bad input that must make the check fail. ``integration_open_pin`` leaves
 rate_ack of the second head unconnected, and ``integration_missing_clock``
 renames the chip pin of the scan clock.
 
+On be12's views the check passes in every mode at both corners
+(signoff-be12). The smallest setup slack is +0.292 ns (axi\_ inputs, func_a,
+slow) and the smallest hold slack +0.112 ns (axi\_ inputs, func_b, fast). On
+be11's views, with the chip's registers then clocked at the block's latest
+register, it had failed on flt\_ and scan_out output hold in scan at the fast
+corner (-0.036 ns). Run again on be11 with clock arrival views written for
+it, as commit 52ca968 records, it passed with a smallest hold slack of
++0.102 ns.
+
 The check does not build the chip's clock trees, size the straps for IR drop,
 place the monitor in the keep-out or read the block's SPEFs and GDS into a
 timing or DRC run.
@@ -454,9 +464,10 @@ is positive where the view is optimistic.
 Results
 -------
 
-On be11, whose scan_en pin meets an input buffer, the check passes in every
-mode at both corners (signoff-be11): the views are
-optimistic nowhere by more than 10 ps. The figures below are those of be10.
+On be12 the check passes in every mode at the slow, typical and fast corners
+(signoff-be12): the views are optimistic nowhere by more than 10 ps. It
+passed on be11 at the slow and fast corners too, after scan_en got an input
+buffer. The figures below are those of be10.
 
 The run views-check-be10b, on the views of be10 with the forwarded clock's arc
 and the setup arcs of the asynchronous inputs from the model with ideal clocks,
@@ -542,11 +553,9 @@ stand open. These concern the chip:
 * The chip check writes the resets' budget in scan as 2.0 ns against
   chip_scan, the figure of the SDC view, and the bound drops the latency of
   chip_scan. It therefore reads the resets in scan optimistic by the clk_scan
-  arrival (3.01 ns where the block has 0.20 ns at the slow corner) and does
-  not check the budget after the clk_scan edge that section Asynchronous
-  inputs asks for. Given as that section asks, the budget leaves 0.19 ns at
-  the chip. With the latest register of the view in place of the arrival, which
-  is all that the views give, it would leave -0.06 ns.
+  arrival and does not check the budget after the clk_scan edge that section
+  Asynchronous inputs asks for (2.0 ns plus the late arrival of the clock
+  arrival view).
 * The feed pitch of 100 um is the one that sign-off's IR analysis used. The
   chip-top check connects the straps but runs no IR analysis of the chip grid.
 * The integration check places no monitor in the keep-out, and its straps

@@ -713,12 +713,13 @@ trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
 The table below gives the insertion delay as built, from the clock report
-(scripts/clock_report.tcl) of the routed run be11 at commit 7aa21bc, from each
-pin to the earliest and the latest register. Every figure includes the clock
-gates in the path: a gated register bank has its gate and one to three buffer
-levels below it, which the first estimate of this budget left out.
+(scripts/clock_report.tcl) of the routed run be12 at commit 81e2cca, from each
+pin to the earliest and the latest register, with the 5% late derate of
+sign-off. Every figure includes the clock gates in the path: a gated register
+bank has its gate and one to three buffer levels below it, which the first
+estimate of this budget left out.
 
-.. list-table:: Insertion delay as built, be11 (ns, earliest to latest sink)
+.. list-table:: Insertion delay as built, be12 (ns, earliest to latest sink)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -729,55 +730,54 @@ levels below it, which the first estimate of this budget left out.
      - cfg
    * - func_a
      - slow
-     - 2.497 to 2.982
-     - 2.215 to 2.447
-     - 2.988 to 3.177
+     - 2.298 to 2.649
+     - 2.281 to 2.512
+     - 3.073 to 3.268
    * - func_a
      - fast
-     - 1.130 to 1.496
-     - 1.010 to 1.126
-     - 1.374 to 1.485
+     - 1.005 to 1.283
+     - 1.030 to 1.151
+     - 1.419 to 1.578
    * - func_b
      - slow
-     - 2.553 to 3.038
-     - 2.262 to 2.493
-     - 3.044 to 3.233
+     - 2.342 to 2.693
+     - 2.307 to 2.538
+     - 3.117 to 3.312
    * - func_b
      - fast
-     - 1.156 to 1.522
-     - 1.029 to 1.146
-     - 1.400 to 1.511
+     - 1.024 to 1.301
+     - 1.040 to 1.161
+     - 1.437 to 1.597
    * - scan
      - slow
-     - 2.641 to 3.126
-     - 2.602 to 2.834
-     - 2.513 to 2.702
+     - 2.453 to 2.803
+     - 2.662 to 2.893
+     - 2.559 to 2.754
    * - scan
      - fast
-     - 1.246 to 1.612
-     - 1.180 to 1.296
-     - 1.233 to 1.344
+     - 1.123 to 1.400
+     - 1.194 to 1.314
+     - 1.259 to 1.418
 
-The core tree misses the budget on be11 in func_b (3.038 ns) and scan
-(3.126 ns) at the slow corner. Its latest sinks sit behind the clock gate of
-the third layer's scaler, behind branch nets that route round the south SRAM
-rows; the ECO stage sizes up the buffers of such late branches on the
-extracted wires, which brought the tree's skew to 0.485 ns. The latest cfg
-register in func_a at the slow corner was reached in 3.085 ns on be6
-(sign-off's timing report): 0.34 ns through the trunk from clk_core_a,
-0.62 ns through the source gate, the combiner and the core test mux, 0.61 ns
-through the divider and the cfg test mux, 0.68 ns through the tree to the
-apply gate of the layer registers, 0.23 ns through that gate and 0.59 ns
-through the three levels below it.
+The core and pixel trees meet the budget in every mode, and so does the cfg
+tree under clk_scan. The core tree reaches the south strip through the clock
+gap in the inner south row. Without that gap (be11) its branches into the
+strip routed round the row, and the tree reached 3.038 ns in func_b and
+3.126 ns in scan (runs/core-gap.rst).
 
-The trunks from the pins to the roots are hand-built from strong buffers at a
-wide spacing, each root stands at the centre of its sinks, and the tree's
-repairs use the kit's wire resistance. The cfg tree misses the budget by
-0.177 ns in func_a and 0.233 ns in func_b on be11. Its root stands at the core
-root, so that the divider is clocked early, 1.0 mm from the cfg registers, and
-the applied copies sit behind their gates. A cfg root beside the cfg
-registers, fed by its own trunk from the core root, cost at the divider what it
-saved in the tree (runs/cfg-root.rst). Both misses stand as open items.
+The cfg tree misses the budget by 0.268 ns in func_a and 0.312 ns in func_b at
+the slow corner. Its latest register in func_a is reached through 0.94 ns from
+clk_core_a to the core test mux (the trunk, the source gate, the combiner and
+the test mux), 0.70 ns through the divider and the cfg test mux, and about
+1.6 ns through a tree of seven levels, the clock gate of its register bank
+among them. The trunks from the pins to the roots
+are hand-built from strong buffers at a wide spacing, each root stands at the
+centre of its sinks, and the tree's repairs use the kit's wire resistance. A
+cfg root beside the cfg registers cost at the divider what it saved in the
+tree (runs/cfg-root.rst). Clocking the divider from the core mux ahead of the
+core test mux took 0.23 ns off every cfg register, but that run's rebuilt core
+tree missed its own budget, and the RTL was left as it was (runs/core-gap.rst).
+The miss stands as an open item.
 
 Scan
 ====

@@ -416,3 +416,24 @@ global-route settings that the routed runs share.
      - 0 (kit DRC, main rules)
      - 98,214
      - 6.988 die
+   * - `core-gap <core-gap.rst>`_
+     - 9736141 (gap; gap-cfg and div in working trees)
+     - three routed runs on the south clock gap and the cfg tree
+     - -0.078 (gap, flow)
+     - -0.420 (flow)
+     - +0.099
+     - 0
+     - 0 (router)
+     - 98,214
+     - 6.988 die
+   * - `signoff-be12 <signoff-be12.rst>`_
+     - 81e2cca
+     - whole sign-off run with --record, the project's scripts, the views,
+       their check and the chip-top integration, and the release run
+     - +0.246
+     - 0
+     - +0.117
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,214
+     - 6.988 die
