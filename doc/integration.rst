@@ -399,9 +399,22 @@ bad input that must make the check fail. ``integration_open_pin`` leaves
 rate_ack of the second head unconnected, and ``integration_missing_clock``
 renames the chip pin of the scan clock.
 
+In scan the port resets launch on a virtual clock without latency
+(chip_scan_reset). After their budgets have been compared with the SDC view,
+the timing script gives them as section Asynchronous inputs asks, after the
+clk_scan edge at the block pin: the view's 2.0 ns plus the late arrival of the
+block pin and of the register in the clock arrival view for the maximum, and
+the view's 0.0 ns plus the early ones for the minimum (4.754 and 2.407 ns at
+the slow corner on be12). The bound to the clock-mux flops then checks the
+budget as the block does.
+
 On be12's views the check passes in every mode at both corners
 (signoff-be12). The smallest setup slack is +0.292 ns (axi\_ inputs, func_a,
-slow) and the smallest hold slack +0.112 ns (axi\_ inputs, func_b, fast). On
+slow) and the smallest hold slack +0.112 ns (axi\_ inputs, func_b, fast).
+With the resets' scan budget given after the clk_scan edge, which came after
+that run, it passes again on the same views, and the resets in scan at the
+slow corner become the smallest setup slack, +0.175 ns, where they read
++2.946 ns against the budget as written. On
 be11's views, with the chip's registers then clocked at the block's latest
 register, it had failed on flt\_ and scan_out output hold in scan at the fast
 corner (-0.036 ns). Run again on be11 with clock arrival views written for
@@ -550,12 +563,6 @@ stand open. These concern the chip:
   interface specification counts the ``lite_`` budgets from clk_cfg_out in
   every mode. The chip check follows the specification, but the block's own
   scan sign-off still times the port as data.
-* The chip check writes the resets' budget in scan as 2.0 ns against
-  chip_scan, the figure of the SDC view, and the bound drops the latency of
-  chip_scan. It therefore reads the resets in scan optimistic by the clk_scan
-  arrival and does not check the budget after the clk_scan edge that section
-  Asynchronous inputs asks for (2.0 ns plus the late arrival of the clock
-  arrival view).
 * The feed pitch of 100 um is the one that sign-off's IR analysis used. The
   chip-top check connects the straps but runs no IR analysis of the chip grid.
 * The integration check places no monitor in the keep-out, and its straps

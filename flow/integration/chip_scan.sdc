@@ -12,6 +12,11 @@ create_clock -name clk_pix_b -period 15.384 [get_ports clk_pix_b]
 # to the blocks' registers.
 create_clock -name chip_scan -period 40.0
 
+# Tester clock of the port resets, without latency
+# Their bound to the clock-mux flops drops the launching clock's latency, so the timing
+# script moves their budgets by the clk_scan arrival instead, as the integration notes ask.
+create_clock -name chip_scan_reset -period 40.0
+
 # Scan clock forwarded by each block to its AXI4-Lite master
 # In test mode the block's cfg test mux puts clk_scan on clk_cfg_out, and the chip's
 # AXI4-Lite master stays on that clock. Its latency follows the arc from clk_scan to
@@ -21,7 +26,7 @@ create_generated_clock -name head1_clk_cfg -source [get_pins u_head1/clk_scan] -
 set_propagated_clock [get_clocks {head0_clk_cfg head1_clk_cfg}]
 
 # Uncertainty
-set_clock_uncertainty -setup 1.200 [get_clocks {clk_scan chip_scan head0_clk_cfg head1_clk_cfg}]
+set_clock_uncertainty -setup 1.200 [get_clocks {clk_scan chip_scan chip_scan_reset head0_clk_cfg head1_clk_cfg}]
 set_clock_uncertainty -setup 0.230 [get_clocks clk_core_a]
 set_clock_uncertainty -setup 0.385 [get_clocks clk_core_b]
 set_clock_uncertainty -setup 0.280 [get_clocks clk_pix_a]
@@ -67,10 +72,10 @@ foreach head {head0 head1} {
 }
 
 # Port resets, changed at the start of a scan cycle
-set_input_delay -clock chip_scan -max 2.0 [get_ports {head*_rst_cfg_n head*_rst_core_n head*_rst_pix_n}]
-set_input_delay -clock chip_scan -min 0.0 [get_ports {head*_rst_cfg_n head*_rst_core_n head*_rst_pix_n}]
+set_input_delay -clock chip_scan_reset -max 2.0 [get_ports {head*_rst_cfg_n head*_rst_core_n head*_rst_pix_n}]
+set_input_delay -clock chip_scan_reset -min 0.0 [get_ports {head*_rst_cfg_n head*_rst_core_n head*_rst_pix_n}]
 
 # Clock-mux flops keep their functional sources in test mode
 # The port resets reach them as well, and the block bounds that crossing by the faster period.
-set_max_delay -ignore_clock_latency 7.692 -from [get_clocks chip_scan] -to [get_clocks {clk_core_a clk_core_b clk_pix_a clk_pix_b}]
-set_false_path -hold -from [get_clocks chip_scan] -to [get_clocks {clk_core_a clk_core_b clk_pix_a clk_pix_b}]
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks {chip_scan chip_scan_reset}] -to [get_clocks {clk_core_a clk_core_b clk_pix_a clk_pix_b}]
+set_false_path -hold -from [get_clocks {chip_scan chip_scan_reset}] -to [get_clocks {clk_core_a clk_core_b clk_pix_a clk_pix_b}]

@@ -214,6 +214,33 @@ if {[llength $mismatches]} {
   lappend faults "[llength $mismatches] port budgets differ from obv_$mode.sdc"
 }
 
+# Give the port resets' scan budget after the clk_scan edge at the block pin
+# The block counts it from the register of the clock arrival view. Its bound to the
+# clock-mux flops ignores clock latency, so the budget is moved by the pin's arrival and
+# the register's, late for the maximum and early for the minimum, after the budgets have
+# been compared with the view.
+if {[llength [get_clocks -quiet chip_scan_reset]]} {
+  if {![dict exists $references clk_scan]} {
+    lappend faults "$arrival_file gives no arrival for clk_scan"
+  } else {
+    lassign [dict get $references clk_scan] early late register
+    set pin_early 1e30
+    set pin_late -1e30
+    foreach block_pin [get_pins -of_objects [get_cells -filter "ref_name == obv" *] -filter "lib_pin_name == clk_scan"] {
+      set pin_early [expr {min($pin_early, [get_property $block_pin arrival_min_rise])}]
+      set pin_late [expr {max($pin_late, [get_property $block_pin arrival_max_rise])}]
+    }
+    foreach key [dict keys $view_budgets "input * rst_*"] {
+      lassign $key direction bound port
+      set value [lindex [dict get $view_budgets $key] 0]
+      set shift [expr {$bound eq "max" ? $pin_late + $late : $pin_early + $early}]
+      set_input_delay -clock chip_scan_reset -$bound [expr {$value + $shift}] [get_ports "head*_$port"]
+      puts [format "integration: %s %s %s budget %.3f ns after the clk_scan edge (%.3f in the view)" \
+        $mode $corner "$port $bound" [expr {$value + $shift}] $value]
+    }
+  }
+}
+
 # Collect the slack at each block pin, by head and interface
 # An input is checked at the block pin, an output at the chip port behind it.
 set rows [dict create]
