@@ -89,8 +89,10 @@ south-strip branch on a net from (1658, 1064) in the band to (1645, 414) in
 the strip, 0.513 pF round the inner south row, ending in an sg13g2_buf_2. The
 core tree then reached 3.271 ns with 0.732 ns of skew. One change fixed one
 tree and the rebuilt tree broke the other, so div is not taken and the RTL
-stays as it was. Both its parts stand on their own, and the divider change is
-the next attempt on the cfg tree, on a layout whose core tree is kept.
+stays as it was. The divider change remains the most direct way to the cfg
+budget. Taking it needs a core tree that does not depend on where the builder
+happens to put its branches, for example a tree for the south strip that
+starts at a buffer inside the strip at the gap.
 
 gap is taken (commit 9736141). The floorplan check now requires the south
 gap under the north one and fails on be11's floorplan (3.2 um). The cfg tree
