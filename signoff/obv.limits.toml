@@ -36,6 +36,14 @@ modes = ["func_b"]
 period_ns = 25.640
 uncertainty_ns = [0.05, 0.769]
 
+# In scan the forwarded clock follows clk_scan through the cfg test mux
+[[timing.clock]]
+name = "clk_cfg_out"
+modes = ["scan"]
+optional = true
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # Clocks on the mux outputs, where the SDC creates them
 [[timing.clock]]
 name = "clk_core"
