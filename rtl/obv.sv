@@ -234,6 +234,8 @@ module obv
     .reg_done        (reg_done),
     .reg_err         (reg_err),
     .reg_rdata       (reg_rdata),
+    .clk_core        (clk_core),
+    .blk_core_rst_n  (blk_core_rst_n),
     .apply_req       (apply_req),
     .fcfg            (fcfg),
     .lcfg            (lcfg),

@@ -187,7 +187,7 @@ module obv_predictor (
   // An abort during the apply cycles is held so that apply_req always lasts
   // two core cycles, one full configuration clock cycle. The frame then waits
   // four more cycles, because the registers take the request on a clk_cfg
-  // edge and load the applied copies on the next one.
+  // edge and load the applied copies one core cycle later.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= IDLE;

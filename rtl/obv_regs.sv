@@ -19,6 +19,8 @@ module obv_regs
   output logic                  reg_err,
   output logic [31:0]           reg_rdata,
 
+  input  logic                  clk_core,
+  input  logic                  blk_core_rst_n,
   input  logic                  apply_req,
   output frame_cfg_t            fcfg,
   output layer_cfg_t [NUM_LAYERS-1:0] lcfg,
@@ -159,7 +161,9 @@ module obv_regs
   logic              write_local;
   logic              apply;
   logic              apply_seen_q;
-  logic              apply_gate;
+  logic              phase_q;
+  logic              load;
+  logic              load_gate;
   logic              frame_clk;
   logic [31:0]       local_rdata;
   logic              bridge_done;
@@ -187,7 +191,6 @@ module obv_regs
   assign write       = reg_req && reg_write && mapped;
   assign write_local = write && !layer_hit;
   assign apply       = apply_seen_q && commit_q;
-  assign apply_gate  = apply || !blk_cfg_rst_n;
 
   // Synchronize the pixel-domain status
   obv_sync #(.WIDTH(3)) u_status_sync (
@@ -213,9 +216,9 @@ module obv_regs
 
   // Write COMMIT and the perf clear
   // The apply request from clk_core is taken into a flop before the commit and
-  // the applied copies' clock gate use it. clk_cfg is divided by a register on
+  // the applied copies' load use it. clk_cfg is divided by a register on
   // clk_core, so in a zero-delay simulation the request and the cfg edge change
-  // in one time step, and a latch-based gate could read the other value.
+  // in one time step, and logic behind them could read the other value.
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       commit_q     <= 1'b0;
@@ -271,19 +274,35 @@ module obv_regs
   assign frame_q.height = active_value[26:16];
   assign frame_q.bg     = bg_value[23:0];
 
-  // Load the applied frame registers at the frame boundary
-  // They live on the block reset, so the frame in flight keeps its values
-  // through a configuration reset alone. Their clocks run during the reset
-  // too, so that a simulation started in reset still loads the reset values.
+  // Follow the divider's phase on the core clock
+  // The flop toggles like the divider from the same reset, so it is high in the core
+  // cycle that ends on the falling cfg edge.
+  always_ff @(posedge clk_core or negedge blk_core_rst_n) begin
+    if (!blk_core_rst_n) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= !phase_q;
+    end
+  end
+
+  // Load the applied copies in the middle of the apply cycle
+  // The core edge on the falling cfg edge takes the apply and the programmed values a
+  // whole core period after the cfg edge that launched them, and no cfg register
+  // changes on it. The copies live on the block reset, so the frame in flight keeps its
+  // values through a configuration reset alone. Their clocks run during the reset too,
+  // so that a simulation started in reset still loads the reset values.
+  assign load      = apply && phase_q;
+  assign load_gate = load || !blk_core_rst_n;
+
   obv_clock_gate u_frame_gate (
-    .clk     (clk_cfg),
-    .en      (apply_gate),
+    .clk     (clk_core),
+    .en      (load_gate),
     .test_en (test_en),
     .gclk    (frame_clk)
   );
 
-  always_ff @(posedge frame_clk or negedge blk_cfg_rst_n) begin
-    if (!blk_cfg_rst_n) begin
+  always_ff @(posedge frame_clk or negedge blk_core_rst_n) begin
+    if (!blk_core_rst_n) begin
       frame_applied_q <= FRAME_RESET;
     end else begin
       frame_applied_q <= frame_q;
@@ -344,16 +363,16 @@ module obv_regs
     assign layer_q[k].step_x       = layer_value[k][LAYER_STEP_X][16:0];
     assign layer_q[k].step_y       = layer_value[k][LAYER_STEP_Y][16:0];
 
-    // Load the applied layer registers at the frame boundary
+    // Load the applied layer registers with the frame's
     obv_clock_gate u_apply_gate (
-      .clk     (clk_cfg),
-      .en      (apply_gate),
+      .clk     (clk_core),
+      .en      (load_gate),
       .test_en (test_en),
       .gclk    (apply_clk)
     );
 
-    always_ff @(posedge apply_clk or negedge blk_cfg_rst_n) begin
-      if (!blk_cfg_rst_n) begin
+    always_ff @(posedge apply_clk or negedge blk_core_rst_n) begin
+      if (!blk_core_rst_n) begin
         applied_q <= LAYER_RESET;
       end else begin
         applied_q <= layer_q[k];
