@@ -11,8 +11,14 @@ set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_1p RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_2p RM_IHPSG13_2P_512x32_c2_bm_bist
 set macro_lefs [list $kit_dir/sg13g2_sram/lef/$sram_1p.lef $kit_dir/sg13g2_sram/lef/$sram_2p.lef]
+# Cell Liberty of the flow platform, which sign-off times with
+# The kit's own copy is a later revision with the same tables but with capacitance ranges
+# on the input pins. The timer takes the top of a range for late timing and the bottom for
+# early timing, so on be12 the flow read func_a setup 0.27 ns worse than sign-off. The SRAM
+# views stay the kit's, which are the ones that sign-off reads.
+set cell_lib_dir $platform_dir/lib
 set slow_libs [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_1p}_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_2p}_slow_1p08V_125C.lib]
 
@@ -178,11 +184,11 @@ set cts_max_skew 0.25
 set timing_modes {func_a func_b scan}
 set constraints_dir constraints
 set fast_libs [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_1p}_fast_1p32V_m55C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_2p}_fast_1p32V_m55C.lib]
 set typical_libs [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_1p}_typ_1p20V_25C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_2p}_typ_1p20V_25C.lib]
 set corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]

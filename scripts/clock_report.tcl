@@ -79,7 +79,8 @@ read_lef $kit_dir/sg13g2_sram/lef/$sram_1p.lef
 read_lef $kit_dir/sg13g2_sram/lef/$sram_2p.lef
 set library_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$library_corner.lib
+# Time the cells with the flow platform's Liberty, which sign-off reads too
+read_liberty $platform_dir/lib/sg13g2_stdcell_$library_corner.lib
 read_liberty $kit_dir/sg13g2_sram/lib/${sram_1p}_$sram_corner.lib
 read_liberty $kit_dir/sg13g2_sram/lib/${sram_2p}_$sram_corner.lib
 read_def $::env(CLOCK_DEF)
