@@ -18,8 +18,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_clocks.u_clkmux_core.u_combine.u_cell/S]
 set_case_analysis 0 [get_pins u_clocks.u_clkmux_pix.u_combine.u_cell/S]
 
+# Scan clock forwarded to the AXI4-Lite master
+# clk_cfg_out branches from the cfg tree after its test mux, so in test mode it carries
+# clk_scan as it carries the divided clock in the functional modes.
+create_generated_clock -name clk_cfg_out -source [get_pins u_clocks.u_test_cfg.u_cell/X] -master_clock clk_scan -divide_by 1 [get_ports clk_cfg_out]
+
 # Uncertainty
-set_clock_uncertainty -setup 1.200 [get_clocks clk_scan]
+set_clock_uncertainty -setup 1.200 [get_clocks {clk_scan clk_cfg_out}]
 set_clock_uncertainty -setup 0.230 [get_clocks clk_core_a]
 set_clock_uncertainty -setup 0.385 [get_clocks clk_core_b]
 set_clock_uncertainty -setup 0.280 [get_clocks clk_pix_a]
@@ -46,14 +51,23 @@ set_output_delay {*}$scan_outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]
 
 # Functional ports, driven and observed by the tester on the scan clock
-# In test mode clk_cfg_out carries the scan clock through the cfg test mux, and the
-# tester samples it like any other output.
-set tester_inputs [get_ports {axi_arready axi_rvalid axi_rdata* axi_rresp* axi_rlast tap_* lite_awvalid lite_awaddr* lite_wvalid lite_wdata* lite_wstrb* lite_bready lite_arvalid lite_araddr* lite_rready rate_ack}]
-set tester_outputs [get_ports {axi_arvalid axi_araddr* axi_rready flt_* lite_awready lite_wready lite_bvalid lite_bresp* lite_arready lite_rvalid lite_rdata* lite_rresp* rate_applied clk_cfg_out}]
+set tester_inputs [get_ports {axi_arready axi_rvalid axi_rdata* axi_rresp* axi_rlast tap_* rate_ack}]
+set tester_outputs [get_ports {axi_arvalid axi_araddr* axi_rready flt_* rate_applied}]
 set_input_delay {*}$scan_outside -max 16.0 $tester_inputs
 set_input_delay {*}$scan_outside -min 0.0 $tester_inputs
 set_output_delay {*}$scan_outside -max 16.0 $tester_outputs
 set_output_delay {*}$scan_outside -min 0.0 $tester_outputs
+
+# AXI4-Lite slave, south edge, timed from the forwarded clock at its pin
+# The chip clocks its AXI4-Lite master from clk_cfg_out in every mode, test mode included,
+# so these budgets count from the clk_cfg_out edge at the pin as in the functional modes,
+# and not from the mean arrival of the scan tree.
+set lite_inputs [get_ports {lite_awvalid lite_awaddr* lite_wvalid lite_wdata* lite_wstrb* lite_bready lite_arvalid lite_araddr* lite_rready}]
+set lite_outputs [get_ports {lite_awready lite_wready lite_bvalid lite_bresp* lite_arready lite_rvalid lite_rdata* lite_rresp*}]
+set_input_delay -clock clk_cfg_out -max 16.0 $lite_inputs
+set_input_delay -clock clk_cfg_out -min 0.0 $lite_inputs
+set_output_delay -clock clk_cfg_out -max 16.0 $lite_outputs
+set_output_delay -clock clk_cfg_out -min 0.0 $lite_outputs
 
 # Port resets, which reach every flop directly in test mode
 # The tester changes them at the start of a scan cycle and holds them through shift,

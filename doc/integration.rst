@@ -94,8 +94,15 @@ divider) and clk_scan in scan (a combinational arc through the cfg test mux).
 Put a generated clock on the instance's clk_cfg_out pin, with the
 instance's clock pin of the arc as its source, divided by two in the
 functional modes and by one in scan, and propagate it. Its latency then follows the arc at every corner, and the
-``lite_`` budgets go on that clock. In scan mode too, clk_cfg_out is a clock
-for your master and not an output for the tester to sample.
+``lite_`` budgets go on that clock.
+
+In scan mode too, clk_cfg_out is a clock for your master and not an output for
+the tester to sample. The block's scan constraints make it a generated clock of
+clk_scan at the pin, and the ``lite_`` budgets are 40% of the scan period each
+way (16.0 ns), counted from its edge at the pin as in the functional modes.
+Time the AXI4-Lite interface in scan with the same budgets on the generated
+clock at the instance's clk_cfg_out pin. Because that clock is not divided in
+scan, these paths need no multicycle.
 
 Cross from the chip's own bus clock into clk_cfg_out with an asynchronous
 bridge. A fixed-ratio bridge will fail, because clk_cfg_out changes frequency
@@ -276,8 +283,11 @@ the constraints make the divider's output a clock from the cfg test mux on, and
 no data path reaches the port. The same session therefore deletes clk_cfg and
 clk_cfg_out, puts an output delay on clk_cfg_out against the core source, and
 writes a second model. In it the divider flop launches data through the test
-mux and the cfg tree to the port. ``scripts/merge_pin_arcs.py`` copies that
-model's arcs at clk_cfg_out, with their table templates, into the view. The
+mux and the cfg tree to the port. In scan clk_cfg_out is a generated clock as
+well, but clk_scan reaches the port through the test mux and the cfg tree
+alone, and the timing model writes that combinational arc itself.
+``scripts/merge_pin_arcs.py`` copies the second model's arcs at
+clk_cfg_out, with their table templates, into the view. The
 second model is kept in ``build/obv/views_work`` as ``MODE_CORNER_forwarded.lib``,
 and its log shows the path.
 
@@ -385,10 +395,8 @@ clk_cfg_out pin (``head0_clk_cfg``, ``head1_clk_cfg``), as the section
 AXI4-Lite and clk_cfg_out describes, in scan mode as well. The script prints
 its latency at each pin. The AXI4-Lite paths of the functional modes get two
 core periods, because the view relates the ``lite_`` pins to the core clock
-while the registers behind them load on every second edge. The scan SDC view
-also gives clk_cfg_out an output budget against the tester. The chip clocks its
-master from that pin and does not sample it, so the script leaves those two
-budgets out and says so.
+while the registers behind them load on every second edge. In scan the view
+relates them to clk_scan, which has the same period as clk_cfg_out.
 
 Each step prints its progress, and the target ends with a line such as
 ``integration: PASS on build/obv/views``. The logs, the routed top
@@ -452,7 +460,8 @@ pins inside the block:
 * Lines on pins inside the block are left out. These are the glitch-free mux
   selects and the line-buffer multicycle, whose effect the view holds already.
 * clk_cfg and clk_cfg_out are both placed on the clk_cfg_out port, divided by
-  two from the core clock pin. Their latency comes from the view's arc to that
+  two from the core clock pin. In scan clk_cfg_out alone is placed there,
+  undivided from clk_scan. Their latency comes from the view's arc to that
   port.
 * Each port budget that counts from a register near the mean clock arrival is
   moved by that register's arrival in the block session (late for input setup
@@ -542,6 +551,11 @@ the insertion of clk_cfg_out within 8 ps. The other ports differ as follows
      - -0.12
      - Pessimistic, for the same reason.
 
+Since clk_cfg_out became a clock in scan too, the ``lite_`` ports read
+pessimistic in scan for the same reason as their hold in func_a and func_b, in
+setup as well as hold, by at most 0.32 ns at the slow corner and 0.16 ns at the
+fast corner on be12's layout. The insertion of clk_cfg_out agrees within 3 ps.
+
 The clock tree paths of every view are the nominal insertion, about 5% below
 the block's derated latest insertion (2.97 against 3.12 ns for clk_core_a in
 func_a at the slow corner). They are reported, not checked.
@@ -558,11 +572,6 @@ Open items
 The README gives the verdict of the last whole sign-off run and the items that
 stand open. These concern the chip:
 
-* The scan constraints of the block time clk_cfg_out as an output for the
-  tester and the ``lite_`` ports against the mean arrival of clk_scan. The
-  interface specification counts the ``lite_`` budgets from clk_cfg_out in
-  every mode. The chip check follows the specification, but the block's own
-  scan sign-off still times the port as data.
 * The feed pitch of 100 um is the one that sign-off's IR analysis used. The
   chip-top check connects the straps but runs no IR analysis of the chip grid.
 * The integration check places no monitor in the keep-out, and its straps

@@ -19,8 +19,8 @@ create_clock -name chip_scan_reset -period 40.0
 
 # Scan clock forwarded by each block to its AXI4-Lite master
 # In test mode the block's cfg test mux puts clk_scan on clk_cfg_out, and the chip's
-# AXI4-Lite master stays on that clock. Its latency follows the arc from clk_scan to
-# clk_cfg_out in the block's timing view.
+# AXI4-Lite master stays on that clock, as the block's scan constraints assume. Its latency
+# follows the arc from clk_scan to clk_cfg_out in the block's timing view.
 create_generated_clock -name head0_clk_cfg -source [get_pins u_head0/clk_scan] -master_clock clk_scan -divide_by 1 [get_pins u_head0/clk_cfg_out]
 create_generated_clock -name head1_clk_cfg -source [get_pins u_head1/clk_scan] -master_clock clk_scan -divide_by 1 [get_pins u_head1/clk_cfg_out]
 set_propagated_clock [get_clocks {head0_clk_cfg head1_clk_cfg}]
@@ -59,9 +59,6 @@ set_output_delay -clock chip_scan -max 16.0 $tester_outputs
 set_output_delay -clock chip_scan -min 0.0 $tester_outputs
 
 # AXI4-Lite slave of each head, timed from its forwarded clock at the block pin
-# clk_cfg_out itself gets no data budget. The chip clocks its master from the pin and does
-# not sample it, and a hold check there would only compare the forwarded edge with the
-# tester's edge at the registers.
 foreach head {head0 head1} {
   set lite_inputs [get_ports "${head}_lite_awvalid ${head}_lite_awaddr* ${head}_lite_wvalid ${head}_lite_wdata* ${head}_lite_wstrb* ${head}_lite_bready ${head}_lite_arvalid ${head}_lite_araddr* ${head}_lite_rready"]
   set lite_outputs [get_ports "${head}_lite_awready ${head}_lite_wready ${head}_lite_bvalid ${head}_lite_bresp* ${head}_lite_arready ${head}_lite_rvalid ${head}_lite_rdata* ${head}_lite_rresp*"]

@@ -186,15 +186,7 @@ write_sdc -no_timestamp $work_dir/chip_${mode}_$corner.sdc
 set view_budgets [port_budgets $views_dir/sdc/obv_$mode.sdc ""]
 set chip_budgets [port_budgets $work_dir/chip_${mode}_$corner.sdc {head[0-9]+_}]
 set mismatches {}
-set clock_budgets 0
 dict for {key values} $view_budgets {
-  # Leave out a budget on a pin that carries a forwarded clock at the chip
-  # The scan view puts a tester budget on clk_cfg_out, which the chip clocks its AXI4-Lite
-  # master from and does not sample.
-  if {[lindex $key 2] in $forwarded} {
-    incr clock_budgets
-    continue
-  }
   set chip {}
   if {[dict exists $chip_budgets $key]} {
     set chip [dict get $chip_budgets $key]
@@ -204,9 +196,6 @@ dict for {key values} $view_budgets {
   }
 }
 puts "integration: [dict size $view_budgets] port budgets in the view, [llength $mismatches] differ at the chip"
-if {$clock_budgets} {
-  puts "integration: $clock_budgets budgets of obv_$mode.sdc left out on the forwarded clock pins $forwarded"
-}
 foreach mismatch [lrange $mismatches 0 9] {
   puts "integration: budget $mismatch"
 }

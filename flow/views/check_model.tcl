@@ -42,13 +42,18 @@ puts "views-check: wrapper with [llength $ports] ports around [file tail $::env(
 # The derates stay, because the view's delay arcs are nominal while its checks carry them
 # already, and a derate on cell delays leaves the checks alone. A generated clock inside
 # the block is placed on the port that forwards it, divided from the pin of its source
-# clock. Its latency comes from the view's arc to that port.
+# clock, or from the master's port where the clock passes the inner pin undivided, as
+# clk_scan does in scan. Its latency comes from the view's arc to that port.
 set channel [open $::env(SDC_FILE)]
 set sdc_lines [split [read $channel] \n]
 close $channel
 set generated [dict create]
 set forwarded [dict create]
+set source_ports [dict create]
 foreach line $sdc_lines {
+  if {[regexp {^create_clock -name (\S+) .*\[get_ports (\S+)\]\s*$} $line -> name port]} {
+    dict set source_ports $name $port
+  }
   if {[regexp {^create_generated_clock -name (\S+) -source \[get_(ports|pins) ([^\]]+)\] -master_clock (\S+) -divide_by (\d+) \[get_(ports|pins) ([^\]]+)\]} \
          $line -> name source_kind source master divide target_kind target]} {
     dict set generated $name [dict create source_kind $source_kind source $source master $master \
@@ -68,12 +73,17 @@ foreach line $sdc_lines {
     set master [dict get $clock master]
     set divide [dict get $clock divide]
     if {[dict get $clock source_kind] eq "pins"} {
+      set inner $source
       dict for {other definition} $generated {
-        if {[dict get $definition target] eq $source} {
+        if {[dict get $definition target] eq $inner} {
           set source [dict get $definition source]
           set master [dict get $definition master]
           set divide [expr {$divide * [dict get $definition divide]}]
         }
+      }
+      # Take the master's own port where no generated clock stands on the inner pin
+      if {$source eq $inner} {
+        set source [dict get $source_ports $master]
       }
     }
     set port [dict get $clock target]

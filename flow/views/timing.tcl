@@ -47,12 +47,14 @@ write_timing_model -library_name obv_${mode}_${corner}_ideal -cell_name obv $::e
 set_propagated_clock [all_clocks]
 
 # Time the forwarded clock as data from its source
-# The first model has no arc to clk_cfg_out, because the divider's output is a clock from the
-# cfg test mux on and no data path reaches the port. With both generated clocks deleted, the
-# divider flop launches data on the core source through the mux and the cfg tree to the
-# port. The arc of that model is merged into the view after this session.
+# In func_a and func_b the first model has no arc to clk_cfg_out, because the divider's output
+# is a clock from the cfg test mux on and no data path reaches the port. With both generated
+# clocks deleted, the divider flop launches data on the core source through the mux and the
+# cfg tree to the port. The arc of that model is merged into the view after this session. In
+# scan clk_scan reaches the port through the mux and the tree alone, so the first model has
+# that arc already, as a combinational one.
 file delete -force $::env(ARC_FILE)
-if {[llength [get_clocks -quiet clk_cfg_out]]} {
+if {[llength [get_clocks -quiet clk_cfg]]} {
   set source_clock [dict get {func_a clk_core_a func_b clk_core_b} $mode]
   delete_generated_clock [get_clocks {clk_cfg clk_cfg_out}]
   set_output_delay -clock $source_clock 0.0 [get_ports clk_cfg_out]
