@@ -11,37 +11,6 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Netlist helpers
-proc is_register {inst} {
-  set master_name [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_*df* $master_name] || [string match sg13g2_dl* $master_name]}]
-}
-
-# Collect the clock pins behind a net, through clock gates and repeaters
-proc clock_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match $::clock_gate_cells [[$inst getMaster] getName]] || [is_repeater $inst]} {
-        set output [output_of $inst]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
 # Find the nearest net of a tree with room for one more load
 # With a macro given, only nets on its pin side count.
 proc nearest_net {nets x y {macro NULL}} {
@@ -67,6 +36,18 @@ proc nearest_net {nets x y {macro NULL}} {
   }
   return [list $best $best_distance]
 }
+
+# Lift the cfg region while the roots move and the trees are built
+# Legalization keeps every cell that is not in the region's group outside the region, and
+# moved the roots at the core centre and the builder's buffers to its edges. The region
+# comes back once the trees stand, with the clock cells placed inside it in its group.
+set cfg_group [$block findGroup cfg_domain]
+set cfg_region [$cfg_group getRegion]
+set cfg_box [lindex [$cfg_region getBoundaries] 0]
+set cfg_box [list [$cfg_box xMin] [$cfg_box yMin] [$cfg_box xMax] [$cfg_box yMax]]
+set cfg_members [$cfg_group getInsts]
+odb::dbGroup_destroy $cfg_group
+odb::dbRegion_destroy $cfg_region
 
 # Find the centre of each domain's sinks
 foreach {domain root} $clock_roots {
@@ -160,19 +141,24 @@ foreach port_name $clock_ports {
     set loads [lsearch -all -inline -not $loads [output_of $input_buffer]]
   }
   set clusters {}
+  # Loads with delay cells of their own take a branch of their own
   foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] x y
+    set delays 0
+    if {$port_name eq $scan_clock_port && [dict exists $scan_branch_delays [[$iterm getInst] getName]]} {
+      set delays [dict get $scan_branch_delays [[$iterm getInst] getName]]
+    }
     set placed 0
     for {set index 0} {$index < [llength $clusters]} {incr index} {
-      lassign [lindex $clusters $index] first_x first_y members
-      if {abs($x - $first_x) + abs($y - $first_y) <= $trunk_cluster * $dbu} {
+      lassign [lindex $clusters $index] first_x first_y members cluster_delays
+      if {$delays == $cluster_delays && abs($x - $first_x) + abs($y - $first_y) <= $trunk_cluster * $dbu} {
         lset clusters $index 2 [concat $members [list $iterm]]
         set placed 1
         break
       }
     }
     if {!$placed} {
-      lappend clusters [list $x $y [list $iterm]]
+      lappend clusters [list $x $y [list $iterm] $delays]
     }
   }
   set branch 0
@@ -214,15 +200,7 @@ foreach port_name $clock_ports {
       set driver_net $output_net
     }
     # Delay the scan clock ahead of a tree that it would otherwise reach early
-    set delays 0
-    if {$port_name eq $scan_clock_port} {
-      foreach iterm $members {
-        set member_name [[$iterm getInst] getName]
-        if {[dict exists $scan_branch_delays $member_name]} {
-          set delays [dict get $scan_branch_delays $member_name]
-        }
-      }
-    }
+    set delays [lindex $cluster 3]
     for {set stage 0} {$stage < $delays} {incr stage} {
       set name trunk_${port_name}_${branch}_delay$stage
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_delay_cell] $name]
@@ -372,26 +350,79 @@ foreach entry $sram_clocks {
     [$best getName] [expr {double($distance) / $dbu}]]
 }
 
-# Hang the forwarded clock on a leaf of the cfg tree, behind a delay cell
-# The port then follows the cfg registers' latency. In scan mode the tester samples the
-# port against the mean scan-clock arrival over all three trees, which lies later than the
-# cfg leaves, so the delay cell keeps hold there. In the functional modes it only moves
-# the AXI4-Lite budgets' reference later, which their margins take.
+# Hang the forwarded clock on a leaf of the cfg tree, behind a delay cell and a trunk
+# The port then follows the cfg registers' latency. The delay cell stands beside the leaf's
+# driver, and strong buffers at the trunk spacing carry the clock from the cfg region to the
+# port on the south edge.
 lassign $forwarded_clock iterm root
 set port_buffer [$iterm getInst]
 lassign [$port_buffer getLocation] buffer_x buffer_y
 lassign [nearest_net [leaf_nets $root] $buffer_x $buffer_y] best distance
+lassign [[[driver_of $best] getInst] getLocation] leaf_x leaf_y
 set delay [odb::dbInst_create $block [[ord::get_db] findMaster $forwarded_clock_delay] ${forwarded_clock_port}_delay]
 set delayed [odb::dbNet_create $block ${forwarded_clock_port}_delayed]
 $delayed setSigType CLOCK
 [$delay findITerm A] connect $best
 [output_of $delay] connect $delayed
-$iterm connect $delayed
-$delay setLocation $buffer_x $buffer_y
+$delay setLocation $leaf_x $leaf_y
 $delay setPlacementStatus PLACED
 set_dont_touch [get_cells ${forwarded_clock_port}_delay]
-puts [format "cts: %s on %s through %s, %.0f um from its driver" $forwarded_clock_port [$best getName] \
-  $forwarded_clock_delay [expr {double($distance) / $dbu}]]
+set length [expr {abs($buffer_x - $leaf_x) + abs($buffer_y - $leaf_y)}]
+set count [expr {int(ceil($length / ($trunk_spacing * $dbu)))}]
+set driver_net $delayed
+for {set stage 1} {$stage < $count} {incr stage} {
+  # Walk across first, then down to the port
+  set along [expr {$length * $stage / $count}]
+  set across [expr {abs($buffer_x - $leaf_x)}]
+  if {$along <= $across} {
+    set x [expr {$leaf_x + ($buffer_x > $leaf_x ? $along : -$along)}]
+    set y $leaf_y
+  } else {
+    set x $buffer_x
+    set y [expr {$leaf_y + ($buffer_y > $leaf_y ? 1 : -1) * ($along - $across)}]
+  }
+  set name trunk_${forwarded_clock_port}_$stage
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output_net [odb::dbNet_create $block ${name}_clk]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $output_net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells $name]
+  set driver_net $output_net
+}
+$iterm connect $driver_net
+puts [format "cts: %s on %s through %s and %d buffers over %.0f um" $forwarded_clock_port [$best getName] \
+  $forwarded_clock_delay [expr {max($count - 1, 0)}] [expr {double($length) / $dbu}]]
+
+# Restore the cfg region
+# Its group takes the clock cells that stand inside it besides its own cells.
+set cfg_region [odb::dbRegion_create $block cfg_domain]
+$cfg_region setRegionType INCLUSIVE
+odb::dbBox_create $cfg_region {*}$cfg_box
+set cfg_group [odb::dbGroup_create $cfg_region cfg_domain]
+foreach inst $cfg_members {
+  $cfg_group addInst $inst
+}
+lassign $cfg_box box_x0 box_y0 box_x1 box_y1
+set kept 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] && ![string match trunk_* $name] && $name ne "${forwarded_clock_port}_delay"
+      && $inst ni $all_root_cells} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $box_x0 && $x < $box_x1 && $y >= $box_y0 && $y < $box_y1} {
+    $cfg_group addInst $inst
+    incr kept
+  }
+}
+puts "cts: cfg region restored with [llength $cfg_members] cells and $kept clock cells"
 
 # Connect the supplies of the new cells
 global_connect

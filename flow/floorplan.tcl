@@ -145,6 +145,80 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   $inst setPlacementStatus FIRM
 }
 
+# Gather the cfg domain
+# Its registers are the clock sinks behind the cfg test mux. Its logic is every cell whose
+# loads are all in the domain, taken in rounds back from the registers.
+set cfg_root [[output_of [$block findInst $cfg_test_mux]] getNet]
+set cfg_members [dict create]
+foreach iterm [clock_sinks $cfg_root] {
+  dict set cfg_members [[$iterm getInst] getName] 1
+}
+set cfg_registers [dict size $cfg_members]
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cfg_members $name] || [[$inst getMaster] isBlock] || [is_register $inst]} {
+      continue
+    }
+    set inside 1
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        set inside 0
+        break
+      }
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        incr loads
+        if {![dict exists $cfg_members [[$load getInst] getName]]} {
+          set inside 0
+          break
+        }
+      }
+      if {!$inside} {
+        break
+      }
+    }
+    if {$inside && $loads} {
+      dict set cfg_members $name 1
+      set grown 1
+    }
+  }
+}
+set cfg_area 0.0
+foreach name [dict keys $cfg_members] {
+  set master [[$block findInst $name] getMaster]
+  set cfg_area [expr {$cfg_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Fence the cfg domain beside the core clock root
+# The square is centred on the band's height and ends a channel short of the FIFO, which
+# leaves the core registers' centre, where the clock tree step puts the core root and the
+# divider, inside it.
+set cfg_side [snap [expr {sqrt($cfg_area / $cfg_region_utilization)}] $row_height]
+set cfg_x1 [snap [expr {$fifo_x - $macro_halo_other - $cfg_region_channel}] $site_width]
+set cfg_x0 [expr {$cfg_x1 - [snap $cfg_side $site_width]}]
+set cfg_y0 [expr {$core_y0 + [snap [expr {($band_y0 + $band_y1 - $cfg_side) / 2.0 - $core_y0}] $row_height]}]
+set cfg_y1 [expr {$cfg_y0 + $cfg_side}]
+set cfg_region [odb::dbRegion_create $block cfg_domain]
+$cfg_region setRegionType INCLUSIVE
+odb::dbBox_create $cfg_region [expr {round($cfg_x0 * $dbu)}] [expr {round($cfg_y0 * $dbu)}] \
+  [expr {round($cfg_x1 * $dbu)}] [expr {round($cfg_y1 * $dbu)}]
+set cfg_group [odb::dbGroup_create $cfg_region cfg_domain]
+foreach name [dict keys $cfg_members] {
+  $cfg_group addInst [$block findInst $name]
+}
+puts [format "floorplan: cfg domain %d registers and %d other cells, %.0f um2, in %.1f %.1f %.1f %.1f" \
+  $cfg_registers [expr {[dict size $cfg_members] - $cfg_registers}] $cfg_area $cfg_x0 $cfg_y0 $cfg_x1 $cfg_y1]
+
 # Cut rows under the macros
 cut_rows -halo_width_x $macro_halo_other -halo_width_y $macro_halo_other
 

@@ -73,6 +73,16 @@ set strip_height 255.0
 set west_channel 120.0
 # Channel between the two FIFO SRAMs, which face each other: two pin halos and 40 um of cells.
 set fifo_strip_height 120.0
+# Region of the cfg domain at the core clock root
+# The cfg registers and the logic that only they read, about 3,300 cells and 0.083 mm2 with
+# scan flops, are held in one square beside the divider, so that the cfg tree stays short.
+# At 55% the square is about 390 um wide. Other cells may share it. The channel keeps the
+# square off the FIFO's halo.
+set cfg_region_utilization 0.55
+set cfg_test_mux u_clocks.u_test_cfg.u_cell
+set cfg_region_channel 20.0
+# Largest side that the floorplan check accepts
+set cfg_region_max_side 500.0
 # Spacing between neighbouring SRAMs of a row, from the kit's DRC deck
 # The macros' nwell and buried n-layer reach their edges and may sit on another supply net than
 # the neighbour's, so the gap must hold the widest of the nwell spacing (NW.b1) and the pwell
@@ -135,7 +145,7 @@ set tree_root_buffer sg13g2_buf_16
 # Clock tree
 # Each tree's root is its test mux. The cells listed with it move to the centre of the
 # sinks of the domain named last before the tree is built. The divider stands at the core
-# root, so that the cfg tree starts where the core tree does.
+# root, inside the cfg region, so that the cfg tree starts where the core tree does.
 set clock_roots {
   core  {u_clocks.u_test_core.u_cell {u_clocks.u_clkmux_core.*} core}
   pixel {u_clocks.u_test_pix.u_cell {u_clocks.u_clkmux_pix.*} pixel}
@@ -156,7 +166,10 @@ set trunk_cluster 150.0
 # tree inside the core tree's range at both corners and leaves the functional trees alone.
 set scan_clock_port clk_scan
 set scan_delay_cell sg13g2_dlygate4sd3_1
-set scan_branch_delays {u_clocks.u_test_pix.u_cell 1}
+# In scan the cfg branch passes no divider, so its compact tree came 0.46 ns (slow) ahead of
+# the core tree's earliest at the tree step. One such cell puts it inside the core tree's
+# range at both corners.
+set scan_branch_delays {u_clocks.u_test_pix.u_cell 1 u_clocks.u_test_cfg.u_cell 1}
 set sram_clock_pins {A_CLK B_CLK}
 set forwarded_clock_port clk_cfg_out
 set forwarded_clock_delay sg13g2_dlygate4sd3_1
@@ -403,6 +416,36 @@ proc output_of {inst} {
     }
   }
   return NULL
+}
+
+proc is_register {inst} {
+  set master_name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_*df* $master_name] || [string match sg13g2_dl* $master_name]}]
+}
+
+# Collect the clock pins behind a net, through clock gates and repeaters
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match $::clock_gate_cells [[$inst getMaster] getName]] || [is_repeater $inst]} {
+        set output [output_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
 }
 
 # Find the leaf nets of a tree that are neither gated nor inverted

@@ -350,6 +350,55 @@ report south_clock_gap [expr {$south_gap >= 40.0 && $shared >= 40.0}] \
   [format "south inner row gap %.1f um at x %.1f to %.1f, %.1f um of it under the north gap" \
     $south_gap $south_x0 $south_x1 $shared]
 
+# Check the cfg region
+# The cfg registers must lie in one square of at most the accepted side, and the square must
+# hold the centre of the core registers, where the clock tree step puts the core root and
+# the divider that makes the cfg clock.
+set cfg_region NULL
+foreach region [$block getRegions] {
+  if {[$region getName] eq "cfg_domain"} {
+    set cfg_region $region
+  }
+}
+set cfg_detail "no region cfg_domain"
+set cfg_passed 0
+if {$cfg_region ne "NULL" && [llength [$cfg_region getBoundaries]] == 1} {
+  set box [lindex [$cfg_region getBoundaries] 0]
+  set region_x0 [microns [$box xMin]]
+  set region_y0 [microns [$box yMin]]
+  set region_x1 [microns [$box xMax]]
+  set region_y1 [microns [$box yMax]]
+  set outside {}
+  set cfg_sinks [clock_sinks [[output_of [$block findInst $cfg_test_mux]] getNet]]
+  foreach iterm $cfg_sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {[microns $x] < $region_x0 || [microns $x] > $region_x1 || [microns $y] < $region_y0 || [microns $y] > $region_y1} {
+      lappend outside [$inst getName]
+    }
+  }
+  set core_sinks [clock_sinks [[output_of [$block findInst [lindex [dict get $clock_roots core] 0]]] getNet]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $core_sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+  }
+  set centre_x [expr {$sum_x / max([llength $core_sinks], 1)}]
+  set centre_y [expr {$sum_y / max([llength $core_sinks], 1)}]
+  set holds_root [expr {$centre_x >= $region_x0 && $centre_x <= $region_x1 && $centre_y >= $region_y0 && $centre_y <= $region_y1}]
+  set width [expr {$region_x1 - $region_x0}]
+  set height [expr {$region_y1 - $region_y0}]
+  set cfg_passed [expr {[llength $cfg_sinks] > 0 && [llength $outside] == 0 && $holds_root \
+    && $width <= $cfg_region_max_side && $height <= $cfg_region_max_side}]
+  set cfg_detail [format "%.0f x %.0f um at %.1f %.1f (limit %.0f um), %d cfg registers, outside: %s; core centre %.1f %.1f %s" \
+    $width $height $region_x0 $region_y0 $cfg_region_max_side [llength $cfg_sinks] \
+    [expr {[llength $outside] ? [lrange $outside 0 4] : "none"}] $centre_x $centre_y \
+    [expr {$holds_root ? "inside" : "outside"}]]
+}
+report cfg_region $cfg_passed $cfg_detail
+
 # Check routing layers
 # Signal wires are read from the DEF's routed segments.
 set allowed_layers {}
