@@ -33,3 +33,9 @@ SIM_GATE_RUN = $(SIM_TOOL) sim $(SIM_GATE_OPTIONS) -sdf_mtm $(SIM_GATE_MTM_$(5))
 
 # Annotation summary and violations of a netlist run
 SIM_GATE_CHECK = python3 tools/sim_gate_check.py
+
+# Bench built once for several runs, with sources of its own: $(call SIM_BENCH_BUILD,folder,sources)
+# The SRAMs take their functional form, as in the other RTL runs.
+SIM_BENCH_BUILD = $(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL --x-initial unique --x-assign unique --top-module obv_tb --Mdir $(1) -o bench \
+  --build-jobs $(SIM_THREADS) $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(2)
