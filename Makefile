@@ -149,7 +149,33 @@ CASE_FILE = tests/cases/$(CASE).args
 CASE_ARGS = $(if $(CASE),$(or $(file <$(CASE_FILE)),$(error $(CASE_FILE) is missing or empty)))
 RUN_LOG = $(VERIF_DIR)/$@$(if $(CASE),-$(CASE)).log
 
-.PHONY: four-state mode-switch scan-shift
+.PHONY: four-state mode-switch scan-shift applied-check
+
+# Bench runs with the check of the applied configuration bound into obv_regs
+# The bench itself may not reach inside the design, so the check is a source of its own.
+# Every run of the bench's list must pass and report that the check was bound.
+APPLIED_DIR := $(VERIF_DIR)/applied
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+applied-check: | $(VERIF_DIR)
+	@rm -rf $(APPLIED_DIR) && mkdir -p $(APPLIED_DIR)
+	@echo "applied-check: building the bench, log in $(APPLIED_DIR)/build.log"
+	@$(call SIM_BENCH_BUILD,$(APPLIED_DIR)/obj,$(RTL_FILES) $(BENCH_FILES) tests/applied/obv_applied_check.sv) \
+	  >$(APPLIED_DIR)/build.log 2>&1 || { tail -20 $(APPLIED_DIR)/build.log; echo "applied-check: FAIL, no build"; exit 1; }
+	@failed=""; count=0; \
+	for test in $(BENCH_TESTS); do \
+	  count=$$((count + 1)); \
+	  $(APPLIED_DIR)/obj/bench +test=$$test >$(APPLIED_DIR)/$$test.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(APPLIED_DIR)/$$test.log && grep -q 'applied copies checked' $(APPLIED_DIR)/$$test.log; then \
+	    echo "applied-check: $$test pass, $$(grep -o '[0-9]* applies seen' $(APPLIED_DIR)/$$test.log)"; \
+	  else \
+	    echo "applied-check: $$test FAIL, see $(APPLIED_DIR)/$$test.log"; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	if [ $$count -eq 0 ]; then echo "applied-check: FAIL, no run"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "applied-check: FAIL in$$failed"; exit 1; fi; \
+	echo "applied-check: PASS, $$count runs"
 
 four-state: | $(VERIF_DIR)
 	$(call SIM_RUN,obv_fourstate_tb,$(SIM_CELL_MODELS),$(RTL_FILES) $(TEST_COMMON) \
@@ -555,7 +581,7 @@ views-check:
 # step runs even after a failure, and a verdict of SIGNOFF OPEN passes.
 SIGNOFF_LAYOUT := synth.v scan.odb floorplan.odb pdn.odb place.odb cts.odb groute.odb route.odb eco1.odb eco2.odb eco.odb final.odb final.gds
 SIGNOFF_HELD = $(foreach file,$(SIGNOFF_LAYOUT),-o $(BUILD_DIR)/$(file))
-SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch scan-shift signoff-mtbf check-floorplan \
+SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch applied-check scan-shift signoff-mtbf check-floorplan \
   mode-switch-gate-slow mode-switch-gate-fast views views-check integration
 
 .PHONY: signoff signoff-check signoff-mtbf

@@ -467,6 +467,7 @@ module obv_tb;
         fail($sformatf("rate_applied changed outside vertical blanking (scanout phase %0d)", u_scan.phase));
       switch_frame = u_scan.frame;
       switch_count++;
+      start_new_sources();
       disturb(1, $sformatf("rate switch to %s", rate_b ? "B" : "A"));
       mark_not_judged(switch_frame);
     end
@@ -785,6 +786,10 @@ module obv_tb;
       fail($sformatf("AXI4-Lite: %0d writes and %0d reads made, %0d and %0d responses counted",
                      u_lite.writes_done, u_lite.reads_done, u_lite_monitor.write_responses,
                      u_lite_monitor.read_responses));
+    if (apply_check_bound)
+      note($sformatf("%s: applied copies checked at every core edge, %0d applies seen", test, apply_check_applies));
+    else
+      note($sformatf("%s: applied copies not checked, no check is bound into obv_regs in this build", test));
     $display("[%0.3f us] %s: %0d bursts, %0d beats, %0d outstanding at most, %0d flag rises, %0d errors",
              $realtime / 1000.0, test, u_axi_monitor.bursts, u_axi_monitor.beats,
              u_axi_monitor.max_outstanding, u_flags.total_rises, errors);
@@ -1474,6 +1479,7 @@ module obv_tb;
 
   task automatic test_reset_cfg();
     scene_t s;
+    u_scan.last_hblank = 64;
     s = make_scene(256, 2, 24'h22_44_66);
     s.layer[0] = make_layer(0, 256, 2, 0, 0, 256, 2);
     s.layer[1] = make_layer(1, 64, 2, 100, 0, 128, 2);
@@ -1715,8 +1721,6 @@ module obv_tb;
       fail($sformatf("reset_cfg: not in mode %s before the reset", rate ? "B" : "A"));
 
     // Reset the configuration alone between frames
-    // Every source runs from here, so that a wrong switch cannot stop the chip clocks.
-    start_sources();
     switches = switch_count;
     cfg_reset_pulse(20, $sformatf("alone in mode %s", rate ? "B" : "A"));
     u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the configuration reset");
@@ -1805,6 +1809,7 @@ module obv_tb;
 
   task automatic test_rate_switch();
     scene_t s;
+    u_scan.last_hblank = 64;
     s = make_scene(256, 2, 24'h33_66_99);
     s.layer[0] = make_layer(0, 256, 2, 0, 0, 256, 2);
     s.layer[1] = make_layer(1, 128, 2, 64, 0, 128, 2);
@@ -1843,7 +1848,6 @@ module obv_tb;
   // that a vsync taken for a frame boundary would skip a frame there.
   task automatic vsync_during_drain();
     int f;
-    start_sources();
     f = u_scan.frame + 1;
     mark_not_judged(f);
     mark_not_judged(f + 1);
@@ -1872,11 +1876,13 @@ module obv_tb;
 
     // Let the drain finish into B and judge the first frame there
     u_lite.write(CTRL, 32'h1);
+    start_sources();
     u_slave.hold_r = 0;
     for (int n = 0; n < 200000 && !(rate_b && rate_ack === 1'b1); n++)
       @(posedge tb_pix_clk);
     if (!rate_b || switch_frame != f + 2)
       fail($sformatf("rate_switch: the drained switch did not reach B in frame %0d", f + 2));
+    settle_sources();
     finish_frames();
     run_frames(1);
     u_lite.read_check(STATUS, 32'h1, 32'h3, "STATUS after the drained switch");
@@ -1885,6 +1891,7 @@ module obv_tb;
     check_regions(0, 5);
 
     // Return to A
+    start_sources();
     u_lite.write(CTRL, 32'h0);
     u_lite.write(COMMIT, 32'h1);
     u_scan.switch_next = 1;
@@ -1942,7 +1949,6 @@ module obv_tb;
                      undisturbed ? "an undisturbed drain" : (by_reset ? "a configuration reset during the drain"
                      : "CTRL.RATE written back during the drain"));
     reach_rate(start);
-    start_sources();
 
     // Commit the switch in a frame whose read data is withheld
     f = u_scan.frame + 1;
@@ -1983,6 +1989,7 @@ module obv_tb;
     u_lite.read_check(STATUS, {30'b0, 1'b1, start}, 32'h3, "STATUS after the drain was disturbed");
     if (rate_applied !== start)
       fail($sformatf("%s: the drain ended before it was disturbed", what));
+    start_sources();
     note($sformatf("%s: disturbed with rate_applied still %s, read data released", what, rate_name(start)));
     u_slave.hold_r = 0;
 
@@ -2154,7 +2161,6 @@ module obv_tb;
     string where;
     usable = 1;
     s = sweep_scene(rate);
-    start_sources();
     queue_scene(s);
     send_writes();
 
@@ -2292,6 +2298,15 @@ module obv_tb;
   endtask
 
   // Stop the sources of the rate not applied, and start them again before a switch
+  // A switch that a run did not prepare for starts the new rate's sources as
+  // rate_applied changes, so that a wrong switch is still followed to its end.
+  function automatic void start_new_sources();
+    if (rate_b)
+      b_sources_on = 1;
+    else
+      a_sources_on = 1;
+  endfunction
+
   task automatic settle_sources();
     a_sources_on = !rate_b;
     b_sources_on = rate_b;

@@ -34,6 +34,11 @@ package obv_tb_pkg;
   } verdict_t;
 
   int errors;
+
+  // Applied configuration check, where a run binds it into the register block
+  bit apply_check_bound = 0;
+  int apply_check_applies = 0;
+
   logic [31:0] crc_table [256];
   logic [31:0] rand_state = 32'h1234_5678;
 

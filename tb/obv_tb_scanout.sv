@@ -21,6 +21,12 @@ module obv_tb_scanout (
   int vblank = 3440;
   int front_porch = 160;
   int vsync_width = 96;
+
+  // Blanking after the last line, or -1 for a whole line
+  // The line spacing rule binds only lines of one frame, so a run may end the
+  // last line early to save simulation time.
+  int last_hblank = -1;
+
   bit switch_next = 0;
   bit switch_frame = 0;
   int switch_limit = 20000;
@@ -137,9 +143,11 @@ module obv_tb_scanout (
     phase = ACTIVE;
     for (int y = 0; y < lines; y++) begin
       int pixels;
+      int length;
       pixels = frame == short_frame && y == lines - 1 && short_last_width >= 0 ? short_last_width : width;
+      length = y == lines - 1 && last_hblank >= 0 ? width + last_hblank : total;
       line = y;
-      for (int t = 0; t < total; t++) begin
+      for (int t = 0; t < length; t++) begin
         step();
         column = t;
         if (t < pixels) begin
