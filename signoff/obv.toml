@@ -76,17 +76,15 @@ name = "rst_*"
 modes = ["scan"]
 input_pct = [0, 5]
 
-# AXI4-Lite slave in scan mode, timed from the forwarded clock at its pin
+# AXI4-Lite slave in scan mode, timed from the forwarded clock
 # In test mode clk_cfg_out is a generated clock of clk_scan, and the chip clocks its
-# AXI4-Lite master from it as in the functional modes. The budgets therefore count from
-# that pin, where the interface specification puts them in every mode, and the tester
-# does not sample clk_cfg_out.
+# AXI4-Lite master from it as in the functional modes, so the SDC gives these budgets
+# on clk_cfg_out and the tester does not sample clk_cfg_out.
 [[timing.port]]
 name = "lite_*"
 modes = ["scan"]
 input_pct = [0, 40]
 output_pct = [0, 40]
-against = "pin"
 
 # Lockup latches between clock trees in the scan chains
 [[allow]]
