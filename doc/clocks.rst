@@ -214,6 +214,31 @@ The Gray pointer paths are bounded by one period of the sending clock, so that
 no more than one bit is in flight. The tap and fault ports are synchronous to
 clk_pix, and the AXI4 ports to clk_core. They need no synchronizer.
 
+Applying the configuration
+--------------------------
+
+The programmed registers are cfg registers, and their applied copies, which
+the core reads, are core registers. The apply is decided on the cfg side. The
+predictor holds apply_req for two core cycles, u_regs takes it into
+apply_seen_q on the next cfg edge, and apply (apply_seen_q with a pending
+commit) is high for the one cfg cycle that follows. The core side makes its
+load enable as apply and phase_q, where phase_q is a core flop that toggles
+on every core edge from the block reset, as the divider does, and so is high
+in the core cycle that ends on the falling cfg edge. The clock gates of the
+applied copies (u_frame_gate and one u_apply_gate per layer) capture that
+enable on that core edge, in the middle of the apply cycle, and the copies take
+the programmed values there.
+
+The enable and the programmed values are launched by the cfg edge that starts
+the apply cycle and captured one core period later (7.692 ns in func_a,
+12.820 ns in func_b). Sign-off times them as ordinary single-cycle paths from
+clk_cfg to clk_core, with no multicycle path. No cfg register changes on the
+capture edge, so a zero-delay simulation gets the same values whichever clock
+it updates first. The copies feed back to the programmed words' reload inputs,
+which a configuration reset alone reads, as core-to-cfg paths of one core
+period. The bench asserts, on every layer and on the frame registers, that the
+applied copies change only at an apply.
+
 MTBF
 ====
 

@@ -269,10 +269,18 @@ reading afterwards, with the cases in the next section.
        and the tree missed its insertion budget in func_b and scan (case R5
        below)
      - core-gap, signoff-be12
+   * - The applied copies of the layer and frame registers are core registers,
+       loaded in the middle of the apply cycle through core clock gates; the
+       cfg domain is held in a region at the core root
+     - the cfg tree's sinks were spread over the band and the north strip, and
+       the tree missed its insertion budget by up to 0.312 ns after five
+       attempts at its buffering and its root (case R5 below)
+     - be13, signoff-be13
 
-The south clock gap came after the review of these changes and has had no
-review of its own. Its effect on routing, timing and the clock trees is in the
-runs named.
+The south clock gap and the move of the applied copies came after the review
+of these changes and have had no review of their own. Their effect on
+routing, timing and the clock trees is in the runs named, and the directed
+tests of cases R1 to R3 and R6 pass unchanged on the moved copies.
 
 Review of the changes after the review
 ======================================
@@ -369,12 +377,16 @@ phases of the bench's existing tests, so the list of tests is unchanged.
        core tree reached 3.038 ns (func_b) and 3.126 ns (scan) on be11 through
        branches round that row. On be12 the core tree reaches 2.693 ns at
        most outside scan and 2.803 ns in scan, with 0.350 ns of skew, and the
-       three trees spread over 0.440 ns in scan. The cfg tree misses 3.0 ns
+       three trees spread over 0.440 ns in scan. The cfg tree missed 3.0 ns
        by 0.268 ns (func_a) and 0.312 ns (func_b) after five attempts
-       (runs/cfg-root.rst, runs/core-gap.rst).
-     - Fixed for the core and pixel trees (clock report of signoff-be12, and
-       the floorplan check's south_clock_gap). Open for the cfg tree's
-       insertion, listed in signoff/pending.
+       (runs/cfg-root.rst, runs/core-gap.rst), because half of its sinks were
+       the applied copies beside the core logic. Those are now core
+       registers, and the cfg domain stands in one region at the core root:
+       on be13 the cfg tree reaches 2.519 ns (func_a) and 2.553 ns (func_b),
+       the core tree 2.847 ns outside scan and 2.986 ns in scan, and the
+       three trees spread over 0.482 ns in scan.
+     - Fixed (clock report of be13, and the floorplan check's
+       south_clock_gap and cfg_region).
 
 
 Surviving mutants

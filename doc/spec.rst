@@ -87,9 +87,10 @@ The cell counts are hand estimates.
      - 51,000 at 64 regions
    * - registers
      - obv_lite, obv_regs
-     - cfg
-     - AXI4-Lite slave, programmed and applied register copies, COMMIT, region
-       access bridge into the pixel domain
+     - cfg, applied copies core
+     - AXI4-Lite slave, programmed registers, COMMIT, region access bridge
+       into the pixel domain; the applied copies that the core reads are core
+       registers
      - 5,000
    * - clocks and resets
      - obv_clocks
@@ -480,7 +481,7 @@ The backs of the inner rows face the middle band. The sketch is not to scale.
      | layer 1, MX  [b0] gap [b1] [b2]  |              |
      |----------------------------------+   tap,       |
   AXI| fetch   registers   predictor,   |   regions    | tap, flt
-     |         core root   FIFO         |  [keep-out]  |
+     |      [cfg] core root FIFO        |  [keep-out]  |
      |----------------------------------+              |
      | layer 2, R0  [b0] gap [b1] [b2]  |              |
      | south strip: wrappers, scalers 2 and 3          |
@@ -492,9 +493,13 @@ Only the fetch's write stream enters a strip, at its west end, and only the
 scaler outputs leave it, at its east end. The fetch's request side (burst
 scheduling and the read-channel tracker) sits at the west end of the band next
 to the AXI pins, and its per-layer staging and write control stand at the west
-ends of the strips. The registers, the divider and the cfg test mux sit
-in the band next to the core clock root, to keep the cfg clock inside its
-insertion budget. The predictor and the two FIFO SRAMs close the core part of
+ends of the strips. The cfg domain (the AXI4-Lite slave, the programmed
+registers, the bridge's cfg side and their synchronizers, with the logic that
+only they read) is held in one square region of the band that contains the
+core clock root, where the divider and the cfg test mux stand, to keep the cfg
+clock inside its insertion budget. The region ends 20 um short of the FIFO's
+halo and is centred on the band's height. Its side is the root of the domain's
+cell area over 55%, about 390 um. Other cells may share it. The predictor and the two FIFO SRAMs close the core part of
 the band at its east end, at the boundary with the pixel logic. The tap, the
 fault outputs and the region checker fill the east part of the die and the
 east half of the band.
@@ -601,6 +606,10 @@ change with its figures.
   and clk_core_a fell to -2.37 ns (run pd-strip-fence). The placer puts about
   half of each scaler in its strip and half in the band.
 * The grid has no Metal5 straps over the cells (see `Power`_).
+* The cfg domain is held in a region at the core root, and the applied copies
+  of the configuration registers are core registers. Spread over the band and
+  the north strip with the applied copies among its sinks, the cfg tree missed
+  its insertion budget by up to 0.312 ns (run be13).
 
 Power
 =====
@@ -671,8 +680,8 @@ synchronizer notes. The clocks and their timing are:
      - clk_cfg at the output port
      - 15.384
      - 25.640
-     -
-     - as clk_cfg
+     - 40.000
+     - as clk_cfg, 1.200 in scan
    * - clk_scan
      - port, 25 MHz
      -
@@ -701,7 +710,7 @@ core and cfg are timed and need no synchronizer.
      - clk_core_b, clk_pix_b, clk_cfg, clk_cfg_out
    * - scan
      - test_mode 1, scan_en free (shift and capture)
-     - clk_scan through the three test muxes
+     - clk_scan through the three test muxes, clk_cfg_out
 
 Insertion delay and skew
 ------------------------
@@ -713,13 +722,13 @@ trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
 The table below gives the insertion delay as built, from the clock report
-(scripts/clock_report.tcl) of the routed run be12 at commit 81e2cca, from each
+(scripts/clock_report.tcl) of the routed run be13 at commit 5152180, from each
 pin to the earliest and the latest register, with the 5% late derate of
 sign-off. Every figure includes the clock gates in the path: a gated register
 bank has its gate and one to three buffer levels below it, which the first
 estimate of this budget left out.
 
-.. list-table:: Insertion delay as built, be12 (ns, earliest to latest sink)
+.. list-table:: Insertion delay as built, be13 (ns, earliest to latest sink)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -730,54 +739,53 @@ estimate of this budget left out.
      - cfg
    * - func_a
      - slow
-     - 2.298 to 2.649
-     - 2.281 to 2.512
-     - 3.073 to 3.268
+     - 2.330 to 2.812
+     - 2.289 to 2.584
+     - 2.456 to 2.519
    * - func_a
      - fast
-     - 1.005 to 1.283
-     - 1.030 to 1.151
-     - 1.419 to 1.578
+     - 1.067 to 1.430
+     - 1.038 to 1.211
+     - 1.081 to 1.112
    * - func_b
      - slow
-     - 2.342 to 2.693
-     - 2.307 to 2.538
-     - 3.117 to 3.312
+     - 2.364 to 2.847
+     - 2.352 to 2.647
+     - 2.490 to 2.553
    * - func_b
      - fast
-     - 1.024 to 1.301
-     - 1.040 to 1.161
-     - 1.437 to 1.597
+     - 1.085 to 1.448
+     - 1.064 to 1.238
+     - 1.098 to 1.130
    * - scan
      - slow
-     - 2.453 to 2.803
-     - 2.662 to 2.893
-     - 2.559 to 2.754
+     - 2.503 to 2.986
+     - 2.684 to 2.978
+     - 2.553 to 2.616
    * - scan
      - fast
-     - 1.123 to 1.400
-     - 1.194 to 1.314
-     - 1.259 to 1.418
+     - 1.200 to 1.562
+     - 1.211 to 1.384
+     - 1.188 to 1.220
 
-The core and pixel trees meet the budget in every mode, and so does the cfg
-tree under clk_scan. The core tree reaches the south strip through the clock
-gap in the inner south row. Without that gap (be11) its branches into the
+Every tree meets the budget in every mode at both corners, and the three
+trees spread over 0.482 ns in scan at the slow corner. The figure with the
+least margin is the core tree in scan, 14 ps inside 3.0 ns.
+
+The cfg tree stays short because its 879 registers stand in one region at the
+core root (see `Floorplan`_). Its latest register in func_a is reached through
+0.95 ns from clk_core_a to the core test mux (the trunk, the source gate, the
+combiner and the test mux), about 0.70 ns through the divider and the cfg test
+mux, and about 0.8 ns through a tree that stays inside the region. The tree
+step lifts the region while it builds the trees and restores it with the clock
+cells inside it, because legalization keeps every cell outside the region that
+is not in its group. Before the applied copies became core registers and the
+region was added, the cfg tree reached 3.268 ns in func_a and 3.312 ns in
+func_b (be12), over five attempts at its buffering and its root (runs/be13.rst
+and the records it names). The core tree reaches the south strip through the
+clock gap in the inner south row. Without that gap (be11) its branches into the
 strip routed round the row, and the tree reached 3.038 ns in func_b and
 3.126 ns in scan (runs/core-gap.rst).
-
-The cfg tree misses the budget by 0.268 ns in func_a and 0.312 ns in func_b at
-the slow corner. Its latest register in func_a is reached through 0.94 ns from
-clk_core_a to the core test mux (the trunk, the source gate, the combiner and
-the test mux), 0.70 ns through the divider and the cfg test mux, and about
-1.6 ns through a tree of seven levels, the clock gate of its register bank
-among them. The trunks from the pins to the roots
-are hand-built from strong buffers at a wide spacing, each root stands at the
-centre of its sinks, and the tree's repairs use the kit's wire resistance. A
-cfg root beside the cfg registers cost at the divider what it saved in the
-tree (runs/cfg-root.rst). Clocking the divider from the core mux ahead of the
-core test mux took 0.23 ns off every cfg register, but that run's rebuilt core
-tree missed its own budget, and the RTL was left as it was (runs/core-gap.rst).
-The miss stands as an open item.
 
 Scan
 ====

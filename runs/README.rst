@@ -437,3 +437,14 @@ global-route settings that the routed runs share.
      - 0 (kit DRC, main rules)
      - 98,214
      - 6.988 die
+   * - `be13 <be13.rst>`_
+     - 5152180 (be13a in a working tree)
+     - final: the applied copies in the core domain and the cfg domain in a
+       region at the core root; clock report passes
+     - +0.072 (flow)
+     - 0
+     - +0.115
+     - 0
+     - 0 (router)
+     - 98,493
+     - 6.988 die
