@@ -220,8 +220,10 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
 # Timing repair on the routed design
-# The flow now times the routes as sign-off does, so the repair keeps only a small margin.
-set eco_setup_margin 0.05
+# The flow times the routes with sign-off's Liberty and rules, but its own extraction still
+# read an 8 ns path of the pixel register space (u_regs.u_bridge.addr_q into
+# u_checker.pr_rdata) 0.087 ns shorter than sign-off on be13, which then missed by 4 ps.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.1
 # The repair times new nets on estimates, and sign-off found pins up to 5% over the slew and
 # capacitance limits where the repair had left them within 10%, so it keeps 20% off both.
