@@ -48,15 +48,14 @@ count from its pin.
 Skew and insertion as built
 ---------------------------
 
-The clock report (make clock-report) of the routed run be12 at commit
-81e2cca measures every register and SRAM clock pin of each tree from the
+The clock report (make clock-report) of the routed run be13 at commit
+f845559 measures every register and SRAM clock pin of each tree from the
 block pin, in each mode at the slow and fast corners. The targets are 0.6 ns
-of skew and 3.0 ns of insertion. Only the cfg tree misses a target, its
-insertion in func_a and func_b at the slow corner. The figures include the 5%
-late derate of the block's sign-off. The specification gives the earliest
-sinks too.
+of skew and 3.0 ns of insertion, and every tree meets both. The figures
+include the 5% late derate of the block's sign-off. The specification gives
+the earliest sinks too.
 
-.. list-table:: Latest sink and skew per tree, be12 (ns)
+.. list-table:: Latest sink and skew per tree, be13 (ns)
    :header-rows: 1
 
    * - Mode
@@ -67,40 +66,40 @@ sinks too.
      - across the trees
    * - func_a
      - slow
-     - 2.649, skew 0.350
-     - 2.512, skew 0.231
-     - 3.268, skew 0.195
+     - 2.813, skew 0.483
+     - 2.588, skew 0.298
+     - 2.518, skew 0.063
      -
    * - func_a
      - fast
-     - 1.283, skew 0.277
-     - 1.151, skew 0.121
-     - 1.578, skew 0.159
+     - 1.429, skew 0.363
+     - 1.212, skew 0.174
+     - 1.112, skew 0.032
      -
    * - func_b
      - slow
-     - 2.693, skew 0.350
-     - 2.538, skew 0.231
-     - 3.312, skew 0.195
+     - 2.848, skew 0.483
+     - 2.643, skew 0.298
+     - 2.553, skew 0.063
      -
    * - func_b
      - fast
-     - 1.301, skew 0.277
-     - 1.161, skew 0.121
-     - 1.597, skew 0.159
+     - 1.448, skew 0.363
+     - 1.236, skew 0.174
+     - 1.130, skew 0.032
      -
    * - scan
      - slow
-     - 2.803, skew 0.350
-     - 2.893, skew 0.231
-     - 2.754, skew 0.195
-     - 0.440
+     - 2.987, skew 0.483
+     - 2.982, skew 0.298
+     - 2.617, skew 0.063
+     - 0.483
    * - scan
      - fast
-     - 1.400, skew 0.277
-     - 1.314, skew 0.121
-     - 1.418, skew 0.159
-     - 0.296
+     - 1.563, skew 0.363
+     - 1.385, skew 0.174
+     - 1.220, skew 0.032
+     - 0.374
 
 Switching
 ---------
@@ -403,8 +402,9 @@ uses the slow corner only.
 Results
 -------
 
-The tables below were written by ``make mtbf`` under make signoff in run
-signoff-be12 (commit 81e2cca), from its final.odb and final_slow.spef. Every
+The tables below were written by ``make signoff-mtbf`` on the layout of run
+be13 at commit f845559, which signoff-be13 rebuilt identically, from its
+final.odb and final_slow.spef. Every
 synchronizer passes with two stages, so none needs a third. Each row gives the
 worst bit's settling time, the toggle rate of one bit, and the fit of the edge
 that fails most often. MTBF is in hours. The tables are generated; rerun make
@@ -416,34 +416,34 @@ func_a
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.857     303.0 MHz    release  112.5     39.5     5.1e16
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.797    303.0 MHz    release  112.5     39.5     9.9e35
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.850     186.0 MHz    rise     112.5     39.9     8.1e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.790    238.0 MHz    rise     112.5     39.9     1.2e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.336     303.0 MHz    release  112.5     39.5     3.2e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.285    303.0 MHz    release  112.5     39.5     4.8e45
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.369     65.0 MHz     rise     112.5     39.9     2.0e23
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.318    108.0 MHz    rise     112.5     39.9     1.9e46
-u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.768     303.0 MHz    release  105.0     51.1     1.4e18
-u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.262     303.0 MHz    release  105.0     51.1     2.5e24
-u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  14.112    303.0 MHz    release  105.0     51.1     6.6e48
-u_clocks.u_core_reset               clk_core_a  rst_core_n                        5.588     130.0 MHz    fall     105.9     63.7     2.1e13
-u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         8.235     108.0 MHz    fall     105.9     63.7     2.1e24
-u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.133    65.0 MHz     fall     105.9     63.7     8.9e48
-u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.159     130.0 MHz    fall     105.9     63.7     1.2e23
-u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         6.436     108.0 MHz    fall     105.9     63.7     3.6e16
-u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.755     108.0 MHz    fall     105.9     63.7     1.5e18
-u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.675     108.0 MHz    fall     105.9     63.7     2.7e17
-u_pred.u_apply_sync                 clk_core_a  clk_pix_a                         6.739     108.0 MHz    fall     105.9     63.7     1.3e18
-u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.762     108.0 MHz    fall     105.9     63.7     1.6e18
-u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           7.852     65.0 MHz     fall     105.9     63.7     9.6e22
-u_frame.u_sync_commit               clk_pix_a   clk_cfg                           8.221     65.0 MHz     fall     105.9     63.7     3.1e24
-u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        8.285     130.0 MHz    fall     105.9     63.7     2.8e24
-u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          7.315     108.0 MHz    fall     105.9     63.7     3.6e20
-u_regs.u_status_sync                clk_cfg     clk_pix_a                         14.129    108.0 MHz    fall     105.9     63.7     2.3e48
-u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.179    108.0 MHz    fall     105.9     63.7     8.2e48
-u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           8.231     65.0 MHz     fall     105.9     63.7     3.4e24
-u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.196    108.0 MHz    fall     105.9     63.7     9.7e48
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.803     303.0 MHz    release  112.5     39.5     3.2e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.739    303.0 MHz    release  112.5     39.5     5.9e35
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_a             6.775     186.0 MHz    rise     111.2     44.9     7.4e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_a             11.781    238.0 MHz    rise     112.5     39.9     1.1e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.326     303.0 MHz    release  112.2     41.9     3.5e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.288    303.0 MHz    release  112.5     39.5     4.9e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.327     65.0 MHz     rise     111.2     44.9     2.9e23
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.245    108.0 MHz    rise     111.2     44.9     3.8e46
+u_clocks.u_blk_core                 clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.664     303.0 MHz    release  105.0     51.1     5.1e17
+u_clocks.u_blk_pix                  clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.132     303.0 MHz    release  105.0     51.1     7.3e23
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  14.101    303.0 MHz    release  105.0     51.1     6.0e48
+u_clocks.u_core_reset               clk_core_a  rst_core_n                        6.714     130.0 MHz    fall     105.9     63.7     8.6e17
+u_clocks.u_pix_reset                clk_pix_a   rst_pix_n                         8.184     108.0 MHz    fall     105.9     63.7     1.3e24
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         14.231    65.0 MHz     fall     105.9     63.7     2.2e49
+u_fifo.u_write_sync                 clk_pix_a   clk_core_a                        8.118     130.0 MHz    fall     105.9     63.7     1.4e23
+u_fifo.u_read_sync                  clk_core_a  clk_pix_a                         5.982     108.0 MHz    fall     105.9     63.7     1.0e15
+u_pred.u_go_sync                    clk_core_a  clk_pix_a                         6.176     108.0 MHz    fall     105.9     63.7     6.4e15
+u_pred.u_tag_sync                   clk_core_a  clk_pix_a                         6.685     108.0 MHz    fall     105.9     63.7     2.3e17
+u_pred.u_apply_sync                 clk_core_a  clk_pix_a                         6.751     108.0 MHz    fall     105.9     63.7     1.5e18
+u_pred.u_abort_sync                 clk_core_a  clk_pix_a                         6.687     108.0 MHz    fall     105.9     63.7     8.0e17
+u_frame.u_sync_rate_prog            clk_pix_a   clk_cfg                           8.225     65.0 MHz     fall     105.9     63.7     3.2e24
+u_frame.u_sync_commit               clk_pix_a   clk_cfg                           8.253     65.0 MHz     fall     105.9     63.7     4.2e24
+u_frame.u_sync_core_idle            clk_pix_a   clk_core_a                        8.242     130.0 MHz    fall     105.9     63.7     1.9e24
+u_frame.u_sync_rate_ack             clk_pix_a   rate_ack                          8.272     108.0 MHz    fall     105.9     63.7     3.0e24
+u_regs.u_status_sync                clk_cfg     clk_pix_a                         14.104    108.0 MHz    fall     105.9     63.7     2.0e48
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_a                         14.154    108.0 MHz    fall     105.9     63.7     6.5e48
+u_regs.u_bridge.u_req_sync          clk_pix_a   clk_cfg                           7.615     65.0 MHz     fall     105.9     63.7     1.0e22
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_a                         14.200    108.0 MHz    fall     105.9     63.7     1.0e49
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
 func_b
@@ -452,34 +452,34 @@ func_b
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 Synchronizer                        Clock       Asynchronous sources              t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.857     182.0 MHz    release  112.5     39.5     8.6e16
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.797    182.0 MHz    release  112.5     39.5     1.7e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.850     143.0 MHz    rise     112.5     39.9     1.0e17
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.790    195.0 MHz    rise     112.5     39.9     1.5e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.336     182.0 MHz    release  112.5     39.5     5.3e22
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.285    182.0 MHz    release  112.5     39.5     7.9e45
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.369     65.0 MHz     rise     112.5     39.9     2.0e23
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.318    108.0 MHz    rise     112.5     39.9     1.9e46
-u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.741    182.0 MHz    release  105.0     51.1     1.4e39
-u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.205    182.0 MHz    release  105.0     51.1     2.7e49
-u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  24.061    182.0 MHz    release  105.0     51.1     2.6e90
-u_clocks.u_core_reset               clk_core_b  rst_core_n                        10.561    78.0 MHz     fall     105.9     63.7     1.4e34
-u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         14.178    65.0 MHz     fall     105.9     63.7     1.4e49
-u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.082    39.0 MHz     fall     105.9     63.7     1.5e90
-u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.102    78.0 MHz     fall     105.9     63.7     7.5e47
-u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         11.409    65.0 MHz     fall     105.9     63.7     2.4e37
-u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.728    65.0 MHz     fall     105.9     63.7     1.0e39
-u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.648    65.0 MHz     fall     105.9     63.7     1.8e38
-u_pred.u_apply_sync                 clk_core_b  clk_pix_b                         11.712    65.0 MHz     fall     105.9     63.7     8.8e38
-u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.735    65.0 MHz     fall     105.9     63.7     1.1e39
-u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           13.795    39.0 MHz     fall     105.9     63.7     6.1e47
-u_frame.u_sync_commit               clk_pix_b   clk_cfg                           14.164    39.0 MHz     fall     105.9     63.7     2.0e49
-u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        14.228    78.0 MHz     fall     105.9     63.7     1.8e49
-u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          13.258    65.0 MHz     fall     105.9     63.7     2.3e45
-u_regs.u_status_sync                clk_cfg     clk_pix_b                         24.078    65.0 MHz     fall     105.9     63.7     3.9e89
-u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.128    65.0 MHz     fall     105.9     63.7     1.4e90
-u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           14.174    39.0 MHz     fall     105.9     63.7     2.2e49
-u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.145    65.0 MHz     fall     105.9     63.7     1.6e90
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n  6.803     182.0 MHz    release  112.5     39.5     5.3e16
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.739    182.0 MHz    release  112.5     39.5     9.9e35
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_pix_b             6.775     143.0 MHz    rise     111.2     44.9     9.6e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_pix_b             11.781    195.0 MHz    rise     112.5     39.9     1.4e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n  8.326     182.0 MHz    release  112.2     41.9     5.8e22
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.288    182.0 MHz    release  112.5     39.5     8.1e45
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b                         8.327     65.0 MHz     rise     111.2     44.9     2.9e23
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a                         14.245    108.0 MHz    rise     111.2     44.9     3.8e46
+u_clocks.u_blk_core                 clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n  11.637    182.0 MHz    release  105.0     51.1     5.3e38
+u_clocks.u_blk_pix                  clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n  14.075    182.0 MHz    release  105.0     51.1     7.7e48
+u_clocks.u_blk_cfg                  clk_cfg     rst_cfg_n, rst_core_n, rst_pix_n  24.050    182.0 MHz    release  105.0     51.1     2.4e90
+u_clocks.u_core_reset               clk_core_b  rst_core_n                        11.687    78.0 MHz     fall     105.9     63.7     5.8e38
+u_clocks.u_pix_reset                clk_pix_b   rst_pix_n                         14.127    65.0 MHz     fall     105.9     63.7     8.4e48
+u_clocks.u_cfg_reset                clk_cfg     rst_cfg_n                         24.180    39.0 MHz     fall     105.9     63.7     3.8e90
+u_fifo.u_write_sync                 clk_pix_b   clk_core_b                        14.061    78.0 MHz     fall     105.9     63.7     8.7e47
+u_fifo.u_read_sync                  clk_core_b  clk_pix_b                         10.955    65.0 MHz     fall     105.9     63.7     6.8e35
+u_pred.u_go_sync                    clk_core_b  clk_pix_b                         11.149    65.0 MHz     fall     105.9     63.7     4.3e36
+u_pred.u_tag_sync                   clk_core_b  clk_pix_b                         11.658    65.0 MHz     fall     105.9     63.7     1.5e38
+u_pred.u_apply_sync                 clk_core_b  clk_pix_b                         11.724    65.0 MHz     fall     105.9     63.7     9.9e38
+u_pred.u_abort_sync                 clk_core_b  clk_pix_b                         11.660    65.0 MHz     fall     105.9     63.7     5.4e38
+u_frame.u_sync_rate_prog            clk_pix_b   clk_cfg                           14.168    39.0 MHz     fall     105.9     63.7     2.1e49
+u_frame.u_sync_commit               clk_pix_b   clk_cfg                           14.196    39.0 MHz     fall     105.9     63.7     2.7e49
+u_frame.u_sync_core_idle            clk_pix_b   clk_core_b                        14.185    78.0 MHz     fall     105.9     63.7     1.2e49
+u_frame.u_sync_rate_ack             clk_pix_b   rate_ack                          14.215    65.0 MHz     fall     105.9     63.7     1.9e49
+u_regs.u_status_sync                clk_cfg     clk_pix_b                         24.053    65.0 MHz     fall     105.9     63.7     3.3e89
+u_regs.u_bridge.u_pix_state         clk_cfg     clk_pix_b                         24.103    65.0 MHz     fall     105.9     63.7     1.1e90
+u_regs.u_bridge.u_req_sync          clk_pix_b   clk_cfg                           13.558    39.0 MHz     fall     105.9     63.7     6.5e46
+u_regs.u_bridge.u_ack_sync          clk_cfg     clk_pix_b                         24.149    65.0 MHz     fall     105.9     63.7     1.7e90
 ==================================  ==========  ================================  ========  ===========  =======  ========  =======  ========
 
 scan
@@ -488,34 +488,34 @@ scan
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 Synchronizer                        Clock       Asynchronous sources                                    t_r (ns)  Toggle rate  Edge     tau (ps)  Tw (ps)  MTBF (h)
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
-u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.857     75.0 MHz     release  112.5     39.5     2.1e17
-u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.797    75.0 MHz     release  112.5     39.5     4.0e36
-u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.850     178.0 MHz    rise     112.5     39.9     8.3e16
-u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.790    230.0 MHz    rise     112.5     39.9     1.3e36
-u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.336     75.0 MHz     release  112.5     39.5     1.3e23
-u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.285    75.0 MHz     release  112.5     39.5     1.9e46
-u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.369     165.0 MHz    rise     112.5     39.9     7.9e22
-u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.318    208.0 MHz    rise     112.5     39.9     9.6e45
-u_clocks.u_blk_core                 clk_scan    none                                                    38.106                                             timed on clk_scan
-u_clocks.u_blk_pix                  clk_scan    none                                                    38.083                                             timed on clk_scan
-u_clocks.u_blk_cfg                  clk_scan    none                                                    37.990                                             timed on clk_scan
-u_clocks.u_core_reset               clk_scan    none                                                    36.926                                             timed on clk_scan
-u_clocks.u_pix_reset                clk_scan    none                                                    38.056                                             timed on clk_scan
-u_clocks.u_cfg_reset                clk_scan    none                                                    38.011                                             timed on clk_scan
-u_fifo.u_write_sync                 clk_scan    none                                                    37.980                                             timed on clk_scan
-u_fifo.u_read_sync                  clk_scan    none                                                    37.774                                             timed on clk_scan
-u_pred.u_go_sync                    clk_scan    none                                                    38.093                                             timed on clk_scan
-u_pred.u_tag_sync                   clk_scan    none                                                    38.013                                             timed on clk_scan
-u_pred.u_apply_sync                 clk_scan    none                                                    38.077                                             timed on clk_scan
-u_pred.u_abort_sync                 clk_scan    none                                                    38.100                                             timed on clk_scan
-u_frame.u_sync_rate_prog            clk_scan    none                                                    37.673                                             timed on clk_scan
-u_frame.u_sync_commit               clk_scan    none                                                    38.042                                             timed on clk_scan
-u_frame.u_sync_core_idle            clk_scan    none                                                    38.106                                             timed on clk_scan
-u_frame.u_sync_rate_ack             clk_scan    none                                                    37.136                                             timed on clk_scan
-u_regs.u_status_sync                clk_scan    none                                                    38.007                                             timed on clk_scan
-u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.057                                             timed on clk_scan
-u_regs.u_bridge.u_req_sync          clk_scan    none                                                    38.052                                             timed on clk_scan
-u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.074                                             timed on clk_scan
+u_clocks.u_clkmux_core.u_release_a  clk_core_a  rst_cfg_n, rst_core_n, rst_pix_n                        6.803     75.0 MHz     release  112.5     39.5     1.3e17
+u_clocks.u_clkmux_core.u_release_b  clk_core_b  rst_cfg_n, rst_core_n, rst_pix_n                        11.739    75.0 MHz     release  112.5     39.5     2.4e36
+u_clocks.u_clkmux_core.u_select_a   clk_core_a  clk_core_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  6.775     178.0 MHz    release  112.2     41.9     6.2e16
+u_clocks.u_clkmux_core.u_select_b   clk_core_b  clk_core_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n  11.781    230.0 MHz    rise     112.5     39.9     1.2e36
+u_clocks.u_clkmux_pix.u_release_a   clk_pix_a   rst_cfg_n, rst_core_n, rst_pix_n                        8.326     75.0 MHz     release  112.2     41.9     1.4e23
+u_clocks.u_clkmux_pix.u_release_b   clk_pix_b   rst_cfg_n, rst_core_n, rst_pix_n                        14.288    75.0 MHz     release  112.5     39.5     2.0e46
+u_clocks.u_clkmux_pix.u_select_a    clk_pix_a   clk_pix_b, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   8.327     165.0 MHz    release  112.2     41.9     8.5e22
+u_clocks.u_clkmux_pix.u_select_b    clk_pix_b   clk_pix_a, clk_scan, rst_cfg_n, rst_core_n, rst_pix_n   14.245    208.0 MHz    release  112.2     41.9     1.2e46
+u_clocks.u_blk_core                 clk_scan    none                                                    38.002                                             timed on clk_scan
+u_clocks.u_blk_pix                  clk_scan    none                                                    37.953                                             timed on clk_scan
+u_clocks.u_blk_cfg                  clk_scan    none                                                    37.979                                             timed on clk_scan
+u_clocks.u_core_reset               clk_scan    none                                                    38.052                                             timed on clk_scan
+u_clocks.u_pix_reset                clk_scan    none                                                    38.004                                             timed on clk_scan
+u_clocks.u_cfg_reset                clk_scan    none                                                    38.109                                             timed on clk_scan
+u_fifo.u_write_sync                 clk_scan    none                                                    37.939                                             timed on clk_scan
+u_fifo.u_read_sync                  clk_scan    none                                                    37.320                                             timed on clk_scan
+u_pred.u_go_sync                    clk_scan    none                                                    37.514                                             timed on clk_scan
+u_pred.u_tag_sync                   clk_scan    none                                                    38.023                                             timed on clk_scan
+u_pred.u_apply_sync                 clk_scan    none                                                    38.089                                             timed on clk_scan
+u_pred.u_abort_sync                 clk_scan    none                                                    38.025                                             timed on clk_scan
+u_frame.u_sync_rate_prog            clk_scan    none                                                    38.045                                             timed on clk_scan
+u_frame.u_sync_commit               clk_scan    none                                                    38.074                                             timed on clk_scan
+u_frame.u_sync_core_idle            clk_scan    none                                                    38.063                                             timed on clk_scan
+u_frame.u_sync_rate_ack             clk_scan    none                                                    38.093                                             timed on clk_scan
+u_regs.u_status_sync                clk_scan    none                                                    37.982                                             timed on clk_scan
+u_regs.u_bridge.u_pix_state         clk_scan    none                                                    38.032                                             timed on clk_scan
+u_regs.u_bridge.u_req_sync          clk_scan    none                                                    37.436                                             timed on clk_scan
+u_regs.u_bridge.u_ack_sync          clk_scan    none                                                    38.077                                             timed on clk_scan
 ==================================  ==========  ======================================================  ========  ===========  =======  ========  =======  =================
 
 Flop constants
@@ -527,6 +527,9 @@ Cell              Edge     tau (ps)  Tw (ps)  Clock-to-Q (ps)  Points  Offsets (
 sg13g2_dfrbpq_1   fall     104.2     69.8     262.7            8       3e-16 to 1e-12  0.93
 sg13g2_dfrbpq_1   release  112.5     39.5     269.2            7       1e-16 to 1e-13  1.10
 sg13g2_dfrbpq_1   rise     112.5     39.9     269.2            7       1e-16 to 1e-13  1.06
+sg13g2_dfrbpq_2   fall     105.9     68.0     272.0            8       3e-16 to 1e-12  0.93
+sg13g2_dfrbpq_2   release  112.2     41.9     278.5            7       1e-16 to 1e-13  1.09
+sg13g2_dfrbpq_2   rise     111.2     44.9     278.5            8       1e-16 to 3e-13  0.90
 sg13g2_sdfrbpq_1  fall     105.9     63.7     314.8            7       3e-16 to 3e-13  0.92
 sg13g2_sdfrbpq_1  release  105.0     51.1     311.7            7       3e-16 to 3e-13  0.74
 sg13g2_sdfrbpq_1  rise     105.4     49.9     311.7            8       1e-16 to 3e-13  1.04

@@ -25,9 +25,10 @@ first is for mode A and the second for mode B.
 An input budget is the time after the clock edge at which the signal may
 arrive at the pin. An output budget is the time that the receiver needs before
 the next edge, so the block drives the pin within the period less that budget.
-The ``lite_`` budgets count from the edge of clk_cfg_out at its pin. Every other
-budget counts from the clock edge at the block's registers (the mean arrival of
-that clock's tree). Inputs are driven by sg13g2_buf_4 and every output drives
+The ``lite_`` budgets count from the edge of clk_cfg_out at its pin. In scan
+mode clk_cfg_out carries clk_scan, and the ``lite_`` budgets are 40% of its
+40 ns period (16.0 ns) from the same pin. Every other budget counts from the
+clock edge at the block's registers (the mean arrival of that clock's tree). Inputs are driven by sg13g2_buf_4 and every output drives
 20 fF.
 
 .. list-table::

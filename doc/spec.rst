@@ -547,9 +547,61 @@ Pins
      - north
      - east of the north stack, above the pixel logic
 
-The ``lite_`` nets run about 2 mm from their pins to the registers. They are
-ordinary timed paths, and the wire takes about 1 ns of the 9.2 ns that their
-budget leaves in mode A (estimate).
+The ``lite_`` nets run about 2.6 mm from their pins to the cfg region. They are
+ordinary timed paths at the cfg period, from and to clk_cfg_out at its pin,
+which leaves the cfg tree through a delay cell and two strong buffers to the
+south edge. Their worst slack in sign-off on be13 (ns) is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Path
+     - func_a slow
+     - func_a fast
+     - func_b slow
+     - func_b fast
+     - scan slow
+     - scan fast
+   * - input to register, setup
+     - 2.943
+     - 6.329
+     - 8.790
+     - 12.176
+     - 16.975
+     - 20.361
+   * - register to output, setup
+     - 6.152
+     - 7.885
+     - 11.999
+     - 13.732
+     - 20.184
+     - 21.917
+   * - input to output (lite_awvalid to lite_wready), setup
+     - 1.053
+     - 1.962
+     - 2.795
+     - 3.706
+     - 5.243
+     - 6.146
+   * - register to output, hold
+     - 0.315
+     - 0.207
+     - 0.315
+     - 0.207
+     - 0.315
+     - 0.207
+   * - input to output, hold
+     - 0.368
+     - 0.124
+     - 0.365
+     - 0.122
+     - 0.373
+     - 0.122
+
+The path from lite_awvalid to lite_wready crosses the block twice within the
+20% of the period that the two budgets leave, so it has the least setup
+margin.
 
 Strip height
 ------------
@@ -722,7 +774,7 @@ trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
 The table below gives the insertion delay as built, from the clock report
-(scripts/clock_report.tcl) of the routed run be13 at commit 5152180, from each
+(scripts/clock_report.tcl) of the routed run be13 at commit f845559, from each
 pin to the earliest and the latest register, with the 5% late derate of
 sign-off. Every figure includes the clock gates in the path: a gated register
 bank has its gate and one to three buffer levels below it, which the first
@@ -739,38 +791,38 @@ estimate of this budget left out.
      - cfg
    * - func_a
      - slow
-     - 2.330 to 2.812
-     - 2.289 to 2.584
-     - 2.456 to 2.519
+     - 2.330 to 2.813
+     - 2.290 to 2.588
+     - 2.455 to 2.518
    * - func_a
      - fast
-     - 1.067 to 1.430
-     - 1.038 to 1.211
-     - 1.081 to 1.112
+     - 1.067 to 1.429
+     - 1.038 to 1.212
+     - 1.080 to 1.112
    * - func_b
      - slow
-     - 2.364 to 2.847
-     - 2.352 to 2.647
+     - 2.365 to 2.848
+     - 2.345 to 2.643
      - 2.490 to 2.553
    * - func_b
      - fast
      - 1.085 to 1.448
-     - 1.064 to 1.238
+     - 1.062 to 1.236
      - 1.098 to 1.130
    * - scan
      - slow
-     - 2.503 to 2.986
-     - 2.684 to 2.978
-     - 2.553 to 2.616
+     - 2.504 to 2.987
+     - 2.684 to 2.982
+     - 2.554 to 2.617
    * - scan
      - fast
-     - 1.200 to 1.562
-     - 1.211 to 1.384
-     - 1.188 to 1.220
+     - 1.200 to 1.563
+     - 1.211 to 1.385
+     - 1.189 to 1.220
 
 Every tree meets the budget in every mode at both corners, and the three
-trees spread over 0.482 ns in scan at the slow corner. The figure with the
-least margin is the core tree in scan, 14 ps inside 3.0 ns.
+trees spread over 0.483 ns in scan at the slow corner. The figure with the
+least margin is the core tree in scan, 13 ps inside 3.0 ns.
 
 The cfg tree stays short because its 879 registers stand in one region at the
 core root (see `Floorplan`_). Its latest register in func_a is reached through

@@ -438,10 +438,10 @@ global-route settings that the routed runs share.
      - 98,214
      - 6.988 die
    * - `be13 <be13.rst>`_
-     - 5152180 (be13a in a working tree)
+     - f845559 (5152180 for the first routing, be13a in a working tree)
      - final: the applied copies in the core domain and the cfg domain in a
        region at the core root; clock report passes
-     - +0.072 (flow)
+     - +0.337 (flow)
      - 0
      - +0.115
      - 0

@@ -47,15 +47,15 @@ earliest register at the tree step.
    * - core, func_a
      - 2.298 to 2.649
      - 2.330 to 2.915
-     - 2.330 to 2.812
+     - 2.330 to 2.813
    * - pixel, func_a
      - 2.281 to 2.512
      - 2.299 to 2.549
-     - 2.289 to 2.584
+     - 2.290 to 2.588
    * - cfg, func_a
      - 3.073 to 3.268
      - 2.882 to 3.105
-     - 2.456 to 2.519
+     - 2.455 to 2.518
    * - cfg, func_b
      - 3.117 to 3.312
      - 2.910 to 3.133
@@ -63,18 +63,18 @@ earliest register at the tree step.
    * - scan, all trees
      - 2.453 to 2.893
      - 2.465 to 3.229
-     - 2.503 to 2.986
+     - 2.504 to 2.987
 
 The clock report of be13 passes in every mode at both corners::
 
-   func_a  slow  cfg    clk_cfg        879     2.456     2.519    0.063  pass
+   func_a  slow  cfg    clk_cfg        879     2.455     2.518    0.063  pass
    func_b  slow  cfg    clk_cfg        879     2.490     2.553    0.063  pass
-   scan    slow  core   clk_scan      9165     2.503     2.986    0.482  pass
-   scan    slow  scan   clk_scan     20852     2.503     2.986    0.482  pass
+   scan    slow  core   clk_scan      9165     2.504     2.987    0.483  pass
+   scan    slow  scan   clk_scan     20852     2.504     2.987    0.483  pass
    clock_report: PASS
 
-The core tree is 0.16 ns later than on be12 (2.812 against 2.649 ns in
-func_a) and its skew 0.482 ns (be12 0.350 ns). In scan it ends 14 ps inside
+The core tree is 0.16 ns later than on be12 (2.813 against 2.649 ns in
+func_a) and its skew 0.483 ns (be12 0.350 ns). In scan it ends 13 ps inside
 the 3.0 ns target, so this is the figure with the least margin. Its latest
 register is in the south strip, as on be12.
 
@@ -86,7 +86,7 @@ register is in the south strip, as on be12.
      - be13
    * - func_a slow setup, flow (ns)
      - -0.078
-     - +0.072
+     - +0.337
    * - hold, worst (ns)
      - +0.099
      - +0.115
@@ -102,6 +102,17 @@ register is in the south strip, as on be12.
    * - wire (m)
      - 9.81
      - 10.32
+
+Sign-off's slack check on the first routed database of be13 (commit 5152180)
+failed by 4 ps in func_a at the slow corner, on an 8 ns path of the pixel
+register space that the flow read 0.087 ns shorter::
+
+   fail setup/func_a/slow_1p08V_125C: -0.003848 ns (at least 0), u_regs.u_bridge.addr_q[6]$_DFF_PN0_/Q to u_checker.pr_rdata[1]$_DFF_PN0_/D; 1 of 43630 endpoints miss
+
+The routed repair's setup margin went from 0.05 to 0.15 ns (commit f845559),
+and only the ECO stages ran again. The flow then read +0.337 ns, and the
+slack check passed (setup +0.245 ns, hold +0.115 ns). The clock report moved
+by at most 4 ps. The figures above are those of the layout at f845559.
 
 The flow's figures of be12 came from the kit's cell Liberty and those of be13
 from the platform's; be12 re-timed on the platform's reads +0.193 ns. The
