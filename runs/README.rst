@@ -448,3 +448,14 @@ global-route settings that the routed runs share.
      - 0 (router)
      - 98,493
      - 6.988 die
+   * - `signoff-be13 <signoff-be13.rst>`_
+     - f845559
+     - whole sign-off run with --record, the project's scripts, the views,
+       their check and the chip-top integration, and the release run
+     - +0.245
+     - 0
+     - +0.115
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,479
+     - 6.988 die
