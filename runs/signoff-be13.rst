@@ -90,4 +90,13 @@ signoff/pending.
 
 The release run, ``signoff run signoff/obv.toml -j 6 --release -D
 layout=build/obv`` on the same layout, ran beside the project's scripts.
-RELEASE_RESULT
+It gave::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS obv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures; the DRC again ran the kit's main rules only.
+
+So the block is not signed off: the sign-off command passes and the clock
+report now passes for every tree, but the gate-level mode switch misses its
+pulse check and views-check misses on the reset inputs.
