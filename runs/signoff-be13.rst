@@ -95,7 +95,8 @@ It gave::
    PASS  record       18 of 18 items passed
    SIGNOFF PASS obv: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with the same figures; the DRC again ran the kit's main rules only.
+with the same figures; the DRC again ran the kit's main rules only, and
+density was not checked. Its bench note gave 46 s for the runs.
 
 So the block is not signed off: the sign-off command passes and the clock
 report now passes for every tree, but the gate-level mode switch misses its
