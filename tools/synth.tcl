@@ -34,7 +34,8 @@ link_design $top
 read_sdc -read_dir $env(SDC_DIR) $sdc_file
 
 # Hold instantiated clock cells and memories
-set hard_cells [get_cells -hierarchical -quiet -filter {ref_name =~ RM_IHPSG13_* || ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_lgcp_* || ref_name =~ sg13g2_mux2_2 || ref_name =~ sg13g2_dllrq_1}]
+# Before mapping, every kit cell in the design is one that the RTL instantiates.
+set hard_cells [get_cells -hierarchical -quiet -filter {ref_name =~ RM_IHPSG13_* || ref_name =~ sg13g2_*}]
 puts "synth: holding [llength $hard_cells] instantiated memory and clock cells"
 if {[llength $hard_cells] > 0} {
   set_dont_touch $hard_cells
