@@ -228,6 +228,12 @@ mode-switch-gate: $(BUILD_DIR)/final.v $(GATE_SDF) $(GATE_FIRST_STAGES) | $(VERI
 	  | tee -a $(GATE_LOG); \
 	test $$bench -eq 0 -a $$checks -eq 0
 
+# Duty-cycle distortion along each clock path, stage by stage from the routed delays
+.PHONY: clock-duty
+clock-duty: $(BUILD_DIR)/final.v $(GATE_SDF) scripts/clock_duty.py
+	python3 scripts/clock_duty.py $(BUILD_DIR)/final.v $(GATE_SDF) --corner $(CORNER) \
+	  | tee $(GATE_DIR)/duty_$(CORNER).txt
+
 # Scan shift on the placed netlist, with the chains traced from it
 # Q of every flop model gets 0.1 ns, because a zero-delay clock tree would otherwise let a flop
 # behind a clock gate take its neighbour's new value.
@@ -582,7 +588,7 @@ views-check:
 SIGNOFF_LAYOUT := synth.v scan.odb floorplan.odb pdn.odb place.odb cts.odb groute.odb route.odb eco1.odb eco2.odb eco.odb final.odb final.gds
 SIGNOFF_HELD = $(foreach file,$(SIGNOFF_LAYOUT),-o $(BUILD_DIR)/$(file))
 SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch applied-check scan-shift signoff-mtbf check-floorplan \
-  mode-switch-gate-slow mode-switch-gate-fast views views-check integration
+  mode-switch-gate-slow mode-switch-gate-fast clock-duty-slow clock-duty-fast views views-check integration port-ends
 
 .PHONY: signoff signoff-check signoff-mtbf
 
@@ -602,10 +608,13 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The gate-level mode switch at each corner, with the layout held
-.PHONY: mode-switch-gate-slow mode-switch-gate-fast
+# The gate-level mode switch and the duty-cycle table at each corner, with the layout held
+.PHONY: mode-switch-gate-slow mode-switch-gate-fast clock-duty-slow clock-duty-fast
 mode-switch-gate-slow mode-switch-gate-fast:
 	$(MAKE) $(SIGNOFF_HELD) mode-switch-gate CORNER=$(lastword $(subst -, ,$@))
+
+clock-duty-slow clock-duty-fast:
+	$(MAKE) $(SIGNOFF_HELD) clock-duty CORNER=$(lastword $(subst -, ,$@))
 
 signoff-check:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D layout=$(BUILD_DIR)

@@ -8,8 +8,8 @@ create_clock -name clk_pix_b -period 15.384 [get_ports clk_pix_b]
 
 # Mode B selects source B in both glitch-free muxes
 # In this mode the A sources reach only the muxes' own synchronizer and select flops.
-set_case_analysis 1 [get_pins u_clocks.u_clkmux_core.u_combine.u_cell/S]
-set_case_analysis 1 [get_pins u_clocks.u_clkmux_pix.u_combine.u_cell/S]
+set_case_analysis 1 [get_pins {u_clocks.u_clkmux_core.u_combine.u_invert/A u_clocks.u_clkmux_core.u_combine.u_pass_b/B}]
+set_case_analysis 1 [get_pins {u_clocks.u_clkmux_pix.u_combine.u_invert/A u_clocks.u_clkmux_pix.u_combine.u_pass_b/B}]
 
 # Functional operation, scan shift off
 set_case_analysis 0 [get_ports test_mode]
@@ -18,10 +18,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Configuration clock, core divided by two
 # It is defined after the test mux rather than on the divider flop, whose own output
 # the tree builder cannot take as a clock root.
-create_generated_clock -name clk_cfg -source [get_ports clk_core_b] -master_clock clk_core_b -divide_by 2 [get_pins u_clocks.u_test_cfg.u_cell/X]
+create_generated_clock -name clk_cfg -source [get_ports clk_core_b] -master_clock clk_core_b -divide_by 2 [get_pins u_clocks.u_test_cfg.u_cell/Y]
 
 # Configuration clock forwarded to the AXI4-Lite master
-create_generated_clock -name clk_cfg_out -source [get_pins u_clocks.u_test_cfg.u_cell/X] -master_clock clk_cfg -divide_by 1 [get_ports clk_cfg_out]
+create_generated_clock -name clk_cfg_out -source [get_pins u_clocks.u_test_cfg.u_cell/Y] -master_clock clk_cfg -divide_by 1 [get_ports clk_cfg_out]
 
 # Uncertainty
 set_clock_uncertainty -setup 0.230 [get_clocks clk_core_a]

@@ -15,13 +15,13 @@ set_case_analysis 1 [get_ports test_mode]
 # Hold the glitch-free muxes' combiners on source A
 # In test mode the test muxes take the scan clock, so the combiners' outputs reach
 # no register, and their selects need no clock-gating check.
-set_case_analysis 0 [get_pins u_clocks.u_clkmux_core.u_combine.u_cell/S]
-set_case_analysis 0 [get_pins u_clocks.u_clkmux_pix.u_combine.u_cell/S]
+set_case_analysis 0 [get_pins {u_clocks.u_clkmux_core.u_combine.u_invert/A u_clocks.u_clkmux_core.u_combine.u_pass_b/B}]
+set_case_analysis 0 [get_pins {u_clocks.u_clkmux_pix.u_combine.u_invert/A u_clocks.u_clkmux_pix.u_combine.u_pass_b/B}]
 
 # Scan clock forwarded to the AXI4-Lite master
 # clk_cfg_out branches from the cfg tree after its test mux, so in test mode it carries
 # clk_scan as it carries the divided clock in the functional modes.
-create_generated_clock -name clk_cfg_out -source [get_pins u_clocks.u_test_cfg.u_cell/X] -master_clock clk_scan -divide_by 1 [get_ports clk_cfg_out]
+create_generated_clock -name clk_cfg_out -source [get_pins u_clocks.u_test_cfg.u_cell/Y] -master_clock clk_scan -divide_by 1 [get_ports clk_cfg_out]
 
 # Uncertainty
 set_clock_uncertainty -setup 1.200 [get_clocks {clk_scan clk_cfg_out}]

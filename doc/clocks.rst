@@ -28,7 +28,7 @@ Clock structure
      - divide-by-two flop on clk_core, then a test mux
      - clk_scan
    * - clk_cfg_out
-     - clk_cfg after its test mux, buffered to the south pin
+     - a leaf of the cfg tree, through an even chain of inverters to the south pin
      - clk_scan
 
 Both glitch-free muxes take rate_applied as their select, and both select A
@@ -37,8 +37,22 @@ select, combined with the other source's enable, passes through two flops on
 that source's clock and drives its obv_clock_gate (sg13g2_slgcp_1). A gate opens
 only after its clock has seen the other gate's enable go low, so at most
 one gate is open at a time. The two gated clocks are combined in an
-obv_clock_mux (sg13g2_mux2_2) whose select moves only while both gates are
-closed. The test muxes are obv_clock_mux instances too.
+obv_clock_mux whose select moves only while both gates are closed. The test
+muxes are clock muxes too: obv_clock_mux_root for the core and pixel trees and
+obv_clock_mux for the cfg tree.
+
+Every clock edge must reach the mux outputs with the same delay whether it
+rises or falls, since the duty cycle there is half the period of a 50% source
+(see Switching). A clock mux is therefore built from two levels of NAND2
+cells rather than a mux2 cell, which passes the rising edge 40 to 50 ps ahead
+of the falling one at the slow corner. Each edge then meets one rising and one
+falling arc. The clock gate ahead of the combining mux passes the falling edge
+about 29 ps early, and obv_clock_mux_root mirrors it with a weak output level,
+whose falling arc at the load of a tree's root buffer is the slower one. The
+trunks from the clock pins and the chain to clk_cfg_out are strong inverters
+in even numbers for the same reason. The flow keeps all these cells at the
+sizes that the RTL gives them. The distortion that remains, stage by stage from
+the routed delays, is in runs/be14.rst.
 
 The divider flop and the clock-mux flops are on the block reset, synchronized on
 the clock that drives each of them. None of them is a scan flop. clk_cfg_out

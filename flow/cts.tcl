@@ -115,10 +115,29 @@ foreach {domain root} $clock_roots {
 }
 detailed_placement
 
-# Buffer the trunks from the clock pins
-# Loads near each other share a branch. The last buffer of a branch stands one spacing
+# Free the clock muxes while the trunks are connected
+# Placement holds them at their RTL sizes, and a held cell's pins cannot move to another net.
+set held_clock_cells [get_cells $clock_path_cells]
+unset_dont_touch $held_clock_cells
+
+# Build the trunks from the clock pins
+# Loads near each other share a branch. The last inverter of a branch stands one spacing
 # short of its loads, and the first just inside the pin.
-set buffer_master [[ord::get_db] findMaster $trunk_buffer]
+set inverter_master [[ord::get_db] findMaster $trunk_inverter]
+
+# Make a trunk inverter at a location, driven by one net, and return its output net
+proc trunk_inverter {name driver_net x y} {
+  set inverter [odb::dbInst_create $::block $::inverter_master $name]
+  # Name the net apart from its cell, since a netlist keeps both in one name space
+  set output_net [odb::dbNet_create $::block ${name}_clk]
+  $output_net setSigType CLOCK
+  [$inverter findITerm A] connect $driver_net
+  [output_of $inverter] connect $output_net
+  $inverter setLocation [expr {round($x)}] [expr {round($y)}]
+  $inverter setPlacementStatus PLACED
+  return $output_net
+}
+
 set trunk_nets {}
 foreach port_name $clock_ports {
   set net [[$block findBTerm $port_name] getNet]
@@ -127,31 +146,37 @@ foreach port_name $clock_ports {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-  # Start after an input buffer that placement put on the port
+  # Replace an input buffer that placement put on the port by the trunk's first inverter
+  set inverted 0
   set loads [$net getITerms]
-  # Give that buffer the trunk's drive, since it feeds the whole trunk
   while {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set input_buffer [[lindex $loads 0] getInst]
-    $input_buffer swapMaster $buffer_master
-    $input_buffer setLocation $pin_x $pin_y
-    $input_buffer setPlacementStatus PLACED
-    set net [[output_of $input_buffer] getNet]
+    set buffered_net [[output_of $input_buffer] getNet]
+    set buffer_name [$input_buffer getName]
+    odb::dbInst_destroy $input_buffer
+    set net [trunk_inverter ${buffer_name}_inverter $net $pin_x $pin_y]
+    set inverted [expr {!$inverted}]
+    foreach iterm [$buffered_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $buffered_net
     lappend trunk_nets [$net getName]
     set loads [$net getITerms]
-    set loads [lsearch -all -inline -not $loads [output_of $input_buffer]]
+    set loads [lsearch -all -inline -not $loads [driver_of $net]]
   }
   set clusters {}
   # Loads with delay cells of their own take a branch of their own
   foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] x y
-    set delays 0
+    set delays {}
     if {$port_name eq $scan_clock_port && [dict exists $scan_branch_delays [[$iterm getInst] getName]]} {
       set delays [dict get $scan_branch_delays [[$iterm getInst] getName]]
     }
     set placed 0
     for {set index 0} {$index < [llength $clusters]} {incr index} {
       lassign [lindex $clusters $index] first_x first_y members cluster_delays
-      if {$delays == $cluster_delays && abs($x - $first_x) + abs($y - $first_y) <= $trunk_cluster * $dbu} {
+      if {$delays eq $cluster_delays && abs($x - $first_x) + abs($y - $first_y) <= $trunk_cluster * $dbu} {
         lset clusters $index 2 [concat $members [list $iterm]]
         set placed 1
         break
@@ -175,7 +200,11 @@ foreach port_name $clock_ports {
     set end_y [expr {$sum_y / [llength $members]}]
     set rise [expr {abs($end_y - $pin_y)}]
     set length [expr {$rise + abs($end_x - $pin_x)}]
+    # Take one more stage where the count would leave the branch inverted
     set count [expr {max(1, int(ceil($length / ($trunk_spacing * $dbu))))}]
+    if {($count + $inverted) % 2} {
+      incr count
+    }
     set driver_net $net
     for {set stage 0} {$stage < $count} {incr stage} {
       # Walk down from the pin first, then across
@@ -187,23 +216,14 @@ foreach port_name $clock_ports {
         set x [expr {$pin_x + ($end_x > $pin_x ? 1 : -1) * ($along - $rise)}]
         set y $end_y
       }
-      set name trunk_${port_name}_${branch}_$stage
-      set buffer [odb::dbInst_create $block $buffer_master $name]
-      # Name the net apart from its buffer, since a netlist keeps both in one name space
-      set output_net [odb::dbNet_create $block ${name}_clk]
-      $output_net setSigType CLOCK
-      [$buffer findITerm A] connect $driver_net
-      [$buffer findITerm X] connect $output_net
-      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-      $buffer setPlacementStatus PLACED
-      lappend trunk_nets ${name}_clk
-      set driver_net $output_net
+      set driver_net [trunk_inverter trunk_${port_name}_${branch}_$stage $driver_net $x $y]
+      lappend trunk_nets [$driver_net getName]
     }
     # Delay the scan clock ahead of a tree that it would otherwise reach early
     set delays [lindex $cluster 3]
-    for {set stage 0} {$stage < $delays} {incr stage} {
+    for {set stage 0} {$stage < [llength $delays]} {incr stage} {
       set name trunk_${port_name}_${branch}_delay$stage
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_delay_cell] $name]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delays $stage]] $name]
       set output_net [odb::dbNet_create $block ${name}_clk]
       $output_net setSigType CLOCK
       [$buffer findITerm A] connect $driver_net
@@ -218,12 +238,14 @@ foreach port_name $clock_ports {
       $iterm disconnect
       $iterm connect $driver_net
     }
-    puts [format "cts: trunk of %s, branch %d: %d buffers over %.0f um and %d delay cells to %d loads" \
-      $port_name $branch $count [expr {$length / $dbu}] $delays [llength $members]]
+    puts [format "cts: trunk of %s, branch %d: %d inverters over %.0f um and %d delay cells to %d loads" \
+      $port_name $branch $count [expr {$length / $dbu}] [llength $delays] [llength $members]]
     incr branch
   }
 }
 detailed_placement
+
+set_dont_touch $held_clock_cells
 
 # Take the SRAM, divider and forwarded clock pins off the tree
 # The builder would give the macros a subtree of their own, clocked apart from the
@@ -350,29 +372,28 @@ foreach entry $sram_clocks {
     [$best getName] [expr {double($distance) / $dbu}]]
 }
 
-# Hang the forwarded clock on a leaf of the cfg tree, behind a delay cell and a trunk
-# The port then follows the cfg registers' latency. The delay cell stands beside the leaf's
-# driver, and strong buffers at the trunk spacing carry the clock from the cfg region to the
-# port on the south edge.
+# Hang the forwarded clock on a leaf of the cfg tree, behind a chain of trunk inverters
+# The port then follows the cfg registers' latency. The chain starts beside the leaf's
+# driver, carries the clock from the cfg region to the port on the south edge, and ends in
+# an inverter at the port's output buffer, which it replaces. Its length is even, so both
+# edges meet the same arcs.
 lassign $forwarded_clock iterm root
 set port_buffer [$iterm getInst]
 lassign [$port_buffer getLocation] buffer_x buffer_y
+set port_net [[output_of $port_buffer] getNet]
 lassign [nearest_net [leaf_nets $root] $buffer_x $buffer_y] best distance
 lassign [[[driver_of $best] getInst] getLocation] leaf_x leaf_y
-set delay [odb::dbInst_create $block [[ord::get_db] findMaster $forwarded_clock_delay] ${forwarded_clock_port}_delay]
-set delayed [odb::dbNet_create $block ${forwarded_clock_port}_delayed]
-$delayed setSigType CLOCK
-[$delay findITerm A] connect $best
-[output_of $delay] connect $delayed
-$delay setLocation $leaf_x $leaf_y
-$delay setPlacementStatus PLACED
-set_dont_touch [get_cells ${forwarded_clock_port}_delay]
+odb::dbInst_destroy $port_buffer
 set length [expr {abs($buffer_x - $leaf_x) + abs($buffer_y - $leaf_y)}]
-set count [expr {int(ceil($length / ($trunk_spacing * $dbu)))}]
-set driver_net $delayed
-for {set stage 1} {$stage < $count} {incr stage} {
+set count [expr {max(2, int(ceil($length / ($trunk_spacing * $dbu))) + 1)}]
+if {$count % 2} {
+  incr count
+}
+set driver_net $best
+set forwarded_cells {}
+for {set stage 0} {$stage < $count} {incr stage} {
   # Walk across first, then down to the port
-  set along [expr {$length * $stage / $count}]
+  set along [expr {$length * $stage / ($count - 1)}]
   set across [expr {abs($buffer_x - $leaf_x)}]
   if {$along <= $across} {
     set x [expr {$leaf_x + ($buffer_x > $leaf_x ? $along : -$along)}]
@@ -382,19 +403,18 @@ for {set stage 1} {$stage < $count} {incr stage} {
     set y [expr {$leaf_y + ($buffer_y > $leaf_y ? 1 : -1) * ($along - $across)}]
   }
   set name trunk_${forwarded_clock_port}_$stage
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set output_net [odb::dbNet_create $block ${name}_clk]
-  $output_net setSigType CLOCK
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm X] connect $output_net
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells $name]
-  set driver_net $output_net
+  set driver_net [trunk_inverter $name $driver_net $x $y]
+  lappend forwarded_cells $name
 }
-$iterm connect $driver_net
-puts [format "cts: %s on %s through %s and %d buffers over %.0f um" $forwarded_clock_port [$best getName] \
-  $forwarded_clock_delay [expr {max($count - 1, 0)}] [expr {double($length) / $dbu}]]
+
+# Drive the port from the last inverter
+set last [[driver_of $driver_net] getInst]
+[output_of $last] disconnect
+[output_of $last] connect $port_net
+odb::dbNet_destroy $driver_net
+set_dont_touch [get_cells $forwarded_cells]
+puts [format "cts: %s on %s through %d inverters over %.0f um" $forwarded_clock_port [$best getName] \
+  $count [expr {double($length) / $dbu}]]
 
 # Restore the cfg region
 # Its group takes the clock cells that stand inside it besides its own cells.
@@ -412,8 +432,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {![string match clkbuf_* $name] && ![string match trunk_* $name] && $name ne "${forwarded_clock_port}_delay"
-      && $inst ni $all_root_cells} {
+  if {![string match clkbuf_* $name] && ![string match trunk_* $name] && $inst ni $all_root_cells} {
     continue
   }
   lassign [$inst getLocation] x y

@@ -32,6 +32,11 @@ source [file dirname [info script]]/fanout_trees.tcl
 # unless told.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Keep the clock muxes as the RTL sizes them
+# Their cells are chosen so that both clock edges see about the same delay, which resizing
+# would undo. The port buffers come first, since clk_cfg_out would get none behind a held cell.
+set_dont_touch [get_cells $clock_path_cells]
 repair_design -case_ports
 
 # Legalize

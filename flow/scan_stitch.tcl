@@ -23,7 +23,7 @@ proc clock_root {net} {
       break
     }
     set master_name [[[$driver getInst] getMaster] getName]
-    if {[string match sg13g2_mux2_* $master_name]} {
+    if {[[$driver getInst] getName] in [lmap {domain root} $::clock_roots {lindex $root 0}]} {
       break
     }
     set input_name A

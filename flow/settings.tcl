@@ -147,32 +147,34 @@ set tree_root_buffer sg13g2_buf_16
 # sinks of the domain named last before the tree is built. The divider stands at the core
 # root, inside the cfg region, so that the cfg tree starts where the core tree does.
 set clock_roots {
-  core  {u_clocks.u_test_core.u_cell {u_clocks.u_clkmux_core.*} core}
-  pixel {u_clocks.u_test_pix.u_cell {u_clocks.u_clkmux_pix.*} pixel}
-  cfg   {u_clocks.u_test_cfg.u_cell {u_clocks.clkdiv_q*} core}
+  core  {u_clocks.u_test_core.u_cell {u_clocks.u_test_core.* u_clocks.u_clkmux_core.*} core}
+  pixel {u_clocks.u_test_pix.u_cell {u_clocks.u_test_pix.* u_clocks.u_clkmux_pix.*} pixel}
+  cfg   {u_clocks.u_test_cfg.u_cell {u_clocks.u_test_cfg.* u_clocks.clkdiv_q*} core}
 }
 set divider_pattern {u_clocks.clkdiv_q*}
-# Trunks from the clock pins to the roots are buffered by hand with strong buffers at wide
-# spacing and left out of the tree. The builder gave them four to six small stages.
+set clock_path_cells {u_clocks.u_test_*.u_* u_clocks.u_clkmux_*.u_combine.u_*}
+# Trunks from the clock pins to the roots are built by hand from strong inverters at wide
+# spacing and left out of the tree. The builder gave them four to six small stages. Every
+# path through a trunk passes an even number of inverters, so each clock edge meets one
+# rising and one falling arc per pair. A buffer passes its rising edge 4 to 7 ps ahead of the
+# falling one at the slow corner, and the duty cycle at the clock muxes would suffer.
 set clock_ports {clk_core_a clk_core_b clk_pix_a clk_pix_b clk_scan}
-set trunk_buffer sg13g2_buf_16
-set trunk_spacing 900.0
+set trunk_inverter sg13g2_inv_16
+set trunk_spacing 450.0
 # Loads of a trunk within this distance of each other share a branch
 set trunk_cluster 150.0
-# Delay cells on the scan clock's branch to the pixel test mux
-# Under clk_scan the pixel tree's pin is 0.9 mm from clk_scan's pin and the core tree's 2.9 mm,
-# so the pixel tree's sinks came 0.38 ns (slow) and 0.20 ns (fast) ahead of the core tree's
-# earliest. One sg13g2_dlygate4sd3_1 gives about 0.6 and 0.27 ns, which puts the pixel
-# tree inside the core tree's range at both corners and leaves the functional trees alone.
+# Delay cells on the scan clock's branches to the pixel and cfg test muxes
+# Under clk_scan the pixel tree's pin is 0.9 mm from clk_scan's pin and the core tree's 2.9 mm.
+# With an sg13g2_dlygate4sd3_1 (about 0.6 ns slow, 0.27 ns fast) on its branch, the pixel
+# tree of one layout ended 0.14 ns after the core tree in scan and past 3.0 ns, so it takes
+# the sg13g2_dlygate4sd2_1 (about 0.38 and 0.18 ns), which puts it inside the core tree's range
+# at both corners and leaves the functional trees alone. In scan the cfg branch passes no
+# divider, so its compact tree came 0.46 ns (slow) ahead of the core tree's earliest at the
+# tree step, and the longer cell puts it inside that range.
 set scan_clock_port clk_scan
-set scan_delay_cell sg13g2_dlygate4sd3_1
-# In scan the cfg branch passes no divider, so its compact tree came 0.46 ns (slow) ahead of
-# the core tree's earliest at the tree step. One such cell puts it inside the core tree's
-# range at both corners.
-set scan_branch_delays {u_clocks.u_test_pix.u_cell 1 u_clocks.u_test_cfg.u_cell 1}
+set scan_branch_delays {u_clocks.u_test_pix.u_pass_b sg13g2_dlygate4sd2_1 u_clocks.u_test_cfg.u_pass_b sg13g2_dlygate4sd3_1}
 set sram_clock_pins {A_CLK B_CLK}
 set forwarded_clock_port clk_cfg_out
-set forwarded_clock_delay sg13g2_dlygate4sd3_1
 set cts_root_buffer sg13g2_buf_16
 # Liberty allows eight loads on every net, clock nets included. Leaves take seven, so that
 # each keeps room for an SRAM clock pin.

@@ -59,14 +59,14 @@ module obv_clocks (
   );
 
   // Replace them with the scan clock in test mode
-  obv_clock_mux u_test_core (
+  obv_clock_mux_root u_test_core (
     .a   (clk_core_mux),
     .b   (clk_scan),
     .sel (test_mode),
     .y   (clk_core)
   );
 
-  obv_clock_mux u_test_pix (
+  obv_clock_mux_root u_test_pix (
     .a   (clk_pix_mux),
     .b   (clk_scan),
     .sel (test_mode),

@@ -478,6 +478,7 @@ proc next_link {net} {
 
 # Find the clock tree of a register
 # The walk goes back through buffers, inverters and clock gates to the test mux at the root.
+set root_cell_names [lmap {domain root} $clock_roots {lindex $root 0}]
 proc clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver NULL
@@ -490,7 +491,7 @@ proc clock_root {net} {
       break
     }
     set master_name [[$driver getMaster] getName]
-    if {[string match sg13g2_mux2_* $master_name]} {
+    if {[$driver getName] in $::root_cell_names} {
       break
     }
     set input [$driver findITerm [expr {[string match sg13g2_*gcp_* $master_name] ? "CLK" : "A"}]]

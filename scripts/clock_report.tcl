@@ -115,10 +115,11 @@ report_worst_slack -max
 # Collect the clock pins behind each tree root
 # The search passes repeaters and clock gates. A sink whose cell drives a test mux (the
 # divider) makes a clock and is no register of the tree. Pins, not cells, belong to a tree,
-# since a FIFO macro is clocked from two.
-set roots {}
+# since a FIFO macro is clocked from two. A test mux is the group of cells around its output
+# cell.
+set root_muxes {}
 foreach {domain name} $tree_roots {
-  lappend roots [$block findInst $name]
+  lappend root_muxes [file rootname $name]
 }
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
@@ -134,7 +135,7 @@ proc drives_root {inst} {
     return 0
   }
   foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm getInst] in $::roots} {
+    if {[file rootname [[$iterm getInst] getName]] in $::root_muxes} {
       return 1
     }
   }

@@ -215,9 +215,9 @@ module obv_modeswitch_tb;
   wire clk_cfg_mux;
 
 `ifdef OBV_NETLIST
-  assign clk_core_mux = dut.\u_clocks.u_test_core.u_cell .X;
-  assign clk_pix_mux = dut.\u_clocks.u_test_pix.u_cell .X;
-  assign clk_cfg_mux = dut.\u_clocks.u_test_cfg.u_cell .X;
+  assign clk_core_mux = dut.\u_clocks.u_test_core.u_cell .Y;
+  assign clk_pix_mux = dut.\u_clocks.u_test_pix.u_cell .Y;
+  assign clk_cfg_mux = dut.\u_clocks.u_test_cfg.u_cell .Y;
 `else
   assign clk_core_mux = dut.u_clocks.clk_core;
   assign clk_pix_mux = dut.u_clocks.clk_pix;
