@@ -27,6 +27,34 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Build the reset and scan-enable trees
 source [file dirname [info script]]/fanout_trees.tcl
 
+# Move each clock gate to the centre of its registers
+# The placer leaves a gate beside the logic of its enable, on one layout up to 1.2 mm from
+# the registers that it clocks, and the tree builder then runs the gated branch back over that
+# distance. One such gate of a line buffer's capture registers, 600 um away, made the latest
+# branch of the core tree 0.4 ns late. The enable path takes the distance instead, and setup
+# repair below sees it. The clock-mux gates move with their tree roots later.
+set block [ord::get_db_block]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]] || [string match u_clocks.* [$inst getName]]} {
+    continue
+  }
+  set sinks [clock_sinks [[output_of $inst] getNet]]
+  if {![llength $sinks]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+  incr moved_gates
+}
+puts "place: $moved_gates clock gates moved to the centre of their registers"
+
 # Repair drive, slew and fan-out
 # Case analysis holds scan_en constant in the functional modes, and repair skips such nets
 # unless told.
