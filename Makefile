@@ -582,6 +582,52 @@ views-check:
 	  exit 1; \
 	fi
 
+# Ends of the asynchronous inputs
+# Each mode is timed at the slow corner in two sessions: the flow's tool on final.odb and
+# openroad, which sign-off times with, on final.def. Every end that either session times
+# from a reset port or rate_ack must stand in PORT_ENDS_LIST with its kind of check, and
+# every listed end must be timed. CASE=NAME edits a copy of each mode's SDC with
+# tests/cases/NAME.sed, a bad input that must make the check fail, and checks the modes
+# whose SDC it changed.
+PORT_ENDS_DIR = $(BUILD_DIR)/port-ends$(if $(CASE),-$(CASE))
+PORT_ENDS_LIST := scripts/port_ends.txt
+PORT_ENDS_TIMER := openroad -no_splash -exit
+PORT_ENDS_ENV = BUILD_DIR=$(BUILD_DIR) MODE=$$mode SDC_FILE=$$sdc SPEF_FILE=$(BUILD_DIR)/final_slow.spef \
+  ENDS_LIST=$(PORT_ENDS_LIST)
+
+.PHONY: port-ends
+
+port-ends:
+	@rm -rf $(PORT_ENDS_DIR) && mkdir -p $(PORT_ENDS_DIR)
+	@if [ -n "$(CASE)" ]; then \
+	  test -s tests/cases/$(CASE).sed || { echo "port-ends: tests/cases/$(CASE).sed is missing"; exit 1; }; \
+	fi
+	@start=$$(date +%s); modes=""; \
+	for mode in $(MODES); do \
+	  sdc=constraints/$$mode.sdc; \
+	  if [ -n "$(CASE)" ]; then \
+	    sdc=$(PORT_ENDS_DIR)/$$mode.sdc; \
+	    sed -f tests/cases/$(CASE).sed constraints/$$mode.sdc >$$sdc; \
+	    if cmp -s constraints/$$mode.sdc $$sdc; then continue; fi; \
+	    echo "port-ends: $$mode SDC edited by tests/cases/$(CASE).sed"; \
+	  fi; \
+	  modes="$$modes $$mode"; \
+	  echo "port-ends: $$mode, flow session"; \
+	  $(PORT_ENDS_ENV) LAYOUT=$(BUILD_DIR)/final.odb ENDS_FILE=$(PORT_ENDS_DIR)/ends_$${mode}_flow.txt \
+	    $(PNR_RUN) scripts/port_ends.tcl >$(PORT_ENDS_DIR)/flow_$$mode.log 2>&1 \
+	    || echo "port-ends: $$mode flow session failed, see $(PORT_ENDS_DIR)/flow_$$mode.log"; \
+	  grep '^port-ends:' $(PORT_ENDS_DIR)/flow_$$mode.log; \
+	  echo "port-ends: $$mode, openroad session"; \
+	  $(PORT_ENDS_ENV) LAYOUT=$(BUILD_DIR)/final.def ENDS_FILE=$(PORT_ENDS_DIR)/ends_$${mode}_openroad.txt \
+	    $(PORT_ENDS_TIMER) -threads $(THREADS) scripts/port_ends.tcl >$(PORT_ENDS_DIR)/openroad_$$mode.log 2>&1 \
+	    || echo "port-ends: $$mode openroad session failed, see $(PORT_ENDS_DIR)/openroad_$$mode.log"; \
+	  grep '^port-ends:' $(PORT_ENDS_DIR)/openroad_$$mode.log; \
+	done; \
+	if [ -z "$$modes" ]; then echo "port-ends: FAIL, no mode was checked"; exit 1; fi; \
+	echo "port-ends: sessions took $$(( $$(date +%s) - start )) s"; \
+	python3 scripts/port_ends.py --list $(PORT_ENDS_LIST) --tables $(PORT_ENDS_DIR) --modes $$modes \
+	  --sessions flow openroad --report $(PORT_ENDS_DIR)/port_ends.rpt --run "slow corner$(if $(CASE), case $(CASE))"
+
 # Whole sign-off
 # The layout is rebuilt first, as far as make finds it out of date. Later steps hold its
 # databases with -o, so that a failed stage is not run again by every check behind it. Every

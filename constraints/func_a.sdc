@@ -74,7 +74,19 @@ set_output_delay -clock clk_cfg_out -min 0.0 $lite_outputs
 set_input_delay -clock clk_core_a 0.0 [get_ports rst_core_n]
 set_input_delay -clock clk_pix_a 0.0 [get_ports {rst_pix_n rate_ack}]
 set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
-set_max_delay -ignore_clock_latency 7.692 -from [get_ports {rst_cfg_n rst_core_n rst_pix_n rate_ack}]
+
+# Bound each port to the synchronizers that it reaches
+# Each reset enters its own domain's synchronizer and, as part of the block reset, clears
+# the release synchronizers of every clock and mux source. A bound from the ports alone
+# would also end at the test-mode inputs of the reset bypass muxes, which case analysis
+# disables and the Liberty view does not time. The reset pins are named with -rise_to,
+# because only the release has a check (recovery), and with -to the flow would also end
+# the assertion at those pins.
+set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_cfg_n] -to [get_pins {u_clocks.u_cfg_reset.sync_q[0]*/D}]
+set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_core_n] -to [get_pins {u_clocks.u_core_reset.sync_q[0]*/D}]
+set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_pix_n] -to [get_pins {u_clocks.u_pix_reset.sync_q[0]*/D}]
+set_max_delay -ignore_clock_latency 7.692 -from [get_ports rate_ack] -to [get_pins {u_frame.u_sync_rate_ack.sync_q[0]*/D}]
+set_max_delay -ignore_clock_latency 7.692 -from [get_ports {rst_cfg_n rst_core_n rst_pix_n}] -rise_to [get_pins {u_clocks.u_blk_*.sync_q*/RESET_B u_clocks.u_clkmux_*.u_release_*.sync_q*/RESET_B}]
 set_false_path -hold -from [get_ports {rst_cfg_n rst_core_n rst_pix_n rate_ack}]
 
 # Applied rate output, a level that the chip synchronizes

@@ -1020,6 +1020,84 @@ one domain never stops, switches or shortens a clock.
        is allowed, in test mode as well, where the domain leaves reset as
        rst_pix_n rises. Repeat an access that gets SLVERR there.
 
+Timed ends of the resets and rate_ack
+-------------------------------------
+
+In func_a and func_b each reset port reaches the first stage of its own
+synchronizer and the 14 ends of the block reset, and nothing else that is
+timed. The block reset ends are the reset pins (RESET_B) of both stages of
+``u_clocks.u_blk_core``, ``u_clocks.u_blk_pix`` and ``u_clocks.u_blk_cfg``, and
+of ``u_release_a`` and ``u_release_b`` in ``u_clocks.u_clkmux_core`` and
+``u_clocks.u_clkmux_pix``. Each path is bounded by one core period from the
+port (7.692 ns in mode A, 12.820 ns in mode B) without the clock insertion, and
+its hold or removal check is cut. The ports also reach the test-mode inputs of
+the reset bypass muxes, but test_mode holds those inputs off in these modes, so
+they are not ends.
+
+In scan the resets bypass their synchronizers. Each one reaches, on clk_scan,
+the reset pin of every flop on the block reset or on its own domain reset, and
+the data and clock-gate enable inputs of the logic that reads its domain reset.
+It also reaches the reset pins of the 18 clock-mux flops, which stay on their
+functional sources: both stages of ``u_release_a``, ``u_release_b``,
+``u_select_a`` and ``u_select_b``, and ``select_b_q``, in each of the two
+glitch-free muxes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - Port
+     - Modes
+     - Ends
+     - Checks
+   * - rst_cfg_n
+     - func_a, func_b
+     - D of ``u_clocks.u_cfg_reset.sync_q[0]`` (clk_cfg) and the block
+       reset ends
+     - setup and recovery within the bound, hold and removal cut
+   * - rst_core_n
+     - func_a, func_b
+     - D of ``u_clocks.u_core_reset.sync_q[0]`` (clk_core) and the block
+       reset ends
+     - the same
+   * - rst_pix_n
+     - func_a, func_b
+     - D of ``u_clocks.u_pix_reset.sync_q[0]`` (clk_pix) and the block reset
+       ends
+     - the same
+   * - rate_ack
+     - func_a, func_b
+     - D of ``u_frame.u_sync_rate_ack.sync_q[0]`` (clk_pix)
+     - setup within the bound, hold cut
+   * - rst_cfg_n
+     - scan
+     - D of ``u_clocks.u_cfg_reset.sync_q[0]``, every end on clk_scan
+       that the block reset or the cfg reset reaches, and the clock-mux
+       flops
+     - on clk_scan setup, hold, recovery and removal against the 2.0 ns
+       budget, at the clock-mux flops recovery within 7.692 ns of the
+       clk_scan edge and removal cut
+   * - rst_core_n
+     - scan
+     - D of ``u_clocks.u_core_reset.sync_q[0]``, every end on clk_scan
+       that the block reset or the core reset reaches, and the clock-mux
+       flops
+     - the same
+   * - rst_pix_n
+     - scan
+     - D of ``u_clocks.u_pix_reset.sync_q[0]``, every end on clk_scan
+       that the block reset or the pixel reset reaches, and the clock-mux
+       flops
+     - the same
+   * - rate_ack
+     - scan
+     - D of ``u_frame.u_sync_rate_ack.sync_q[0]`` (clk_scan)
+     - setup and hold against the 16.0 ns budget
+
+``scripts/port_ends.txt`` holds the same ends, and ``make port-ends`` checks
+on the routed block that every end the constraints time from these ports is
+listed, with the checks above, and that every listed end is timed.
+
 Concurrent requests
 ===================
 

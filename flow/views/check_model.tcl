@@ -39,6 +39,9 @@ puts "views-check: wrapper with [llength $ports] ports around [file tail $::env(
 
 # Copy the mode's constraints for the wrapper
 # Lines on pins inside the block have nothing to act on, since the view holds their effect.
+# A bound from ports to pins inside the block is kept from the ports alone. The view's arcs
+# from those ports hold the checks of the named pins and no others, as long as the bound
+# names every end that the ports reach, which make port-ends checks.
 # The derates stay, because the view's delay arcs are nominal while its checks carry them
 # already, and a derate on cell delays leaves the checks alone. A generated clock inside
 # the block is placed on the port that forwards it, divided from the pin of its source
@@ -65,6 +68,7 @@ foreach line $sdc_lines {
 }
 set sdc_copy [open $work_dir/wrapper_$mode.sdc w]
 set dropped 0
+set narrowed 0
 set placed [dict create]
 foreach line $sdc_lines {
   if {[regexp {^create_generated_clock -name (\S+)} $line -> name] && [dict exists $generated $name]} {
@@ -98,6 +102,11 @@ foreach line $sdc_lines {
     set add [expr {[dict exists $placed $port] ? "-add " : ""}]
     dict set placed $port 1
     puts $sdc_copy "create_generated_clock -name $name -source \[get_ports $source\] -master_clock $master -divide_by $divide $add\[get_ports $port\]"
+  } elseif {[regexp {^set_max_delay .*-from \[get_ports } $line]
+            && [regsub { -(rise_|fall_)?to \[get_pins (\{[^\}]*\}|[^\]]*)\]} $line {} bound]
+            && ![string match {*get_pins*} $bound]} {
+    puts $sdc_copy $bound
+    incr narrowed
   } elseif {[string match {*get_pins*} $line] || [string match {source *} $line]} {
     puts $sdc_copy "# left out: $line"
     incr dropped
@@ -106,7 +115,8 @@ foreach line $sdc_lines {
   }
 }
 close $sdc_copy
-puts "views-check: [llength $sdc_lines] lines of $::env(SDC_FILE), $dropped left out in wrapper_$mode.sdc"
+puts "views-check: [llength $sdc_lines] lines of $::env(SDC_FILE), $dropped left out and $narrowed bounds kept from\
+  their ports alone in wrapper_$mode.sdc"
 
 # Move each budget by the arrival at the block's reference pin
 # An input delay counts from the pin's late arrival for setup and its early arrival for
