@@ -56,7 +56,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/pdn.log
 
 # Placement, scan chains and the picture
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl $(FLOW_SDC) $(FLOW_COMMON)
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl flow/spares.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	SDC_FILE=$(FLOW_SDC) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
 
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.tcl
@@ -400,6 +400,16 @@ clean:
 # Supply feed points for the IR analysis, from the routed grid
 power-sources: $(BUILD_DIR)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD_DIR)/final.def signoff/power_sources.toml
+
+# Table of the spare groups in doc/spares.rst
+# SPARE_DEF may name the placed DEF instead, and SPARE_RUN names the run in the table.
+SPARE_DEF ?= $(BUILD_DIR)/final.def
+SPARE_RUN ?=
+
+.PHONY: spare-table
+
+spare-table: scripts/spare_table.py
+	python3 scripts/spare_table.py --def $(SPARE_DEF) $(if $(SPARE_RUN),--run $(SPARE_RUN)) --output doc/spares.rst
 
 # Hand-off views from the routed database
 # Each timing model is written in a session with one corner loaded, from a copy of the

@@ -842,7 +842,8 @@ strip routed round the row, and the tree reached 3.038 ns in func_b and
 Scan
 ====
 
-Every flop except the clock-mux and divider flops is a scan flop. The flops form
+Every flop except the clock-mux and divider flops and the spare flops (see
+`Spare cells`_) is a scan flop. The flops form
 8 chains whose lengths are within 10% of each other. The core, pixel and cfg
 trees each shift on clk_scan through a separate test mux. A chain stays in one
 tree where it can, and gets a lockup latch (sg13g2_dllrq_1) where it must cross
@@ -850,6 +851,110 @@ into another. No chain ends on the first stage of a synchronizer. In test mode
 each domain reset comes straight from its port, bypassing its synchronizer, so
 that shifting through a synchronizer never resets its domain. scan_en has a
 buffer tree of its own, and the scan ports have 40% of the scan period each way.
+
+Spare cells
+===========
+
+The layout holds spare cells for a later change in the metal layers only. They
+stand in groups spread over the core, and every group holds one cell of each
+kind below, with every input tied low and the outputs open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cell
+     - Function
+   * - sg13g2_inv_2
+     - inverter
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - two-input NAND and NOR
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - AND-OR-invert and OR-AND-invert, a two-input gate and one more input
+   * - sg13g2_mux2_1
+     - two-input multiplexer
+   * - sg13g2_buf_2, sg13g2_buf_8
+     - buffers of two strengths
+   * - sg13g2_dfrbp_1
+     - flop with asynchronous reset
+
+A change in the metal layers can only use a spare that stands near the logic it
+changes, so the groups are spread by distance. Every standard cell of a unit
+must lie within 150 um, in a straight line, of a group's place, which is the
+mean origin of the group's cells. A unit is a top-level instance of obv
+(u_fetch, u_linebuf, each g_layer[i].u_scaler, u_pred, u_fifo, u_tap, u_frame,
+u_checker, u_lite, u_regs and u_clocks). Its placed logic is every standard cell
+whose name begins with the instance name, less tie, fill, decap and antenna
+cells. Buffers and gates that the layout steps add carry no unit name and do
+not count.
+
+The flow plans the groups at 140 um, which leaves 10 um for legalization. Every
+point of a square lies within half its diagonal of the centre, so squares of
+140 x 1.414 = 198 um keep their logic within reach of one group. The core of
+3,217 x 2,136 um takes 17 x 11 such squares. Each of the 155 squares that hold
+unit logic after global placement gets a group on the unit cell nearest the
+middle of that logic, so that no group falls on a macro, a halo or the
+keep-out. Where an SRAM row cuts a square, the flow adds a group for logic that
+is left out of reach, and then it drops the groups whose logic other groups
+reach. In the run of doc/spares.rst no group had to be added, 23 were dropped
+and 132 remain.
+
+That makes 132 x 9 = 1,188 spare cells, 1.2% of the 98,493 synthesized cells,
+against the 1% that is usual. The reach sets the count here, because a group
+with fewer kinds would leave a change without the cell it needs. Liberty allows
+eight loads a net, so each group has three sg13g2_tielo cells for its 19
+inputs. With these 396 tie cells the groups take 0.022 mm2, about 1% of the
+cell area and 0.3 points of utilization.
+
+The flop's data and clock inputs are low, and its reset (RESET_B) is held
+asserted, so it holds 0 from power-up, takes no clock power and gives a netlist
+simulation no unknown value. To use a spare, you disconnect the inputs that the
+change needs from the group's tie net and connect them to the new logic. The
+names are in doc/spares.rst, which ``make spare-table`` writes from
+``final.def`` (``SPARE_DEF`` names another DEF and ``SPARE_RUN`` the run).
+
+Through the flow
+----------------
+
+flow/spares.tcl creates the groups after global placement, the scan stitch and
+the reset trees, and before the first repair. The spares must come through every
+later stage unchanged, and they must stay out of the scan chains:
+
+* The combinational spares, the tie cells and the tie nets are marked
+  dont_touch, so that no repair sizes, removes, rebuilds or buffers them.
+* The spare flops are not marked, because a dont_touch flop stops the clock
+  tree builder. Their clock is tied, so they are no clock sinks and lie on no
+  timed path, and no step changes them.
+* The spare flops are plain sg13g2_dfrbp_1 cells created after the chains are
+  stitched, so no chain passes them. The floorplan check's chain trace, the
+  clock report and the clock tree step see them as registers without a clock.
+* The netlists written for LVS and for the hand-off views drop only the fill
+  cells, so they hold the spares.
+
+On the run of doc/spares.rst every spare and tie cell and every tie net came
+through from ``place.def`` to ``final.def`` unchanged.
+
+The proof of ``final.v`` against ``synth.v`` (``make equiv-routed``) needs no
+statement for the spares. It leaves the registers of both netlists free rather
+than pairing them, and no compared output or register input is reached from a
+spare, because no spare output is connected. On the run of doc/spares.rst it
+found 21,577 register outputs in ``final.v`` against 21,443 in ``synth.v``, the
+132 spare flops and the two lockup latches more, and ended as equivalent.
+
+The floorplan check (spare_reach) measures every unit cell of the placed DEF
+against the nearest group and fails when a unit's farthest cell lies more than
+150 um away. It prints the farthest cell of each unit, and in the run of
+doc/spares.rst the worst is 139.4 um (u_clocks). The generator
+tests/cases/floorplan_spare_gap.py writes a copy of the placed DEF without the
+10 groups in the north-east corner, east of the north stack, and the check must
+fail on that copy:
+
+.. code-block:: text
+
+   python3 tests/cases/floorplan_spare_gap.py build/obv/place.def build/obv/place_spare_gap.def
+   FLOORPLAN_DEF=build/obv/floorplan.def PLACED_DEF=build/obv/place_spare_gap.def \
+     BUILD_DIR=build/obv THREADS=1 PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow \
+     QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/check_floorplan.tcl
 
 What has been measured
 ======================

@@ -27,6 +27,9 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Build the reset and scan-enable trees
 source [file dirname [info script]]/fanout_trees.tcl
 
+# Place the spare cells, after the chains so that they stay out of them
+source [file dirname [info script]]/spares.tcl
+
 # Move each clock gate to the centre of its registers
 # The placer leaves a gate beside the logic of its enable, on one layout up to 1.2 mm from
 # the registers that it clocks, and the tree builder then runs the gated branch back over that

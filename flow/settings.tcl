@@ -132,6 +132,22 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_dllrq_1 sg13g2_decap_* sg13g2_fill_* sg
 set tie_low sg13g2_tielo/L_LO
 set tie_high sg13g2_tiehi/L_HI
 
+# Spare cells
+# Every standard cell of a unit must have a spare group within this distance (um, straight
+# line to the mean place of the group's cells). The flow plans the groups the margin closer,
+# so that legalization cannot push them past it.
+set spare_reach 150.0
+set spare_reach_margin 10.0
+set spare_cells {
+  sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+  sg13g2_mux2_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_dfrbp_1
+}
+# Liberty limits every net to eight loads, tie nets included.
+set spare_tie_loads 8
+# Units are the top-level instances, the scalers with their generate scope.
+set unit_pattern {^((?:g_[a-z_]+\\?\[[0-9]+\\?\]\.)?u_[a-z_0-9]+)\.}
+set unit_exempt_cells {sg13g2_tielo sg13g2_tiehi sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
+
 # Reset and scan-enable trees
 # Liberty limits every net to eight loads.
 set tree_fanout 8

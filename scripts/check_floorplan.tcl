@@ -399,6 +399,91 @@ if {$cfg_region ne "NULL" && [llength [$cfg_region getBoundaries]] == 1} {
 }
 report cfg_region $cfg_passed $cfg_detail
 
+# Check that every unit has a spare group within reach
+# A unit's placed logic is every standard cell whose name begins with a top-level unit
+# instance, less tie, fill, decap and antenna cells and the spares. A cell's distance is the
+# straight line from its origin to the mean origin of the nearest group's cells.
+set group_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> number]} {
+    dict lappend group_cells $number [$inst getLocation]
+  }
+}
+set group_sites {}
+set group_bins [dict create]
+dict for {number locations} $group_cells {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach location $locations {
+    lassign $location x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+  }
+  set x [expr {$sum_x / [llength $locations]}]
+  set y [expr {$sum_y / [llength $locations]}]
+  dict lappend group_bins [expr {int($x / $spare_reach)}],[expr {int($y / $spare_reach)}] [list $x $y]
+  lappend group_sites [list $x $y]
+}
+set unit_worst [dict create]
+set unit_count [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || ![regexp $unit_pattern [$inst getName] -> unit]} {
+    continue
+  }
+  set exempt 0
+  foreach pattern $unit_exempt_cells {
+    if {[string match $pattern $master_name]} {
+      set exempt 1
+    }
+  }
+  if {$exempt} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [microns $x]
+  set y [microns $y]
+  set bin_x [expr {int($x / $spare_reach)}]
+  set bin_y [expr {int($y / $spare_reach)}]
+  set candidates {}
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]
+      if {[dict exists $group_bins $key]} {
+        lappend candidates {*}[dict get $group_bins $key]
+      }
+    }
+  }
+  # Search every group when none stands in the bins around the cell
+  set nearest 1e9
+  foreach site $candidates {
+    set nearest [expr {min($nearest, hypot($x - [lindex $site 0], $y - [lindex $site 1]))}]
+  }
+  if {$nearest > $spare_reach} {
+    foreach site $group_sites {
+      set nearest [expr {min($nearest, hypot($x - [lindex $site 0], $y - [lindex $site 1]))}]
+    }
+  }
+  dict incr unit_count $unit
+  if {![dict exists $unit_worst $unit] || $nearest > [lindex [dict get $unit_worst $unit] 0]} {
+    dict set unit_worst $unit [list $nearest [$inst getName]]
+  }
+}
+set far_units {}
+set worst_distance 0.0
+foreach unit [lsort [dict keys $unit_worst]] {
+  lassign [dict get $unit_worst $unit] distance cell
+  puts [format "spare_reach: %-22s %6d cells, farthest %7.1f um from a group (%s)" $unit [dict get $unit_count $unit] \
+    $distance $cell]
+  set worst_distance [expr {max($worst_distance, $distance)}]
+  if {$distance > $spare_reach} {
+    lappend far_units $unit
+  }
+}
+report spare_reach [expr {[llength $group_sites] > 0 && [dict size $unit_worst] > 0 && [llength $far_units] == 0}] \
+  [format "%d spare groups, %d units, worst %.1f um (limit %.0f um), units out of reach: %s" [llength $group_sites] \
+    [dict size $unit_worst] $worst_distance $spare_reach [expr {[llength $far_units] ? $far_units : "none"}]]
+
 # Check routing layers
 # Signal wires are read from the DEF's routed segments.
 set allowed_layers {}
