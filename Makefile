@@ -297,8 +297,9 @@ $(MTBF_DIR):
 
 # Continuous integration
 # Every step runs from an empty folder, and the first failure ends the steps. The function
-# check reads no layout, so it runs beside the layout steps from the end of tools-check on,
-# and the run waits for it before the verdict.
+# check and the applied-copies check read no layout, so each runs in a job of its own beside
+# the layout steps from the end of tools-check on, and the run waits for both before the
+# verdict.
 CI_DIR := build/ci
 CI_BUILD_DIR := $(CI_DIR)/obv
 SIGNOFF_CONFIG := signoff/obv.toml
@@ -310,7 +311,7 @@ test: ci
 # The routed netlist is proved in two steps: equiv proves synth.v against the RTL, and
 # equiv-routed the routed netlist against synth.v with scan held off.
 CI_FIRST := tools-check
-CI_BESIDE := function
+CI_BESIDE := function applied-check
 CI_STEPS := model-test place check-floorplan early equiv cts route eco final route-check \
   equiv-routed four-state mode-switch scan-shift
 
@@ -320,17 +321,23 @@ ci:
 	@start=$$(date +%s); \
 	echo "ci: $(CI_FIRST)"; \
 	$(MAKE) BUILD_DIR=$(CI_BUILD_DIR) $(CI_FIRST) || { echo "ci: 0 passed, 1 failed"; exit 1; }; \
-	echo "ci: $(CI_BESIDE) beside the other steps, log in $(CI_DIR)/$(CI_BESIDE).log"; \
-	$(MAKE) BUILD_DIR=$(CI_BUILD_DIR) $(CI_BESIDE) >$(CI_DIR)/$(CI_BESIDE).log 2>&1 & beside=$$!; \
+	beside=""; \
+	for check in $(CI_BESIDE); do \
+	  echo "ci: $$check beside the other steps, log in $(CI_DIR)/$$check.log"; \
+	  $(MAKE) BUILD_DIR=$(CI_BUILD_DIR) $$check >$(CI_DIR)/$$check.log 2>&1 & beside="$$beside $$check=$$!"; \
+	done; \
 	passed=1; failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step ($$(( $$(date +%s) - start )) s)"; \
 	  if ! $(MAKE) BUILD_DIR=$(CI_BUILD_DIR) $$step; then failed=" $$step"; break; fi; \
 	  passed=$$((passed + 1)); \
 	done; \
-	echo "ci: waiting for $(CI_BESIDE) ($$(( $$(date +%s) - start )) s)"; \
-	if wait $$beside; then passed=$$((passed + 1)); else failed="$$failed $(CI_BESIDE)"; fi; \
-	cat $(CI_DIR)/$(CI_BESIDE).log; \
+	for job in $$beside; do \
+	  check=$${job%=*}; \
+	  echo "ci: waiting for $$check ($$(( $$(date +%s) - start )) s)"; \
+	  if wait $${job#*=}; then passed=$$((passed + 1)); else failed="$$failed $$check"; fi; \
+	  cat $(CI_DIR)/$$check.log; \
+	done; \
 	if [ -n "$$failed" ]; then \
 	  echo "ci: $$passed passed, failed:$$failed ($$(( $$(date +%s) - start )) s)"; \
 	  exit 1; \
