@@ -116,6 +116,30 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds_merge.py
 	$(GDS_MERGE) flow/gds_merge.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ 2>&1 \
 	  | tee $(BUILD_DIR)/gds.log
 
+# Kit DRC with the extra rule decks
+# Sign-off leaves the extra decks out at this size, so this run adds them to the main rules,
+# on the GDS that sign-off reads. Density is left out, as in sign-off. The kit's runner merges
+# the reports of the decks that finished and passes over one that crashed, so the marker
+# script checks every deck's log before it counts. Each deck takes one core, and the extra
+# rules run as a single deck of over an hour.
+DRC_GDS ?= $(BUILD_DIR)/final.gds
+DRC_TOP ?= obv
+DRC_DIR ?= $(BUILD_DIR)/drc-extra
+DRC_CORES ?= 4
+DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+.PHONY: drc-extra
+
+drc-extra: $(DRC_GDS) scripts/drc_markers.py
+	rm -rf $(DRC_DIR)
+	mkdir -p $(DRC_DIR)
+	@echo "drc-extra: $(DRC_GDS) on $(DRC_CORES) cores, started $$(date -u +%H:%M:%S)"
+	python3 $(DRC_DECKS)/run_drc.py --path=$(DRC_GDS) --topcell=$(DRC_TOP) --run_dir=$(DRC_DIR) \
+	  --mp=$(DRC_CORES) --density_thr=1 --no_density 2>&1 | tee $(DRC_DIR)/run_drc.log \
+	  | grep --line-buffered -e 'completed in' -e 'exception' -e 'Total DRC' || true
+	python3 scripts/drc_markers.py --run-dir $(DRC_DIR) --deck-dir $(DRC_DECKS) --top $(DRC_TOP) --extra \
+	  --table $(DRC_DIR)/markers.tsv 2>&1 | tee $(DRC_DIR)/markers.log
+
 # Skew and insertion delay of every tree, each mode and corner in its own session
 # The table fails on a missing mode, corner or domain. Run it with -j to take the sessions
 # side by side.
