@@ -202,12 +202,12 @@ puts "eco: [llength $thinned] repeaters taken off late reset paths, [llength $si
 # Mend the hold misses that repair leaves
 # Hold repair can leave a few ends unmended (RSZ-0064): on the release build one SRAM data
 # pin kept -0.050 ns at the fast corner, because the repair's estimate of the wire it
-# changed read that end as mended. Each register or macro pin under zero on the extracted
-# wires gets a delay cell of its own ahead of it, where its setup slack has room.
+# changed read that end as mended. Each register or macro pin under the mend slack on the
+# extracted wires gets a delay cell of its own ahead of it, where its setup slack has room.
 set all_scenes [concat {*}[lmap mode $timing_modes {list ${mode}_slow ${mode}_fast}]]
 set mended {}
 foreach path [find_timing_paths -path_delay min -scenes $all_scenes -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max 0] {
+    -slack_max $hold_mend_slack] {
   set pin_name [get_full_name [get_property [lindex [get_property $path points] end] pin]]
   set pins [get_pins -quiet $pin_name]
   if {![llength $pins] || $pin_name in $mended} {

@@ -252,6 +252,11 @@ set reset_string_buffer sg13g2_buf_8
 # Delay cell for a hold miss that repair leaves, and the setup slack that its pin must have
 set hold_mend_cell sg13g2_dlygate4sd1_1
 set hold_mend_setup_room 0.5
+# Hold slack under which a pin is mended
+# A trial layout of release 1.4 mended an SRAM data pin at -0.071 ns, and the route of the
+# delay cell's net, through a crowded channel, left it at -0.018 ns in sign-off, so pins
+# within 0.05 ns of zero are mended too.
+set hold_mend_slack 0.05
 
 # Fill
 # Decap cells break Metal1 spacing in this kit, so the rows get plain fill cells only.
