@@ -6,6 +6,7 @@
     "rtl/obv_checker.sv",
     "rtl/obv_clock_gate.sv",
     "rtl/obv_clock_mux.sv",
+    "rtl/obv_clock_mux_root.sv",
     "rtl/obv_clocks.sv",
     "rtl/obv_clocks_glitch_free_mux.sv",
     "rtl/obv_fetch.sv",
