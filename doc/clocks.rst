@@ -51,8 +51,13 @@ about 29 ps early, and obv_clock_mux_root mirrors it with a weak output level,
 whose falling arc at the load of a tree's root buffer is the slower one. The
 trunks from the clock pins and the chain to clk_cfg_out are strong inverters
 in even numbers for the same reason. The flow keeps all these cells at the
-sizes that the RTL gives them. The distortion that remains, stage by stage from
-the routed delays, is in runs/be14.rst.
+sizes that the RTL gives them. On be14 the distortion that remains, from the
+routed delays, lengthens the high phase by 0.3, 3.3, 9.6 and 30.6 ps at the
+slow corner on clk_core, clk_pix, clk_cfg and clk_cfg_out (2.2, 1.7, 3.9 and
+18.9 ps at the fast corner). Most of the last comes from the cfg tree's own
+buffers between its root and the leaf that clk_cfg_out hangs on, which the tree
+builder chooses. runs/be14-duty.txt gives every stage, and make clock-duty
+writes the table for a layout.
 
 The divider flop and the clock-mux flops are on the block reset, synchronized on
 the clock that drives each of them. None of them is a scan flop. clk_cfg_out
@@ -62,14 +67,14 @@ count from its pin.
 Skew and insertion as built
 ---------------------------
 
-The clock report (make clock-report) of the routed run be13 at commit
-f845559 measures every register and SRAM clock pin of each tree from the
+The clock report (make clock-report) of the routed run be14 at commit
+8b76ae7 measures every register and SRAM clock pin of each tree from the
 block pin, in each mode at the slow and fast corners. The targets are 0.6 ns
-of skew and 3.0 ns of insertion, and every tree meets both. The figures
-include the 5% late derate of the block's sign-off. The specification gives
-the earliest sinks too.
+of skew and 3.0 ns of insertion, and every tree meets both, with at least
+93 ps of insertion to spare. The figures include the 5% late derate of the
+block's sign-off. The specification gives the earliest sinks too.
 
-.. list-table:: Latest sink and skew per tree, be13 (ns)
+.. list-table:: Latest sink and skew per tree, be14 (ns)
    :header-rows: 1
 
    * - Mode
@@ -80,40 +85,40 @@ the earliest sinks too.
      - across the trees
    * - func_a
      - slow
-     - 2.813, skew 0.483
-     - 2.588, skew 0.298
-     - 2.518, skew 0.063
+     - 2.767, skew 0.354
+     - 2.600, skew 0.323
+     - 2.800, skew 0.068
      -
    * - func_a
      - fast
-     - 1.429, skew 0.363
-     - 1.212, skew 0.174
-     - 1.112, skew 0.032
+     - 1.318, skew 0.242
+     - 1.201, skew 0.173
+     - 1.247, skew 0.024
      -
    * - func_b
      - slow
-     - 2.848, skew 0.483
-     - 2.643, skew 0.298
-     - 2.553, skew 0.063
+     - 2.874, skew 0.354
+     - 2.723, skew 0.323
+     - 2.907, skew 0.068
      -
    * - func_b
      - fast
-     - 1.448, skew 0.363
-     - 1.236, skew 0.174
-     - 1.130, skew 0.032
+     - 1.369, skew 0.242
+     - 1.253, skew 0.173
+     - 1.297, skew 0.024
      -
    * - scan
      - slow
-     - 2.987, skew 0.483
-     - 2.982, skew 0.298
-     - 2.617, skew 0.063
-     - 0.483
+     - 2.816, skew 0.354
+     - 2.655, skew 0.323
+     - 2.860, skew 0.068
+     - 0.528
    * - scan
      - fast
-     - 1.563, skew 0.363
-     - 1.385, skew 0.174
-     - 1.220, skew 0.032
-     - 0.374
+     - 1.395, skew 0.242
+     - 1.228, skew 0.173
+     - 1.350, skew 0.024
+     - 0.340
 
 Switching
 ---------
@@ -125,8 +130,9 @@ periods after that. The mux output stays low in between, for at most about:
 * clk_core: 3 x 7.692 ns + 3 x 12.820 ns = 61.5 ns
 * clk_pix: 3 x 9.259 ns + 3 x 15.384 ns = 73.9 ns
 
-Each pulse at the output is a whole pulse of one source. No pulse is therefore
-shorter than half the faster period (3.85 ns on clk_core, 4.63 ns on clk_pix),
+Each pulse at the output is a whole pulse of one source, less the distortion
+of the clock path above. No pulse is therefore shorter than half the faster
+period, less that distortion (3.85 ns on clk_core, 4.63 ns on clk_pix),
 which the mode-switch run (``+test=rate_switch``) checks on a reduced raster.
 clk_cfg and clk_cfg_out stop with clk_core and stretch one phase.
 

@@ -162,22 +162,25 @@ chip in the same way:
      - func_a
      - 0.0 ns on the chip clock of the port (core for rst_cfg_n, rst_core_n
        and scan_in, pixel for rst_pix_n and rate_ack)
-     - 7.692 ns from the ports
-     - 5.149
+     - 7.692 ns from each port to its own synchronizer and, for the resets,
+       to the block-reset pins of the release synchronizers
+     - 4.343 (scan_in), 4.617 (rst_pix_n), be14
    * - the same
      - func_b
      - the same
-     - 12.820 ns from the ports
-     - 10.277
+     - 12.820 ns to the same pins
+     - 9.471 (scan_in), 9.745 (rst_pix_n), be14
    * - rst_cfg_n, rst_core_n, rst_pix_n
      - scan
      - 2.0 ns after clk_scan reaches the block's registers (see below), 0.0 ns
        minimum
      - 7.692 ns from the scan clock to the four functional clocks
-     - 0.204
+     - 0.259 (rst_pix_n), be14
 
 Cut hold on the same paths with ``set_false_path -hold`` (from the ports in
 func_a and func_b, from the scan clock to the functional clocks in scan). The
+interface specification names every pin that each bound ends at (Timed ends
+of the resets and rate_ack). The
 SDC views hold the same lines. The bound leaves out the clock trees at both
 ends, so it limits the wire from the chip's register to the block's
 synchronizer. The Liberty views give these ports setup arcs without the
@@ -454,11 +457,15 @@ with only that corner's libraries:
 * the view: the Liberty view alone, instantiated once in a wrapper with the
   block's ports, under a copy of the same SDC.
 
-The copy differs from the block's SDC in three ways, because the wrapper has no
+The copy differs from the block's SDC in four ways, because the wrapper has no
 pins inside the block:
 
 * Lines on pins inside the block are left out. These are the glitch-free mux
   selects and the line-buffer multicycle, whose effect the view holds already.
+* The bounds of the resets and rate_ack keep their ports and lose the pins
+  inside the block that they end at (``-to`` and ``-rise_to``). The view's
+  arcs from those ports end at the same pins, so the bound covers the same
+  paths.
 * clk_cfg and clk_cfg_out are both placed on the clk_cfg_out port, divided by
   two from the core clock pin. In scan clk_cfg_out alone is placed there,
   undivided from clk_scan. Their latency comes from the view's arc to that

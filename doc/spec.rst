@@ -774,13 +774,13 @@ trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
 The table below gives the insertion delay as built, from the clock report
-(scripts/clock_report.tcl) of the routed run be13 at commit f845559, from each
+(scripts/clock_report.tcl) of the routed run be14 at commit 8b76ae7, from each
 pin to the earliest and the latest register, with the 5% late derate of
 sign-off. Every figure includes the clock gates in the path: a gated register
 bank has its gate and one to three buffer levels below it, which the first
 estimate of this budget left out.
 
-.. list-table:: Insertion delay as built, be13 (ns, earliest to latest sink)
+.. list-table:: Insertion delay as built, be14 (ns, earliest to latest sink)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -791,41 +791,47 @@ estimate of this budget left out.
      - cfg
    * - func_a
      - slow
-     - 2.330 to 2.813
-     - 2.290 to 2.588
-     - 2.455 to 2.518
+     - 2.413 to 2.767
+     - 2.277 to 2.600
+     - 2.732 to 2.800
    * - func_a
      - fast
-     - 1.067 to 1.429
-     - 1.038 to 1.212
-     - 1.080 to 1.112
+     - 1.076 to 1.318
+     - 1.028 to 1.201
+     - 1.223 to 1.247
    * - func_b
      - slow
-     - 2.365 to 2.848
-     - 2.345 to 2.643
-     - 2.490 to 2.553
+     - 2.520 to 2.874
+     - 2.400 to 2.723
+     - 2.839 to 2.907
    * - func_b
      - fast
-     - 1.085 to 1.448
-     - 1.062 to 1.236
-     - 1.098 to 1.130
+     - 1.126 to 1.369
+     - 1.081 to 1.253
+     - 1.273 to 1.297
    * - scan
      - slow
-     - 2.504 to 2.987
-     - 2.684 to 2.982
-     - 2.554 to 2.617
+     - 2.462 to 2.816
+     - 2.332 to 2.655
+     - 2.793 to 2.860
    * - scan
      - fast
-     - 1.200 to 1.563
-     - 1.211 to 1.385
-     - 1.189 to 1.220
+     - 1.152 to 1.395
+     - 1.055 to 1.228
+     - 1.326 to 1.350
 
-Every tree meets the budget in every mode at both corners, and the three
-trees spread over 0.483 ns in scan at the slow corner. The figure with the
-least margin is the core tree in scan, 13 ps inside 3.0 ns.
+Every tree meets the budget in every mode at both corners with at least
+93 ps to spare (cfg in func_b, 2.907 ns), and the three trees spread over
+0.528 ns in scan at the slow corner (0.340 ns at the fast). Each clock gate
+stands at the mean place of its registers, where placement moves it before the
+repairs: the placer left gates beside the logic of their enables, up to 1.2 mm
+from their registers, and one such gate made a trial layout's core tree
+3.199 ns long (runs/be14.rst). The scan branch of the pixel tree takes an
+sg13g2_dlygate4sd2_1 and that of the cfg tree an sg13g2_dlygate4sd3_1, which
+put both inside the core tree's range in scan.
 
 The cfg tree stays short because its 879 registers stand in one region at the
-core root (see `Floorplan`_). Its latest register in func_a is reached through
+core root (see `Floorplan`_). On be13 its latest register in func_a was reached through
 0.95 ns from clk_core_a to the core test mux (the trunk, the source gate, the
 combiner and the test mux), about 0.70 ns through the divider and the cfg test
 mux, and about 0.8 ns through a tree that stays inside the region. The tree
