@@ -459,3 +459,27 @@ global-route settings that the routed runs share.
      - 0 (kit DRC, main rules)
      - 98,479
      - 6.988 die
+   * - `be14 <be14.rst>`_
+     - 8b76ae7 (trial-a and trial-b in working trees)
+     - final: clock muxes of NAND2 levels and inverter trunks, clock gates at
+       their registers, reset bounds to their pins, spare cells; clock report
+       within 2.95 ns
+     - +0.178 (flow)
+     - 0
+     - +0.113 (flow)
+     - 0
+     - 0 (router)
+     - 98,172 (trial synthesis)
+     - 6.988 die
+   * - `signoff-be14 <signoff-be14.rst>`_
+     - 8b76ae7, sign-off check again at cbebe31
+     - whole sign-off run with --record and the project's scripts, the views,
+       their check, the chip-top integration and the reset-port ends; no
+       release run
+     - +0.135
+     - 0
+     - +0.068
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,099
+     - 6.988 die
