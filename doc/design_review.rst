@@ -276,9 +276,17 @@ reading afterwards, with the cases in the next section.
        the tree missed its insertion budget by up to 0.312 ns after five
        attempts at its buffering and its root (case R5 below)
      - be13, signoff-be13
+   * - Clock muxes of two NAND2 levels, inverter trunks and an inverter chain
+       to clk_cfg_out; clock gates placed at their registers; spare cells
+     - the gate-level mode switch found every mode A phase up to 44 ps short
+       at the mux outputs (99 ps on clk_cfg_out) from the rise and fall
+       asymmetry of mux2 cells, buffers and a delay cell; a gate 600 um from
+       its registers made a trial core tree 3.199 ns long; a later metal-only
+       change needs spares
+     - be14, signoff-be14
 
-The south clock gap and the move of the applied copies came after the review
-of these changes and have had no review of their own. Their effect on
+The south clock gap, the move of the applied copies and the changes of be14
+came after the review of these changes and have had no review of their own. Their effect on
 routing, timing and the clock trees is in the runs named, and the directed
 tests of cases R1 to R3 and R6 pass unchanged on the moved copies.
 
