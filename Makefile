@@ -118,10 +118,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds_merge.py
 
 # Kit DRC with the extra rule decks
 # Sign-off leaves the extra decks out at this size, so this run adds them to the main rules,
-# on the GDS that sign-off reads. Density is left out, as in sign-off. The kit's runner merges
+# on the GDS that sign-off reads. Density is left out, as in sign-off. Note that the decks also
+# look inside the kit's SRAMs, which sign-off checks as black boxes. The kit's runner merges
 # the reports of the decks that finished and passes over one that crashed, so the marker
-# script checks every deck's log before it counts. Each deck takes one core, and the extra
-# rules run as a single deck of over an hour.
+# script checks every deck's log before it counts. Each deck takes one core. On be13 the main
+# tables took 2 h 47 min on three cores, and the extra rules, a single deck, had not finished
+# after six hours.
 DRC_GDS ?= $(BUILD_DIR)/final.gds
 DRC_TOP ?= obv
 DRC_DIR ?= $(BUILD_DIR)/drc-extra
