@@ -474,8 +474,8 @@ global-route settings that the routed runs share.
    * - `signoff-be14 <signoff-be14.rst>`_
      - 8b76ae7, sign-off check again at cbebe31
      - whole sign-off run with --record and the project's scripts, the views,
-       their check, the chip-top integration and the reset-port ends; no
-       release run
+       their check, the chip-top integration and the reset-port ends, and
+       the release run (at 34541c3)
      - +0.135
      - 0
      - +0.068

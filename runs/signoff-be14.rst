@@ -97,9 +97,39 @@ AXI4 read-master inputs, by exactly the 10 ps tolerance::
    views-check: func_b slow axi_rdata      inp  setup   128    5.108    5.118             0.010  FAIL
    views-check: func_b fast axi_rdata      inp  setup   128    6.029    6.039             0.010  FAIL
 
-The same ports agree within 4 ps in func_a. The cause was not traced; the
-item stands in signoff/pending.
+The same ports agree within 4 ps in func_a. The cause was traced after the
+run, in a session of each side for func_b at the fast corner with the full
+clock paths of axi_rdata[0] printed. Both sessions give the data the same
+arrival (6.978 ns). They differ in the chip's driver into the clk_core_b pin
+(the SDC's sg13g2_buf_4): 42.8 ps in the block, where the driver sees the port
+net's resistance, and 54.4 ps in the wrapper, where the view gives it the
+pin's lumped 0.109 pF. The registers' clock is later in the view by that
+11.6 ps, less 1 ps of slew. The port net of clk_core_b ran 207 um down the
+channel between two north line-buffer SRAMs, which is closed to placement, to
+the two trunk inverters that legalization put at its south end; clk_core_a's
+net has one inverter there (4 ps in func_a), and the pixel pins have theirs
+within 15 um (no error). signoff/pending gives the cause.
 
-The release run (``signoff run signoff/obv.toml --release``) was not run on
-this layout: after the second sign-off check the session's time did not allow
-it, so release 1.4 is not tagged.
+Release run
+-----------
+
+``signoff run signoff/obv.toml -j 8 --release -D layout=build/obv`` ran on
+the same layout from commit 34541c3, which differs from cbebe31 in documents
+only, in 2 h 03 min (12.2 GB at most) beside a DRC run of the kit's extra
+rules::
+
+   PASS  drc          3 of 3 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       18 of 18 items passed
+           note: the runs took 99 s in all; over 40 s makes gatesim and mutants slow
+   figures: bench_line_cycles=1292 bench_fill_cycles=1226 synth_cells=98099
+            die_area_um2=6.9879e+06 cell_area_um2=2.4895e+06 wire_length_um=1.0482e+07
+            power_mw=48.727 setup_slack_ns=0.13482 hold_slack_ns=0.067643
+   SIGNOFF PASS obv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal the recorded ones. The DRC again ran the kit's main rules
+only, and the mutation check left the two survivors that the review table
+explains (doc/design_review.rst, Surviving mutants). Release 1.4 is this
+layout, tagged v1.4.
