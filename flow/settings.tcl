@@ -1,6 +1,7 @@
 # Flow settings
 
 set build_dir $::env(BUILD_DIR)
+set flow_dir [file normalize [file dirname [info script]]]
 set design obv
 
 # Kit files
@@ -376,11 +377,16 @@ proc set_kit_wire_rc {} {
 }
 
 proc read_routed_modes {spef_prefix} {
-  # Give every layer the kit's resistance and capacitance before extraction
-  # The platform's wire model, which the estimates use, sets vias to a tenth of the kit's
-  # resistance, metals to several times it, and edge capacitance to zero. Extraction reads
-  # the layers' values and sign-off takes the kit's, so with the model's values the flow read
-  # clock-gate branches 0.17 ns early in hold on be4.
+  # Extract the routed wires with OpenROAD's extractor, from the stage's DEF
+  # Sign-off extracts the DEF with the kit's rules in OpenROAD. With the same rules the
+  # layout tool's own extraction gave long nets 1 to 5% less capacitance, and the flow read
+  # the pixel register space's reads into u_checker.pr_rdata up to 0.133 ns more optimistic
+  # than sign-off in func_a at the slow corner (be13). OpenROAD's extraction of be13's DEF
+  # matched sign-off's timing within 0.031 ns in every class but output-port hold.
+  # The layers still take the kit's resistance and capacitance, for the estimates of the
+  # nets that an ECO round changes. The platform's wire model sets vias to a tenth of the
+  # kit's resistance, metals to several times it, and edge capacitance to zero; with it the
+  # flow read clock-gate branches 0.17 ns early in hold on be4.
   set tech [ord::get_db_tech]
   dict for {name settings} [kit_layer_rc] {
     set layer [$tech findLayer $name]
@@ -391,8 +397,20 @@ proc read_routed_modes {spef_prefix} {
       $layer $command $value
     }
   }
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef ${spef_prefix}_nominal.spef
+  write_def ${spef_prefix}.def
+  set ::env(EXTRACT_DEF) ${spef_prefix}.def
+  set ::env(EXTRACT_SPEF) ${spef_prefix}_nominal.spef
+  set ::env(EXTRACT_RULES) $::extraction_rules
+  set ::env(TECH_LEF) $::tech_lef
+  set ::env(CELL_LEF) $::cell_lef
+  set ::env(MACRO_LEFS) $::macro_lefs
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit $::flow_dir/extract_routed.tcl \
+                >& ${spef_prefix}_extract.log} message]} {
+    error "parasitics: OpenROAD's extraction of ${spef_prefix}.def failed, see ${spef_prefix}_extract.log: $message"
+  }
+  if {![file exists ${spef_prefix}_nominal.spef] || [file size ${spef_prefix}_nominal.spef] == 0} {
+    error "parasitics: OpenROAD wrote no ${spef_prefix}_nominal.spef"
+  }
   foreach {corner scale} $::extraction_scale {
     set source [open ${spef_prefix}_nominal.spef]
     set target [open ${spef_prefix}_$corner.spef w]

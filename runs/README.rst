@@ -483,3 +483,14 @@ global-route settings that the routed runs share.
      - 0 (kit DRC, main rules)
      - 98,099
      - 6.988 die
+   * - `correlation-be14 <correlation-be14.rst>`_
+     - 34541c3 and the commit that adds the record
+     - flow against sign-off timing on be14, with the flow's old and new
+       extraction
+     -
+     -
+     -
+     -
+     -
+     -
+     -

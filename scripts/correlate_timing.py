@@ -35,7 +35,8 @@ def main():
         scene, delay, slack, pin = line.split("\t")
         flow.setdefault((scene, delay), {})[pin] = float(slack)
 
-    print(f"{'scene':<14}{'check':<7}{'ends':>6}{'flow worst':>12}{'sign-off':>10}{'mean diff':>11}{'max diff':>10}")
+    # A negative difference means that the flow is the more pessimistic of the two
+    print(f"{'scene':<14}{'check':<7}{'ends':>6}{'flow worst':>12}{'sign-off':>10}{'mean diff':>11}{'lowest':>9}{'highest':>9}")
     for (scene, delay), slacks in sorted(flow.items()):
         mode, corner = scene.rsplit("_", 1)
         table = args.signoff / "timing" / mode / CORNERS[corner] / "sta.tsv"
@@ -55,7 +56,7 @@ def main():
         worst_flow = min(flow_slack for flow_slack, _ in pairs)
         worst_signoff = min(signoff.values())
         print(f"{scene:<14}{delay:<7}{len(pairs):>6}{worst_flow:>12.3f}{worst_signoff:>10.3f}"
-              f"{statistics.mean(differences):>+11.3f}{max(differences, key=abs):>+10.3f}")
+              f"{statistics.mean(differences):>+11.3f}{min(differences):>+9.3f}{max(differences):>+9.3f}")
     return 0
 
 
