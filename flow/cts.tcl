@@ -139,6 +139,7 @@ proc trunk_inverter {name driver_net x y} {
 }
 
 set trunk_nets {}
+set pin_cells {}
 foreach port_name $clock_ports {
   set net [[$block findBTerm $port_name] getNet]
   lappend trunk_nets [$net getName]
@@ -242,6 +243,134 @@ foreach port_name $clock_ports {
       $port_name $branch $count [expr {$length / $dbu}] [llength $delays] [llength $members]]
     incr branch
   }
+  lappend pin_cells $port_name $pin_x $pin_y
+}
+
+# Hold each trunk's first inverters just inside the pin
+# The core clock pins stand over the channel between two north line-buffer SRAMs, which
+# is closed to placement, and legalization put their first inverters 207 um down, at its
+# south end (be14). The port net then ran the channel's length. The block times the
+# chip's driver into that net with its resistance; the Liberty view gives the chip only
+# the pin's lumped capacitance, so there the driver is slower, the registers' clock later,
+# and the view read clk_core_b's inputs 10 ps optimistic in setup. Each inverter on a
+# clock pin's net takes the free site nearest the pin, in the channel's rows too, and is
+# fixed there for every later stage.
+proc fix_near_pin {inst pin_x pin_y} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set reach [expr {60 * $::dbu}]
+  # Cells already placed near the pin
+  set taken {}
+  foreach other [$::block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] < $pin_x - $reach || [$box xMin] > $pin_x + $reach
+        || [$box yMax] < $pin_y - $reach || [$box yMin] > $pin_y + $reach} {
+      continue
+    }
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if {abs($row_y + $height / 2 - $pin_y) > $reach || [$box yMax] - $row_y < $height} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set x0 [$box xMin]
+    set x1 [expr {[$box xMax] - $width}]
+    if {$x1 < $x0} {
+      continue
+    }
+    for {set x [expr {$x0 + $site * round(($pin_x - $width / 2 - $x0) / double($site))}]; set step 0} \
+        {$step < 2 * $reach / $site} {incr step} {
+      # Try sites alternately east and west of the pin
+      set try [expr {$x + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+      if {$try < $x0 || $try > $x1} {
+        continue
+      }
+      set free 1
+      foreach box $taken {
+        lassign $box bx0 by0 bx1 by1
+        if {$try < $bx1 && $try + $width > $bx0 && $row_y < $by1 && $row_y + $height > $by0} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set distance [expr {abs($try + $width / 2 - $pin_x) + abs($row_y + $height / 2 - $pin_y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $try $row_y [$row getOrient]]
+      }
+      break
+    }
+  }
+  if {![llength $best]} {
+    error "cts: no free site within 60 um of the pin for [$inst getName]"
+  }
+  lassign $best distance x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "cts: %s fixed at (%.2f, %.2f), %.1f um from its pin" [$inst getName] \
+    [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] [expr {$distance / $::dbu}]]
+}
+
+set fixed_at_pins {}
+foreach {port_name pin_x pin_y} $pin_cells {
+  set net [[$block findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    fix_near_pin [$iterm getInst] $pin_x $pin_y
+    lappend fixed_at_pins [$iterm getInst]
+  }
+}
+
+# Open the channel's rows that the fixed inverters stand in
+# A placement blockage that holds a fixed cell fails the placement check. Each one is
+# cut back from the side nearest the cells to their far edge; the rows so opened, at
+# most a few rows at the channel's pin end, are open to every cell from here on.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set inside {}
+  foreach inst $fixed_at_pins {
+    set cell [$inst getBBox]
+    if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+      lappend inside $inst
+    }
+  }
+  if {![llength $inside]} {
+    continue
+  }
+  set low [tcl::mathfunc::min {*}[lmap inst $inside { [$inst getBBox] yMin }]]
+  set high [tcl::mathfunc::max {*}[lmap inst $inside { [$inst getBBox] yMax }]]
+  if {$y1 - $high < $low - $y0} {
+    set y1 $low
+  } else {
+    set y0 $high
+  }
+  set old_x0 [$box xMin]
+  set old_y0 [$box yMin]
+  set soft [$blockage isSoft]
+  odb::dbBlockage_destroy $blockage
+  if {$y1 > $y0} {
+    set cut [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    if {$soft} {
+      $cut setSoft
+    }
+  }
+  puts [format "cts: placement blockage at (%.2f, %.2f) cut to (%.2f, %.2f) (%.2f, %.2f) for %d fixed inverters" \
+    [expr {double($old_x0) / $dbu}] [expr {double($old_y0) / $dbu}] [expr {double($x0) / $dbu}] \
+    [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [llength $inside]]
 }
 detailed_placement
 
