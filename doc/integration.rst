@@ -54,6 +54,16 @@ corner with its early and late arrival from the pin
 registers that face the block to that arrival behind the clock's arrival at
 the block pin.
 
+Each clock pin drives only the first inverters of its trunks, and from commit
+65f1aa6 on the flow fixes them beside the pin (16 to 32 um away on the trial
+layout be15), so that a view's lumped pin capacitance gives the chip's driver
+the delay that the block's routed net gives it. In release 1.4 (be14) the
+core pins' nets still run 207 um down the gap in the north SRAM stack: there
+the chip's driver into clk_core_b, timed on the view, is about 11 ps slower
+than into the routed net, and the view is that much optimistic in input setup
+and pessimistic in input hold against clk_core_b (10 ps on axi_rdata in
+func_b; 4 ps against clk_core_a in func_a).
+
 Rate switch
 ===========
 

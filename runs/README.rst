@@ -494,3 +494,26 @@ global-route settings that the routed runs share.
      -
      -
      -
+   * - `be15 <be15.rst>`_
+     - 65f1aa6 (from be14's placement)
+     - trial: clock pins' first inverters fixed beside the pins, OpenROAD
+       extraction; views-check and the clock report pass; sign-off's slack,
+       electrical, placement, routing and clock checks pass
+     - +0.176
+     - 0
+     - +0.082
+     - 0
+     - 0 (router)
+     - 98,099
+     - 6.988 die
+   * - `drc-extra-be14 <drc-extra-be14.rst>`_
+     - 682e6dd (release 1.4's GDS)
+     - the kit's main DRC tables and its extra deck on release 1.4; the
+       extra deck had not finished
+     -
+     -
+     -
+     -
+     - 12,288 (main tables, all inside the kit's SRAMs)
+     -
+     -
