@@ -53,6 +53,6 @@ What remains, by class:
   in one session and sign-off with one corner at a time. This was not traced
   further.
 
-The sessions ran on commit 34541c3's flow (before) and on the working tree of
-the commit that changed the extraction (after), at four threads, reading
-build/signoff of the release run of be14.
+The sessions ran on commit 34541c3's flow (before) and on the flow of commit
+9f435dd, which changed the extraction (after), at four threads, reading
+the timer tables of signoff-be14's second sign-off check.
