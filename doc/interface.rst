@@ -553,9 +553,22 @@ Access
 
 Addresses are 16-bit byte addresses of 32-bit registers. The two low address
 bits are ignored. The slave takes one access at a time, and each access
-completes its response handshake before the next one is taken. A write is taken
-by its address, and its data may come in the same cycle or later. When a write
-address and a read address are both valid, the write is taken first.
+completes its response handshake before the next one is taken. Every ``lite_``
+output comes from a register, so the readies and responses change only after a
+rising edge of clk_cfg_out. The one exception is test mode, where rst_cfg_n
+bypasses its synchronizer and clears the readies as it falls.
+
+While the slave is free, it samples lite_awvalid and lite_arvalid at each
+rising edge and chooses the next access there. If lite_awvalid is high, it
+raises lite_awready and lite_wready for the next cycle. Otherwise, if
+lite_arvalid is high, it raises lite_arready. A raised ready stays high until
+its handshake, and the readies of the other kind stay low meanwhile. An address
+is therefore taken one cycle after the edge at which the slave chooses it. The
+W beat is taken in the same cycle as its address or later, never before it.
+When a write address and a read address are both valid at the edge at which the
+slave chooses, the write is taken first. The slave is free again from the edge
+that completes the response handshake, and the first edge at which it can
+choose is the next one.
 
 Write strobes are honoured per byte on RW, RW1C and RW1S registers of the
 configuration space. The pixel space takes every write as a whole word and
@@ -581,9 +594,59 @@ In the pixel space (0x1000 to 0x3FFF) an address that no register occupies
 (gaps in the region blocks and regions from NUM_REGIONS up) reads 0 and ignores
 writes, with OKAY, because the pixel side decodes only the registers it holds.
 
-A configuration-space access completes within a few clk_cfg cycles. A
-pixel-space access crosses into clk_pix and back, so it takes a few pixel
-clocks longer.
+Response times
+~~~~~~~~~~~~~~
+
+An access is complete at the edge n of clk_cfg_out that takes its last
+handshake, which is the AR handshake of a read and the later of the AW and W
+handshakes of a write. Its response is valid at edge n + k, the first edge at
+which you can sample it. A pixel-space access crosses into clk_pix through a
+two-flop synchronizer and back through another, so its bound is a time of
+clk_cfg and clk_pix cycles, which gives the number of edges in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Access
+     - Largest k, as a time
+     - Largest k, modes A and B
+     - k in test mode
+   * - configuration space
+     - 2 clk_cfg cycles
+     - 2
+     - 2
+   * - pixel space, read
+     - 5 clk_cfg plus 5 clk_pix cycles
+     - 8
+     - 10
+   * - pixel space, write
+     - 5 clk_cfg plus 4 clk_pix cycles
+     - 7
+     - 9
+
+Once the bridge has seen a pixel reset through its synchronizer, it refuses
+pixel-space accesses at once, with k = 2. In silicon a synchronizer that resolves late adds up to one clk_pix and
+one clk_cfg cycle to a pixel-space access in modes A and B. The bounds hold
+while the clocks run, so they do not cover an access that a rate switch
+stalls.
+
+A configuration reset that cuts an access after its address was taken and
+before its response was valid gets that access answered with SLVERR at edge
+m + 4, where m is the first edge at which the reset synchronizer takes
+rst_cfg_n high. In test mode, where rst_cfg_n bypasses the synchronizer, m is
+the first edge with rst_cfg_n high, and the response is valid at edge m + 2. A
+write that still waits for its W beat raises lite_wready again at edge m + 2
+(m in test mode) and is answered 2 edges after the W handshake.
+
+The next access keeps the bounds of the table if the reset was held for at
+least two cycles. A pixel-space request that the cut left behind still runs to
+its end in the pixel side, and the bridge holds the next request until it has
+returned. That takes at most 5 clk_pix and 2 clk_cfg cycles from the edge that
+sent it (6 and 3 with late synchronizers), while the next access reaches the
+bridge 7 clk_cfg cycles after that edge at the earliest. In modes A and B the
+clk_pix period is about 0.6 of the clk_cfg period, and in test mode the two are
+equal, so the request has returned by then.
 
 Configuration space
 -------------------
@@ -1109,8 +1172,9 @@ Concurrent requests
      - Outcome
    * - AXI4-Lite write and read of one register waiting in the same cycle
      - The write goes first, and the read returns the written value. The same
-       order holds for any write and read whose addresses are both valid when
-       the slave is free.
+       order holds for any write and read whose addresses are both valid at
+       the edge at which the free slave chooses its next access (see
+       `Access`_).
    * - Software clear of RSTATUS.FAULT in the cycle that the hardware sets it
      - The set wins, and the flag and flt_region stay high. The same holds for
        every PSTATUS bit.

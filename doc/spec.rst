@@ -577,13 +577,6 @@ south edge. Their worst slack in sign-off on be13 (ns) is:
      - 13.732
      - 20.184
      - 21.917
-   * - input to output (lite_awvalid to lite_wready), setup
-     - 1.053
-     - 1.962
-     - 2.795
-     - 3.706
-     - 5.243
-     - 6.146
    * - register to output, hold
      - 0.315
      - 0.207
@@ -591,17 +584,10 @@ south edge. Their worst slack in sign-off on be13 (ns) is:
      - 0.207
      - 0.315
      - 0.207
-   * - input to output, hold
-     - 0.368
-     - 0.124
-     - 0.365
-     - 0.122
-     - 0.373
-     - 0.122
 
-The path from lite_awvalid to lite_wready crosses the block twice within the
-20% of the period that the two budgets leave, so it has the least setup
-margin.
+Every ``lite_`` output is driven by a register, so no path runs from a
+``lite_`` input to a ``lite_`` output, and each path crosses the block once
+within the 60% of the period that its budget leaves.
 
 Strip height
 ------------

@@ -39,13 +39,16 @@ module obv_lite (
 
   typedef enum logic [2:0] {
     IDLE,
+    WRITE_ADDRESS,
     WRITE_DATA,
+    READ_ADDRESS,
     ACCESS,
     WRITE_RESP,
     READ_RESP
   } state_t;
 
   state_t      state_q;
+  state_t      state_next;
   logic        write_q;
   logic        failed_q;
   logic [15:0] addr_q;
@@ -55,6 +58,11 @@ module obv_lite (
   logic [31:0] rdata_q;
   logic        cfg_up_q;
   logic        req_q;
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
+  logic        bvalid_q;
+  logic        rvalid_q;
   logic        take_write;
   logic        take_read;
   logic        take_data;
@@ -73,18 +81,72 @@ module obv_lite (
     end
   end
 
-  // Accept one access at a time, a waiting write first
-  assign take_write = cfg_up_q && state_q == IDLE && lite_awvalid;
-  assign take_read  = cfg_up_q && state_q == IDLE && !lite_awvalid && lite_arvalid;
-  assign take_data  = cfg_up_q && lite_wvalid
-                      && ((state_q == IDLE && lite_awvalid) || state_q == WRITE_DATA);
-
-  assign lite_awready = cfg_up_q && state_q == IDLE;
-  assign lite_arready = cfg_up_q && state_q == IDLE && !lite_awvalid;
-  assign lite_wready  = cfg_up_q && (state_q == WRITE_DATA || (state_q == IDLE && lite_awvalid));
-
+  // Detect the handshakes
+  assign take_write   = awready_q && lite_awvalid;
+  assign take_read    = arready_q && lite_arvalid;
+  assign take_data    = wready_q && lite_wvalid;
   assign take_address = take_write || take_read;
   assign finish       = state_q == ACCESS && cfg_up_q && (failed_q || reg_done);
+
+  // Choose the next access from the valids at a free edge, a write first
+  // An address phase that a configuration reset cuts before its handshake was
+  // never taken, so the slave goes back to choosing once the reset ends.
+  always_comb begin
+    state_next = state_q;
+    unique case (state_q)
+      IDLE: begin
+        if (cfg_up_q && lite_awvalid) begin
+          state_next = WRITE_ADDRESS;
+        end else if (cfg_up_q && lite_arvalid) begin
+          state_next = READ_ADDRESS;
+        end
+      end
+
+      WRITE_ADDRESS: begin
+        if (take_write) begin
+          state_next = take_data ? ACCESS : WRITE_DATA;
+        end else if (!cfg_up_q) begin
+          state_next = IDLE;
+        end
+      end
+
+      WRITE_DATA: begin
+        if (take_data) begin
+          state_next = ACCESS;
+        end
+      end
+
+      READ_ADDRESS: begin
+        if (take_read) begin
+          state_next = ACCESS;
+        end else if (!cfg_up_q) begin
+          state_next = IDLE;
+        end
+      end
+
+      ACCESS: begin
+        if (finish) begin
+          state_next = write_q ? WRITE_RESP : READ_RESP;
+        end
+      end
+
+      WRITE_RESP: begin
+        if (lite_bready) begin
+          state_next = IDLE;
+        end
+      end
+
+      READ_RESP: begin
+        if (lite_rready) begin
+          state_next = IDLE;
+        end
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
 
   // Sequence the access
   // This state lives on the block reset, so that a handshake taken before a
@@ -94,49 +156,33 @@ module obv_lite (
     if (!blk_cfg_rst_n) begin
       state_q  <= IDLE;
       failed_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
     end else begin
-      unique case (state_q)
-        IDLE: begin
-          if (take_write) begin
-            state_q <= take_data ? ACCESS : WRITE_DATA;
-          end else if (take_read) begin
-            state_q <= ACCESS;
-          end
-        end
+      state_q  <= state_next;
+      bvalid_q <= state_next == WRITE_RESP;
+      rvalid_q <= state_next == READ_RESP;
 
-        WRITE_DATA: begin
-          if (!cfg_up_q) begin
-            failed_q <= 1'b1;
-          end else if (take_data) begin
-            state_q <= ACCESS;
-          end
-        end
+      if (state_q inside {WRITE_DATA, ACCESS} && !cfg_up_q) begin
+        failed_q <= 1'b1;
+      end else if (finish) begin
+        failed_q <= 1'b0;
+      end
+    end
+  end
 
-        ACCESS: begin
-          if (!cfg_up_q) begin
-            failed_q <= 1'b1;
-          end else if (finish) begin
-            failed_q <= 1'b0;
-            state_q  <= write_q ? WRITE_RESP : READ_RESP;
-          end
-        end
-
-        WRITE_RESP: begin
-          if (lite_bready) begin
-            state_q <= IDLE;
-          end
-        end
-
-        READ_RESP: begin
-          if (lite_rready) begin
-            state_q <= IDLE;
-          end
-        end
-
-        default: begin
-          state_q <= IDLE;
-        end
-      endcase
+  // Raise the readies for the next cycle
+  // They clear at once in a configuration reset, and the data ready of a write
+  // that waits for its W beat rises again after it.
+  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+      arready_q <= 1'b0;
+    end else begin
+      awready_q <= state_next == WRITE_ADDRESS;
+      wready_q  <= state_next inside {WRITE_ADDRESS, WRITE_DATA};
+      arready_q <= state_next == READ_ADDRESS;
     end
   end
 
@@ -211,13 +257,16 @@ module obv_lite (
   assign reg_wdata = wdata_q;
   assign reg_wstrb = wstrb_q;
 
-  // Drive the responses
+  // Drive the ports from their registers
   // A response that is already valid stays valid with its payload through a
   // configuration reset until its handshake, because the master is not reset.
-  assign lite_bvalid = state_q == WRITE_RESP;
-  assign lite_bresp  = resp_q;
-  assign lite_rvalid = state_q == READ_RESP;
-  assign lite_rdata  = rdata_q;
-  assign lite_rresp  = resp_q;
+  assign lite_awready = awready_q;
+  assign lite_wready  = wready_q;
+  assign lite_arready = arready_q;
+  assign lite_bvalid  = bvalid_q;
+  assign lite_bresp   = resp_q;
+  assign lite_rvalid  = rvalid_q;
+  assign lite_rdata   = rdata_q;
+  assign lite_rresp   = resp_q;
 
 endmodule
