@@ -94,7 +94,8 @@ module obv
   logic                        switching;
   logic                        rate_target;
   logic                        apply_req;
-  logic                        perf_clear;
+  logic                        perf_line_clear;
+  logic                        perf_fill_clear;
   logic [15:0]                 line_cycles_max;
   logic [15:0]                 fill_cycles_max;
 
@@ -246,7 +247,8 @@ module obv
     .switching       (switching),
     .line_cycles_max (line_cycles_max),
     .fill_cycles_max (fill_cycles_max),
-    .perf_clear      (perf_clear),
+    .perf_line_clear (perf_line_clear),
+    .perf_fill_clear (perf_fill_clear),
     .clk_pix         (clk_pix),
     .pix_rst_n       (pix_rst_n),
     .blk_pix_rst_n   (blk_pix_rst_n),
@@ -269,7 +271,7 @@ module obv
     .fetch_idle      (fetch_idle),
     .fetch_error     (fetch_error),
     .fill_cycles_max (fill_cycles_max),
-    .perf_clear      (perf_clear),
+    .perf_clear      (perf_fill_clear),
     .axi_arvalid     (axi_arvalid),
     .axi_arready     (axi_arready),
     .axi_araddr      (axi_araddr),
@@ -365,7 +367,7 @@ module obv
     .fifo_wr         (fifo_wr),
     .fifo_wdata      (fifo_wdata),
     .fifo_free       (fifo_free),
-    .perf_clear      (perf_clear),
+    .perf_clear      (perf_line_clear),
     .line_cycles_max (line_cycles_max)
   );
 

@@ -31,7 +31,8 @@ module obv_regs
   input  logic                  switching,
   input  logic [15:0]           line_cycles_max,
   input  logic [15:0]           fill_cycles_max,
-  output logic                  perf_clear,
+  output logic                  perf_line_clear,
+  output logic                  perf_fill_clear,
 
   input  logic                  clk_pix,
   input  logic                  pix_rst_n,
@@ -138,7 +139,8 @@ module obv_regs
 
   logic              rate_q;
   logic              commit_q;
-  logic              perf_clear_q;
+  logic              perf_line_clear_q;
+  logic              perf_fill_clear_q;
   frame_regs_t       frame_q;
   frame_regs_t       frame_applied_q;
   layer_regs_t [NUM_LAYERS-1:0] layer_q;
@@ -214,19 +216,21 @@ module obv_regs
     end
   end
 
-  // Write COMMIT and the perf clear
+  // Write COMMIT and the perf clears
   // The apply request from clk_core is taken into a flop before the commit and
   // the applied copies' load use it. clk_cfg is divided by a register on
   // clk_core, so in a zero-delay simulation the request and the cfg edge change
   // in one time step, and logic behind them could read the other value.
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
-      commit_q     <= 1'b0;
-      perf_clear_q <= 1'b0;
-      apply_seen_q <= 1'b0;
+      commit_q          <= 1'b0;
+      perf_line_clear_q <= 1'b0;
+      perf_fill_clear_q <= 1'b0;
+      apply_seen_q      <= 1'b0;
     end else begin
-      apply_seen_q <= apply_req;
-      perf_clear_q <= write_local && local_offset inside {ADDR_PERF_LINE, ADDR_PERF_FILL};
+      apply_seen_q      <= apply_req;
+      perf_line_clear_q <= write_local && local_offset == ADDR_PERF_LINE;
+      perf_fill_clear_q <= write_local && local_offset == ADDR_PERF_FILL;
 
       // Clear the commit as the frame takes the programmed values
       // A COMMIT write in the same cycle wins, so that values written since
@@ -395,9 +399,10 @@ module obv_regs
     assign lcfg[k].step_y       = applied_q.step_y;
   end
 
-  assign rate_prog      = rate_q;
-  assign commit_pending = commit_q;
-  assign perf_clear     = perf_clear_q;
+  assign rate_prog       = rate_q;
+  assign commit_pending  = commit_q;
+  assign perf_line_clear = perf_line_clear_q;
+  assign perf_fill_clear = perf_fill_clear_q;
 
   // Read the local registers
   always_comb begin
