@@ -227,6 +227,7 @@ module obv
     .cfg_rst_n       (cfg_rst_n),
     .blk_cfg_rst_n   (blk_cfg_rst_n),
     .test_en         (scan_en),
+    .test_mode       (test_mode),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

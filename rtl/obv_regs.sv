@@ -9,6 +9,7 @@ module obv_regs
   input  logic                  cfg_rst_n,
   input  logic                  blk_cfg_rst_n,
   input  logic                  test_en,
+  input  logic                  test_mode,
 
   input  logic                  reg_req,
   input  logic                  reg_write,
@@ -292,10 +293,12 @@ module obv_regs
   // Load the applied copies in the middle of the apply cycle
   // The core edge on the falling cfg edge takes the apply and the programmed values a
   // whole core period after the cfg edge that launched them, and no cfg register
-  // changes on it. The copies live on the block reset, so the frame in flight keeps its
-  // values through a configuration reset alone. Their clocks run during the reset too,
-  // so that a simulation started in reset still loads the reset values.
-  assign load      = apply && phase_q;
+  // changes on it. In test mode clk_scan drives both trees, so an apply lasts one core
+  // cycle, in which phase_q may be low, and every apply loads. The copies
+  // live on the block reset, so the frame in flight keeps its values through a
+  // configuration reset alone. Their clocks run during the reset too, so that a
+  // simulation started in reset still loads the reset values.
+  assign load      = apply && (phase_q || test_mode);
   assign load_gate = load || !blk_core_rst_n;
 
   obv_clock_gate u_frame_gate (
