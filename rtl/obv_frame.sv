@@ -85,7 +85,7 @@ module obv_frame (
   // Decide at vsync
   // An error seen in the vsync cycle ends the old frame only. Its abort is left out, because an
   // abort that reaches the core after the go would cancel the new frame. A busy core is aborted
-  // as a skip in any case.
+  // at every edge that skips a frame or starts a switch, where no go follows.
   assign settled = ~draining & ~awaiting_ack;
   assign switch_wanted = commit_sync & (rate_prog_sync != rate_applied);
   assign broken = underrun | misalign;
@@ -93,7 +93,7 @@ module obv_frame (
   assign switch_start = vsync_rise & settled & switch_wanted;
   assign go = vsync_rise & settled & ~switch_wanted & core_idle_sync;
   assign frame_skipped = vsync_rise & settled & ~switch_wanted & ~core_idle_sync;
-  assign abort = (broken & ~vsync_rise) | frame_skipped;
+  assign abort = (broken & ~vsync_rise) | frame_skipped | (switch_start & ~core_idle_sync);
   assign resync = vsync_rise & ~go;
   assign frame_judged = vsync_rise & judge & check_en & ~lost;
 
