@@ -314,7 +314,10 @@ about 2 x 1,024 beats and 64 cycles of latency (2,112 cycles), 1,024 cycles to
 fill the FIFO and a few cycles to pass frame_go and apply the configuration:
 about 3,200 core cycles (estimate), inside the 4,096 core cycles that the
 compositor must leave between the rising edge of vsync and the first active
-pixel (interface specification, section Scanout tap).
+pixel (interface specification, section Scanout tap). The fetch holds the
+frame's first pixel until every enabled layer has its lines 0 and 1 (or its
+only line) in, also where no layer covers the start of the line, so the first
+line is timed like any other.
 
 Prediction FIFO
 ---------------

@@ -537,7 +537,29 @@ module obv_fetch
   assign next_x      = ls_eol ? 11'd0 : pos_x + 11'd1;
   assign next_y      = ls_eol ? pos_y + 11'd1 : pos_y;
 
-  logic position_clk;
+  logic       position_clk;
+  logic [3:0] first_owed;
+  logic       first_lines_in;
+
+  // Hold the frame's first pixel until lines 0 and 1 of every layer are in
+  // Pixels left of the layers would otherwise start the first line long before the rest
+  // of it can follow, and its line time would count the wait. A layer stays eligible
+  // until its line 1 is in, because all three of its buffers are free at frame start.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      first_owed[k] = eligible[k] && (line_next[k][10:1] == 10'd0);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      first_lines_in <= 1'b0;
+    end else if (clear) begin
+      first_lines_in <= 1'b0;
+    end else if (first_owed == 4'd0) begin
+      first_lines_in <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -545,7 +567,7 @@ module obv_fetch
     end else if (clear) begin
       ls_valid <= 1'b0;
     end else begin
-      ls_valid <= &(px_more | (px_avail & {4{!pop}}));
+      ls_valid <= first_lines_in && &(px_more | (px_avail & {4{!pop}}));
     end
   end
 
