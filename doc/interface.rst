@@ -370,8 +370,9 @@ selected pixel source, because the ``axi_`` and ``tap_`` ports are synchronous
 to them. Clock your AXI4-Lite master from clk_cfg_out and cross into it from
 your own bus clock. It then stops and restarts with the block across a rate
 switch. All four source clocks must run while a switch is in progress, because
-each mux synchronizes its select on both of its sources. After a block reset
-both muxes select A.
+each mux synchronizes its select on both of its sources (step 4 of
+`Rate switch`_ gives when the old pair may stop). After a block reset both
+muxes select A.
 
 Memory reads
 ============
@@ -405,15 +406,18 @@ interleaved round robin, and you should not rely on that interleaving or on
 the order of the two planes of one layer. axi_rready may be low in any cycle,
 and axi_rlast must be high on the eighth beat of each burst and on no other.
 
-In each frame, every enabled layer fetches each source line that its visible
-output lines read, once and in increasing line order. An output line v reads
-source lines j0 and j1 (see `Scaling`_), and a layer's destination is visible
-where it lies inside the active area. Lines 0 and 1 are fetched after the frame
-starts and before the first output line, and a later line is fetched as soon as
-one of the layer's three line buffers is free. The fetch can therefore also read
-a source line that no visible output line uses, such as the line below the last
-one read, so the memory must hold readable data there (up to two lines past the
-last line that the frame reads).
+In each frame, every enabled layer fetches whole source lines from line 0, each
+once and in increasing line order, whether or not any pixel of it is visible.
+It fetches while the frame is predicted and one of its three line buffers is
+free, and a buffer is freed only as the layer's rows inside the active area
+move past its line. These rows are the output lines y below ACTIVE.height with
+``dst_y <= y < dst_y + dst_h``, whatever dst_x and dst_w. Row v of the
+destination reads source lines j0 and j1 (see `Scaling`_), so the first row
+waits for lines 0 and 1. A layer can therefore fetch up to two lines past the
+last line that its rows inside the active area read, and up to line 2 where it
+has no such row (a destination below the active area or with dst_h of 0), but
+never past line src_h - 1. The memory must hold readable data in every line
+that the fetch can read. Only the layer's visible pixels are checked.
 
 Line buffers
 ------------
@@ -449,7 +453,7 @@ the first line after that edge, and a line ends when tap_de falls. The pixel
 count x starts at 0 at the first pixel of each line and counts the cycles with
 tap_de high.
 
-The compositor must meet these rules, or the frame is not judged:
+The compositor must meet these rules for every frame to be judged:
 
 * every line carries exactly ACTIVE.width pixels with tap_de high and every
   frame exactly ACTIVE.height lines,
@@ -459,9 +463,12 @@ The compositor must meet these rules, or the frame is not judged:
 * the first pixels of two lines are at least 1,400 core cycles apart (1,164
   pixel clocks in mode A and 1,167 in mode B).
 
-A frame whose first pixel comes before its start of frame is ready is not
-judged, and no status bit records it. Pixels beyond the frame's last
-prediction count as an underrun.
+A frame that breaks them may go unjudged, or end its judgment with UNDERRUN or
+MISALIGN (see `Errors`_). A frame whose start of frame is ready at its first
+pixel is judged whatever its lead, under the rule of `Judged frames`_. A frame
+whose first pixel comes before its start of frame is ready is not judged, and
+no status bit records it. Pixels beyond the frame's last prediction count as an
+underrun.
 
 The first interval covers the fetch of source lines 0 and 1 and the first
 predictions, and the second covers the fill of one source line for all four
@@ -764,7 +771,8 @@ register is RW.
      - [16:0] vertical step, 0x00001 to 0x10000
 
 A destination may extend past the active area, and only its visible part is
-fetched and checked. A layer with dst_w or dst_h of 0 covers nothing.
+checked. The fetch can read more of the layer (see `Memory reads`_). A layer
+with dst_w or dst_h of 0 covers nothing.
 
 Pixel space
 -----------
@@ -871,12 +879,21 @@ COMMIT. A commit that changes the rate is applied at the end of the
 `Rate switch`_.
 
 Because the boundary is not visible to you, write COMMIT last, and write
-CTRL.RATE before COMMIT. A register written while a commit is pending goes with
-it if the write lands before the boundary and with the next commit otherwise.
-The block decides once, at the rising edge of tap_vsync, whether the frame that
-starts there takes the commit. A commit that reaches the pixel domain after that
-edge waits for the next boundary, even where the core has not yet started the
-frame, so that the applied copies and the applied rate always change together.
+CTRL.RATE before COMMIT. The block decides once, at the rising edge of
+tap_vsync, whether the frame that starts there takes the commit. A commit that
+reaches the pixel domain after that edge waits for the next boundary, even
+where the core has not yet started the frame, so that the applied copies and
+the applied rate always change together.
+
+The commit is then applied in the cfg domain a few clk_cfg cycles after the
+edge, and a register written while it is pending goes with it if the write
+lands before then. Count the clk_cfg edges from the clk_pix edge at which the
+block samples tap_vsync high. A write lands at the clk_cfg edge at which its
+register takes the value, which is no later than the edge that raises
+lite_bvalid. In mode A and mode B the write goes with the commit if it lands by
+the second of those edges, and with the next commit if it lands at the sixth or
+later. A write that lands at the third, fourth or fifth edge may go with
+either, and which one is free.
 
 A configuration reset alone clears COMMIT and reloads every programmed copy
 from its applied copy, and CTRL.RATE from the applied rate, or from the rate
@@ -1017,13 +1034,27 @@ You switch rates as follows:
    clock, so an AXI4-Lite transfer in progress simply stalls.
 #. You move your AXI clock and your compositor's pixel clock to the new rate
    and then drive rate_ack to the value of rate_applied. The block waits for
-   that, however long it takes.
+   that, however long it takes. The old pair of sources may stop once rate_ack
+   equals the new rate_applied, but not before it has run for three periods of
+   its slower clock after rate_applied changed (27.8 ns after a switch from A,
+   46.2 ns after one from B), because the old gates close within that time.
+   An old source stopped sooner can leave its gate open, and the mux output
+   then stops with it (clk_core and clk_cfg_out for a core source). A chip
+   that synchronizes rate_applied and moves its clocks glitch-free meets this.
 #. At the next rising edge of tap_vsync the first frame in the new mode starts.
    The pending commit is applied with it, COMMIT and STATUS.SWITCHING read 0,
    and that frame is judged.
 
 A write to COMMIT with CTRL.RATE equal to the applied rate is an ordinary commit
 and switches nothing. rate_ack is ignored outside step 4.
+
+A core reset or a pixel reset alone does not cancel a switch, which completes
+at the rate committed for it. A core reset only delays the drain of step 3.
+After a pixel reset that comes once rate_applied has changed, the switch goes
+on where it was. A pixel reset before that ends the switch in progress
+(STATUS.SWITCHING reads 0), and because the commit is still pending, the next
+rising edge of tap_vsync starts it again. `Commit`_ describes a configuration
+reset alone.
 
 Resets
 ======
@@ -1035,8 +1066,19 @@ reset low for at least two cycles of its clock (of clk_cfg for rst_cfg_n), or
 it can be missed, and keep that clock running meanwhile. While all three are
 low together the block reset is asserted at once, without a clock. It resets
 everything, including the clock muxes, the divider and the applied rate. At
-power-on, hold all three low until every source clock has run for at least
-eight cycles. In test mode every reset comes straight from its port.
+power-on, hold all three low until clk_core_a, clk_core_b, clk_pix_a and
+clk_pix_b have run for at least eight cycles each. clk_scan need run only where
+test_mode is 1. In test mode every reset comes straight from its port.
+
+The active-low block reset is the OR of the three ports, and it clears the
+block-reset synchronizers and the clock-mux release flops asynchronously.
+While one reset is held low, releasing a second while asserting the third can
+therefore pulse it for the skew between the two port paths, which resets some
+of those flops and not others. With a reset held low, change the other two one
+at a time, release before you assert, and leave at least 13 ns between the two
+changes. That is more than the longest bound from a reset port (12.820 ns in
+func_b, see `Timed ends of the resets and rate_ack`_), so all three are low
+together only for a block reset that you mean.
 
 No port accepts a transfer while the logic behind it is in reset. A reset of
 one domain never stops, switches or shortens a clock.
@@ -1211,9 +1253,10 @@ Concurrent requests
    * - COMMIT written in the cycle that a commit is applied
      - The set wins. The commit stays pending and is applied again at the next
        boundary.
-   * - Programmed register written in the cycle that a commit is applied
-     - Either value may be applied, and which one is free. A COMMIT written
-       after it applies the new value.
+   * - Programmed register written while a commit is applied (landing at
+       the third to fifth clk_cfg edge after the boundary, see `Commit`_)
+     - Either value may be applied, and which one is free. A COMMIT that
+       lands after it applies the new value.
    * - Write to PERF_LINE or PERF_FILL in the cycle that a new maximum arrives
      - The clear wins.
    * - Bursts owed after a core reset or an abort, and the fetch of the next
