@@ -45,6 +45,9 @@ Clocks
 All five pins are on the north edge, the core pins above the gap in the north
 SRAM stack and the others farther east. The selected pair must run whenever
 the block is out of reset, and all four sources while a switch is in progress.
+The old pair may stop once rate_ack equals the new rate_applied and it has run
+for three periods of its slower clock since rate_applied changed (interface
+specification, section Rate switch).
 The pixel sources are asynchronous to the core sources. The block's Liberty
 views give the earliest and latest insertion delay of each clock pin per mode
 and corner. The port budgets count from neither. They count from a register
@@ -83,11 +86,12 @@ these duties:
   block starts its first frame in the new mode at a rising edge of tap_vsync.
 * Start the chip's clocks for this head on the A sources after power-on, with
   rate_ack at 0, because rate_applied comes out of the block reset at 0.
+* Stop the old sources, if at all, only as the section Clocks allows.
 
-While rate_ack differs from rate_applied, you may assume that the block issues
-no AR, is owed no read data and ignores the tap inputs. The interconnect can
-therefore change the port's clock without draining it. The block waits as long
-as the chip takes.
+During a switch, from the change of rate_applied until rate_ack equals it, you
+may assume that the block issues no AR, is owed no read data and ignores the
+tap inputs. The interconnect can therefore change the port's clock without
+draining it. The block waits as long as the chip takes.
 
 AXI4-Lite and clk_cfg_out
 =========================
@@ -126,13 +130,21 @@ rst_cfg_n, rst_core_n and rst_pix_n are active low and asynchronous at the pins.
 At power-on, assert all three together. Only then is the block reset asserted,
 which sets up the clock muxes, the divider, the applied rate, the FIFO pointers
 and the handshake state that the domain resets leave alone. Later you may
-assert each reset alone. The interface specification gives the pulse widths,
-the power-on sequence and what each reset does (section Resets).
+assert each reset alone. While one reset is held low, change the other two one
+at a time, the release first and at least 13 ns before the assertion, so that
+the block reset is never pulsed by accident. The interface specification gives
+the pulse widths, the power-on sequence, this rule and what each reset does
+(section Resets).
 
 Asserting all three together later restarts the block as at power-on. The
 applied rate then returns to A at once, and in mode B the block's clocks and
 clk_cfg_out can show a short pulse. Keep the chip's AXI4-Lite master in reset
-for such a restart, and return the chip's clocks for this head to A.
+for such a restart, and return the chip's clocks for this head to A. The block
+reset also clears the count of read beats that the block is owed and drops
+axi_arvalid, so the block does not expect beats of a burst issued before it.
+Reset this instance's AXI4 interconnect port together with the block reset, or
+assert the block reset only while no read burst is outstanding and no address
+waits for axi_arready.
 
 Ports and scanout
 =================
