@@ -246,7 +246,10 @@ on every core edge from the block reset, as the divider does, and so is high
 in the core cycle that ends on the falling cfg edge. The clock gates of the
 applied copies (u_frame_gate and one u_apply_gate per layer) capture that
 enable on that core edge, in the middle of the apply cycle, and the copies take
-the programmed values there.
+the programmed values there. In test mode clk_scan drives the core and cfg
+trees alike, so the apply lasts one core cycle, in which phase_q may be low.
+The load enable is therefore apply and (phase_q or test_mode), so that
+every apply loads in test mode.
 
 The enable and the programmed values are launched by the cfg edge that starts
 the apply cycle and captured one core period later (7.692 ns in func_a,

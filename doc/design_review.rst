@@ -360,7 +360,8 @@ phases of the bench's existing tests, so the list of tests is unchanged.
      - none
      - The case does not occur. obv_frame leaves out an underrun or
        misalignment seen in the vsync cycle (the frame that ended is over, and
-       the tap realigns), and a skip at vsync sends no go. Every other abort
+       the tap realigns), and neither a skip at vsync nor the start of a
+       rate switch, which also abort a busy core, sends a go. Every other abort
        toggles at least one pixel cycle before a go, and the pixel period is
        longer than the core period in both modes, so the abort reaches the
        core no later than the go, while the core is still idle and ignores it.

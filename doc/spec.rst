@@ -135,7 +135,7 @@ From then on it pops one entry per active pixel and checks the start-of-line
 markers.
 
 If the core is still busy at vsync, obv_frame aborts the old frame and skips the
-new one. An underrun or a misalignment also aborts the frame, and prediction
+new one, or starts the rate switch where a commit changes the rate. An underrun or a misalignment also aborts the frame, and prediction
 restarts at the next vsync. The interface specification gives these sequences
 in full, with the rule for judged frames, the rate switch and each reset
 alone.
