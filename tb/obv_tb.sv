@@ -1184,9 +1184,140 @@ module obv_tb;
       fail("faults: flt_irq set while IRQ_EN is 0");
   endtask
 
+  // AXI4-Lite outputs move only at the rising edge of clk_cfg_out
+  // Every change is judged 10 ps after it happens, once the edge of its time step has been
+  // recorded, so that the order of events inside one time step does not matter.
+  localparam realtime LITE_EDGE_WINDOW = 1.0;
+
+  bit      lite_timing_on = 0;
+  int      lite_changes = 0;
+  int      lite_changes_between = 0;
+  realtime cfg_rise_time = 0;
+  realtime lite_change_time = -1.0;
+  logic [4:0] lite_settled = '0;
+
+  always @(posedge clk_cfg_out)
+    cfg_rise_time = $realtime;
+
+  // Judge once for each time step that has a change
+  always @(lite_awready or lite_wready or lite_arready or lite_bvalid or lite_bresp or lite_rvalid or lite_rdata
+           or lite_rresp)
+    if (lite_timing_on && $realtime != lite_change_time) begin
+      lite_change_time = $realtime;
+      fork
+        judge_lite_change($realtime);
+      join_none
+    end
+
+  function automatic logic [4:0] lite_handshake();
+    return {lite_awready, lite_wready, lite_arready, lite_bvalid, lite_rvalid};
+  endfunction
+
+  function automatic string lite_outputs(logic [4:0] handshake);
+    return $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b", handshake[4], handshake[3],
+                     handshake[2], handshake[1], handshake[0]);
+  endfunction
+
+  task automatic judge_lite_change(realtime when);
+    #0.01;
+    lite_changes++;
+    if (when - cfg_rise_time > LITE_EDGE_WINDOW) begin
+      lite_changes_between++;
+      if (lite_changes_between <= 3)
+        fail($sformatf("lite_timing: outputs changed %0.3f ns after the last rising edge of clk_cfg_out, from %s to %s",
+                       when - cfg_rise_time, lite_outputs(lite_settled), lite_outputs(lite_handshake())));
+    end
+    lite_settled = lite_handshake();
+  endtask
+
+  // Accesses with every input moved a third of a period after the edge
+  task automatic lite_timing_step();
+    realtime period;
+    logic [31:0] data;
+    int n;
+    @(posedge clk_cfg_out);
+    period = $realtime;
+    @(posedge clk_cfg_out);
+    period = $realtime - period;
+    u_lite.launch_delay = period / 3.0;
+    lite_changes = 0;
+    lite_changes_between = 0;
+    lite_settled = lite_handshake();
+    lite_timing_on = 1;
+    note($sformatf("lite_timing: inputs move %0.2f ns after each rising edge of clk_cfg_out (period %0.2f ns)",
+                   u_lite.launch_delay, period));
+
+    // Write with its data, then read it back
+    u_lite.write(BG, 32'h0012_3456);
+    u_lite.read_check(BG, 32'h0012_3456, 32'h00FF_FFFF, "BG after a write");
+    note("lite_timing: write and read done");
+
+    // Write address alone, its data four cycles later
+    u_lite.hold_data = 1;
+    fork
+      u_lite.write(BG, 32'h0065_4321);
+    join_none
+    repeat (4)
+      @(posedge clk_cfg_out);
+    u_lite.hold_data = 0;
+    @(posedge clk_cfg_out);
+    while (u_lite.busy)
+      @(posedge clk_cfg_out);
+    u_lite.read_check(BG, 32'h0065_4321, 32'h00FF_FFFF, "BG after a write whose data came late");
+    note("lite_timing: write with late data done");
+
+    // Responses held for four cycles, then taken
+    u_lite.hold_response = 1;
+    fork
+      u_lite.write(LAYER + 16'h04, 32'h0123_4580);
+    join_none
+    for (n = 0; n < 100 && lite_bvalid !== 1'b1; n++)
+      @(posedge clk_cfg_out);
+    repeat (4)
+      @(posedge clk_cfg_out);
+    u_lite.hold_response = 0;
+    @(posedge clk_cfg_out);
+    while (u_lite.busy)
+      @(posedge clk_cfg_out);
+    u_lite.hold_response = 1;
+    fork
+      u_lite.read(LAYER + 16'h04, data);
+    join_none
+    for (n = 0; n < 100 && lite_rvalid !== 1'b1; n++)
+      @(posedge clk_cfg_out);
+    repeat (4)
+      @(posedge clk_cfg_out);
+    u_lite.hold_response = 0;
+    @(posedge clk_cfg_out);
+    while (u_lite.busy)
+      @(posedge clk_cfg_out);
+    if (data !== 32'h0123_4580)
+      fail($sformatf("lite_timing: COLOR_BASE read %h after held responses, expected 01234580", data));
+    note("lite_timing: held responses done");
+
+    // Write and read valid together: the write first, the read returns its value
+    u_lite.write_and_read(BG, 32'h0077_8899, data);
+    if (data !== 32'h0077_8899)
+      fail($sformatf("lite_timing: a read waiting with a write of BG returned %h", data));
+    note("lite_timing: write and read together done");
+
+    // Report
+    @(posedge clk_cfg_out);
+    #1;
+    lite_timing_on = 0;
+    u_lite.launch_delay = 1.0;
+    if (lite_changes_between > 0)
+      fail($sformatf("lite_timing: %0d of %0d output changes came between edges of clk_cfg_out",
+                     lite_changes_between, lite_changes));
+    else
+      note($sformatf("lite_timing: passed, all %0d output changes at a rising edge of clk_cfg_out", lite_changes));
+    u_lite.write(BG, 32'h0);
+  endtask
+
   task automatic test_axi_stress();
     scene_t s;
     int v1;
+    lite_timing_step();
     s = make_scene(256, 2, 24'h00_40_80);
     s.layer[0] = make_layer(0, 256, 3, 0, 0, 256, 2);
     s.layer[1] = make_layer(1, 128, 2, 64, 0, 192, 2);
@@ -2412,6 +2543,7 @@ module obv_tb;
       "workload": test_workload();
       "mode_b": test_mode_b();
       "axi_stress": test_axi_stress();
+      "lite_timing": lite_timing_step();
       "reset_cfg": test_reset_cfg();
       "reset_core": test_reset_core();
       "reset_pix": test_reset_pix();

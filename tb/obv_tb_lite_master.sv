@@ -39,6 +39,9 @@ module obv_tb_lite_master (
   int reads_done = 0;
   int last_resp;
 
+  // Time from a rising edge of clk to the change of an input
+  realtime launch_delay = 1.0;
+
   // One request at a time, served by the loop below
   bit          request = 0;
   bit          request_write;
@@ -142,7 +145,7 @@ module obv_tb_lite_master (
       start_now = 0;
     else begin
       @(posedge clk);
-      #1;
+      #launch_delay;
     end
   endtask
 
@@ -174,7 +177,7 @@ module obv_tb_lite_master (
       if (bvalid === 1'b1 && !(address_done && data_done))
         break;
       @(posedge clk);
-      #1;
+      #launch_delay;
       awvalid = !address_done;
       wvalid = !data_done && !hold_data;
       cycles++;
@@ -187,7 +190,7 @@ module obv_tb_lite_master (
       if (bready && bvalid === 1'b1)
         break;
       @(posedge clk);
-      #1;
+      #launch_delay;
       cycles++;
     end
     if (cycles >= TIMEOUT)
@@ -195,7 +198,7 @@ module obv_tb_lite_master (
     else
       check_resp("write", bresp);
     @(posedge clk);
-    #1;
+    #launch_delay;
     bready = 0;
     awvalid = 0;
     wvalid = 0;
@@ -216,7 +219,7 @@ module obv_tb_lite_master (
       if (arready === 1'b1)
         address_done = 1;
       @(posedge clk);
-      #1;
+      #launch_delay;
       arvalid = !address_done;
       cycles++;
     end
@@ -228,7 +231,7 @@ module obv_tb_lite_master (
         break;
       end
       @(posedge clk);
-      #1;
+      #launch_delay;
       cycles++;
     end
     if (cycles >= TIMEOUT)
@@ -236,7 +239,7 @@ module obv_tb_lite_master (
     else
       check_resp("read", rresp);
     @(posedge clk);
-    #1;
+    #launch_delay;
     rready = 0;
     arvalid = 0;
     reads_done++;
@@ -260,11 +263,11 @@ module obv_tb_lite_master (
       if (arready === 1'b1)
         break;
       @(posedge clk);
-      #1;
+      #launch_delay;
       cycles++;
     end
     @(posedge clk);
-    #1;
+    #launch_delay;
     arvalid = 0;
 
     // Offer the write and hold the read response for a few cycles
@@ -296,7 +299,7 @@ module obv_tb_lite_master (
       if (rvalid === 1'b1)
         held++;
       @(posedge clk);
-      #1;
+      #launch_delay;
       awvalid = !address_done;
       wvalid = !data_done;
       rready = held >= 6 && !read_done;
@@ -355,7 +358,7 @@ module obv_tb_lite_master (
         check_resp("read", rresp);
       end
       @(posedge clk);
-      #1;
+      #launch_delay;
       awvalid = !address_taken;
       wvalid = !data_taken;
       arvalid = !read_taken;
