@@ -973,9 +973,56 @@ module obv_tb;
       fail($sformatf("PERF_LINE is %0d, expected 1 to 1400", line_cycles[15:0]));
     if (fill_cycles[15:0] == 0 || fill_cycles[15:0] > 1400)
       fail($sformatf("PERF_FILL is %0d, expected 1 to 1400", fill_cycles[15:0]));
-    u_lite.write(PERF_LINE, 32'h0);
-    u_lite.read_check(PERF_LINE, 32'h0, 32'hFFFF, "PERF_LINE after clear");
     check_pstatus(4'b0000, 4'b0011, "no underrun or misalignment over two frames");
+
+    // Clear each PERF register alone, with a frame between
+    perf_clear_case(PERF_FILL);
+    run_frames(1);
+    perf_clear_case(PERF_LINE);
+  endtask
+
+  // Write one PERF register and read both
+  // A write clears only the register written, and the other keeps its maximum.
+  task automatic perf_clear_case(logic [15:0] written);
+    logic [15:0] other;
+    string written_name;
+    string other_name;
+    logic [31:0] written_before;
+    logic [31:0] other_before;
+    logic [31:0] written_after;
+    logic [31:0] other_after;
+    other = written == PERF_LINE ? PERF_FILL : PERF_LINE;
+    written_name = written == PERF_LINE ? "PERF_LINE" : "PERF_FILL";
+    other_name = written == PERF_LINE ? "PERF_FILL" : "PERF_LINE";
+    read_value(written, written_before);
+    read_value(other, other_before);
+    if (written_before[15:0] == 0 || other_before[15:0] == 0)
+      fail($sformatf("perf_clear: %s %0d and %s %0d before the write, both must be above 0", written_name,
+                     written_before[15:0], other_name, other_before[15:0]));
+    u_lite.write(written, 32'h0);
+    read_value(written, written_after);
+    read_value(other, other_after);
+    note($sformatf("perf_clear: %s written, %s %0d to %0d, %s %0d to %0d", written_name, written_name,
+                   written_before[15:0], written_after[15:0], other_name, other_before[15:0], other_after[15:0]));
+    if (written_after[15:0] != 0)
+      fail($sformatf("perf_clear: %s reads %0d after a write, expected 0", written_name, written_after[15:0]));
+    if (other_after[15:0] != other_before[15:0])
+      fail($sformatf("perf_clear: %s reads %0d after a write to %s, expected %0d kept", other_name,
+                     other_after[15:0], written_name, other_before[15:0]));
+    else
+      note($sformatf("perf_clear: %s kept its value over a write to %s", other_name, written_name));
+  endtask
+
+  // One 64 x 2 layer, a frame before each clear
+  task automatic test_perf_clear();
+    scene_t s;
+    s = make_scene(64, 2, 24'h24_48_6C);
+    s.layer[0] = make_layer(0, 64, 2, 0, 0, 64, 2);
+    apply_scene(s, 0);
+    run_frames(1);
+    perf_clear_case(PERF_FILL);
+    run_frames(1);
+    perf_clear_case(PERF_LINE);
   endtask
 
   task automatic test_mode_b();
@@ -2541,6 +2588,7 @@ module obv_tb;
       b_sources_on = 0;
     case (test)
       "workload": test_workload();
+      "perf_clear": test_perf_clear();
       "mode_b": test_mode_b();
       "axi_stress": test_axi_stress();
       "lite_timing": lite_timing_step();
