@@ -921,6 +921,7 @@ module obv_tb;
     scene_t s;
     logic [31:0] line_cycles;
     logic [31:0] fill_cycles;
+    logic [31:0] first_cycles;
     logic [31:0] frames;
     s = make_scene(1280, 2, 24'h20_30_40);
     for (int k = 0; k < NUM_LAYERS; k++)
@@ -964,21 +965,53 @@ module obv_tb;
     if (frames[15:0] != 1)
       fail($sformatf("FRAMES is %0d after two frames, expected 1", frames[15:0]));
 
-    // Throughput figures
+    // Throughput of the frames with every layer at x = 0
     read_value(PERF_LINE, line_cycles);
     read_value(PERF_FILL, fill_cycles);
-    $display("FIGURE line_cycles %0d", line_cycles[15:0]);
-    $display("FIGURE fill_cycles %0d", fill_cycles[15:0]);
-    if (line_cycles[15:0] == 0 || line_cycles[15:0] > 1400)
-      fail($sformatf("PERF_LINE is %0d, expected 1 to 1400", line_cycles[15:0]));
+    note($sformatf("workload: PERF_LINE %0d and PERF_FILL %0d over the 1:1 and upscaled frames", line_cycles[15:0],
+                   fill_cycles[15:0]));
     if (fill_cycles[15:0] == 0 || fill_cycles[15:0] > 1400)
       fail($sformatf("PERF_FILL is %0d, expected 1 to 1400", fill_cycles[15:0]));
     check_pstatus(4'b0000, 4'b0011, "no underrun or misalignment over two frames");
 
-    // Clear each PERF register alone, with a frame between
+    // Clear each PERF register alone, with the first-line frame between
     perf_clear_case(PERF_FILL);
-    run_frames(1);
+    first_line_step(first_cycles);
     perf_clear_case(PERF_LINE);
+
+    // The figure bounds every line seen, the first line of the last frame included
+    if (first_cycles[15:0] > line_cycles[15:0])
+      line_cycles = first_cycles;
+    $display("FIGURE line_cycles %0d", line_cycles[15:0]);
+    $display("FIGURE fill_cycles %0d", fill_cycles[15:0]);
+    if (line_cycles[15:0] == 0 || line_cycles[15:0] > 1400)
+      fail($sformatf("PERF_LINE is %0d, expected 1 to 1400", line_cycles[15:0]));
+  endtask
+
+  // First line of a frame whose layers start right of x = 0
+  // Pixels 0 to 599 are background and reach the predictor at once, so the line count
+  // also covers the wait for source lines 0 and 1 unless the line starts after them.
+  task automatic first_line_step(output logic [31:0] cycles);
+    scene_t s;
+    s = make_scene(1280, 2, 24'h18_30_48);
+    for (int k = 0; k < NUM_LAYERS; k++) begin
+      s.layer[k] = make_layer(k, 1024, 6, 600, 0, 680, 2);
+      s.layer[k].color_stride = 16'd3072;
+      s.layer[k].alpha_stride = 16'd1024;
+      s.layer[k].step_x = 17'h0AAAA;
+    end
+    apply_scene(s, 0);
+    u_lite.write(PERF_LINE, 32'h0);
+    u_lite.read_check(PERF_LINE, 32'h0, 32'hFFFF, "PERF_LINE cleared before the first-line frame");
+    note("first_line: four 1024 x 6 layers at x = 600 scaled to 680 x 2, PERF_LINE cleared");
+    run_frames(1);
+    read_value(PERF_LINE, cycles);
+    check_pstatus(4'b0000, 4'b0011, "after the first-line frame");
+    if (cycles[15:0] == 0 || cycles[15:0] > 1400)
+      fail($sformatf("first_line: PERF_LINE is %0d after a frame of 1,280-pixel lines, expected 1 to 1400",
+                     cycles[15:0]));
+    else
+      note($sformatf("first_line: passed, PERF_LINE %0d", cycles[15:0]));
   endtask
 
   // Write one PERF register and read both
@@ -2589,6 +2622,10 @@ module obv_tb;
     case (test)
       "workload": test_workload();
       "perf_clear": test_perf_clear();
+      "first_line": begin
+        logic [31:0] cycles;
+        first_line_step(cycles);
+      end
       "mode_b": test_mode_b();
       "axi_stress": test_axi_stress();
       "lite_timing": lite_timing_step();
