@@ -210,8 +210,9 @@ module obv_tb;
   always @(negedge clk_pix_b)
     pix_en_b <= rate_b && !pix_en_a;
 
-  assign tb_core_clk = (clk_core_a && core_en_a) || (clk_core_b && core_en_b);
-  assign tb_pix_clk = (clk_pix_a && pix_en_a) || (clk_pix_b && pix_en_b);
+  // In test mode the memory and the compositor run on clk_scan, like every tree of the block
+  assign tb_core_clk = test_mode ? clk_scan : (clk_core_a && core_en_a) || (clk_core_b && core_en_b);
+  assign tb_pix_clk = test_mode ? clk_scan : (clk_pix_a && pix_en_a) || (clk_pix_b && pix_en_b);
 
   // Confirm the applied rate after the chip's clocks have moved
   always begin
@@ -2589,6 +2590,113 @@ module obv_tb;
     u_lite.read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode");
   endtask
 
+  // Commits in test mode at each phase of the vsync edge against the divider
+  // Each case starts from a block reset, which sets the divider's phase, and moves the edge one
+  // clk_scan cycle later than the case before.
+  localparam int COMMIT_PHASES = 4;
+  localparam int COMMIT_EDGE_CYCLES = 600;
+
+  task automatic test_mode_commit_step();
+    scene_t s;
+    int failed;
+    s = make_scene(16, 1, 24'h30_60_90);
+    s.layer[0] = make_layer(0, 16, 3, 0, 0, 16, 1);
+    s.layer[0].color_base = 32'h0090_0000;
+    s.layer[0].alpha_base = 32'h00A0_0000;
+    s.layer[0].color_stride = 16'd128;
+    s.layer[0].alpha_stride = 16'd128;
+    u_scan.vblank = 3000;
+    u_scan.last_hblank = 64;
+    failed = 0;
+    for (int shift = 0; shift < COMMIT_PHASES; shift++) begin
+      bit applied;
+      test_mode_commit_case(s, shift, applied);
+      if (!applied)
+        failed++;
+    end
+    u_scan.vblank = 3440;
+    u_scan.last_hblank = -1;
+    if (failed > 0)
+      fail($sformatf("test_mode_commit: the commit was not applied at %0d of %0d edge positions", failed,
+                     COMMIT_PHASES));
+    else
+      note($sformatf("test_mode_commit: passed, the commit applied at all %0d edge positions", COMMIT_PHASES));
+  endtask
+
+  task automatic test_mode_commit_case(scene_t s, int shift, output bit applied);
+    realtime released;
+    int f;
+    int bursts_before;
+    int bursts;
+    logic [31:0] commit;
+    logic [31:0] pstatus;
+    logic [31:0] frames;
+    string where;
+    string outcome;
+
+    // Block reset, the three resets released together
+    while (u_axi_monitor.outstanding > 0)
+      @(posedge clk_scan);
+    @(posedge clk_scan);
+    #1;
+    rst_cfg_n = 0;
+    rst_core_n = 0;
+    rst_pix_n = 0;
+    repeat (4)
+      @(posedge clk_scan);
+    #1;
+    rst_cfg_n = 1;
+    rst_core_n = 1;
+    rst_pix_n = 1;
+    released = $realtime;
+    model.check_en = 0;
+    model.tol = 24'h02_02_02;
+    u_flags.irq_en = 0;
+    where = $sformatf("test_mode_commit: vsync edge moved by %0d clk_scan cycles", shift);
+
+    // Hold the frame for its edge, then program, commit and enable the check
+    f = u_scan.frame + 1;
+    u_scan.start_at = released + 40.0 * real'(COMMIT_EDGE_CYCLES + shift) - 20.0;
+    u_scan.short_frame = f + 1;
+    u_scan.short_vblank = 400;
+    u_scan.short_height = 1;
+    mark_not_judged(f + 1);
+    queue_frames(2);
+    apply_scene(s, 0);
+    set_pctrl(1, 0);
+    if (u_scan.frame >= f)
+      fail($sformatf("%s: the setup was still being written at the edge", where));
+
+    // Frame f: COMMIT cleared at its edge, and the applied layer fetched
+    wait_frame(f);
+    bursts_before = u_axi_monitor.bursts;
+    note($sformatf("%s: edge %0.0f ns after the block reset", where, $realtime - released));
+    wait_frame(f, 40);
+    u_lite.read(COMMIT, commit);
+    wait_frame(f + 1);
+    bursts = u_axi_monitor.bursts - bursts_before;
+
+    // Edge of frame f + 1: frame f ended judged, with no prediction left
+    wait_frame(f + 1, 200);
+    u_lite.read(PSTATUS, pstatus);
+    u_lite.read(FRAMES, frames);
+    finish_frames();
+    u_scan.start_at = 0;
+    u_scan.short_frame = -1;
+    applied = commit[0] === 1'b0 && bursts > 0 && pstatus[3:0] == 4'b0000 && frames[15:0] == 16'd1;
+    outcome = applied ? "applied" : "not applied";
+    note($sformatf("%s: COMMIT %0d after the edge, %0d bursts in the frame, PSTATUS %b and FRAMES %0d at the next edge, %s",
+                   where, commit[0], bursts, pstatus[3:0], frames[15:0], outcome));
+    if (commit[0] !== 1'b0)
+      fail($sformatf("%s: COMMIT still reads 1 after the edge", where));
+    if (bursts == 0)
+      fail($sformatf("%s: no burst in the committed frame, the layer was not applied", where));
+    if (pstatus[3:0] != 4'b0000)
+      fail($sformatf("%s: PSTATUS %b at the edge after the committed frame", where, pstatus[3:0]));
+    if (frames[15:0] != 16'd1)
+      fail($sformatf("%s: FRAMES %0d at the edge after the committed frame, expected 1", where, frames[15:0]));
+  endtask
+
   // Run one test under a watchdog
   initial begin
     real period;
@@ -2608,12 +2716,12 @@ module obv_tb;
       u_scan.lead = lead;
     if ($value$plusargs("seed=%d", seed))
       rand_state = 32'(seed) ^ 32'h1234_5678;
-    test_mode = test == "test_mode";
+    test_mode = test == "test_mode" || test == "test_mode_commit";
     note($sformatf("%s: starting, clk_core_a period %0.3f ns", test, core_a_period));
     power_on();
 
     // Stop the sources that the run never selects
-    if (test == "test_mode")
+    if (test_mode)
       a_sources_on = 0;
     else
       scan_on = 0;
@@ -2657,7 +2765,11 @@ module obv_tb;
         drain_cases();
       end
       "underrun": test_underrun();
-      "test_mode": test_test_mode();
+      "test_mode": begin
+        test_test_mode();
+        test_mode_commit_step();
+      end
+      "test_mode_commit": test_mode_commit_step();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
