@@ -2052,6 +2052,7 @@ module obv_tb;
     vsync_during_drain();
     rate_sweep();
     drain_cases();
+    switch_abort_step();
   endtask
 
   // A vsync while the block drains before a switch starts nothing
@@ -2509,6 +2510,143 @@ module obv_tb;
                    2 * SWEEP_PAIRS, sweep_deferred));
   endtask
 
+  // Rate switch started by the edge that aborts a short frame
+  // The same short frame ended by an edge with no commit pending gives the bursts that an abort
+  // still lets through while it crosses into the core. The window is long enough for the owed
+  // beats and a full prediction FIFO, and ends long before the next frame's fetch.
+  localparam int ABORT_WINDOW_CYCLES = 3000;
+
+  // Bursts taken in the window after an edge, and the time rate_applied changed in it
+  task automatic bursts_after_edge(output int bursts, output realtime changed);
+    realtime edge_time;
+    int bursts_before;
+    bit rate_before;
+    edge_time = $realtime;
+    bursts_before = u_axi_monitor.bursts;
+    rate_before = rate_b;
+    changed = -1.0;
+    while ($realtime - edge_time < real'(ABORT_WINDOW_CYCLES) * core_a_period) begin
+      #5;
+      if (changed < 0.0 && rate_b != rate_before)
+        changed = $realtime - edge_time;
+    end
+    bursts = u_axi_monitor.bursts - bursts_before;
+  endtask
+
+  function automatic scene_t abort_scene();
+    scene_t s;
+    s = make_scene(1000, 8, 24'h40_30_20);
+    for (int k = 0; k < 2; k++) begin
+      s.layer[k] = make_layer(k, 1000, 10, 0, 0, 1000, 8);
+      s.layer[k].color_stride = 16'd3072;
+      s.layer[k].alpha_stride = 16'd1024;
+    end
+    return s;
+  endfunction
+
+  task automatic switch_abort_step();
+    scene_t s;
+    int f;
+    int porch;
+    int last_blank;
+    int reference;
+    int aborted;
+    realtime changed;
+    realtime unused;
+
+    // A full frame in A
+    reach_rate(0);
+    settle_sources();
+    s = abort_scene();
+    apply_scene(s, 0);
+    strict_regions(6);
+    program_regions(0, 5);
+    set_pctrl(1, 1);
+    run_frames(1);
+    u_lite.write(PSTATUS, 32'hF);
+    note("switch_abort: full 1000 x 8 frame in A");
+
+    // Three frames of line 0 alone, each ended by vsync 20 pixel clocks after its last pixel
+    f = u_scan.frame + 1;
+    porch = u_scan.front_porch;
+    last_blank = u_scan.last_hblank;
+    forced_class[f] = MAYBE;
+    mark_not_judged(f + 1);
+    forced_class[f + 2] = MAYBE;
+    u_scan.short_frame = f;
+    u_scan.short_vblank = u_scan.vblank;
+    u_scan.short_height = 1;
+    u_scan.short_last_width = -1;
+    u_scan.last_hblank = 18;
+    u_scan.front_porch = 0;
+    queue_frames(3);
+    wait_frame(f);
+    u_scan.short_frame = f + 1;
+
+    // Reference: the edge after frame f with no commit pending
+    wait_frame(f + 1);
+    u_scan.short_frame = f + 2;
+    bursts_after_edge(reference, unused);
+    note($sformatf("switch_abort: %0d bursts in the %0d core cycles after the edge that ended frame %0d with no commit pending",
+                   reference, ABORT_WINDOW_CYCLES, f));
+    check_pstatus(4'b1010, 4'b1010, "after the edge with no commit pending");
+    u_lite.write(PSTATUS, 32'hF);
+
+    // Commit a switch to B in frame f + 2, with a small scene for the first frame there
+    wait_frame(f + 2, 200);
+    s = make_scene(256, 2, 24'h22_66_AA);
+    s.layer[0] = make_layer(0, 256, 2, 0, 0, 256, 2);
+    queue_write(CTRL, 32'h1);
+    queue_scene(s);
+    queue_write(COMMIT, 32'h1);
+    send_writes();
+    u_lite.read_check(COMMIT, 32'h1, 32'h1, "COMMIT pending in the short frame");
+    u_scan.short_frame = -1;
+    u_scan.switch_next = 1;
+    start_sources();
+    queue_frames(1);
+    note($sformatf("switch_abort: switch to B committed in frame %0d", f + 2));
+
+    // The edge that ends frame f + 2 starts the switch
+    wait_frame(f + 3);
+    u_scan.front_porch = porch;
+    u_scan.last_hblank = last_blank;
+    bursts_after_edge(aborted, changed);
+    if (changed >= 0.0)
+      note($sformatf("switch_abort: %0d bursts after the switch edge, rate_applied changed %0.0f core cycles after it",
+                     aborted, changed / core_a_period));
+    else
+      note($sformatf("switch_abort: %0d bursts after the switch edge, rate_applied unchanged after %0d core cycles",
+                     aborted, ABORT_WINDOW_CYCLES));
+    check_pstatus(4'b0010, 4'b0010, "after the switch edge");
+    if (aborted > reference + 1)
+      fail($sformatf("switch_abort: the aborted frame took %0d bursts in the %0d core cycles after the switch edge, against %0d after an edge with no commit pending",
+                     aborted, ABORT_WINDOW_CYCLES, reference));
+    if (changed < 0.0)
+      fail($sformatf("switch_abort: rate_applied still A %0d core cycles after the switch edge", ABORT_WINDOW_CYCLES));
+
+    // The switch completes, and the first frame in B is judged with the committed scene
+    for (int n = 0; n < 200000 && !(rate_b && rate_ack === 1'b1); n++)
+      @(posedge tb_pix_clk);
+    if (!rate_b || rate_ack !== 1'b1) begin
+      fail("switch_abort: the switch did not reach B");
+      return;
+    end
+    settle_sources();
+    finish_frames();
+    u_lite.write(PSTATUS, 32'hF);
+    build_images(s);
+    strict_regions(6);
+    program_regions(0, 5);
+    run_frames(1);
+    u_lite.read_check(STATUS, 32'h1, 32'h3, "STATUS after the first frame in B");
+    u_lite.read_check(COMMIT, 32'h0, 32'h1, "COMMIT after the first frame in B");
+    check_pstatus(4'b0000, 4'b1111, "after the first frame in B");
+    check_regions(0, 5);
+    if (aborted <= reference + 1 && changed >= 0.0)
+      note("switch_abort: passed");
+  endtask
+
   // Stop the sources of the rate not applied, and start them again before a switch
   // A switch that a run did not prepare for starts the new rate's sources as
   // rate_applied changes, so that a wrong switch is still followed to its end.
@@ -2725,7 +2863,7 @@ module obv_tb;
       a_sources_on = 0;
     else
       scan_on = 0;
-    if (test != "mode_b" && test != "reset_cfg" && test != "rate_switch")
+    if (test != "mode_b" && test != "reset_cfg" && test != "rate_switch" && test != "switch_abort")
       b_sources_on = 0;
     case (test)
       "workload": test_workload();
@@ -2764,6 +2902,7 @@ module obv_tb;
         drain_setup();
         drain_cases();
       end
+      "switch_abort": switch_abort_step();
       "underrun": test_underrun();
       "test_mode": begin
         test_test_mode();
