@@ -10,6 +10,7 @@ module obv_applied_check
   input logic                        clk_core,
   input logic                        clk_cfg,
   input logic                        blk_core_rst_n,
+  input logic                        test_mode,
   input logic                        apply,
   input frame_cfg_t                  fcfg,
   input layer_cfg_t [NUM_LAYERS-1:0] lcfg
@@ -29,7 +30,8 @@ module obv_applied_check
   // Compare the applied copies across every core edge
   // They are sampled on the falling core edge, where neither clk_core nor clk_cfg moves
   // anything. A change is allowed only across the core edge that is the falling cfg
-  // edge of an apply cycle, and while the block reset is asserted.
+  // edge of an apply cycle, and while the block reset is asserted. In test mode clk_scan
+  // drives both trees and an apply lasts one core cycle, so its one core edge is allowed.
   always @(negedge clk_core) begin
     bit reset_now;
     reset_now = blk_core_rst_n !== 1'b1;
@@ -47,7 +49,7 @@ module obv_applied_check
     reset_before = reset_now;
     layer_before = lcfg;
     frame_before = fcfg;
-    load_edge = apply === 1'b1 && clk_cfg === 1'b1;
+    load_edge = apply === 1'b1 && (clk_cfg === 1'b1 || test_mode === 1'b1);
   end
 
 endmodule
@@ -59,6 +61,7 @@ bind obv_regs obv_applied_check u_applied_check (
   .clk_core       (clk_core),
   .clk_cfg        (clk_cfg),
   .blk_core_rst_n (blk_core_rst_n),
+  .test_mode      (test_mode),
   .apply          (apply),
   .fcfg           (fcfg),
   .lcfg           (lcfg)
