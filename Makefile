@@ -144,21 +144,32 @@ drc-extra: $(DRC_GDS) scripts/drc_markers.py
 
 # Skew and insertion delay of every tree, each mode and corner in its own session
 # The table fails on a missing mode, corner or domain. Run it with -j to take the sessions
-# side by side.
+# side by side. A routed DEF is timed on the SPEF that its stage wrote for the corner, with
+# sign-off's capacitance scale, and the session fails where that file is missing or leaves a
+# driver unannotated. CASE=NAME applies the sed script tests/cases/NAME.sed to copies of those
+# SPEFs, a bad input that must make the report fail.
 CLOCK_DEF ?= $(BUILD_DIR)/final.def
 CLOCK_DIR = $(BUILD_DIR)/clock
-CLOCK_RESULTS = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(CLOCK_DIR)/clock_$(mode)_$(corner).txt))
+CLOCK_REPORT_DIR = $(CLOCK_DIR)$(if $(CASE),-$(CASE))
+CLOCK_RESULTS = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(CLOCK_REPORT_DIR)/clock_$(mode)_$(corner).txt))
 clock_corner = $(lastword $(subst _, ,$(1)))
 clock_mode = $(patsubst %_$(call clock_corner,$(1)),%,$(1))
+clock_spef = $(basename $(CLOCK_DEF))_$(call clock_corner,$(1)).spef
+clock_case_spef = $(CLOCK_REPORT_DIR)/clock_$(1).spef
 
 clock-report: $(CLOCK_RESULTS)
-	CLOCK_DIR=$(CLOCK_DIR) CLOCK_SUMMARY=1 tclsh scripts/clock_report.tcl 2>&1 | tee $(CLOCK_DIR)/clock_report.log
+	CLOCK_DIR=$(CLOCK_REPORT_DIR) CLOCK_SUMMARY=1 tclsh scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report.log
 
-$(CLOCK_DIR)/clock_%.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(MODE_SDCS)
-	mkdir -p $(CLOCK_DIR)
+# The copy of a bad input is removed once its session ends, since each SPEF is large.
+$(CLOCK_REPORT_DIR)/clock_%.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(MODE_SDCS)
+	mkdir -p $(CLOCK_REPORT_DIR)
 	rm -f $@
-	CLOCK_DIR=$(CLOCK_DIR) CLOCK_DEF=$(CLOCK_DEF) MODE=$(call clock_mode,$*) CORNER=$(call clock_corner,$*) \
-	  $(VIEWER) -threads 2 scripts/clock_report.tcl 2>&1 | tee $(CLOCK_DIR)/clock_$*.log
+	$(if $(CASE),test -s tests/cases/$(CASE).sed)
+	$(if $(CASE),sed -f tests/cases/$(CASE).sed $(call clock_spef,$*) >$(call clock_case_spef,$*))
+	CLOCK_DIR=$(CLOCK_REPORT_DIR) CLOCK_DEF=$(CLOCK_DEF) MODE=$(call clock_mode,$*) CORNER=$(call clock_corner,$*) \
+	  CLOCK_SPEF=$(if $(CASE),$(call clock_case_spef,$*),$(call clock_spef,$*)) \
+	  $(VIEWER) -threads 2 scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_$*.log; \
+	  status=$$?; $(if $(CASE),rm -f $(call clock_case_spef,$*);) exit $$status
 	test -s $@
 
 # Floorplan rules

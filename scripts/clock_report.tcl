@@ -89,7 +89,10 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Extract a routed layout, or estimate from the placement
+# Read the routed parasitics that sign-off times this corner with, or estimate from the placement
+# The routed stages write the kit's nominal extraction with its capacitance scaled as
+# sign-off scales it, 1.12 at the slow corner and 0.88 at the fast one. The scale stands in
+# the file's C_UNIT line, so that line is checked against the flow's settings first.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -98,15 +101,90 @@ foreach net [$block getNets] {
     break
   }
 }
-source $platform_dir/setRC.tcl
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef $result_dir/clock_${mode}_$corner.spef
-  write_spef $spef
+  set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+  if {$spef eq "" || ![file exists $spef] || [file size $spef] == 0} {
+    puts "clock_report: FAIL, no parasitics in $spef"
+    exit 1
+  }
+
+  # Check the capacitance scale of the SPEF
+  # The flow's settings are read as text, since sourcing them would set the thread count.
+  set channel [open flow/settings.tcl]
+  set settings [read $channel]
+  close $channel
+  if {![regexp {\nset extraction_scale \{([^\}]*)\}} $settings -> scales] || ![dict exists $scales $corner]} {
+    puts "clock_report: FAIL, no extraction scale for the $corner corner in flow/settings.tcl"
+    exit 1
+  }
+  set scale [dict get $scales $corner]
+  set channel [open $spef]
+  set unit ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+PF} $line -> unit] || [regexp {^\*D_NET} $line]} {
+      break
+    }
+  }
+  close $channel
+  if {$unit eq "" || abs($unit - $scale) > 1e-6} {
+    puts "clock_report: FAIL, $spef has C_UNIT '$unit' PF where the $corner corner takes $scale"
+    exit 1
+  }
   read_spef $spef
-  puts "clock_report: parasitics extracted"
+
+  # Check that every loaded net was annotated
+  # The timer also lists drivers without a load, such as the spare cells and unread inputs,
+  # which carry no wire to extract, so each listed driver's net is searched for a load.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "clock_report: FAIL, no annotation report for $spef"
+    exit 1
+  }
+  set unannotated {}
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$section ne "unannotated" || $name eq ""} {
+      continue
+    }
+    if {[set pin [get_pins -quiet $name]] ne ""} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } elseif {[set port [get_ports -quiet $name]] ne ""} {
+      set net [[sta::sta_to_db_port $port] getNet]
+    } else {
+      lappend unannotated $name
+      continue
+    }
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      foreach bterm [$net getBTerms] {
+        incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
+      }
+    }
+    if {$loads} {
+      lappend unannotated $name
+    }
+  }
+  puts "clock_report: $listed drivers without parasitics, [expr {$listed - [llength $unannotated]}] of them without a load"
+  if {[llength $unannotated] || $partial} {
+    foreach name [lrange $unannotated 0 19] {
+      puts "clock_report: no parasitics on the net of $name"
+    }
+    puts "clock_report: FAIL, $spef leaves [llength $unannotated] loaded nets unannotated and $partial in part"
+    exit 1
+  }
+  puts "clock_report: parasitics of $spef, capacitance scaled by $scale, every loaded net annotated"
 } else {
+  source $platform_dir/setRC.tcl
   estimate_parasitics -placement
   puts "clock_report: parasitics estimated from the placement"
 }
