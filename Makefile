@@ -276,20 +276,25 @@ clock-duty: $(BUILD_DIR)/final.v $(GATE_SDF) scripts/clock_duty.py
 # Q of every flop model gets 0.1 ns, because a zero-delay clock tree would otherwise let a flop
 # behind a clock gate take its neighbour's new value.
 SCAN_DIR := $(VERIF_DIR)/scan-shift
-SCAN_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_DIR)/sg13g2_stdcell_q_delay.v
+SCAN_TRACE := python3 tests/scanshift/trace_chains.py
+scan_cell_models = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(1)/sg13g2_stdcell_q_delay.v
+
+# Write the flop models with the Q delay and the placed netlist with its chains into a folder
+define scan_placed
+	mkdir -p $(1)
+	sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' \
+	  -e 's/not (int_fwire_IQN, int_fwire_IQ);/not #0.1 (int_fwire_IQN, int_fwire_IQ);/' \
+	  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v >$(1)/sg13g2_stdcell_q_delay.v
+	NETLIST_FILE=$(1)/place.v $(PNR_RUN) tests/scanshift/write_netlist.tcl 2>&1 \
+	  | tee $(1)/netlist.log
+	$(SCAN_TRACE) $(1)/place.v --args $(1)/place.args --list $(1)/place_chains.txt 2>&1 | tee $(1)/trace_place.log
+endef
 
 scan-shift: THREADS := $(SIM_THREADS)
 scan-shift: $(BUILD_DIR)/place.odb | $(VERIF_DIR)
-	mkdir -p $(SCAN_DIR)
-	sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' \
-	  -e 's/not (int_fwire_IQN, int_fwire_IQ);/not #0.1 (int_fwire_IQN, int_fwire_IQ);/' \
-	  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v >$(SCAN_DIR)/sg13g2_stdcell_q_delay.v
-	NETLIST_FILE=$(SCAN_DIR)/place.v $(PNR_RUN) tests/scanshift/write_netlist.tcl 2>&1 \
-	  | tee $(SCAN_DIR)/netlist.log
-	python3 tests/scanshift/trace_chains.py $(SCAN_DIR)/place.v --args $(SCAN_DIR)/chains.args \
-	  --list $(SCAN_DIR)/chains.txt 2>&1 | tee $(SCAN_DIR)/trace.log
-	$(call SIM_RUN,obv_scanshift_tb,$(SCAN_CELL_MODELS),$(SCAN_DIR)/place.v $(TEST_PACKAGE) \
-	  tests/scanshift/obv_scanshift_tb.sv,-f $(SCAN_DIR)/chains.args $(CASE_ARGS)) 2>&1 | tee $(RUN_LOG)
+	$(call scan_placed,$(SCAN_DIR))
+	$(call SIM_RUN,obv_scanshift_tb,$(call scan_cell_models,$(SCAN_DIR)),$(SCAN_DIR)/place.v $(TEST_PACKAGE) \
+	  tests/scanshift/obv_scanshift_tb.sv,-f $(SCAN_DIR)/place.args $(CASE_ARGS)) 2>&1 | tee $(RUN_LOG)
 
 $(VERIF_DIR):
 	mkdir -p $@
@@ -350,7 +355,7 @@ test: ci
 CI_FIRST := tools-check
 CI_BESIDE := function applied-check
 CI_STEPS := model-test place check-floorplan early equiv cts route eco final route-check \
-  equiv-routed four-state mode-switch scan-shift
+  equiv-routed four-state mode-switch scan-shift scan-shift-routed
 
 ci:
 	rm -rf $(CI_DIR)
@@ -535,6 +540,38 @@ $(VIEWS_DIR)/sdc/obv_%.sdc: constraints/%.sdc $(BUILD_DIR)/final.odb flow/views/
 	  $(PNR_RUN) flow/views/constraints.tcl 2>&1 | tee $(VIEWS_WORK)/constraints_$*.log
 	test -s $@
 
+# Scan shift on the routed netlist of the hand-off views
+# The chains are traced from that netlist and must hold the placed netlist's chains, flop for
+# flop and in the same polarity, since no stage after placement stitches them. The views'
+# netlist is written from final.odb if it is missing. One older than final.odb fails, since
+# make signoff holds final.odb and would not write it again.
+# CASE=NAME runs on the copy that tests/cases/NAME.py makes of the netlist, a bad input that
+# must fail.
+SCAN_ROUTED_DIR := $(VERIF_DIR)/scan-shift-routed
+SCAN_ROUTED_SOURCE = $(VIEWS_DIR)/obv.v
+SCAN_ROUTED_NETLIST = $(if $(CASE),$(SCAN_ROUTED_DIR)/obv_$(CASE).v,$(SCAN_ROUTED_SOURCE))
+
+.PHONY: scan-shift-routed
+
+scan-shift-routed: THREADS := $(SIM_THREADS)
+scan-shift-routed: $(SCAN_ROUTED_SOURCE) $(BUILD_DIR)/place.odb | $(VERIF_DIR)
+	@test $(SCAN_ROUTED_SOURCE) -nt $(BUILD_DIR)/final.odb \
+	  || { echo "scan-shift-routed: FAIL, $(SCAN_ROUTED_SOURCE) is older than $(BUILD_DIR)/final.odb, remove it"; exit 1; }
+	@echo "scan-shift-routed: $(SCAN_ROUTED_NETLIST), started $$(date -u +%H:%M:%S)"
+	rm -rf $(SCAN_ROUTED_DIR)
+	$(call scan_placed,$(SCAN_ROUTED_DIR))
+	$(if $(CASE),test -s tests/cases/$(CASE).py)
+	$(if $(CASE),python3 tests/cases/$(CASE).py $(SCAN_ROUTED_SOURCE) $(SCAN_ROUTED_NETLIST))
+	$(SCAN_TRACE) $(SCAN_ROUTED_NETLIST) --reference $(SCAN_ROUTED_DIR)/place_chains.txt \
+	  --args $(SCAN_ROUTED_DIR)/chains.args --list $(SCAN_ROUTED_DIR)/chains.txt 2>&1 | tee $(SCAN_ROUTED_DIR)/trace.log
+	start=$$(date +%s); \
+	$(call SIM_RUN,obv_scanshift_tb,$(call scan_cell_models,$(SCAN_ROUTED_DIR)),$(SCAN_ROUTED_NETLIST) \
+	  $(TEST_PACKAGE) tests/scanshift/obv_scanshift_tb.sv,-f $(SCAN_ROUTED_DIR)/chains.args +netlist=routed) \
+	  2>&1 | tee $(RUN_LOG); \
+	status=$$?; \
+	echo "scan-shift-routed: simulation took $$(( $$(date +%s) - start )) s" | tee -a $(RUN_LOG); \
+	exit $$status
+
 # Chip-top integration
 # Two blocks in a chip top, read from the hand-off views as they stand. The views are
 # compared with each other, the layout step places, feeds and routes the top, and each mode
@@ -688,8 +725,9 @@ port-ends:
 # step runs even after a failure, and a verdict of SIGNOFF OPEN passes.
 SIGNOFF_LAYOUT := synth.v scan.odb floorplan.odb pdn.odb place.odb cts.odb groute.odb route.odb eco1.odb eco2.odb eco.odb final.odb final.gds
 SIGNOFF_HELD = $(foreach file,$(SIGNOFF_LAYOUT),-o $(BUILD_DIR)/$(file))
-SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch applied-check scan-shift signoff-mtbf check-floorplan \
-  mode-switch-gate-slow mode-switch-gate-fast clock-duty-slow clock-duty-fast views views-check integration port-ends
+SIGNOFF_STEPS := signoff-check clock-report four-state mode-switch applied-check scan-shift scan-shift-routed \
+  signoff-mtbf check-floorplan mode-switch-gate-slow mode-switch-gate-fast clock-duty-slow clock-duty-fast views \
+  views-check integration port-ends
 
 .PHONY: signoff signoff-check signoff-mtbf
 

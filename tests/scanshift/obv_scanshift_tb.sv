@@ -75,6 +75,7 @@ module obv_scanshift_tb;
   logic        sent [CHAINS][$];
 
   string bad = "";
+  string netlist = "placed";
 
   function automatic logic next_bit(int chain);
     logic feedback;
@@ -141,7 +142,8 @@ module obv_scanshift_tb;
     int cycles;
 
     void'($value$plusargs("bad=%s", bad));
-    note($sformatf("scan shift run on the placed netlist%s", bad == "" ? "" : {", bad input ", bad}));
+    void'($value$plusargs("netlist=%s", netlist));
+    note($sformatf("scan shift run on the %s netlist%s", netlist, bad == "" ? "" : {", bad input ", bad}));
     read_trace();
     check(traced_chains == CHAINS, $sformatf("chain trace read (%0d chains)", traced_chains));
     check(stitched == scan_flops && scan_flops > 0,

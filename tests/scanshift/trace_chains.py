@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chain trace of a placed netlist."""
+"""Scan chain trace of a netlist."""
 
 import argparse
 import re
@@ -86,12 +86,44 @@ def trace(chain, cells, loads):
     return flops, lockups, inverted, "loops"
 
 
+def read_list(path):
+    """Return the polarity and the flops of each chain in a list written by this script."""
+    chains = {}
+    chain = None
+    with open(path) as listing:
+        for line in listing:
+            line = line.strip()
+            header = re.fullmatch(r"# chain (\d+) (inverting|not inverting)", line)
+            if header:
+                chain = int(header.group(1))
+                chains[chain] = (header.group(2) == "inverting", [])
+            elif line and chain is not None:
+                chains[chain][1].append(line)
+    return chains
+
+
+def compare(chain, inverted, flops, reference):
+    """Describe how a chain differs from the same chain of the reference, or return nothing."""
+    if chain not in reference:
+        return "missing from the reference"
+    reference_inverted, reference_flops = reference[chain]
+    if inverted != reference_inverted:
+        return "inverts where the reference does not" if inverted else "does not invert where the reference does"
+    for position, (name, reference_name) in enumerate(zip(flops, reference_flops)):
+        if name != reference_name:
+            return f"flop {position} is {name}, the reference has {reference_name}"
+    if len(flops) != len(reference_flops):
+        return f"{len(flops)} flops, the reference has {len(reference_flops)}"
+    return ""
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--args", required=True, help="plusargs for the testbench")
     parser.add_argument("--list", required=True, help="flops of each chain in shift order")
+    parser.add_argument("--reference", help="list of an earlier netlist that every chain must match")
     options = parser.parse_args()
 
     print(f"trace: reading {options.netlist}", flush=True)
@@ -115,7 +147,7 @@ def main():
             plusargs += [f"+length{chain}={len(flops) if not broken else 0}",
                          f"+invert{chain}={int(inverted)}",
                          f"+synchronizers{chain}={chain_synchronizers}"]
-            listing.write(f"# chain {chain}\n")
+            listing.write(f"# chain {chain} {'inverting' if inverted else 'not inverting'}\n")
             listing.writelines(f"{name}\n" for name in flops)
 
     all_synchronizers = sum(1 for name in scan_flops if ".sync_q[" in name)
@@ -125,6 +157,23 @@ def main():
         args.write("\n".join(plusargs) + "\n")
     print(f"trace: {len(stitched)} of {len(scan_flops)} scan flops and {synchronizers} of "
           f"{all_synchronizers} synchronizer flops on the chains", flush=True)
+    if not options.reference:
+        return 0
+
+    # Compare order and polarity with the reference
+    reference = read_list(options.reference)
+    traced = read_list(options.list)
+    differing = 0
+    for chain in range(options.chains):
+        inverted, flops = traced[chain]
+        difference = compare(chain, inverted, flops, reference)
+        if difference:
+            differing += 1
+            print(f"trace: chain {chain} differs from {options.reference}: {difference}", flush=True)
+    if differing:
+        print(f"trace: FAIL, {differing} of {options.chains} chains differ from {options.reference}", flush=True)
+        return 1
+    print(f"trace: every chain holds the flops of {options.reference} in the same order and polarity", flush=True)
     return 0
 
 
