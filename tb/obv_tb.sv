@@ -270,22 +270,28 @@ module obv_tb;
   );
 
   obv_tb_lite_monitor u_lite_monitor (
-    .clk         (clk_cfg_out),
-    .active      (bench_active),
-    .cfg_reset_n (rst_cfg_n),
-    .awvalid     (lite_awvalid),
-    .awready     (lite_awready),
-    .wvalid      (lite_wvalid),
-    .wready      (lite_wready),
-    .bvalid      (lite_bvalid),
-    .bready      (lite_bready),
-    .bresp       (lite_bresp),
-    .arvalid     (lite_arvalid),
-    .arready     (lite_arready),
-    .rvalid      (lite_rvalid),
-    .rready      (lite_rready),
-    .rdata       (lite_rdata),
-    .rresp       (lite_rresp)
+    .clk          (clk_cfg_out),
+    .active       (bench_active),
+    .cfg_reset_n  (rst_cfg_n),
+    .core_reset_n (rst_core_n),
+    .pix_reset_n  (rst_pix_n),
+    .test_mode    (test_mode),
+    .rate_applied (rate_applied),
+    .awvalid      (lite_awvalid),
+    .awready      (lite_awready),
+    .awaddr       (lite_awaddr),
+    .wvalid       (lite_wvalid),
+    .wready       (lite_wready),
+    .bvalid       (lite_bvalid),
+    .bready       (lite_bready),
+    .bresp        (lite_bresp),
+    .arvalid      (lite_arvalid),
+    .arready      (lite_arready),
+    .araddr       (lite_araddr),
+    .rvalid       (lite_rvalid),
+    .rready       (lite_rready),
+    .rdata        (lite_rdata),
+    .rresp        (lite_rresp)
   );
 
   obv_tb_clock_monitor u_clock_monitor (
@@ -787,6 +793,7 @@ module obv_tb;
       fail($sformatf("AXI4-Lite: %0d writes and %0d reads made, %0d and %0d responses counted",
                      u_lite.writes_done, u_lite.reads_done, u_lite_monitor.write_responses,
                      u_lite_monitor.read_responses));
+    u_lite_monitor.report();
     if (apply_check_bound)
       note($sformatf("%s: applied copies checked at every core edge, %0d applies seen", test, apply_check_applies));
     else
@@ -1577,6 +1584,19 @@ module obv_tb;
     g.limit = g.limit + 5;
     write_region(3, g);
     wait_pixel(frame, line, 100);
+
+    // Let a long reset meet a pixel-space read already in the pixel side
+    if (cycles > 50) begin
+      int reads;
+      reads = u_lite_monitor.address_reads;
+      fork
+        u_lite.read(TOL, reset_data, ANY);
+      join_none
+      while (u_lite_monitor.address_reads == reads)
+        @(posedge clk_cfg_out);
+      repeat (2)
+        @(posedge clk_cfg_out);
+    end
     @(posedge tb_pix_clk);
     #1;
     rst_pix_n = 0;
@@ -1768,12 +1788,53 @@ module obv_tb;
     s.layer[1].step_x = 17'h08000;
     s.layer[2] = make_layer(2, 48, 2, 20, 0, 48, 2);
     commit_after_reset(s, 1);
+    cut_pixel_accesses("B");
     s = make_scene(320, 2, 24'h70_58_40);
     s.layer[0] = make_layer(0, 96, 2, 200, 0, 96, 2);
     s.layer[1] = make_layer(1, 320, 2, 0, 0, 320, 2);
     s.layer[3] = make_layer(3, 80, 1, 10, 1, 160, 1);
     s.layer[3].step_x = 17'h08000;
     commit_after_reset(s, 0);
+    cut_pixel_accesses("A");
+  endtask
+
+  // Pixel-space accesses cut by a two-cycle configuration reset, each followed at once by a read
+  // The cut request still runs to its end in the pixel side, so the read right after the release
+  // meets a busy bridge if the request has not returned by then. Cuts later than four cycles
+  // after the handshake are left out, because the read that follows could then be cut as well.
+  task automatic cut_pixel_accesses(string mode);
+    logic [15:0] spare;
+    int cuts;
+    spare = REGION + 16'((NUM_REGIONS - 1) * 32) + 16'h10;
+    cuts = u_lite_monitor.cut_count;
+    for (int delay = 0; delay <= 4; delay++)
+      for (int kind = 0; kind < 2; kind++) begin
+        int taken;
+        taken = u_lite_monitor.address_reads + u_lite_monitor.data_writes;
+        fork
+          if (kind == 0)
+            u_lite.read(TOL, owed_data, ANY);
+          else
+            u_lite.write(spare, 32'(delay), ANY);
+        join_none
+        while (u_lite_monitor.address_reads + u_lite_monitor.data_writes == taken)
+          @(posedge clk_cfg_out);
+        repeat (delay)
+          @(posedge clk_cfg_out);
+        #1;
+        rst_cfg_n = 0;
+        repeat (2)
+          @(posedge clk_cfg_out);
+        #1;
+        rst_cfg_n = 1;
+        u_lite.start_now = 1;
+        u_lite.read_check(TOL, {8'b0, model.tol}, 32'h00FF_FFFF,
+                          $sformatf("TOL right after a pixel-space %s cut %0d cycles in", kind ? "write" : "read",
+                                    delay));
+      end
+    note($sformatf("reset_cfg: %0d pixel-space accesses cut in mode %s", u_lite_monitor.cut_count - cuts, mode));
+    if (u_lite_monitor.cut_count == cuts)
+      fail($sformatf("reset_cfg: no pixel-space access was cut in mode %s", mode));
   endtask
 
   // Outcome of a read that a configuration reset met
