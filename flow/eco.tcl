@@ -61,8 +61,8 @@ global_route -start_incremental
 # The tree builder balances on straight wires, but the branch nets that cross the south
 # SRAM rows route round them at 2.2 to 2.6 times their span, and on be10 the leaves behind
 # them came 0.63 ns after the earliest. On the extracted wires, every buffer above the
-# leaves in the late band that drives no earlier leaf takes the next size, in each round
-# with repair.
+# leaves in the late band that drives no earlier leaf takes the next size, in the rounds
+# that the settings name.
 proc clock_arrival {pin clock_name} {
   set latest ""
   foreach vertex [$pin vertices] {
@@ -82,8 +82,7 @@ proc clock_arrival {pin clock_name} {
   return $latest
 }
 
-if {$::env(ECO_REPAIR)} {
-  set core_root [[output_of [$block findInst [lindex [dict get $clock_roots core] 0]]] getNet]
+proc core_leaf_arrivals {core_root} {
   set leaf_arrivals [dict create]
   foreach net [leaf_nets $core_root] {
     dict set leaf_arrivals [$net getName] ""
@@ -97,14 +96,33 @@ if {$::env(ECO_REPAIR)} {
     if {![dict exists $leaf_arrivals $net_name]} {
       continue
     }
-    set time [clock_arrival $pin $late_branch_clock]
+    set time [clock_arrival $pin $::late_branch_clock]
     set known [dict get $leaf_arrivals $net_name]
     if {$time ne "" && ($known eq "" || $time > $known)} {
       dict set leaf_arrivals $net_name $time
     }
   }
+  return $leaf_arrivals
+}
+
+proc latest_arrival {leaf_arrivals} {
+  return [lindex [lsort -real [lsearch -all -inline -not [dict values $leaf_arrivals] {}]] end]
+}
+
+# Size the late branches in the first round only
+# A sized buffer loads its driver more, legalization moves it and its neighbours, and the
+# nets around it are routed again. On be17's trial layout the second round sized 35
+# buffers, which read 25 ps earlier on the old wires, and its latest leaf came 0.18 ns
+# later once routed, past 3.0 ns. Undoing them in the next round left the new wires and
+# made it later still (be18). The first round's sizing took the latest leaf from 2.991 to
+# 2.896 ns once routed (be20). A sizing that makes the latest leaf later even on the old
+# wires is undone at once.
+if {[dict exists $late_branch_rounds $::env(ECO_TO)]} {
+  set late_branch_band [dict get $late_branch_rounds $::env(ECO_TO)]
+  set core_root [[output_of [$block findInst [lindex [dict get $clock_roots core] 0]]] getNet]
+  set leaf_arrivals [core_leaf_arrivals $core_root]
+  set latest [latest_arrival $leaf_arrivals]
   set times [lsort -real [lsearch -all -inline -not [dict values $leaf_arrivals] {}]]
-  set latest [lindex $times end]
   set late [dict create]
   set early [dict create]
   dict for {net_name time} $leaf_arrivals {
@@ -123,15 +141,25 @@ if {$::env(ECO_REPAIR)} {
   foreach {from to} $late_branch_sizes {
     dict set late_masters $from [[ord::get_db] findMaster $to]
   }
-  set sized 0
+  set swapped {}
   dict for {name inst} $late {
-    set master_name [[$inst getMaster] getName]
-    if {![dict exists $early $name] && [string match clkbuf_* $name] && [dict exists $late_masters $master_name]} {
-      $inst swapMaster [dict get $late_masters $master_name]
-      incr sized
+    set master [$inst getMaster]
+    if {![dict exists $early $name] && [string match clkbuf_* $name] && [dict exists $late_masters [$master getName]]} {
+      $inst swapMaster [dict get $late_masters [$master getName]]
+      lappend swapped $name [$master getName]
     }
   }
-  puts [format "eco: core leaves from %.3f to %.3f ns, %d late-branch buffers sized up" [lindex $times 0] $latest $sized]
+  set latest_sized [latest_arrival [core_leaf_arrivals $core_root]]
+  if {$latest_sized ne "" && $latest_sized < $latest} {
+    puts [format "eco: core leaves from %.3f to %.3f ns, %d late-branch buffers sized up, latest then %.3f ns" \
+      [lindex $times 0] $latest [expr {[llength $swapped] / 2}] $latest_sized]
+  } else {
+    foreach {name master_name} $swapped {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master_name]
+    }
+    puts [format "eco: core leaves from %.3f to %.3f ns, sizing %d late-branch buffers gave %s ns, undone" \
+      [lindex $times 0] $latest [expr {[llength $swapped] / 2}] $latest_sized]
+  }
 }
 
 # Thin the repeater strings on late reset paths

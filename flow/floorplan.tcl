@@ -219,6 +219,45 @@ foreach name [dict keys $cfg_members] {
 puts [format "floorplan: cfg domain %d registers and %d other cells, %.0f um2, in %.1f %.1f %.1f %.1f" \
   $cfg_registers [expr {[dict size $cfg_members] - $cfg_registers}] $cfg_area $cfg_x0 $cfg_y0 $cfg_x1 $cfg_y1]
 
+# Hold the predictor at the east end of the band and the fetch at its west end
+# The placer otherwise settles the two units from wirelength alone, and a small change of the
+# netlist swapped them, which moved the core registers' centre 200 um east of the root and
+# gave the core tree 0.8 ns of skew. The predictor's box starts at the FIFO's east halo,
+# since predictor cells in the channel between the FIFO SRAMs pushed the FIFO's own read
+# registers out of it, and spans the FIFO's height and a margin. It stays off the band's
+# edges, where the nets between the band and the strips pass the slits between two SRAMs,
+# which overflowed with the predictor beside them. The fetch's box runs from the core's west
+# edge to the cfg square. Cells that are already in the cfg domain stay in its group, and
+# other cells may share the boxes.
+set fifo_y1 [expr {$fifo_y0 + 2.0 * $fifo_height + $fifo_channel}]
+set unit_boxes [dict create \
+  u_pred [list [expr {$fifo_x + $fifo_width + $macro_halo_other}] \
+    [expr {max($fifo_y0 - $pred_region_margin, $band_y0 + $macro_halo_other)}] \
+    [expr {$fifo_x + $fifo_width + $pred_region_reach}] \
+    [expr {min($fifo_y1 + $pred_region_margin, $band_y1 - $macro_halo_other)}]] \
+  u_fetch [list $core_x0 $core_y0 [expr {$cfg_x0 - $cfg_region_channel}] $core_y1]]
+foreach unit $unit_regions {
+  lassign [dict get $unit_boxes $unit] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $unit]
+  set area 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string first "$unit." [$inst getName]] != 0 || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr count
+  }
+  puts [format "floorplan: %s %d cells, %.0f um2, in %.1f %.1f %.1f %.1f, %.0f%% of the box" \
+    $unit $count $area $x0 $y0 $x1 $y1 [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
 # Cut rows under the macros
 cut_rows -halo_width_x $macro_halo_other -halo_width_y $macro_halo_other
 

@@ -82,6 +82,11 @@ set fifo_strip_height 120.0
 set cfg_region_utilization 0.55
 set cfg_test_mux u_clocks.u_test_cfg.u_cell
 set cfg_region_channel 20.0
+# Units held in boxes of their own at the band's ends, and the predictor box's reach east of
+# the FIFO, which covers where its cells stood when the placer chose the planned order.
+set unit_regions {u_pred}
+set pred_region_reach 500.0
+set pred_region_margin 100.0
 # Largest side that the floorplan check accepts
 set cfg_region_max_side 500.0
 # Spacing between neighbouring SRAMs of a row, from the kit's DRC deck
@@ -203,11 +208,12 @@ set leaf_reach 150.0
 set weak_clock_buffer_from sg13g2_buf_1
 set weak_clock_buffer sg13g2_buf_2
 set weak_clock_buffer_loads 3
-# Late branches of the core tree, sized up on the extracted wires of each repair round
-# Leaves within the band of the latest one, and every tree buffer above them that drives no
-# earlier leaf, take the next size.
+# Late branches of the core tree, sized up on the extracted wires of the rounds named, each
+# with its band (ns). Leaves within the band of the latest one, and every tree buffer above
+# them that drives no earlier leaf, take the next size. A second round with a band of 0.05 ns
+# sized 5 buffers and its latest leaf came 0.22 ns later once routed (be21).
 set late_branch_clock clk_core_a
-set late_branch_band 0.10
+set late_branch_rounds {eco1 0.10}
 set late_branch_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 # Skew the builder may reach, half of the 0.6 ns target, so that routing and the fast corner have room
 set cts_max_skew 0.25
