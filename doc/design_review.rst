@@ -405,7 +405,9 @@ Sign-off's mutation check passes, and on the RTL of the review fixes it left
 four mutants alive. Two got checks at the ports that kill them (a vsync during
 the drain before a rate switch in ``+test=rate_switch``, and read beats paced
 below the line buffers' write rate in ``+test=scale``). The other two change
-nothing that the ports show:
+nothing that the ports show. On the RTL with the AXI4-Lite, PERF, test-mode
+commit, switch-abort and first-line mends, the check drew a third such
+mutant, in the fill counter, and left the same two alive besides:
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +429,12 @@ nothing that the ports show:
        clock edge and stays low through the next. Only a pixel reset shorter
        than one cycle in test mode could show it, and the interface
        specification requires two cycles.
+   * - obv_fetch, ``!clear && !timing_start`` stuck at 1 in timing_count
+     - The fill counter then counts once more in a cycle that clears the
+       frame with a fill in progress. The clear also ends the fill, so that
+       count never reaches PERF_FILL, and the next fill starts its count at 1.
+       In the cycle of timing_start no fill is in progress, so the term is 1
+       there anyway. The mutant is equivalent to the RTL at every port.
 
 Switch disturbed during its drain
 =================================

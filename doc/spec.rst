@@ -631,7 +631,7 @@ which leaves a band of about 820 um in a 2.14 mm core (estimate).
 Floorplan as placed
 -------------------
 
-The layout runs changed four parts of this plan. The runs table records each
+The layout runs changed five parts of this plan. The runs table records each
 change with its figures.
 
 * No vertical layer crosses an SRAM row, so every net between the band and a
@@ -646,6 +646,15 @@ change with its figures.
   scaler stretched along 2.35 mm of strip that has too few vertical tracks,
   and clk_core_a fell to -2.37 ns (run pd-strip-fence). The placer puts about
   half of each scaler in its strip and half in the band.
+* The predictor is held in a box east of the FIFO, from its east halo 500 um
+  on and over the FIFO's height with 100 um above and below. Left to
+  wirelength, the placer once put the predictor at the west end of the band
+  and the fetch in its middle, the core registers' centre left the cfg
+  region, and the core tree missed its insertion budget by up to 0.57 ns and
+  its skew limit by 0.20 ns (run be16).
+  The box stays off the band's edges, because predictor cells there crowded
+  the slits between two SRAMs and overflowed global routing, and off the
+  channel between the FIFO SRAMs, which holds the FIFO's own registers.
 * The grid has no Metal5 straps over the cells (see `Power`_).
 * The cfg domain is held in a region at the core root, and the applied copies
   of the configuration registers are core registers. Spread over the band and
