@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD_DIR ?= build/obv
-THREADS ?= 8
+# The layout repeats exactly only at a fixed thread count. Seven built be20.
+THREADS ?= 7
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR THREADS PDK_ROOT FLOW_HOME
