@@ -67,14 +67,18 @@ count from its pin.
 Skew and insertion as built
 ---------------------------
 
-The clock report (make clock-report) of the routed run be14 at commit
-8b76ae7 measures every register and SRAM clock pin of each tree from the
-block pin, in each mode at the slow and fast corners. The targets are 0.6 ns
-of skew and 3.0 ns of insertion, and every tree meets both, with at least
-93 ps of insertion to spare. The figures include the 5% late derate of the
-block's sign-off. The specification gives the earliest sinks too.
+The clock report (make clock-report) of the routed run be20 measures every
+register and SRAM clock pin of each tree from the block pin, in each mode at
+the slow and fast corners, on the parasitics that sign-off uses there (the
+kit's extraction with its capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one). The targets are 0.6 ns of skew and 3.0 ns of insertion.
+Every tree meets the skew target, and every tree meets the insertion target
+except the core tree in func_b at the slow corner, which ends 2 ps late
+(3.002 ns at u_pred.u_blend.s5_acc[41]). The figures include the 5% late
+derate of the block's sign-off. The specification gives the earliest sinks
+too.
 
-.. list-table:: Latest sink and skew per tree, be14 (ns)
+.. list-table:: Latest sink and skew per tree, be20 (ns)
    :header-rows: 1
 
    * - Mode
@@ -85,40 +89,40 @@ block's sign-off. The specification gives the earliest sinks too.
      - across the trees
    * - func_a
      - slow
-     - 2.767, skew 0.354
-     - 2.600, skew 0.323
-     - 2.800, skew 0.068
+     - 2.901, skew 0.334
+     - 2.882, skew 0.310
+     - 2.669, skew 0.070
      -
    * - func_a
      - fast
-     - 1.318, skew 0.242
-     - 1.201, skew 0.173
-     - 1.247, skew 0.024
+     - 1.260, skew 0.149
+     - 1.282, skew 0.144
+     - 1.156, skew 0.037
      -
    * - func_b
      - slow
-     - 2.874, skew 0.354
-     - 2.723, skew 0.323
-     - 2.907, skew 0.068
+     - 3.002, skew 0.334
+     - 2.991, skew 0.310
+     - 2.769, skew 0.070
      -
    * - func_b
      - fast
-     - 1.369, skew 0.242
-     - 1.253, skew 0.173
-     - 1.297, skew 0.024
+     - 1.306, skew 0.149
+     - 1.328, skew 0.144
+     - 1.202, skew 0.037
      -
    * - scan
      - slow
-     - 2.816, skew 0.354
-     - 2.655, skew 0.323
-     - 2.860, skew 0.068
-     - 0.528
+     - 2.981, skew 0.334
+     - 2.907, skew 0.310
+     - 2.612, skew 0.070
+     - 0.438
    * - scan
      - fast
-     - 1.395, skew 0.242
-     - 1.228, skew 0.173
-     - 1.350, skew 0.024
-     - 0.340
+     - 1.340, skew 0.149
+     - 1.300, skew 0.144
+     - 1.204, skew 0.037
+     - 0.184
 
 Switching
 ---------

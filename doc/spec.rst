@@ -772,13 +772,13 @@ trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
 The table below gives the insertion delay as built, from the clock report
-(scripts/clock_report.tcl) of the routed run be14 at commit 8b76ae7, from each
-pin to the earliest and the latest register, with the 5% late derate of
-sign-off. Every figure includes the clock gates in the path: a gated register
-bank has its gate and one to three buffer levels below it, which the first
-estimate of this budget left out.
+(scripts/clock_report.tcl) of the routed run be20, on sign-off's parasitics at
+each corner, from each pin to the earliest and the latest register, with the
+5% late derate of sign-off. Every figure includes the clock gates in the path:
+a gated register bank has its gate and one to three buffer levels below it,
+which the first estimate of this budget left out.
 
-.. list-table:: Insertion delay as built, be14 (ns, earliest to latest sink)
+.. list-table:: Insertion delay as built, be20 (ns, earliest to latest sink)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -789,38 +789,39 @@ estimate of this budget left out.
      - cfg
    * - func_a
      - slow
-     - 2.413 to 2.767
-     - 2.277 to 2.600
-     - 2.732 to 2.800
+     - 2.567 to 2.901
+     - 2.572 to 2.882
+     - 2.599 to 2.669
    * - func_a
      - fast
-     - 1.076 to 1.318
-     - 1.028 to 1.201
-     - 1.223 to 1.247
+     - 1.111 to 1.260
+     - 1.138 to 1.282
+     - 1.118 to 1.156
    * - func_b
      - slow
-     - 2.520 to 2.874
-     - 2.400 to 2.723
-     - 2.839 to 2.907
+     - 2.668 to 3.002
+     - 2.681 to 2.991
+     - 2.700 to 2.769
    * - func_b
      - fast
-     - 1.126 to 1.369
-     - 1.081 to 1.253
-     - 1.273 to 1.297
+     - 1.157 to 1.306
+     - 1.184 to 1.328
+     - 1.164 to 1.202
    * - scan
      - slow
-     - 2.462 to 2.816
-     - 2.332 to 2.655
-     - 2.793 to 2.860
+     - 2.646 to 2.981
+     - 2.598 to 2.907
+     - 2.542 to 2.612
    * - scan
      - fast
-     - 1.152 to 1.395
-     - 1.055 to 1.228
-     - 1.326 to 1.350
+     - 1.191 to 1.340
+     - 1.156 to 1.300
+     - 1.167 to 1.204
 
-Every tree meets the budget in every mode at both corners with at least
-93 ps to spare (cfg in func_b, 2.907 ns), and the three trees spread over
-0.528 ns in scan at the slow corner (0.340 ns at the fast). Each clock gate
+Every tree meets the budget in every mode at both corners except the core
+tree in func_b at the slow corner, which ends 2 ps over it (3.002 ns), and the
+three trees spread over 0.438 ns in scan at the slow corner (0.184 ns at the
+fast). Each clock gate
 stands at the mean place of its registers, where placement moves it before the
 repairs: the placer left gates beside the logic of their enables, up to 1.2 mm
 from their registers, and one such gate made a trial layout's core tree
@@ -963,7 +964,8 @@ fail on that copy:
 What has been measured
 ======================
 
-The insertion delay table comes from the routed run be6. The rest of this
+The insertion delay table comes from the routed run be20, and the figures of
+the section Floorplan as placed from the runs it names. The rest of this
 document has not been measured. The SRAM delays come from the kit's slow-corner
 Liberty models, and the setup time and cell delays from its
 standard-cell library at 1.08 V and 125 C. The other figures marked as
