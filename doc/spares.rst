@@ -3,11 +3,11 @@ Spare groups
 ============
 
 scripts/spare_table.py wrote this table (``make spare-table``) from
-``final.def`` of run be14, at commit 951709e (working tree). The DEF's SHA-256
-begins with ``e0017c3dd003bda1``. Write the table again after a layout change
+``final.def`` of run be20, at commit 5f21f4e (working tree). The DEF's SHA-256
+begins with ``7156c95e0b768462``. Write the table again after a layout change
 rather than editing it.
 
-The layout holds 133 groups with 1,197 spare cells and 399 tie cells. A cell of
+The layout holds 136 groups with 1,224 spare cells and 408 tie cells. A cell of
 a group is named ``spare_<group>_<cell>``, and its tie cells
 ``spare_<group>_tie_<n>`` drive the nets ``spare_<group>_low_<n>``. The place of
 a group is the mean origin of its cells, and the box is the extent of their
@@ -23,667 +23,682 @@ origins. The specification (section Spare cells) explains the groups.
      - Box (um)
      - Cells
    * - 1
-     - 2216.7
-     - 246.0
-     - 62 x 4
+     - 2576.6
+     - 138.9
+     - 43 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 2
-     - 2570.2
-     - 119.1
-     - 45 x 8
+     - 2746.8
+     - 133.2
+     - 44 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 3
-     - 2751.4
-     - 150.3
-     - 47 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 4
-     - 2942.0
-     - 150.9
-     - 45 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 5
-     - 3119.6
-     - 157.8
-     - 47 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 6
-     - 117.4
-     - 377.4
-     - 44 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 7
-     - 318.8
-     - 324.1
-     - 43 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 8
-     - 478.2
-     - 325.7
-     - 44 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 9
-     - 667.4
-     - 329.5
-     - 47 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 10
-     - 855.9
-     - 326.0
+     - 2939.5
+     - 142.4
      - 45 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 11
-     - 1045.0
-     - 319.7
+   * - 4
+     - 3125.5
+     - 144.0
+     - 43 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 5
+     - 290.0
+     - 321.3
+     - 40 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 6
+     - 481.6
+     - 324.8
+     - 43 x 11
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 7
+     - 666.0
+     - 326.0
      - 45 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 8
+     - 857.2
+     - 326.3
+     - 42 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 9
+     - 1046.5
+     - 316.9
+     - 44 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 10
+     - 1238.1
+     - 325.1
+     - 43 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 11
+     - 1423.2
+     - 321.3
+     - 43 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 12
-     - 1258.4
-     - 332.3
-     - 41 x 8
+     - 1613.9
+     - 325.1
+     - 57 x 15
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 13
-     - 1422.8
-     - 322.6
+     - 1797.0
+     - 324.4
      - 43 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 14
-     - 1613.8
-     - 328.9
-     - 44 x 11
+     - 1990.9
+     - 403.5
+     - 45 x 11
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 15
-     - 1799.5
-     - 321.9
-     - 49 x 11
+     - 2251.2
+     - 327.9
+     - 42 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 16
-     - 1980.5
-     - 394.1
-     - 48 x 4
+     - 2370.3
+     - 328.2
+     - 44 x 11
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 17
-     - 2089.4
-     - 399.4
-     - 47 x 4
+     - 2559.7
+     - 304.6
+     - 42 x 11
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 18
-     - 2391.5
-     - 324.4
-     - 44 x 8
+     - 2751.1
+     - 305.9
+     - 48 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 19
-     - 2561.6
-     - 298.9
-     - 47 x 8
+     - 2938.1
+     - 307.1
+     - 45 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 20
-     - 2749.5
+     - 3124.8
      - 304.0
-     - 43 x 11
+     - 43 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 21
-     - 2936.6
-     - 297.0
-     - 49 x 4
+     - 101.6
+     - 422.4
+     - 45 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 22
-     - 3127.0
-     - 308.1
-     - 43 x 4
+     - 501.2
+     - 661.5
+     - 60 x 0
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 23
-     - 863.4
-     - 414.9
-     - 50 x 4
+     - 856.0
+     - 409.8
+     - 48 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 24
-     - 2599.6
-     - 464.0
-     - 18 x 38
+     - 2608.5
+     - 490.5
+     - 26 x 11
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 25
      - 2750.6
-     - 503.4
-     - 43 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 26
-     - 2939.6
      - 498.6
      - 47 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 26
+     - 2940.7
+     - 490.5
+     - 53 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 27
-     - 3127.0
+     - 3126.8
      - 497.1
-     - 47 x 4
+     - 43 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 28
-     - 99.8
-     - 724.5
-     - 45 x 4
+     - 99.4
+     - 713.8
+     - 47 x 11
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 29
-     - 294.5
-     - 724.8
-     - 46 x 4
+     - 287.5
+     - 723.9
+     - 45 x 11
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 30
-     - 475.9
-     - 724.2
-     - 45 x 8
+     - 484.7
+     - 727.7
+     - 42 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 31
-     - 668.6
-     - 727.3
+     - 670.0
+     - 696.2
      - 47 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 32
-     - 852.5
-     - 717.9
-     - 44 x 8
+     - 856.4
+     - 728.9
+     - 48 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 33
-     - 1045.6
-     - 714.1
-     - 47 x 8
+     - 1048.7
+     - 725.1
+     - 44 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 34
-     - 1234.6
-     - 724.2
+     - 1230.2
+     - 712.5
      - 45 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 35
-     - 1418.6
-     - 738.4
-     - 43 x 8
+     - 1426.4
+     - 723.2
+     - 50 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 36
-     - 1616.6
-     - 725.1
-     - 42 x 8
+     - 1609.1
+     - 719.5
+     - 33 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 37
-     - 1801.0
-     - 725.4
-     - 46 x 4
+     - 1803.1
+     - 724.8
+     - 42 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 38
-     - 2049.2
-     - 725.8
-     - 43 x 8
+     - 1993.4
+     - 725.1
+     - 43 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 39
-     - 2183.6
-     - 725.1
-     - 46 x 8
+     - 2180.6
+     - 724.5
+     - 48 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 40
-     - 2365.0
-     - 724.5
-     - 47 x 4
+     - 2374.0
+     - 723.9
+     - 45 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 41
-     - 2556.5
-     - 691.7
-     - 42 x 11
+     - 2562.5
+     - 689.8
+     - 47 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 42
-     - 2751.1
-     - 688.0
-     - 44 x 8
+     - 2658.6
+     - 797.9
+     - 42 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 43
-     - 2934.8
-     - 690.8
-     - 40 x 8
+     - 2749.8
+     - 687.6
+     - 48 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 44
-     - 3125.9
-     - 692.1
-     - 44 x 8
+     - 2936.0
+     - 689.2
+     - 52 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 45
-     - 101.0
-     - 881.7
-     - 43 x 8
+     - 3127.0
+     - 689.8
+     - 44 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 46
-     - 294.1
-     - 888.3
-     - 43 x 8
+     - 97.6
+     - 882.6
+     - 42 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 47
-     - 478.9
-     - 883.9
-     - 45 x 4
+     - 292.0
+     - 889.6
+     - 46 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 48
-     - 665.7
-     - 885.5
-     - 45 x 4
+     - 475.9
+     - 884.5
+     - 47 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 49
-     - 845.3
-     - 885.2
-     - 40 x 8
+     - 662.2
+     - 888.0
+     - 44 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 50
-     - 1663.4
-     - 887.4
+     - 848.3
+     - 885.2
      - 44 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 51
-     - 1800.5
-     - 882.0
-     - 40 x 4
+     - 1666.3
+     - 884.2
+     - 45 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 52
-     - 1991.0
+     - 1804.0
      - 885.5
      - 43 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 53
-     - 2183.1
-     - 885.5
-     - 44 x 4
+     - 1992.4
+     - 886.7
+     - 42 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 54
-     - 2372.1
-     - 883.9
-     - 50 x 8
+     - 2188.5
+     - 888.9
+     - 46 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 55
-     - 2533.9
-     - 850.2
-     - 61 x 60
+     - 2372.1
+     - 882.9
+     - 46 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 56
-     - 2936.2
-     - 889.6
-     - 42 x 8
+     - 2520.4
+     - 903.4
+     - 12 x 26
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 57
-     - 3131.9
-     - 884.5
-     - 42 x 8
+     - 2829.0
+     - 918.9
+     - 5 x 30
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 58
-     - 95.3
-     - 1096.5
+     - 2942.0
+     - 886.7
      - 43 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 59
-     - 288.9
-     - 1075.7
-     - 43 x 8
+     - 3125.0
+     - 882.9
+     - 44 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 60
-     - 476.4
-     - 1082.7
-     - 41 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 61
-     - 666.3
-     - 1080.8
-     - 44 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 62
-     - 855.8
-     - 1074.8
-     - 53 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 63
-     - 1043.6
-     - 1085.5
-     - 51 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 64
-     - 1234.0
-     - 1077.3
-     - 45 x 0
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 65
-     - 1425.8
-     - 1077.6
-     - 48 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 66
-     - 1611.2
-     - 1089.9
-     - 42 x 15
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 67
-     - 1803.1
-     - 1075.4
-     - 42 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 68
-     - 1994.4
-     - 1082.0
-     - 42 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 69
-     - 2178.6
-     - 1076.4
-     - 43 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 70
-     - 2374.3
-     - 1080.1
-     - 49 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 71
-     - 2564.8
-     - 1101.9
-     - 96 x 60
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 72
-     - 2761.5
-     - 1130.9
-     - 105 x 83
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 73
-     - 2932.6
-     - 1080.5
-     - 43 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 74
-     - 3124.6
-     - 1080.8
-     - 48 x 11
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 75
-     - 97.8
-     - 1271.3
-     - 46 x 11
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 76
-     - 291.3
-     - 1275.8
-     - 46 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 77
-     - 479.1
-     - 1275.1
-     - 39 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 78
-     - 670.8
-     - 1281.7
-     - 52 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 79
-     - 842.2
-     - 1267.2
-     - 45 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 80
-     - 1015.6
-     - 1365.5
-     - 130 x 79
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 81
-     - 1664.6
-     - 1274.5
-     - 48 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 82
-     - 1802.6
-     - 1271.0
-     - 44 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 83
-     - 1993.3
-     - 1273.5
-     - 43 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 84
-     - 2176.5
-     - 1272.0
-     - 46 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 85
-     - 2371.5
-     - 1274.8
-     - 46 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 86
-     - 2559.4
-     - 1270.7
-     - 42 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 87
-     - 2745.9
-     - 1269.8
-     - 46 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 88
-     - 2931.3
-     - 1275.4
-     - 45 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 89
-     - 3125.1
-     - 1271.3
-     - 43 x 11
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 90
-     - 37.4
-     - 1500.0
-     - 55 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 91
-     - 99.1
-     - 1436.4
-     - 47 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 92
-     - 288.0
-     - 1431.0
-     - 47 x 15
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 93
-     - 475.0
-     - 1428.2
-     - 42 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 94
-     - 673.8
-     - 1420.6
-     - 40 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 95
-     - 854.8
-     - 1432.0
-     - 44 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 96
-     - 1045.2
-     - 1438.0
+     - 99.4
+     - 1078.2
      - 47 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 97
-     - 1228.4
-     - 1430.1
-     - 45 x 11
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 98
-     - 1429.1
-     - 1405.5
-     - 43 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 99
-     - 1615.8
-     - 1431.0
-     - 42 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 100
-     - 1798.4
-     - 1430.4
-     - 44 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 101
-     - 2186.3
-     - 1428.8
-     - 42 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 102
-     - 2374.9
-     - 1427.3
-     - 46 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 103
-     - 2563.4
-     - 1468.8
-     - 42 x 11
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 104
-     - 2750.1
-     - 1466.3
-     - 43 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 105
-     - 2931.7
-     - 1464.1
-     - 42 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 106
-     - 3127.4
-     - 1469.2
-     - 45 x 11
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 107
-     - 115.0
-     - 1762.4
-     - 58 x 11
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 108
-     - 585.7
-     - 1738.8
-     - 61 x 0
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 109
-     - 1038.8
-     - 1739.4
+   * - 61
+     - 291.4
+     - 1078.2
      - 45 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 110
-     - 1956.5
-     - 1750.8
+   * - 62
+     - 481.6
+     - 1084.5
+     - 45 x 11
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 63
+     - 667.2
+     - 1080.8
      - 44 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 64
+     - 862.6
+     - 1077.6
+     - 48 x 15
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 65
+     - 1049.1
+     - 1071.0
+     - 45 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 66
+     - 1236.0
+     - 1065.6
+     - 48 x 11
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 67
+     - 1425.9
+     - 1075.7
+     - 61 x 11
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 68
+     - 1589.7
+     - 1075.1
+     - 28 x 15
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 69
+     - 1803.3
+     - 1075.7
+     - 42 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 70
+     - 1991.4
+     - 1076.4
+     - 43 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 71
+     - 2187.9
+     - 1080.8
+     - 45 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 72
+     - 2369.3
+     - 1077.0
+     - 44 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 73
+     - 2512.6
+     - 1077.0
+     - 24 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 74
+     - 2746.1
+     - 1134.9
+     - 88 x 26
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 75
+     - 2942.0
+     - 1077.3
+     - 47 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 76
+     - 3121.5
+     - 1075.4
+     - 44 x 11
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 77
+     - 100.6
+     - 1267.9
+     - 44 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 78
+     - 286.9
+     - 1273.5
+     - 45 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 79
+     - 475.6
+     - 1269.8
+     - 45 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 80
+     - 670.6
+     - 1281.1
+     - 45 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 81
+     - 837.0
+     - 1269.1
+     - 48 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 82
+     - 1650.5
+     - 1272.6
+     - 42 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 83
+     - 1800.4
+     - 1272.9
+     - 42 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 84
+     - 1989.2
+     - 1271.0
+     - 43 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 85
+     - 2179.4
+     - 1269.1
+     - 45 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 86
+     - 2370.7
+     - 1272.3
+     - 48 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 87
+     - 2561.0
+     - 1276.1
+     - 44 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 88
+     - 2746.5
+     - 1272.3
+     - 44 x 11
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 89
+     - 2940.3
+     - 1275.8
+     - 44 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 90
+     - 3124.4
+     - 1270.1
+     - 43 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 91
+     - 95.9
+     - 1438.6
+     - 45 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 92
+     - 289.3
+     - 1434.2
+     - 45 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 93
+     - 482.3
+     - 1436.7
+     - 41 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 94
+     - 667.3
+     - 1435.8
+     - 43 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 95
+     - 854.9
+     - 1428.2
+     - 47 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 96
+     - 1045.5
+     - 1438.6
+     - 44 x 11
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 97
+     - 1235.8
+     - 1429.8
+     - 52 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 98
+     - 1420.9
+     - 1439.9
+     - 46 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 99
+     - 1607.5
+     - 1435.1
+     - 36 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 100
+     - 1802.1
+     - 1435.8
+     - 42 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 101
+     - 1993.1
+     - 1433.9
+     - 40 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 102
+     - 2183.6
+     - 1434.8
+     - 44 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 103
+     - 2365.1
+     - 1453.7
+     - 44 x 11
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 104
+     - 2560.8
+     - 1466.0
+     - 44 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 105
+     - 2752.0
+     - 1468.5
+     - 47 x 11
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 106
+     - 2934.6
+     - 1466.6
+     - 43 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 107
+     - 3125.8
+     - 1467.0
+     - 48 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 108
+     - 106.5
+     - 1780.1
+     - 44 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 109
+     - 291.0
+     - 1745.4
+     - 43 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 110
+     - 854.8
+     - 1742.6
+     - 46 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 111
-     - 2607.9
+     - 1461.2
+     - 1751.7
+     - 42 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 112
+     - 2429.6
+     - 1738.8
+     - 63 x 0
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 113
+     - 2607.1
      - 1661.6
      - 25 x 11
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 112
-     - 2750.4
-     - 1658.5
-     - 43 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 113
-     - 2936.0
-     - 1663.2
-     - 45 x 11
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 114
-     - 3128.1
-     - 1663.2
-     - 44 x 11
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 115
-     - 293.8
-     - 1834.2
+     - 2747.5
+     - 1666.4
      - 45 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 115
+     - 2937.0
+     - 1664.1
+     - 41 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 116
-     - 474.4
-     - 1829.2
-     - 51 x 8
+     - 3126.7
+     - 1661.0
+     - 45 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 117
-     - 660.2
-     - 1831.4
-     - 43 x 8
+     - 290.0
+     - 1827.3
+     - 43 x 11
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 118
-     - 857.7
-     - 1844.6
-     - 46 x 8
+     - 485.7
+     - 1827.0
+     - 43 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 119
-     - 1045.6
-     - 1845.9
-     - 53 x 4
+     - 668.3
+     - 1827.9
+     - 42 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 120
-     - 1241.1
-     - 1826.1
+     - 856.4
+     - 1844.3
      - 44 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 121
-     - 1424.5
-     - 1830.8
-     - 44 x 11
+     - 1049.2
+     - 1842.8
+     - 42 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 122
-     - 1617.5
-     - 1828.9
+     - 1232.9
+     - 1832.7
      - 48 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 123
-     - 1800.1
-     - 1836.8
-     - 42 x 4
+     - 1425.1
+     - 1832.4
+     - 39 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 124
-     - 2234.4
-     - 1827.0
-     - 43 x 4
+     - 1616.9
+     - 1836.5
+     - 43 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 125
-     - 2369.1
-     - 1829.8
-     - 45 x 11
+     - 1803.3
+     - 1830.8
+     - 43 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 126
-     - 2556.6
-     - 1856.0
-     - 44 x 8
+     - 1992.2
+     - 1900.1
+     - 47 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 127
-     - 2753.7
-     - 1854.1
-     - 47 x 4
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 128
-     - 2937.1
-     - 1852.2
-     - 46 x 0
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 129
-     - 3124.1
-     - 1859.4
-     - 45 x 8
-     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 130
-     - 2619.1
-     - 2027.0
+     - 2184.3
+     - 1839.6
      - 42 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
-   * - 131
-     - 2746.2
-     - 1992.1
+   * - 128
+     - 2368.2
+     - 1837.4
      - 44 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 129
+     - 2556.9
+     - 1851.3
+     - 41 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 130
+     - 2750.8
+     - 1850.6
+     - 48 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 131
+     - 2941.7
+     - 1860.4
+     - 51 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 132
-     - 2938.0
-     - 1997.7
-     - 45 x 8
+     - 3126.3
+     - 1856.0
+     - 48 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 133
-     - 3119.9
-     - 1997.1
-     - 47 x 4
+     - 2620.4
+     - 2005.6
+     - 42 x 11
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 134
+     - 2758.4
+     - 2011.6
+     - 44 x 8
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 135
+     - 2935.2
+     - 2021.4
+     - 48 x 4
+     - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
+   * - 136
+     - 3119.3
+     - 2014.4
+     - 44 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
