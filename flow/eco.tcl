@@ -162,6 +162,47 @@ if {[dict exists $late_branch_rounds $::env(ECO_TO)]} {
   }
 }
 
+# Size up the leaves that carry an SRAM clock pin far from their buffer
+# The tree step hangs each SRAM clock pin on the nearest leaf with room on its pin side,
+# which for the east SRAMs of a stack can be 430 to 590 um away. On be20 such a leaf,
+# an sg13g2_buf_4 with seven predictor registers and 1 mm of wire to u_l0_b2, reached
+# 173.5 ps of clock slew at its registers at the typical corner, over the 150 ps limit.
+# In the last round each such buffer takes the strongest tree buffer.
+if {$::env(ECO_TO) eq "eco"} {
+  set sram_leaf_master [[ord::get_db] findMaster $sram_leaf_buffer]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin_name $sram_clock_pins {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set buffer [$driver getInst]
+      if {![string match clkbuf_* [$buffer getName]] || [[$buffer getMaster] getName] eq $sram_leaf_buffer} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {double(abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y)) / [$block getDbUnitsPerMicron]}]
+      if {$distance <= $leaf_reach} {
+        continue
+      }
+      puts [format "eco: %s (%s) drives %s/%s %.0f um away, sized to %s" [$buffer getName] \
+        [[$buffer getMaster] getName] [$inst getName] $pin_name $distance $sram_leaf_buffer]
+      $buffer swapMaster $sram_leaf_master
+      incr sized
+    }
+  }
+  puts "eco: $sized SRAM clock leaves sized up"
+}
+
 # Thin the repeater strings on late reset paths
 # Repair times no recovery check, so the scan-mode reset paths into the clock muxes'
 # flops keep the strings that slew repair leaves, a repeater about every 150 um. On be7

@@ -204,6 +204,8 @@ set cts_cluster_size 7
 set clock_fanout_limit 8
 # Farthest a register may stand from the buffer of its leaf after the tree is built
 set leaf_reach 150.0
+# Buffer for a leaf that carries an SRAM clock pin farther than that from it
+set sram_leaf_buffer sg13g2_buf_16
 # Tree buffers of this size that drive this many loads or more get the next size
 set weak_clock_buffer_from sg13g2_buf_1
 set weak_clock_buffer sg13g2_buf_2
