@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD_DIR ?= build/obv
-# The layout repeats exactly only at a fixed thread count. Seven built be20.
+# The layout repeats exactly only at a fixed thread count. Seven built be20 and be22.
 THREADS ?= 7
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow

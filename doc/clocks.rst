@@ -67,7 +67,7 @@ count from its pin.
 Skew and insertion as built
 ---------------------------
 
-The clock report (make clock-report) of the routed run be20 measures every
+The clock report (make clock-report) of the routed run be22 measures every
 register and SRAM clock pin of each tree from the block pin, in each mode at
 the slow and fast corners, on the parasitics that sign-off uses there (the
 kit's extraction with its capacitance scaled by 1.12 at the slow corner and
@@ -78,7 +78,7 @@ except the core tree in func_b at the slow corner, which ends 2 ps late
 derate of the block's sign-off. The specification gives the earliest sinks
 too.
 
-.. list-table:: Latest sink and skew per tree, be20 (ns)
+.. list-table:: Latest sink and skew per tree, be22 (ns)
    :header-rows: 1
 
    * - Mode
