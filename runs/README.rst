@@ -517,3 +517,61 @@ global-route settings that the routed runs share.
      - 12,288 (main tables, all inside the kit's SRAMs)
      -
      -
+   * - `be16 <be20.rst>`_
+     - 9d0f06d
+     - respin RTL on the flow of cec9c2e: the placer swapped the fetch and the
+       predictor; the core tree missed 3.0 ns and 0.6 ns, the floorplan check
+       its cfg_region item
+     - +0.164
+     - 0
+     - +0.026
+     - 0
+     - 0 (router)
+     - 98,033
+     - 6.988 die
+   * - `be17a to be17e <be20.rst>`_
+     - trials between 9d0f06d and 0c240a7
+     - predictor boxes: overflow at an SRAM slit (be17a), a fetch box (be17b),
+       boxes over the FIFO channel at -2.487 and -2.114 ns (be17c, be17d), a
+       600 um reach with later trees (be17e)
+     -
+     -
+     -
+     -
+     -
+     - 98,033
+     - 6.988 die
+   * - `be17 <be20.rst>`_
+     - trial before 0c240a7 (500 um box)
+     - floorplan check passes; core tree 3.178 ns in func_b after the second
+       ECO round's late-branch sizing
+     - +0.274
+     - 0
+     - +0.105
+     - 0
+     - 0 (router)
+     - 98,033
+     - 6.988 die
+   * - `be18, be19, be21 <be20.rst>`_
+     - trials before 0c240a7
+     - undoing the second round's sizing (be18, later tree), a tree of
+       buf_4 to buf_16 only (be19, global-route overflow), second-round sizing
+       with a 0.05 ns band (be21, core tree 3.125 ns)
+     -
+     -
+     -
+     -
+     -
+     - 98,033
+     - 6.988 die
+   * - `be20 <be20.rst>`_
+     - 0c240a7 (make at 179ad1a, seven threads)
+     - sizing in the first ECO round only; core tree 3.002 ns in func_b;
+       sign-off FAIL on clock slew at the typical corner (173.5 ps)
+     - +0.274
+     - 0
+     - +0.112
+     - 0
+     - 0 (router)
+     - 98,033
+     - 6.988 die

@@ -1,4 +1,4 @@
-Respin layout with the predictor box (be16 to be21)
+Respin layout with the predictor box (be16 to be22)
 ===================================================
 
 Run be20 is the layout of the respin that mends five RTL defects (commits
@@ -109,6 +109,25 @@ The core tree misses the 3.0 ns insertion budget by 2 ps in func_b at the slow
 corner (latest sink u_pred.u_blend.s5_acc[41]). It passes every other mode and
 corner and every skew limit. The miss stays open in the README.
 
+The SRAM clock leaves (be22)
+----------------------------
+
+Sign-off on be20 (commit 7fc22db, 88 min) passed 28 checks and failed one,
+clocks, on clock slew at the typical corner::
+
+   FAIL  clocks       24 of 27 items passed, 5080 s
+         fail slew/func_a/typ_1p20V_25C: 173.5 ps (at most 150), u_pred.u_blend.s4_t3[1]$_DFF_P_/CLK; 7 of 20862 pins over
+
+The seven pins are the registers of clknet_leaf_318, an sg13g2_buf_4 at the
+predictor box's north-east corner, on which the tree step had also hung the
+clock pin of u_l0_b2, 585 um away, with about 1 mm of wire round the north
+strip. The last ECO round of commit 265bace gives every leaf buffer that
+drives an SRAM clock pin more than 150 um away an sg13g2_buf_16. Run be22 is
+be20's database through eco2 with that round and the final stage at seven
+threads; it sized six leaves (172 to 586 um), moved 6 cells and routed 12
+nets again. The flow's timing and the clock report are unchanged. The sign-off
+run on be22 is runs/signoff-be22.rst.
+
 Result
 ------
 
@@ -117,7 +136,7 @@ Result
 
    * - Figure
      - be15 (flow of cec9c2e)
-     - be20
+     - be20 and be22
    * - Setup, func_a slow (flow)
      - +0.175 ns
      - +0.274 ns
@@ -138,4 +157,4 @@ Result
      - 119%
 
 Not tried: moving the latest leaves by hand, and any change to the tree
-builder's clustering. The sign-off run on be20 is runs/signoff-be20.rst.
+builder's clustering.
