@@ -575,3 +575,35 @@ global-route settings that the routed runs share.
      - 0 (router)
      - 98,033
      - 6.988 die
+   * - `signoff-be20 <be20.rst>`_
+     - 7fc22db
+     - whole sign-off run with --record on be20: SIGNOFF FAIL, 28 passed,
+       clocks failed on clock slew at the typical corner (173.5 ps)
+     - +0.184
+     - 0
+     - +0.112
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,033
+     - 6.988 die
+   * - `be22 <be20.rst>`_
+     - 265bace (make at cfc9bb5, seven threads, byte for byte)
+     - be20 with six SRAM clock leaves sized up in the last ECO round; the
+       project's scripts: 13 of 16 pass
+     - +0.274 (flow)
+     - 0
+     - +0.112 (flow)
+     - 0
+     - 0 (router)
+     - 98,033
+     - 6.988 die
+   * - `signoff-be22 <signoff-be22.rst>`_
+     - 265bace
+     - whole sign-off run with --record on be22: SIGNOFF PASS, 29 checks
+     - +0.181
+     - 0
+     - +0.112
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,033
+     - 6.988 die

@@ -1,7 +1,7 @@
 name,figure,value
 obv,bench_fill_cycles,1226
 obv,bench_line_cycles,1292
-obv,cell_area_um2,2.48852e+06
+obv,cell_area_um2,2.48871e+06
 obv,core_area_um2,6.87046e+06
 obv,die_area_um2,6.98791e+06
 obv,excepted_endpoints,3876
@@ -10,8 +10,8 @@ obv,hold_slack_ns,0.111825
 obv,max_delays_ns,45.155
 obv,multicycles,3
 obv,period_ns,7.692
-obv,power_mw,50.5156
-obv,setup_slack_ns,0.184094
+obv,power_mw,50.618
+obv,setup_slack_ns,0.180681
 obv,synth_cells,98033
 obv,timed_endpoints,194073
-obv,wire_length_um,1.07468e+07
+obv,wire_length_um,1.07469e+07
