@@ -893,7 +893,9 @@ register takes the value, which is no later than the edge that raises
 lite_bvalid. In mode A and mode B the write goes with the commit if it lands by
 the second of those edges, and with the next commit if it lands at the sixth or
 later. A write that lands at the third, fourth or fifth edge may go with
-either, and which one is free.
+either, and which one is free. In test mode, where clk_scan drives every tree,
+count clk_scan edges the same way: the write goes with the commit if it lands
+by the sixth and with the next commit if it lands at the seventh or later.
 
 A configuration reset alone clears COMMIT and reloads every programmed copy
 from its applied copy, and CTRL.RATE from the applied rate, or from the rate
@@ -1254,7 +1256,8 @@ Concurrent requests
      - The set wins. The commit stays pending and is applied again at the next
        boundary.
    * - Programmed register written while a commit is applied (landing at
-       the third to fifth clk_cfg edge after the boundary, see `Commit`_)
+       the third to fifth clk_cfg edge after the boundary in mode A or mode B,
+       see `Commit`_)
      - Either value may be applied, and which one is free. A COMMIT that
        lands after it applies the new value.
    * - Write to PERF_LINE or PERF_FILL in the cycle that a new maximum arrives
