@@ -44,6 +44,7 @@ module obv_test_chip_clocks (
         begin
           #(move_delay_ns + pixel_lag_ns);
           pix_select_b = target;
+          note($sformatf("chip: pixel clock select moved to %0d", target));
         end
         begin
           #(ack_delay_ns);

@@ -24,6 +24,16 @@ module obv_test_scanout (
   int frame = -1;
   int line = -1;
 
+  // Pins held at their last values
+  // The raster goes on counting, and the pins take its values again at the first pixel
+  // clock after the hold ends.
+  bit hold = 0;
+
+  logic [23:0] rgb_next;
+  logic        de_next;
+  logic        hsync_next;
+  logic        vsync_next;
+
   initial begin
     rgb = '0;
     de = 0;
@@ -37,10 +47,20 @@ module obv_test_scanout (
     #1;
   endtask
 
+  // Put this pixel on the pins
+  task automatic put();
+    if (!hold) begin
+      rgb = rgb_next;
+      de = de_next;
+      hsync = hsync_next;
+      vsync = vsync_next;
+    end
+  endtask
+
   // Fill blanking with a pattern that the checks must ignore
   task automatic blank(int t);
-    de = 0;
-    rgb = 24'h5A3CA5 ^ 24'(t * 40503);
+    de_next = 0;
+    rgb_next = 24'h5A3CA5 ^ 24'(t * 40503);
   endtask
 
   task automatic send_frame();
@@ -48,21 +68,23 @@ module obv_test_scanout (
     note($sformatf("scanout: frame %0d starts", frame));
     for (int t = 0; t < vblank; t++) begin
       next_pixel();
-      vsync = t < vsync_width;
-      hsync = 0;
+      vsync_next = t < vsync_width;
+      hsync_next = 0;
       blank(t);
+      put();
     end
     for (int y = 0; y < height; y++) begin
       line = y;
       for (int t = 0; t < line_total; t++) begin
         next_pixel();
-        hsync = t >= width + 8 && t < width + 40;
+        hsync_next = t >= width + 8 && t < width + 40;
         if (t < width) begin
-          de = 1;
-          rgb = background;
+          de_next = 1;
+          rgb_next = background;
         end else begin
           blank(t);
         end
+        put();
       end
     end
     line = -1;

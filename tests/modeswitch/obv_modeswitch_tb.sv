@@ -245,6 +245,27 @@ module obv_modeswitch_tb;
   obv_test_pulse_monitor #(.NAME("clk_cfg")) u_pulse_cfg (.clk(clk_cfg_mux), .enable(monitoring));
   obv_test_pulse_monitor #(.NAME("clk_cfg_out")) u_pulse_cfg_out (.clk(clk_cfg_out), .enable(monitoring));
 
+  // Tap pins during a switch
+  // From the change of rate_applied the block's pixel mux moves to the new source within a
+  // few cycles, while the chip's scanout runs on the old one until the chip moves its own
+  // clocks. The interface specification lets the chip drive the tap pins freely until
+  // rate_ack equals rate_applied, since the block ignores them then, and in the RTL run the
+  // scanout goes on changing them. On the netlist those changes would fall anywhere in the
+  // new clock's cycle, and the tap registers' timing checks cannot tell them from a real
+  // miss, so the netlist run's chip holds the pins until rate_ack equals rate_applied.
+`ifdef OBV_NETLIST
+  always @(rate_applied or rate_ack)
+    u_scanout.hold = rate_applied !== rate_ack;
+
+  always @(dut.\u_clocks.u_clkmux_pix.select_b_q )
+    if (monitoring)
+      note($sformatf("block: pixel mux select moved to %b", dut.\u_clocks.u_clkmux_pix.select_b_q ));
+`else
+  always @(dut.u_clocks.u_clkmux_pix.select_b_q)
+    if (monitoring)
+      note($sformatf("block: pixel mux select moved to %b", dut.u_clocks.u_clkmux_pix.select_b_q));
+`endif
+
   // Fault outputs must stay low throughout
   int fault_rises = 0;
 
