@@ -57,6 +57,324 @@ foreach net [$block getNets] {
 # new cells adds little, because each of them sits beside the pins it drives.
 global_route -start_incremental
 
+# Trim the duty cycle at the root muxes
+# Each clock mux ends in a weak NAND2 level whose falling arc mirrors the clock gate's early
+# falling edge (see the clock notes), by an amount that grows with the load on the mux
+# output: the tree's root buffer and the wire to it, which the tree builder places anew in
+# every layout. On be22 the core root buffer, an sg13g2_buf_16 (15.9 fF) on 29 um of wire,
+# left clk_core's low phase 12 ps under half the period at the slow corner, and the cfg
+# root buffer, 82 um from its mux, left clk_cfg_out's 45 ps under. In the rounds that the
+# settings name, each root buffer takes the size, and its input the number of load cells,
+# that leave the smallest distortion at both corners on the ends that the root feeds. The
+# sizes are timed on the extracted wires, with the ports driven as the gate-level
+# mode-switch run's delays assume and no mode's case analysis, since those delays carry
+# both inputs' arcs of each NAND2. A new load cell has no routed wire yet: it counts with
+# its input capacitance and an estimate of its wire, at the slope that the two sizes give.
+# The changed nets are routed again, which left clk_core 6 ps from the estimate on a trial
+# of be23, so the last round trims once more on the routed wires, where that gains.
+proc duty_edge_arrival {pin rise_fall scene clock} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator $rise_fall max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set tag [$path tag]
+      if {[lindex $tag 1] ne $scene || [lindex $tag 3] ne $clock} {
+        continue
+      }
+      set time [expr {[$path arrival] * 1e9}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# High phase less half the period (ps) at one end, in one corner
+proc duty_distortion {end corner} {
+  lassign $end name pin_name clock from_fall
+  set clock_name duty_$clock
+  if {[string first / $pin_name] >= 0} {
+    set pin [get_pins $pin_name]
+  } else {
+    set pin [sta::find_pin $pin_name]
+  }
+  set rise [duty_edge_arrival $pin rise duty_$corner $clock_name]
+  set fall [duty_edge_arrival $pin fall duty_$corner $clock_name]
+  if {$rise eq "" || $fall eq ""} {
+    error "eco: duty trim found no arrival of $clock_name at $pin_name in the $corner corner"
+  }
+  set half [expr {$from_fall ? [dict get $::duty_trim_sources $clock] / 2.0 : 0.0}]
+  return [expr {($fall - $half - $rise) * 1000.0}]
+}
+
+proc input_capacitance {master pin_name} {
+  set port [lindex [get_lib_pins */$master/$pin_name] 0]
+  if {$port eq ""} {
+    error "eco: no Liberty pin $master/$pin_name"
+  }
+  return [expr {[get_property $port capacitance] * 1000.0}]
+}
+
+# Free sites for a cell near another, as {x y orient wire_um}
+# A site counts where the cell fits in its row without touching another cell or a placement
+# blockage, inside the region of the other cell's group or, with no group, outside every
+# region. The wire is the length by which the cell's centre lies outside the box of the
+# net's pins, which the routed net grows by at least. Sites that add the least wire come
+# first, and the nearest to the other cell among them.
+proc free_places_near {inst master count reach net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {round($reach * $dbu)}]
+  lassign [$inst getLocation] x0 y0
+  set width [$master getWidth]
+  set window [list [expr {$x0 - $span}] [expr {$y0 - $span}] [expr {$x0 + $span}] [expr {$y0 + $span}]]
+  set inside {}
+  set outside {}
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend inside [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  } else {
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        lappend outside [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set taken {}
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 2]
+        && [$box yMax] > [lindex $window 1] && [$box yMin] < [lindex $window 3]} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set pins_x {}
+  set pins_y {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} {
+      lappend pins_x $pin_x
+      lappend pins_y $pin_y
+    }
+  }
+  set net_x0 [tcl::mathfunc::min {*}$pins_x]
+  set net_x1 [tcl::mathfunc::max {*}$pins_x]
+  set net_y0 [tcl::mathfunc::min {*}$pins_y]
+  set net_y1 [tcl::mathfunc::max {*}$pins_y]
+  set height [$master getHeight]
+  set places {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    set row_top [$row_box yMax]
+    if {$row_top <= [lindex $window 1] || $row_y >= [lindex $window 3]} {
+      continue
+    }
+    set site_width [$row getSpacing]
+    lassign [$row getOrigin] row_x -
+    set first [expr {max(0, ($x0 - $span - $row_x) / $site_width)}]
+    set last [expr {min([$row getSiteCount] - 1, ($x0 + $span - $row_x) / $site_width)}]
+    for {set site $first} {$site <= $last} {incr site} {
+      set x [expr {$row_x + $site * $site_width}]
+      set box [list $x $row_y [expr {$x + $width}] $row_top]
+      if {[lindex $box 2] > [$row_box xMax]} {
+        continue
+      }
+      set fits 1
+      foreach other $taken {
+        if {[lindex $other 0] < [lindex $box 2] && [lindex $other 2] > [lindex $box 0]
+            && [lindex $other 1] < [lindex $box 3] && [lindex $other 3] > [lindex $box 1]} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits && [llength $inside]} {
+        set fits 0
+        foreach region_box $inside {
+          if {[lindex $box 0] >= [lindex $region_box 0] && [lindex $box 2] <= [lindex $region_box 2]
+              && [lindex $box 1] >= [lindex $region_box 1] && [lindex $box 3] <= [lindex $region_box 3]} {
+            set fits 1
+          }
+        }
+      }
+      foreach region_box $outside {
+        if {$fits && [lindex $region_box 0] < [lindex $box 2] && [lindex $region_box 2] > [lindex $box 0]
+            && [lindex $region_box 1] < [lindex $box 3] && [lindex $region_box 3] > [lindex $box 1]} {
+          set fits 0
+        }
+      }
+      if {$fits} {
+        set centre_x [expr {$x + $width / 2}]
+        set centre_y [expr {$row_y + $height / 2}]
+        set wire [expr {double(max(0, $net_x0 - $centre_x, $centre_x - $net_x1)
+                               + max(0, $net_y0 - $centre_y, $centre_y - $net_y1)) / $dbu}]
+        set distance [expr {double(abs($x - $x0) + abs($row_y - $y0)) / $dbu}]
+        lappend places [list $x $row_y [$row getOrient] $wire $distance]
+      }
+    }
+  }
+  set chosen {}
+  foreach place [lsort -real -index 3 [lsort -real -index 4 $places]] {
+    if {[llength $chosen] >= $count} {
+      break
+    }
+    lassign $place x y
+    set clear 1
+    foreach other $chosen {
+      if {[lindex $other 1] == $y && abs([lindex $other 0] - $x) < $width} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend chosen $place
+    }
+  }
+  return $chosen
+}
+
+# Capacitance of a Metal2 wire (fF per um), as the kit's technology LEF gives it
+proc metal2_capacitance {} {
+  set values [dict get [kit_layer_rc] Metal2]
+  set layer [[ord::get_db_tech] findLayer Metal2]
+  set width [expr {double([$layer getWidth]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  return [expr {([dict get $values setCapacitance] * $width + 2 * [dict get $values setEdgeCapacitance]) * 1000.0}]
+}
+
+set duty_loads {}
+if {$::env(ECO_TO) in $duty_trim_rounds} {
+  set duty_sdc ${eco_to}_duty.sdc
+  set sdc [open $duty_sdc w]
+  puts $sdc "# Clocks and drivers of the duty-cycle trim, written by flow/eco.tcl"
+  foreach {clock period} $duty_trim_sources {
+    puts $sdc "create_clock -name duty_$clock -period $period \[get_ports $clock\]"
+  }
+  puts $sdc "set_propagated_clock \[all_clocks\]"
+  puts $sdc "set_driving_cell -lib_cell $duty_trim_driver -pin X \[all_inputs\]"
+  puts $sdc "set_load $duty_trim_output_load \[all_outputs\]"
+  puts $sdc "# Arrivals only: no check of this mode may reach the repair"
+  puts $sdc "set_false_path -to \[all_clocks\]"
+  close $sdc
+  read_sdc -mode duty $duty_sdc
+  define_scene duty_slow -mode duty -liberty $slow_libs -spef slow
+  define_scene duty_fast -mode duty -liberty $fast_libs -spef fast
+
+  set load_master [[ord::get_db] findMaster $duty_trim_load]
+  set load_capacitance [input_capacitance $duty_trim_load A]
+  set wire_capacitance [metal2_capacitance]
+  puts [format "eco: duty trim counts %.2f fF for each load cell and %.3f fF per um of Metal2" \
+    $load_capacitance $wire_capacitance]
+  dict for {mux ends} $duty_trim_roots {
+    set mux_inst [$block findInst $mux]
+    if {$mux_inst eq "NULL"} {
+      error "eco: duty trim finds no $mux"
+    }
+    set net [[output_of $mux_inst] getNet]
+    set root ""
+    set present {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [string match clkbuf_* $name]} {
+        lappend root [$iterm getInst]
+      } elseif {[string match duty_load_* $name]} {
+        lappend present $name
+      }
+    }
+    if {[llength $root] != 1} {
+      error "eco: duty trim finds [llength $root] tree buffers on [$net getName], the output of $mux"
+    }
+    set present [lsort -dictionary $present]
+    set first_master [[$root getMaster] getName]
+
+    # Time each size at both corners, with the load cells that the net has
+    set timed [dict create]
+    foreach master $duty_trim_buffers {
+      replace_cell $root $master
+      foreach end $ends {
+        foreach corner {slow fast} {
+          dict set timed $master [lindex $end 0] $corner [duty_distortion $end $corner]
+        }
+      }
+    }
+
+    # Choose the size and the number of load cells
+    # New load cells go on free sites near the root buffer, and each counts with its input
+    # and the Metal2 wire by which it lies outside the box of the net's pins, at the
+    # corner's extraction scale; a load cell taken off counts with its input alone. The net
+    # is routed again after any change, so a later round changes it only for a gain.
+    set best ""
+    set candidates [concat [list $first_master] [lsearch -all -inline -not -exact $duty_trim_buffers $first_master]]
+    foreach master $candidates {
+      set index [lsearch -exact $duty_trim_buffers $master]
+      set other [lindex $duty_trim_buffers [expr {$index == [llength $duty_trim_buffers] - 1 ? $index - 1 : $index + 1}]]
+      set span [expr {[input_capacitance $other A] - [input_capacitance $master A]}]
+      replace_cell $root $master
+      set places [free_places_near $root $load_master [expr {$duty_trim_max_loads - [llength $present]}] \
+                    $duty_trim_reach $net]
+      for {set loads 0} {$loads <= [llength $present] + [llength $places]} {incr loads} {
+        set worst 0.0
+        set figures {}
+        foreach end $ends {
+          set name [lindex $end 0]
+          foreach corner {slow fast} {
+            set added [expr {-max(0, [llength $present] - $loads) * $load_capacitance}]
+            foreach place [lrange $places 0 [expr {$loads - [llength $present] - 1}]] {
+              set added [expr {$added + $load_capacitance
+                               + $wire_capacitance * [lindex $place 3] * [dict get $extraction_scale $corner]}]
+            }
+            set here [dict get $timed $master $name $corner]
+            set slope [expr {([dict get $timed $other $name $corner] - $here) / $span}]
+            set value [expr {$here + $added * $slope}]
+            lappend figures [format "%s %s %+.1f" $name $corner $value]
+            set worst [expr {max($worst, abs($value))}]
+          }
+        }
+        puts [format "eco: duty trim %s: %s with %d load cells, %s ps" $mux $master $loads [join $figures ", "]]
+        if {$master eq $first_master && $loads == [llength $present]} {
+          set now $worst
+          set gain [expr {$::env(ECO_TO) eq [lindex $duty_trim_rounds 0] ? 0.0 : $duty_trim_gain}]
+          if {$best eq "" || $worst - $gain < [lindex $best 2] - 1e-6} {
+            set best [list $master $loads [expr {$worst - $gain}]]
+          }
+        } elseif {$best eq "" || $worst < [lindex $best 2] - 1e-6} {
+          set best [list $master $loads $worst]
+        }
+      }
+    }
+    lassign $best master loads
+    replace_cell $root $master
+    set places [free_places_near $root $load_master [expr {$duty_trim_max_loads - [llength $present]}] \
+                  $duty_trim_reach $net]
+    set group [$root getGroup]
+    foreach name [lrange $present $loads end] {
+      odb::dbInst_destroy [$block findInst $name]
+    }
+    for {set index [llength $present]} {$index < $loads} {incr index} {
+      lassign [lindex $places [expr {$index - [llength $present]}]] x y orient
+      set load [odb::dbInst_create $block $load_master duty_load_[$root getName]_$index]
+      $load setOrient $orient
+      $load setLocation $x $y
+      $load setPlacementStatus LOCKED
+      if {$group ne "NULL"} {
+        $group addInst $load
+      }
+      [$load findITerm A] connect $net
+      lappend duty_loads $load
+    }
+    puts [format "eco: duty trim %s: now %.1f ps; root buffer %s %s %s, %d load cells (%d before)" $mux $now \
+      [$root getName] [expr {$master eq $first_master ? "kept as" : "from $first_master to"}] $master $loads \
+      [llength $present]]
+  }
+}
+
 # Speed up the latest branches of the core tree
 # The tree builder balances on straight wires, but the branch nets that cross the south
 # SRAM rows route round them at 2.2 to 2.6 times their span, and on be10 the leaves behind
@@ -314,7 +632,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $held {
+foreach inst [concat $held $duty_loads] {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose

@@ -217,6 +217,29 @@ set weak_clock_buffer_loads 3
 set late_branch_clock clk_core_a
 set late_branch_rounds {eco1 0.10}
 set late_branch_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+# Duty-cycle trim of the tree roots, in the rounds named, on the extracted wires
+# Each root mux ends in a weak NAND2 level whose falling arc grows with the load on its
+# output, the tree's root buffer and the wire to it. Each root buffer takes one of these
+# sizes, and its input up to this many load cells within this reach (um), whichever leaves
+# the smallest distortion at both corners on the ends that the root feeds. Each end is a
+# pin or port, the source clock and whether the source's falling edge makes the end's
+# falling edge (1) or both edges come from rising ones behind the divider (0). The ports are
+# driven as the gate-level mode-switch run's delays assume. A later round changes a root
+# only where that gains this much (ps), since its net is routed again.
+set duty_trim_rounds {eco1 eco}
+set duty_trim_gain 1.0
+set duty_trim_sources {clk_core_a 7.692 clk_pix_a 9.259}
+set duty_trim_roots {
+  u_clocks.u_test_core.u_cell {{clk_core u_clocks.u_test_core.u_cell/Y clk_core_a 1}}
+  u_clocks.u_test_pix.u_cell {{clk_pix u_clocks.u_test_pix.u_cell/Y clk_pix_a 1}}
+  u_clocks.u_test_cfg.u_cell {{clk_cfg u_clocks.u_test_cfg.u_cell/Y clk_core_a 0} {clk_cfg_out clk_cfg_out clk_core_a 0}}
+}
+set duty_trim_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set duty_trim_load sg13g2_antennanp
+set duty_trim_max_loads 3
+set duty_trim_reach 20.0
+set duty_trim_driver sg13g2_buf_4
+set duty_trim_output_load 0.020
 # Skew the builder may reach, half of the 0.6 ns target, so that routing and the fast corner have room
 set cts_max_skew 0.25
 
