@@ -48,16 +48,47 @@ cells rather than a mux2 cell, which passes the rising edge 40 to 50 ps ahead
 of the falling one at the slow corner. Each edge then meets one rising and one
 falling arc. The clock gate ahead of the combining mux passes the falling edge
 about 29 ps early, and obv_clock_mux_root mirrors it with a weak output level,
-whose falling arc at the load of a tree's root buffer is the slower one. The
-trunks from the clock pins and the chain to clk_cfg_out are strong inverters
-in even numbers for the same reason. The flow keeps all these cells at the
-sizes that the RTL gives them. On be14 the distortion that remains, from the
-routed delays, lengthens the high phase by 0.3, 3.3, 9.6 and 30.6 ps at the
-slow corner on clk_core, clk_pix, clk_cfg and clk_cfg_out (2.2, 1.7, 3.9 and
-18.9 ps at the fast corner). Most of the last comes from the cfg tree's own
-buffers between its root and the leaf that clk_cfg_out hangs on, which the tree
-builder chooses. runs/be14-duty.txt gives every stage, and make clock-duty
-writes the table for a layout.
+whose falling arc at the load of a tree's root buffer is the slower one. How
+much it mirrors grows with that load, the root buffer and the wire to it,
+which the tree builder places anew in every layout. The first and the last
+ECO round therefore time each root net on the extracted wires, with the ports
+driven as the gate-level mode-switch run's delays assume, and give its root
+buffer the size (sg13g2_buf_8 or sg13g2_buf_16), and its input up to three
+load cells (sg13g2_antennanp) on free sites within the box of the net's pins,
+that leave the least distortion at both corners on the mux outputs and, for
+the cfg root, on clk_cfg_out; the last round changes a root only where that
+gains 1 ps, since the net is routed again. The trunks from the clock pins and
+the chain to clk_cfg_out are strong inverters in even numbers for the same
+reason. The flow keeps the mux cells at the sizes that the RTL gives them.
+
+On be23 the core and cfg roots take an sg13g2_buf_8 and the pixel root an
+sg13g2_buf_16, none with a load cell. The distortion that remains, from the
+routed delays (make clock-duty; positive lengthens the high phase and
+shortens the low phase):
+
+.. list-table:: Duty-cycle distortion at the mux outputs and clk_cfg_out, be23 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - clk_core
+     - clk_pix
+     - clk_cfg
+     - clk_cfg_out
+   * - slow
+     - -3.3
+     - -3.5
+     - -3.8
+     - +21.4
+   * - fast
+     - -2.6
+     - -1.5
+     - +2.1
+     - +13.5
+
+Most of the distortion on clk_cfg_out comes from the cfg tree's own buffers
+between its root and the leaf that clk_cfg_out hangs on, which the tree
+builder chooses. runs/be23.rst gives the stages that set it and make
+clock-duty writes the table for a layout.
 
 The divider flop and the clock-mux flops are on the block reset, synchronized on
 the clock that drives each of them. None of them is a scan flop. clk_cfg_out
@@ -67,18 +98,18 @@ count from its pin.
 Skew and insertion as built
 ---------------------------
 
-The clock report (make clock-report) of the routed run be22 measures every
+The clock report (make clock-report) of the routed run be23 measures every
 register and SRAM clock pin of each tree from the block pin, in each mode at
 the slow and fast corners, on the parasitics that sign-off uses there (the
 kit's extraction with its capacitance scaled by 1.12 at the slow corner and
 0.88 at the fast one). The targets are 0.6 ns of skew and 3.0 ns of insertion.
 Every tree meets the skew target, and every tree meets the insertion target
-except the core tree in func_b at the slow corner, which ends 2 ps late
-(3.002 ns at u_pred.u_blend.s5_acc[41]). The figures include the 5% late
-derate of the block's sign-off. The specification gives the earliest sinks
-too.
+except the pixel tree in func_b at the slow corner, which ends 7 ps late
+(3.007 ns at u_checker.g_region[18].u_region.crc_result[24]). The figures
+include the 5% late derate of the block's sign-off. The specification gives
+the earliest sinks too.
 
-.. list-table:: Latest sink and skew per tree, be22 (ns)
+.. list-table:: Latest sink and skew per tree, be23 (ns)
    :header-rows: 1
 
    * - Mode
@@ -89,40 +120,40 @@ too.
      - across the trees
    * - func_a
      - slow
-     - 2.901, skew 0.334
-     - 2.882, skew 0.310
-     - 2.669, skew 0.070
+     - 2.869, skew 0.332
+     - 2.893, skew 0.322
+     - 2.626, skew 0.070
      -
    * - func_a
      - fast
-     - 1.260, skew 0.149
-     - 1.282, skew 0.144
-     - 1.156, skew 0.037
+     - 1.241, skew 0.149
+     - 1.282, skew 0.143
+     - 1.125, skew 0.037
      -
    * - func_b
      - slow
-     - 3.002, skew 0.334
-     - 2.991, skew 0.310
-     - 2.769, skew 0.070
+     - 2.970, skew 0.332
+     - 3.007, skew 0.322
+     - 2.728, skew 0.070
      -
    * - func_b
      - fast
-     - 1.306, skew 0.149
-     - 1.328, skew 0.144
-     - 1.202, skew 0.037
+     - 1.287, skew 0.149
+     - 1.330, skew 0.143
+     - 1.171, skew 0.037
      -
    * - scan
      - slow
-     - 2.981, skew 0.334
-     - 2.907, skew 0.310
-     - 2.612, skew 0.070
-     - 0.438
+     - 2.947, skew 0.332
+     - 2.922, skew 0.322
+     - 2.620, skew 0.070
+     - 0.397
    * - scan
      - fast
-     - 1.340, skew 0.149
-     - 1.300, skew 0.144
-     - 1.204, skew 0.037
-     - 0.184
+     - 1.320, skew 0.149
+     - 1.301, skew 0.143
+     - 1.198, skew 0.037
+     - 0.162
 
 Switching
 ---------

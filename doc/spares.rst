@@ -3,8 +3,8 @@ Spare groups
 ============
 
 scripts/spare_table.py wrote this table (``make spare-table``) from
-``final.def`` of run be22, at commit 265bace (working tree). The DEF's SHA-256
-begins with ``72b03faddf0a7bb9``. Write the table again after a layout change
+``final.def`` of run be23, at commit b53b599 (working tree). The DEF's SHA-256
+begins with ``55ccc2171792ebf9``. Write the table again after a layout change
 rather than editing it.
 
 The layout holds 136 groups with 1,224 spare cells and 408 tie cells. A cell of

@@ -772,13 +772,13 @@ trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
 The table below gives the insertion delay as built, from the clock report
-(scripts/clock_report.tcl) of the routed run be22, on sign-off's parasitics at
+(scripts/clock_report.tcl) of the routed run be23, on sign-off's parasitics at
 each corner, from each pin to the earliest and the latest register, with the
 5% late derate of sign-off. Every figure includes the clock gates in the path:
 a gated register bank has its gate and one to three buffer levels below it,
 which the first estimate of this budget left out.
 
-.. list-table:: Insertion delay as built, be22 (ns, earliest to latest sink)
+.. list-table:: Insertion delay as built, be23 (ns, earliest to latest sink)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -789,38 +789,38 @@ which the first estimate of this budget left out.
      - cfg
    * - func_a
      - slow
-     - 2.567 to 2.901
-     - 2.572 to 2.882
-     - 2.599 to 2.669
+     - 2.538 to 2.869
+     - 2.571 to 2.893
+     - 2.556 to 2.626
    * - func_a
      - fast
-     - 1.111 to 1.260
-     - 1.138 to 1.282
-     - 1.118 to 1.156
+     - 1.092 to 1.241
+     - 1.139 to 1.282
+     - 1.088 to 1.125
    * - func_b
      - slow
-     - 2.668 to 3.002
-     - 2.681 to 2.991
-     - 2.700 to 2.769
+     - 2.639 to 2.970
+     - 2.685 to 3.007
+     - 2.657 to 2.728
    * - func_b
      - fast
-     - 1.157 to 1.306
-     - 1.184 to 1.328
-     - 1.164 to 1.202
+     - 1.138 to 1.287
+     - 1.186 to 1.330
+     - 1.134 to 1.171
    * - scan
      - slow
-     - 2.646 to 2.981
-     - 2.598 to 2.907
-     - 2.542 to 2.612
+     - 2.615 to 2.947
+     - 2.600 to 2.922
+     - 2.550 to 2.620
    * - scan
      - fast
-     - 1.191 to 1.340
-     - 1.156 to 1.300
-     - 1.167 to 1.204
+     - 1.171 to 1.320
+     - 1.158 to 1.301
+     - 1.161 to 1.198
 
-Every tree meets the budget in every mode at both corners except the core
-tree in func_b at the slow corner, which ends 2 ps over it (3.002 ns), and the
-three trees spread over 0.438 ns in scan at the slow corner (0.184 ns at the
+Every tree meets the budget in every mode at both corners except the pixel
+tree in func_b at the slow corner, which ends 7 ps over it (3.007 ns), and the
+three trees spread over 0.397 ns in scan at the slow corner (0.162 ns at the
 fast). Each clock gate
 stands at the mean place of its registers, where placement moves it before the
 repairs: the placer left gates beside the logic of their enables, up to 1.2 mm
@@ -964,7 +964,7 @@ fail on that copy:
 What has been measured
 ======================
 
-The insertion delay table comes from the routed run be22, and the figures of
+The insertion delay table comes from the routed run be23, and the figures of
 the section Floorplan as placed from the runs it names. The rest of this
 document has not been measured. The SRAM delays come from the kit's slow-corner
 Liberty models, and the setup time and cell delays from its

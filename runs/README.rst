@@ -607,3 +607,25 @@ global-route settings that the routed runs share.
      - 0 (kit DRC, main rules)
      - 98,033
      - 6.988 die
+   * - `be23 <be23.rst>`_
+     - b53b599 (make from synthesis in CI, seven threads, byte for byte)
+     - be22's route stage with ECO rounds that trim each clock root's load; the
+       mode-switch bench holds the tap pins during a switch; the project's
+       scripts: 13 of 16 pass
+     - +0.281 (flow)
+     - 0
+     - +0.113 (flow)
+     - 0
+     - 0 (router)
+     - 98,033
+     - 6.988 die
+   * - `signoff-be23 <signoff-be23.rst>`_
+     - b53b599
+     - whole sign-off run with --record on be23: SIGNOFF PASS, 29 checks
+     - +0.192
+     - 0
+     - +0.113
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,033
+     - 6.988 die
