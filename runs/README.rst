@@ -629,3 +629,14 @@ global-route settings that the routed runs share.
      - 0 (kit DRC, main rules)
      - 98,033
      - 6.988 die
+   * - `release-be23 <signoff-be23.rst>`_
+     - 7e2dfba
+     - sign-off run with --release on be23 (release 1.5): SIGNOFF PASS, 30
+       checks
+     - +0.192
+     - 0
+     - +0.113
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,033
+     - 6.988 die

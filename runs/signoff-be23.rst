@@ -92,3 +92,17 @@ port-ends                         pass    18,996 ends, 0 faults
 
 route-check (25 passed) and equiv-routed (equivalent, scan held off) passed on
 the same layout too.
+
+Release run
+-----------
+
+``signoff run signoff/obv.toml -j 8 --release`` ran afterwards on the same
+layout, from commit 7e2dfba, which holds the record above. It took about 80
+minutes and gave SIGNOFF PASS with 30 checks: the 29 above, each passed again,
+and record (18 of 18 items), which compares the run's figures with
+runs/signoff.csv.
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS obv: 30 passed; not applicable: frozen, rebuilt, levels, faults
