@@ -674,6 +674,7 @@ puts "eco: $changed_cells cells new, resized or moved, $rerouted nets to route a
 # The incremental router can leave a few gcell edges over capacity in the channels beside
 # the macros, where free tracks remain. The detailed router then finds its own way, so the
 # report is kept for the routed check and the stage goes on.
+space_clock_nets
 set congestion_report ${eco_to}_congestion.rpt
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -13,6 +13,7 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+space_clock_nets
 
 # Route and stop on overflow
 # The router writes the congestion report only where overflow remains.

@@ -263,6 +263,14 @@ set hold_margin 0.10
 # with a third of them, gcells south-west of the keep-out and those that its edges cut in
 # part still overflowed, while every one of them had free tracks.
 set route_layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# Spacing of the clock nets, as a multiple of each layer's minimum spacing
+# A clock net's delay counts the coupling to the wires beside it, and the ECO rounds route
+# again every signal net whose driver they size, on tracks that the first routing did not
+# choose, so a tree that no round touches still came later where such a net ran along it.
+# The clock nets keep twice the minimum spacing on the layers named here, from the global
+# route on, and the routers keep other nets that far from them. Metal3 is named as well,
+# since the clock nets take a fifth of their length there, near their pins.
+set clock_spacing_scale {Metal3 2.0 Metal4 2.0 Metal5 2.0}
 # Setup slack kept in hand on the global routes, for what detailed routing adds
 set route_setup_margin 0.05
 set antenna_diode sg13g2_antennanp
@@ -547,6 +555,38 @@ proc leaf_nets {root} {
     }
   }
   return $leaves
+}
+
+# Give every clock net the wider spacing
+# The rule lists every routing layer, with the minimum width and spacing where the settings
+# name no scale. The clock nets are those that the tree step marked as such, in every mode;
+# the rule stays in the database, and each call takes in the clock nets made since.
+proc space_clock_nets {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_spacing]
+  if {$rule eq "NULL"} {
+    set widths {}
+    set spacings {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set name [$layer getName]
+      set scale [expr {[dict exists $::clock_spacing_scale $name] ? [dict get $::clock_spacing_scale $name] : 1.0}]
+      lappend widths $name [ord::dbu_to_microns [$layer getWidth]]
+      lappend spacings $name [expr {$scale * [ord::dbu_to_microns [$layer getSpacing]]}]
+    }
+    create_ndr -name clock_spacing -width $widths -spacing $spacings
+    set rule [$block findNonDefaultRule clock_spacing]
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setNonDefaultRule $rule
+      incr count
+    }
+  }
+  puts "clock spacing: $count clock nets, minimum spacing scaled by $::clock_spacing_scale"
 }
 
 # Keep the scan-enable tree as placement built it
