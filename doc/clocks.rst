@@ -61,12 +61,12 @@ gains 1 ps, since the net is routed again. The trunks from the clock pins and
 the chain to clk_cfg_out are strong inverters in even numbers for the same
 reason. The flow keeps the mux cells at the sizes that the RTL gives them.
 
-On be23 the core and cfg roots take an sg13g2_buf_8 and the pixel root an
+On be24 the core and cfg roots take an sg13g2_buf_8 and the pixel root an
 sg13g2_buf_16, none with a load cell. The distortion that remains, from the
 routed delays (make clock-duty; positive lengthens the high phase and
 shortens the low phase):
 
-.. list-table:: Duty-cycle distortion at the mux outputs and clk_cfg_out, be23 (ps)
+.. list-table:: Duty-cycle distortion at the mux outputs and clk_cfg_out, be24 (ps)
    :header-rows: 1
 
    * - Corner
@@ -75,20 +75,28 @@ shortens the low phase):
      - clk_cfg
      - clk_cfg_out
    * - slow
-     - -3.3
-     - -3.5
-     - -3.8
-     - +21.4
+     - -3.6
+     - +2.7
+     - -5.1
+     - +20.6
    * - fast
-     - -2.6
-     - -1.5
-     - +2.1
-     - +13.5
+     - -3.0
+     - -0.6
+     - +1.4
+     - +13.6
 
 Most of the distortion on clk_cfg_out comes from the cfg tree's own buffers
 between its root and the leaf that clk_cfg_out hangs on, which the tree
 builder chooses. runs/be23.rst gives the stages that set it and make
 clock-duty writes the table for a layout.
+
+Every clock net, from the pins through the muxes and trees to the registers,
+is routed with twice the minimum spacing on Metal3, Metal4 and Metal5 (a
+non-default rule that the global route stage gives the nets that the tree
+step marked as clock nets). No other wire runs on the track beside a clock
+wire on those layers, so the coupling of a tree changes little when the ECO
+rounds route signal nets again around it: on be24 the rounds grew 54 clock
+nets by more than 1 fF, the largest by 4.1 fF.
 
 The divider flop and the clock-mux flops are on the block reset, synchronized on
 the clock that drives each of them. None of them is a scan flop. clk_cfg_out
@@ -98,18 +106,18 @@ count from its pin.
 Skew and insertion as built
 ---------------------------
 
-The clock report (make clock-report) of the routed run be23 measures every
+The clock report (make clock-report) of the routed run be24 measures every
 register and SRAM clock pin of each tree from the block pin, in each mode at
 the slow and fast corners, on the parasitics that sign-off uses there (the
 kit's extraction with its capacitance scaled by 1.12 at the slow corner and
 0.88 at the fast one). The targets are 0.6 ns of skew and 3.0 ns of insertion.
-Every tree meets the skew target, and every tree meets the insertion target
-except the pixel tree in func_b at the slow corner, which ends 7 ps late
-(3.007 ns at u_checker.g_region[18].u_region.crc_result[24]). The figures
-include the 5% late derate of the block's sign-off. The specification gives
-the earliest sinks too.
+Every tree meets both targets in every mode at both corners; the latest
+sink is the pixel tree's at 2.967 ns in func_b at the slow corner
+(u_checker.g_region[27].u_region.crc[31]). The figures include the 5% late
+derate of the block's sign-off. The specification gives the earliest sinks
+too.
 
-.. list-table:: Latest sink and skew per tree, be23 (ns)
+.. list-table:: Latest sink and skew per tree, be24 (ns)
    :header-rows: 1
 
    * - Mode
@@ -120,40 +128,40 @@ the earliest sinks too.
      - across the trees
    * - func_a
      - slow
-     - 2.869, skew 0.332
-     - 2.893, skew 0.322
-     - 2.626, skew 0.070
+     - 2.875, skew 0.405
+     - 2.877, skew 0.328
+     - 2.632, skew 0.079
      -
    * - func_a
      - fast
-     - 1.241, skew 0.149
-     - 1.282, skew 0.143
-     - 1.125, skew 0.037
+     - 1.291, skew 0.212
+     - 1.359, skew 0.244
+     - 1.124, skew 0.040
      -
    * - func_b
      - slow
-     - 2.970, skew 0.332
-     - 3.007, skew 0.322
-     - 2.728, skew 0.070
+     - 2.960, skew 0.405
+     - 2.967, skew 0.328
+     - 2.717, skew 0.079
      -
    * - func_b
      - fast
-     - 1.287, skew 0.149
-     - 1.330, skew 0.143
-     - 1.171, skew 0.037
+     - 1.330, skew 0.212
+     - 1.397, skew 0.244
+     - 1.164, skew 0.040
      -
    * - scan
      - slow
-     - 2.947, skew 0.332
-     - 2.922, skew 0.322
-     - 2.620, skew 0.070
-     - 0.397
+     - 2.939, skew 0.405
+     - 2.908, skew 0.328
+     - 2.608, skew 0.079
+     - 0.410
    * - scan
      - fast
-     - 1.320, skew 0.149
-     - 1.301, skew 0.143
-     - 1.198, skew 0.037
-     - 0.162
+     - 1.371, skew 0.212
+     - 1.384, skew 0.244
+     - 1.201, skew 0.040
+     - 0.244
 
 Switching
 ---------

@@ -3,8 +3,8 @@ Spare groups
 ============
 
 scripts/spare_table.py wrote this table (``make spare-table``) from
-``final.def`` of run be23, at commit b53b599 (working tree). The DEF's SHA-256
-begins with ``55ccc2171792ebf9``. Write the table again after a layout change
+``final.def`` of run be24, at commit 5d6f442 (working tree). The DEF's SHA-256
+begins with ``9f25ad1f3fb9ff90``. Write the table again after a layout change
 rather than editing it.
 
 The layout holds 136 groups with 1,224 spare cells and 408 tie cells. A cell of
@@ -133,7 +133,7 @@ origins. The specification (section Spare cells) explains the groups.
      - 60 x 0
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 23
-     - 856.0
+     - 855.9
      - 409.8
      - 48 x 4
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
@@ -288,7 +288,7 @@ origins. The specification (section Spare cells) explains the groups.
      - 42 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 54
-     - 2188.5
+     - 2188.4
      - 888.9
      - 46 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
@@ -345,12 +345,12 @@ origins. The specification (section Spare cells) explains the groups.
    * - 65
      - 1049.1
      - 1071.0
-     - 45 x 8
+     - 46 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 66
-     - 1236.0
-     - 1065.6
-     - 48 x 11
+     - 1237.2
+     - 1065.3
+     - 49 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 67
      - 1425.9
@@ -358,7 +358,7 @@ origins. The specification (section Spare cells) explains the groups.
      - 61 x 11
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 68
-     - 1589.7
+     - 1589.8
      - 1075.1
      - 28 x 15
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
@@ -388,9 +388,9 @@ origins. The specification (section Spare cells) explains the groups.
      - 24 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 74
-     - 2746.1
+     - 2744.3
      - 1134.9
-     - 88 x 26
+     - 96 x 26
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 75
      - 2942.0
@@ -523,7 +523,7 @@ origins. The specification (section Spare cells) explains the groups.
      - 42 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo
    * - 101
-     - 1993.1
+     - 1993.0
      - 1433.9
      - 40 x 8
      - a21oi_1, buf_2, buf_8, dfrbp_1, inv_2, mux2_1, nand2_1, nor2_1, o21ai_1; 3 tielo

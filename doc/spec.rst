@@ -772,13 +772,13 @@ trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
 The table below gives the insertion delay as built, from the clock report
-(scripts/clock_report.tcl) of the routed run be23, on sign-off's parasitics at
+(scripts/clock_report.tcl) of the routed run be24, on sign-off's parasitics at
 each corner, from each pin to the earliest and the latest register, with the
 5% late derate of sign-off. Every figure includes the clock gates in the path:
 a gated register bank has its gate and one to three buffer levels below it,
 which the first estimate of this budget left out.
 
-.. list-table:: Insertion delay as built, be23 (ns, earliest to latest sink)
+.. list-table:: Insertion delay as built, be24 (ns, earliest to latest sink)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -789,39 +789,40 @@ which the first estimate of this budget left out.
      - cfg
    * - func_a
      - slow
-     - 2.538 to 2.869
-     - 2.571 to 2.893
-     - 2.556 to 2.626
+     - 2.469 to 2.875
+     - 2.550 to 2.877
+     - 2.553 to 2.632
    * - func_a
      - fast
-     - 1.092 to 1.241
-     - 1.139 to 1.282
-     - 1.088 to 1.125
+     - 1.079 to 1.291
+     - 1.115 to 1.359
+     - 1.084 to 1.124
    * - func_b
      - slow
-     - 2.639 to 2.970
-     - 2.685 to 3.007
-     - 2.657 to 2.728
+     - 2.554 to 2.960
+     - 2.639 to 2.967
+     - 2.638 to 2.717
    * - func_b
      - fast
-     - 1.138 to 1.287
-     - 1.186 to 1.330
-     - 1.134 to 1.171
+     - 1.118 to 1.330
+     - 1.153 to 1.397
+     - 1.124 to 1.164
    * - scan
      - slow
-     - 2.615 to 2.947
-     - 2.600 to 2.922
-     - 2.550 to 2.620
+     - 2.534 to 2.939
+     - 2.580 to 2.908
+     - 2.529 to 2.608
    * - scan
      - fast
-     - 1.171 to 1.320
-     - 1.158 to 1.301
-     - 1.161 to 1.198
+     - 1.159 to 1.371
+     - 1.140 to 1.384
+     - 1.162 to 1.201
 
-Every tree meets the budget in every mode at both corners except the pixel
-tree in func_b at the slow corner, which ends 7 ps over it (3.007 ns), and the
-three trees spread over 0.397 ns in scan at the slow corner (0.162 ns at the
-fast). Each clock gate
+Every tree meets the budget in every mode at both corners, the latest sink
+at 2.967 ns (pixel, func_b, slow), and the three trees spread over 0.410 ns in
+scan at the slow corner (0.244 ns at the fast). Clock nets are routed at twice
+the minimum spacing on Metal3 to Metal5, which keeps later routing of signal
+nets from adding coupling to them (doc/clocks.rst). Each clock gate
 stands at the mean place of its registers, where placement moves it before the
 repairs: the placer left gates beside the logic of their enables, up to 1.2 mm
 from their registers, and one such gate made a trial layout's core tree
@@ -964,7 +965,7 @@ fail on that copy:
 What has been measured
 ======================
 
-The insertion delay table comes from the routed run be23, and the figures of
+The insertion delay table comes from the routed run be24, and the figures of
 the section Floorplan as placed from the runs it names. The rest of this
 document has not been measured. The SRAM delays come from the kit's slow-corner
 Liberty models, and the setup time and cell delays from its

@@ -640,3 +640,15 @@ global-route settings that the routed runs share.
      - 0 (kit DRC, main rules)
      - 98,033
      - 6.988 die
+   * - `be24 <be24.rst>`_
+     - 5d6f442
+     - be22's tree stage routed again with every clock net at twice the
+       minimum spacing on Metal3 to Metal5, and be23's ECO rounds; every
+       tree within 3.0 ns; the project's scripts: 14 of 16 pass
+     - +0.152 (flow)
+     - 0
+     - +0.107 (flow)
+     - 0
+     - 0 (router)
+     - 98,033
+     - 6.988 die
