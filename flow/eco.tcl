@@ -610,6 +610,41 @@ foreach path [find_timing_paths -path_delay min -scenes $all_scenes -group_path_
   puts [format "eco: hold miss at %s (%.3f ns) mended with %s" $pin_name [get_property $path slack] $hold_mend_cell]
 }
 
+# Open the scan-enable nets that miss the slew limit to repair, in the last round
+# The scan-enable tree is kept as placement built it, so repair passes its nets by, and a
+# net of it that the router leads round an SRAM row can miss the slew limit at its far
+# loads. On be24 fanout_tree_net_3013 took 7.9 mm round the south SRAM row (5.0 mm on
+# be23) and reached 2.93 ns of slew at two of its loads against 2.51 ns at the slow corner;
+# a stronger driver alone left 2.64 ns. Each such net, timed on the extracted wires, is
+# released for repair_design, which buffers it, and kept again after.
+if {!$::env(ECO_REPAIR)} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set opened {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> inst_name pin_name slack]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    if {[$net isDoNotTouch] && [lsearch -exact $opened $net] < 0} {
+      $net setDoNotTouch 0
+      lappend opened $net
+      puts "eco: [$net getName] misses the slew limit at $inst_name/$pin_name by [expr {-$slack}] ns, opened to repair"
+    }
+  }
+  if {[llength $opened]} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    foreach net $opened {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "eco: [llength $opened] kept nets opened to repair for slew"
+}
+
 # Repair, except in the last round
 # The last round only thins reset strings and mends hold misses on the extracted wires of
 # the round before, because each repair round changes wires that only the next extraction
