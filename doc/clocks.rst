@@ -61,12 +61,12 @@ gains 1 ps, since the net is routed again. The trunks from the clock pins and
 the chain to clk_cfg_out are strong inverters in even numbers for the same
 reason. The flow keeps the mux cells at the sizes that the RTL gives them.
 
-On be24 the core and cfg roots take an sg13g2_buf_8 and the pixel root an
+On be25 the core and cfg roots take an sg13g2_buf_8 and the pixel root an
 sg13g2_buf_16, none with a load cell. The distortion that remains, from the
 routed delays (make clock-duty; positive lengthens the high phase and
 shortens the low phase):
 
-.. list-table:: Duty-cycle distortion at the mux outputs and clk_cfg_out, be24 (ps)
+.. list-table:: Duty-cycle distortion at the mux outputs and clk_cfg_out, be25 (ps)
    :header-rows: 1
 
    * - Corner
@@ -95,8 +95,8 @@ is routed with twice the minimum spacing on Metal3, Metal4 and Metal5 (a
 non-default rule that the global route stage gives the nets that the tree
 step marked as clock nets). No other wire runs on the track beside a clock
 wire on those layers, so the coupling of a tree changes little when the ECO
-rounds route signal nets again around it: on be24 the rounds grew 54 clock
-nets by more than 1 fF, the largest by 4.1 fF.
+rounds route signal nets again around it: on be25 the rounds grew 55 clock
+nets by more than 1 fF, the largest by 4.2 fF.
 
 The divider flop and the clock-mux flops are on the block reset, synchronized on
 the clock that drives each of them. None of them is a scan flop. clk_cfg_out
@@ -106,7 +106,7 @@ count from its pin.
 Skew and insertion as built
 ---------------------------
 
-The clock report (make clock-report) of the routed run be24 measures every
+The clock report (make clock-report) of the routed run be25 measures every
 register and SRAM clock pin of each tree from the block pin, in each mode at
 the slow and fast corners, on the parasitics that sign-off uses there (the
 kit's extraction with its capacitance scaled by 1.12 at the slow corner and
@@ -117,7 +117,7 @@ sink is the pixel tree's at 2.967 ns in func_b at the slow corner
 derate of the block's sign-off. The specification gives the earliest sinks
 too.
 
-.. list-table:: Latest sink and skew per tree, be24 (ns)
+.. list-table:: Latest sink and skew per tree, be25 (ns)
    :header-rows: 1
 
    * - Mode
@@ -128,8 +128,8 @@ too.
      - across the trees
    * - func_a
      - slow
-     - 2.875, skew 0.405
-     - 2.877, skew 0.328
+     - 2.874, skew 0.405
+     - 2.877, skew 0.327
      - 2.632, skew 0.079
      -
    * - func_a
@@ -141,7 +141,7 @@ too.
    * - func_b
      - slow
      - 2.960, skew 0.405
-     - 2.967, skew 0.328
+     - 2.967, skew 0.327
      - 2.717, skew 0.079
      -
    * - func_b
@@ -153,7 +153,7 @@ too.
    * - scan
      - slow
      - 2.939, skew 0.405
-     - 2.908, skew 0.328
+     - 2.908, skew 0.327
      - 2.608, skew 0.079
      - 0.410
    * - scan

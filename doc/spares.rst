@@ -3,8 +3,8 @@ Spare groups
 ============
 
 scripts/spare_table.py wrote this table (``make spare-table``) from
-``final.def`` of run be24, at commit 5d6f442 (working tree). The DEF's SHA-256
-begins with ``9f25ad1f3fb9ff90``. Write the table again after a layout change
+``final.def`` of run be25, at commit ecf2605 (working tree). The DEF's SHA-256
+begins with ``c03469f146831cb0``. Write the table again after a layout change
 rather than editing it.
 
 The layout holds 136 groups with 1,224 spare cells and 408 tie cells. A cell of

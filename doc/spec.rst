@@ -772,13 +772,13 @@ trunk from the pin to the mux counts in the budget. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
 The table below gives the insertion delay as built, from the clock report
-(scripts/clock_report.tcl) of the routed run be24, on sign-off's parasitics at
+(scripts/clock_report.tcl) of the routed run be25, on sign-off's parasitics at
 each corner, from each pin to the earliest and the latest register, with the
 5% late derate of sign-off. Every figure includes the clock gates in the path:
 a gated register bank has its gate and one to three buffer levels below it,
 which the first estimate of this budget left out.
 
-.. list-table:: Insertion delay as built, be24 (ns, earliest to latest sink)
+.. list-table:: Insertion delay as built, be25 (ns, earliest to latest sink)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -789,7 +789,7 @@ which the first estimate of this budget left out.
      - cfg
    * - func_a
      - slow
-     - 2.469 to 2.875
+     - 2.469 to 2.874
      - 2.550 to 2.877
      - 2.553 to 2.632
    * - func_a
@@ -965,7 +965,7 @@ fail on that copy:
 What has been measured
 ======================
 
-The insertion delay table comes from the routed run be24, and the figures of
+The insertion delay table comes from the routed run be25, and the figures of
 the section Floorplan as placed from the runs it names. The rest of this
 document has not been measured. The SRAM delays come from the kit's slow-corner
 Liberty models, and the setup time and cell delays from its

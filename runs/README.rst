@@ -644,11 +644,23 @@ global-route settings that the routed runs share.
      - 5d6f442
      - be22's tree stage routed again with every clock net at twice the
        minimum spacing on Metal3 to Metal5, and be23's ECO rounds; every
-       tree within 3.0 ns; the project's scripts: 14 of 16 pass
+       tree within 3.0 ns; the project's scripts: 14 of 16 pass; sign-off
+       failed on the slew of two scan-enable loads
      - +0.152 (flow)
      - 0
      - +0.107 (flow)
      - 0
      - 0 (router)
+     - 98,033
+     - 6.988 die
+   * - `signoff-be24 <signoff-be24.rst>`_
+     - 5d6f442
+     - whole sign-off run with --record on be24: SIGNOFF FAIL, electrical
+       (slew 2.916 ns at fanout_tree_buf_2981/A, limit 2.507 ns)
+     - +0.151
+     - 0
+     - +0.107
+     - 0
+     - 0 (kit DRC, main rules)
      - 98,033
      - 6.988 die

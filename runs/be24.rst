@@ -231,3 +231,15 @@ Flow's final timing: func_a setup +0.152 ns at the slow corner (be23:
 +0.281; the worst path is u_regs.u_bridge.addr_q into u_checker.pr_rdata, whose
 nand4_1 and nor3_2 each drive about 0.1 pF of wire), hold +0.107 ns at the
 fast corner (be23: +0.113).
+
+Sign-off
+--------
+
+The sign-off command failed be24 on one miss (runs/signoff-be24.rst): two
+loads of fanout_tree_net_3013 in the scan-enable tree, which the router led
+7.9 mm round the south SRAM row, reached 2.916 ns of slew against 2.507 ns.
+Every other check passed, setup +0.151 ns and hold +0.107 ns. The project's
+own scripts on be24: 14 of 16 passed (the gate-level mode switch at both
+corners failed on its pulse check), with route-check and the routed
+equivalence passing. be25 mends the slew miss in the last ECO round
+(runs/be25.rst).
