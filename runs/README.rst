@@ -664,3 +664,25 @@ global-route settings that the routed runs share.
      - 0 (kit DRC, main rules)
      - 98,033
      - 6.988 die
+   * - `be25 <be25.rst>`_
+     - ecf2605
+     - be24 to its second ECO round, and a last round that buffers kept
+       scan-enable nets over the slew limit; every tree within 3.0 ns; the
+       project's scripts: 14 of 16 pass
+     - +0.154 (flow)
+     - 0
+     - +0.107 (flow)
+     - 0
+     - 0 (router)
+     - 98,033
+     - 6.988 die
+   * - `signoff-be25 <signoff-be25.rst>`_
+     - ecf2605
+     - whole sign-off run with --record on be25: SIGNOFF PASS, 29 checks
+     - +0.153
+     - 0
+     - +0.107
+     - 0
+     - 0 (kit DRC, main rules)
+     - 98,033
+     - 6.988 die
